@@ -1,0 +1,106 @@
+# Fluorite-MPE sign-off limits, from the block implementation specification
+kind = "block"
+kit = "asap7"
+
+# planned size is about 50,000 placed cells; this ceiling is twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# each SRAM is taken at 2 mW for static IR drop
+[power]
+macro_mw.fakeram_256x64 = 2.0
+
+# core clock, 1.1 GHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+# fabric clock, 400 MHz, asynchronous to the core
+[[timing.clock]]
+name = ["fab_clk"]
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+# scan shift at 100 MHz on both clock pins
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["fab_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+# ADC samples
+[[timing.port]]
+name = ["adc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.365]
+
+# interferometer stream
+[[timing.port]]
+name = ["ifm_*"]
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+# trace bus
+[[timing.port]]
+name = ["trace_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["trace_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.410]
+
+# packet ports on the fabric clock
+[[timing.port]]
+name = ["cmd_*", "res_*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# scan ports, 40% of the clock period in every mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# functional ports during scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# drivers and loads at every port, clocks included
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# fit latency at 8 lanes: ceil(64/8) + 1 passes of 1,024 cycles, about 9,300 cycles
+[[goal]]
+figure = "bench_fit_cycles"
+max = 9300
+
+# accumulation sustains one sample per cycle
+[[goal]]
+figure = "bench_samples_per_kcycle"
+min = 1000
