@@ -1,0 +1,136 @@
+Fluorite-MPE design review
+==========================
+
+The plan was reviewed twice, each time by reviewers who had no part in it and who worked
+concrete cases through it. Every finding below was shown with a failing case, and
+its fix, or the reason for none, now stands in "Fluorite-MPE plan", "Fluorite-MPE interface"
+or "Fluorite-MPE units". The last column names the testbench run (``test=NAME``) or the flow
+run that must show the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 30
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At 2 bins a sample (``BIN_SHIFT`` 16, increment 2.0), reads of visit k + 2 meet writes
+       of visit k on one SRAM, the visit queue fills in about 24 cycles and one visit in three
+       is lost.
+     - high
+     - None in the memories, since a single-port bank cannot read and write two bins of one
+       SRAM in a cycle. The operating range (at most one bin a sample) is stated, in which
+       accumulation is lossless. Beyond it, losses are counted and ``OVERSPEED`` is set.
+     - ``test=workload`` (``samples_per_kcycle`` = 1,000), ``test=overspeed`` at 2 and 4 bins a
+       sample
+   * - DR-2
+     - At 8 lanes, lane 7 of pass 1 needs taps that entered the chain before the pass, and 28
+       of the 64 lags are wrong. A refill per pass costs 56 cycles.
+     - high
+     - Each tap carries a pass tag, and the next pass's first taps follow into the chain in the
+       last ``LANES`` - 1 cycles of a pass.
+     - ``test=template``, the lane-count test (``LANES`` = 7)
+   * - DR-3
+     - The front end and the bin mapper read the position register one stage apart, and a
+       sample is binned one increment away from its pulse position.
+     - high
+     - The position is paired with the sample once and travels with it. The latency is stated
+       exactly.
+     - ``test=latency``
+   * - DR-4
+     - With ``res_ready`` held low, a queued swap starts the next fit, which overwrites the line
+       sums and maximum of a result not yet written.
+     - high
+     - A swap waits until the previous result packet is in the result queue.
+     - ``test=swaps``, with ``res_ready`` held low across two fits
+   * - DR-5
+     - A swap on the first sample of a bin lets the record of bank B take bank A's total from
+       the write stage.
+     - high
+     - Forwarding and the conflict check compare bank and bin.
+     - ``test=swaps``, ``test=turnaround``
+   * - DR-6
+     - A fabric reset in a template load leaves the parser taking the next words as taps, and a
+       core reset leaves ``cmd_ready`` high for up to three fabric edges.
+     - high
+     - Each pin is synchronized in each domain, the whole packet path is reset by either pin,
+       and the loss of events and cut packets is stated.
+     - ``test=core_reset``, ``test=fab_reset``, ``test=both_resets``
+   * - DR-7
+     - A core reset of one copy forces its ``trace_out`` for the reset's length, and the
+       neighbouring channel's data is lost.
+     - medium
+     - The trace stages have no reset and an ungated clock.
+     - ``test=core_reset``, ``test=fab_reset``, with ``trace_out`` checked at two cycles
+   * - DR-8
+     - A gated register whose gate is off during reset is never clocked and stays unknown.
+     - medium
+     - A clock gate's enable is forced on while its domain is in reset.
+     - the four-state reset simulation
+   * - DR-9
+     - At 8 lanes with the peak at lag 0, in lane 0 of a pass, the left neighbour from the
+       previous pass is gone and the offset cannot be computed.
+     - medium
+     - The fitter takes the lane results as one stream in lag order across passes.
+     - ``test=fit_edges``
+   * - DR-10
+     - A signed Q10.16 centroid wraps for a line above bin 511.
+     - medium
+     - Centroids are unsigned UQ10.16, and the divider is sized to match.
+     - ``test=fit_edges``, lines above bin 512 and near bin 1,023
+   * - DR-11
+     - At 8 lanes only 84 cycles are left outside the passes, and the bound was given for 8
+       lanes alone.
+     - medium
+     - The bound is (ceil(64 / ``LANES``) + 1) x 1,024 + 84 at the built lane count, with the
+       84 cycles shared out in the plan.
+     - ``test=workload`` (``fit_cycles``) against the sign-off goal
+   * - DR-12
+     - The units add up to 28,500 to 36,500 logic cells at 8 lanes, well below 50,000 placed.
+     - medium
+     - Trial synthesis sets ``LANES`` before the floorplan is fixed, and the planned size is
+       corrected, without added logic, if 12 lanes fall short.
+     - the trial synthesis run record
+   * - DR-13
+     - An SRAM clock 35 ps early at FF against 50 ps of SRAM hold and 8 ps of uncertainty
+       leaves a direct path at about zero slack.
+     - medium
+     - About two hold buffers are budgeted on each of the 666 SRAM inputs, in the pin
+       channels.
+     - the first routed run's FF hold report at the SRAM pins
+   * - DR-14
+     - The plan gave no strap pitches or feed points, so its drop could not be judged.
+     - low
+     - Strap widths and pitches are derived from the 2% budget, fed at the chip's M8 straps
+       every 20 um for each rail.
+     - the sign-off IR drop check
+   * - DR-15
+     - A fabric reset alone, asserted asynchronously in the core domain, resets some parser
+       outputs a cycle before others, and the mix can write a wrong configuration.
+     - high
+     - Assertion is synchronized in each domain, as release is.
+     - ``test=fab_reset``, with the configuration read back after each reset
+   * - DR-16
+     - A core reset alone drops ``cmd_ready`` and ``res_valid`` asynchronously to the running
+       sensor controller, and ``ifm_ready`` to the interferometer.
+     - high
+     - With synchronized assertion every port changes only at an edge of its own clock, and
+       the ports close before the logic behind them is reset.
+     - ``test=core_reset``, ``test=both_resets``
+   * - DR-17
+     - When a reset of one side cuts a packet, the other side loses the packet boundaries.
+     - high
+     - Every command and result word carries a start bit, and the parser discards words until
+       it sees one.
+     - ``test=core_reset``, ``test=fab_reset``, ``test=both_resets``
+   * - DR-18
+     - At one bin a sample, a read and write collision after a reload jump is never worked
+       off, so repeated jumps fill the visit queue and visits are lost.
+     - high
+     - Reads take priority, and a colliding write waits in a write buffer of four entries with
+       forwarding.
+     - ``test=workload`` and ``test=random``, with reload jumps at one bin a sample and no
+       visit lost

@@ -1,0 +1,759 @@
+Fluorite-MPE plan
+=================
+
+Fluorite-MPE is hardened as one flat ASAP7 macro, ``fluorite_mpe``, with nine
+``fakeram_256x64`` SRAMs and ``LANES`` correlator lanes. The core clock runs at 1.1 GHz
+(909 ps), the ADC sample rate, and the fabric clock at 400 MHz (2.5 ns), asynchronous to the
+core. Setup is met at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C). The chip places
+four copies side by side, chained by the trace bus. The behaviour at the ports is given in
+"Fluorite-MPE interface" and the unit boundaries in "Fluorite-MPE units".
+
+Figures that rest on the SRAM model are estimates, because the kit's Liberty for
+``fakeram_256x64`` is one typical view (0.70 V, 25 C) used at every corner, with an access
+time of 218 ps and a setup and hold of 50 ps.
+
+Size
+----
+
+The lane count moves the size most. The size is estimated as follows, with the logic cells
+before scan, clock tree and repair in N_logic::
+
+   N_logic  = 16,500 + LANES x n_lane           n_lane = 1,500 to 2,500
+   N_placed = 1.12 x N_logic + 2 x 666
+   A_cells  = 0.14 um2 x N_placed
+   A_core   = (A_cells + 6,320 um2) / 0.53
+
+The fixed part is the sum of the unit estimates below (3,000 + 4,000 + 4,000 + 2,500 + 3,000).
+The factor 1.12 covers the clock tree, port buffers and timing repair. The 1,332 cells are the
+hold buffers budgeted at the SRAM inputs (section Clocks). The mean cell area of 0.14 um2 is
+taken so that 50,000 placed cells occupy 7,000 um2. The SRAMs take 9 x 16.72 x 42 um =
+6,320 um2. Tap and end cells are physical only and are not counted. Every figure in this
+section is an estimate until trial synthesis.
+
+.. list-table:: Logic cells by unit (estimate)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Correlator lane, each
+     - 1,500 to 2,500
+   * - Fitter and divider
+     - 3,000
+   * - Packet port, configuration, event queue
+     - 4,000
+   * - Bin mapper and accumulator
+     - 4,000
+   * - Queues between the clocks
+     - 2,500
+   * - Front end, interpolator, trace pipeline, fit sequencer
+     - 3,000
+
+.. list-table:: Size by lane count (estimate)
+   :header-rows: 1
+
+   * - Figure
+     - LANES 8
+     - LANES 12
+   * - Logic cells
+     - 28,500 to 36,500
+     - 34,500 to 46,500
+   * - Placed cells
+     - 33,300 to 42,200
+     - 40,000 to 53,400
+   * - Placed cells, middle (n_lane = 2,000)
+     - 37,700
+     - 46,700
+   * - Cell area, middle
+     - 5,280 um2
+     - 6,540 um2
+   * - Core area at 53%
+     - 21,890 um2
+     - 24,260 um2
+   * - Die (2:1)
+     - 216.00 x 108.00 um
+     - 226.80 x 113.40 um
+
+The planned 50,000 placed cells need 1.12 x (16,500 + LANES x n_lane) + 1,332 = 50,000, that
+is LANES x n_lane = 26,950. At 2,500 cells a lane this is 10.8 lanes, and at 2,000 it is 13.5
+lanes, beyond the accepted range of 6 to 12. Trial synthesis therefore sets ``LANES`` within
+6 to 12 to come nearest 50,000 placed cells before the floorplan is fixed. If 12 lanes fall
+short, the planned size is corrected to what 12 lanes give, and no logic is added to reach it.
+The floorplan, the lane row and the fit bound follow the chosen ``LANES``.
+
+Trial synthesis result
+~~~~~~~~~~~~~~~~~~~~~~
+
+This table is filled in from the trial synthesis run record when that run is made. Until
+then the outline below is the one for 50,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``LANES`` chosen
+     - pending trial synthesis
+   * - Logic cells by unit
+     - pending trial synthesis
+   * - Cells of one lane
+     - pending trial synthesis
+   * - Placed cells after global placement
+     - pending trial synthesis
+   * - Cell area
+     - pending trial synthesis
+   * - Die and core
+     - pending trial synthesis
+   * - Fit bound at that ``LANES``
+     - pending trial synthesis
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 2:1 rectangle, its long edges north and south, with the core 2.16 um inside it on
+every side. The margin is the least common multiple of the row height (0.27 um) and the M4
+pitch (0.048 um), so the SRAM row at the south core edge stays on both grids. The core takes an
+even number of rows. At the planned 50,000 cells the core must hold (7,000 + 6,320) / 0.53 =
+25,130 um2. Signals are routed on M1 to M7, and M8 and M9 are left to the chip.
+
+.. list-table:: Outline at 50,000 placed cells
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Die
+     - 231.12 x 115.56 um
+     - 2 x 115.56 = 231.12
+   * - Core
+     - 226.80 x 111.24 um
+     - 412 rows of 0.27 um, 4,200 sites of 0.054 um
+   * - Core area
+     - 25,229 um2
+     - at least 25,130 um2
+   * - Utilization
+     - 52.8%
+     - 13,320 / 25,229
+   * - Free core area
+     - 18,909 um2
+     - core less the SRAMs, 37% filled by cells
+
+SRAM row
+~~~~~~~~
+
+The nine SRAMs stand upright (42 um tall) in one row flush with the south core edge. Every
+signal pin of ``fakeram_256x64`` is on M4 on one 42 um side (the west side in R0): 64 read
+data, 64 write data, 8 address, write enable, chip enable and clock, 139 in all. The SRAMs are
+therefore placed in facing pairs, MY on the west and R0 on the east, around a shared pin
+channel. The backs of two pairs stand 2.16 um apart, two macro halos of 1.08 um. Bank A lies
+west of the bin accumulator and bank B east of it. The template SRAM closes the row at the
+east core edge, in R0, with its own channel on its west side, below lane 0.
+
+The channel width follows from its vertical tracks. A pair brings 2 x 139 = 278 nets out of
+its channel northward on M3 (pitch 0.036 um) and M5 (pitch 0.048 um), 27.8 + 20.8 = 48.6
+tracks per um. One M5 supply pair takes about 0.31 um of the channel. An 8 um channel then
+offers (8 - 0.31) x 48.6 = 374 tracks, 74% used by the pair. The template channel uses 37% of
+the same width. The 74% is at the limit of a clean route, and the first routed run's
+congestion in the channels decides whether they widen to 9 um (66%).
+
+.. list-table:: SRAM row, x in um from the west core edge
+   :header-rows: 1
+
+   * - Object
+     - x
+     - Orientation
+   * - ``u_prof_a0``, channel, ``u_prof_a1``
+     - 0 to 16.72, 16.72 to 24.72, 24.72 to 41.44
+     - MY, R0
+   * - ``u_prof_a2``, channel, ``u_prof_a3``
+     - 43.60 to 60.32, 60.32 to 68.32, 68.32 to 85.04
+     - MY, R0
+   * - Bin accumulator
+     - 85.04 to 117.04
+     -
+   * - ``u_prof_b0``, channel, ``u_prof_b1``
+     - 117.04 to 133.76, 133.76 to 141.76, 141.76 to 158.48
+     - MY, R0
+   * - ``u_prof_b2``, channel, ``u_prof_b3``
+     - 160.64 to 177.36, 177.36 to 185.36, 185.36 to 202.08
+     - MY, R0
+   * - Template channel, ``u_tmpl``
+     - 202.08 to 210.08, 210.08 to 226.80
+     - R0
+
+The row is 4 x (2 x 16.72 + 8) + 2 x 2.16 + 8 + 16.72 = 194.80 um wide, and the accumulator
+takes the remaining 32.00 um. The accumulator must keep at least 14 um, so the core can be no
+narrower than about 209 um, whatever ``LANES`` is. The farthest profile channel (between
+``u_prof_a0`` and ``u_prof_a1``, and likewise between ``u_prof_b2`` and ``u_prof_b3``) is
+64 um from the edge of the accumulator and 80 um from its middle.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+   * - Front end, interpolator, bin mapper
+     - west edge above the SRAM row, beside their pins
+   * - Bin accumulator
+     - between the banks in the SRAM row, spilling north where it needs to
+   * - Fit sequencer and the profile request muxes
+     - along the top of the SRAM row, above the pin channels
+   * - Trace stages
+     - two exclusive regions of 6.48 um by the trace band, centred at one third and two
+       thirds of the core width
+   * - Correlator lanes
+     - a row above the SRAM row, lane 0 at the east end above the template SRAM
+   * - Fitter, packet port, queues, fabric domain
+     - along the north edge
+
+Each pin channel is a soft placement blockage, so global placement leaves it to the SRAM
+nets, their hold buffers and the request muxes.
+
+Trace bus
+~~~~~~~~~
+
+The trace pipeline delays ``trace_in`` by exactly two core cycles in two stages that have no
+reset and an ungated clock. The bus crosses the block west to east on M6, one wire per bit at
+the height of its pins, in a band just above the SRAM row. Its first stage is placed at about
+77.8 um from the west die edge and its second stage 77.8 um from the east die edge, so each of
+the three segments is about 78 um long. Each stage region holds 265 scan flops (97 um2 of
+SDFHx1) in about 6.48 x 36 um, 41% filled.
+
+A trace pin level with an M6 supply strap would force its wire off M6. The pins are therefore
+placed on every second M6 track (0.128 um) in groups between the M6 supply pairs,
+which repeat every 10.8 um and take 0.77 um of track with their spacing. One gap holds
+floor((10.8 - 0.77) / 0.128) + 1 = 79 pins, so the 265 pins take four gaps and the band is about
+36.6 um tall. ``trace_in[i]`` and ``trace_out[i]`` stand at the same height, so chained copies
+connect straight across. Half of the M6 tracks in the band stay free for other nets.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+     - Pitch needed
+     - Pitch used
+   * - West
+     - ``trace_in``
+     - 265
+     - M6
+     - 36.6 um / 265 = 0.138 um
+     - 0.128 um (2 tracks)
+   * - West
+     - ``adc_*`` (13), ``ifm_*`` (74), ``core_clk``, ``core_rst_n``
+     - 89
+     - M4
+     - 68.2 um / 89 = 0.77 um
+     - spread by the pin placer, at least 0.048 um
+   * - East
+     - ``trace_out``
+     - 265
+     - M6
+     - as ``trace_in``
+     - 0.128 um, at the ``trace_in`` heights
+   * - North
+     - ``cmd_*`` (34), ``res_*`` (66), ``fab_clk``, ``fab_rst_n``
+     - 102
+     - M5
+     - 106.3 um / 102 = 1.04 um
+     - spread by the pin placer
+   * - North
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
+     - M5
+     - 53.2 um / 33 = 1.61 um
+     - spread by the pin placer
+   * - South
+     - none
+     - 0
+     -
+     -
+     -
+
+The block has 754 signal pins. The west edge holds 354 of them on 115.56 um, 0.33 um each on
+average, and only the trace bus needs a pitch near the track pitch. The other west pins stand
+above the SRAM row (68.2 um of edge). The packet pins take 20% to 66% of the north edge from
+the west, over the packet port, and the scan pins 72% to 95%, east of them. The supply pins
+are the M7 straps (section Power grid).
+
+Timing budgets
+--------------
+
+Ports
+~~~~~
+
+Each budget is the clock period less the external delay and the setup uncertainty (27 ps on
+the core clock, 75 ps on the fabric clock). What is left holds the path inside the block. The
+clock latency at a capturing register adds to it, and the latency at a launching register is
+taken from it. Every port has a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - External
+     - Left in the block
+   * - ``adc_valid``, ``adc_data``
+     - core, 909 ps
+     - 365 ps
+     - 909 - 365 - 27 = 517 ps
+   * - ``ifm_valid``, ``ifm_position``, ``ifm_increment``
+     - core
+     - 455 ps
+     - 909 - 455 - 27 = 427 ps
+   * - ``ifm_ready``
+     - core
+     - 455 ps
+     - 427 ps
+   * - ``trace_in``
+     - core
+     - 410 ps
+     - 909 - 410 - 27 = 472 ps
+   * - ``trace_out``
+     - core
+     - 410 ps
+     - 472 ps
+   * - ``cmd_valid``, ``cmd_data``, ``res_ready``
+     - fabric, 2,500 ps
+     - 1,000 ps
+     - 2,500 - 1,000 - 75 = 1,425 ps
+   * - ``cmd_ready``, ``res_valid``, ``res_data``
+     - fabric
+     - 1,000 ps
+     - 1,425 ps
+   * - ``scan_en``, and the scan ports of core chains, in ``func``
+     - core
+     - 40%, 364 ps
+     - 909 - 364 - 27 = 518 ps
+   * - Scan ports of the fabric chain, in ``func``
+     - fabric
+     - 40%, 1,000 ps
+     - 1,425 ps
+   * - Every port in ``shift``
+     - 10 ns
+     - 40%, 4,000 ps
+     - 5,973 ps (core), 5,925 ps (fabric)
+
+The input ports feed a port register next to the pin, so a few tens of picoseconds of their
+budget are used. The tightest output is ``trace_out``. Its second stage launches 78 um from the
+pin, and the clock latency there, plus about 60 ps of clock to output, 45 ps of buffered M6 and
+25 ps of port buffer at SS, must stay within 472 ps. The core clock latency at the second trace
+stage must therefore stay below about 340 ps at SS. ``scan_en`` reaches every scan flop of both
+domains, and its buffer tree must fit in 518 ps plus the clock latency at its flops.
+
+Inside the block
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS
+     - Derivation
+   * - Interpolator loop, 48-bit add and reload select
+     - 792 ps
+     - 909 - 27 - 60 clock to output - 30 setup
+   * - SRAM read data to the accumulator register
+     - 694 ps
+     - data at 218 - 60 = 158 ps after the register clock, 909 - 27 - 30 - 158
+   * - Register to SRAM input, hold buffers included
+     - 772 ps
+     - 909 - 27 - 60 early SRAM clock - 50 SRAM setup
+
+The interpolator loop has no exception, and its worst slack is reported on its own at every
+corner. The SRAM figures are estimates from the typical-only model.
+
+Crossings
+~~~~~~~~~
+
+The only paths between the clocks are the two packet queues and the reset pins. Each is
+bounded by a maximum delay of one core period, 909 ps, with clock latency ignored and no hold
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Paths
+     - Why 909 ps is enough
+   * - Queue pointers, both queues, both directions
+     - Gray-coded pointer into a two-stage ``mpe_sync``
+     - the skew between pointer bits stays below one period of either clock, so a pointer is
+       read as its old or its new value
+   * - Queue words, command queue to the core and result queue to the fabric
+     - storage registers of the writing clock through the read mux
+     - a word is written at least one writing edge before the pointer that shows it, and that
+       pointer needs two reading edges (at least 1.8 ns in the core)
+   * - Reset pins
+     - ``core_rst_n`` and ``fab_rst_n`` into the first stage of each reset synchronizer
+     - the skew between a pin's two synchronizers enters the ordering margins in section Resets
+
+Fit latency
+-----------
+
+A fit reads its bank in ceil(64 / ``LANES``) + 1 passes of 1,024 cycles, back to back, and
+``fit_cycles`` is bounded by (ceil(64 / ``LANES``) + 1) x 1,024 + 84 core cycles ("Fluorite-MPE
+interface", section Fit latency).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Passes
+     - Bound
+   * - 6
+     - 12
+     - 12,372
+   * - 7
+     - 11
+     - 11,348
+   * - 8, 9
+     - 9
+     - 9,300
+   * - 10
+     - 8
+     - 8,276
+   * - 11, 12
+     - 7
+     - 7,252
+
+The sign-off goal follows the chosen ``LANES``. The 84 cycles outside the passes are shared as
+follows, and each share is a budget for its unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Derivation
+   * - Command crossing and swap
+     - 8
+     - first synchronizer stage by the second core edge (pointer path or metastability),
+       second stage at the third, read, decode and swap on the next three, one for the phase
+       of the fabric edge, one spare
+   * - Bank drain
+     - 20
+     - five sample stages to the run merge, a visit queue of 8, read, add and write, a write
+       buffer of 4
+   * - Pipeline tail after the last read
+     - 6
+     - SRAM read, scaling, broadcast, two multiply stages, accumulate
+   * - Last pass into the fitter
+     - 14
+     - up to 12 lane results, one a cycle, and two for the right neighbour and the maximum
+   * - Parabolic divide
+     - 20
+     - 18 quotient bits, one a cycle, with set-up and sign
+   * - Result packet into the result queue
+     - 4
+     - packet words, arbiter, queue write
+   * - Result crossing
+     - 12
+     - first synchronizer stage by the second fabric edge, second stage at the third,
+       transfer at the fourth (10 ns, 11.0 core cycles), one for the phase
+   * - Total
+     - 84
+     -
+
+The centroid divides take at most 16 x 28 = 448 cycles and run during the correlation passes,
+outside this share. At 8 lanes the last-pass share needs 10 cycles, which leaves 4 spare.
+
+Clocks
+------
+
+Core clock
+~~~~~~~~~~
+
+The core tree is built from the ``core_clk`` pin on the west edge, among the west pins above
+the SRAM row. Its trunks run on M5, and clock nets may also use M4, M6 and M7. Registers at
+the ports sit near the tree's mean arrival. The trace stages, the interpolator, the sample
+path and the synchronizers take the ungated clock.
+
+The SRAM clock pins are taken from the tree about 60 ps earlier than the register leaves at
+SS. The read data then arrives 60 ps sooner, and the register-to-SRAM paths pay the 60 ps,
+which leaves them 772 ps. The advance shrinks to about 35 ps at FF, which sets the hold budget
+at the 666 SRAM inputs (9 x (64 + 8 + 2)).
+
+.. list-table:: Hold at an SRAM input, FF
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - SRAM hold (typical-only model)
+     - 50
+   * - Hold uncertainty
+     - 8
+   * - SRAM clock advance at FF
+     - -35
+   * - Delay needed after the register's clock
+     - 23
+   * - Clock to output of DFFHQNx1 at FF, light load
+     - 26 to 29
+   * - Slack of a direct path, before on-chip variation
+     - 3 to 6
+   * - Two HB1xp67 at FF
+     - about 22
+
+A direct path is thus near zero slack once on-chip variation is taken, and about two hold
+buffers are budgeted on each of the 666 inputs, 1,332 cells and 78 um2, placed in the pin
+channels. At SS they add about 40 ps to paths that have 772 ps.
+
+Fabric clock
+~~~~~~~~~~~~
+
+The fabric tree is built from the ``fab_clk`` pin on the north edge. It serves only the
+fabric side of the two queues and their synchronizers, along the north edge, about 600 flops
+(the command queue's 512 storage flops and the pointer and output logic).
+
+Clock gating
+~~~~~~~~~~~~
+
+Every gated clock passes through ``mpe_clock_gate``, the wrapper around the ASAP7 ICG, with its
+test enable on ``scan_en``. Registers that hold a value between uses are gated: the lanes and
+fitter outside a fit, the template shift chain, the configuration registers, the queue storage
+and the event queue. A gate's enable is forced on while its domain is in reset, so every gated
+register sees the reset edge. The gates are placed with their registers and are timed by the
+clock gating checks.
+
+Resets
+------
+
+Each reset pin drives one ``mpe_reset_sync`` in each domain, which synchronizes assertion and
+release through two flops and then delays the result by ``DELAY`` flops ("Fluorite-MPE units",
+section Clocks and resets). No flop in the block has an asynchronous reset, so there is no
+recovery or removal check, and a reset pin is timed only into the first synchronizer stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Clock
+     - ``DELAY``
+     - ``block`` after the pin
+     - ``rst`` after the pin
+   * - ``u_core_rst_core``, ``u_fab_rst_core``
+     - core
+     - 14
+     - edge 2 or 3, at most 2.7 ns
+     - edge 16 or 17, 13.6 to 15.5 ns
+   * - ``u_fab_rst_fab``, ``u_core_rst_fab``
+     - fabric
+     - 1
+     - edge 2 or 3, at most 7.5 ns
+     - edge 3 or 4, 5.0 to 10.0 ns
+
+The second edge counts one more where the first stage goes metastable. Release follows the
+same counts after the pin rises, so ``rst`` of a domain with period P is high for at least the
+pin's low time less 2P.
+
+Order
+~~~~~
+
+A queue side resets its pointers only after the other side has stopped. For ``core_rst_n``,
+the core side stops within 3 x 0.909 = 2.7 ns, and the fabric side resets its pointers no
+sooner than 2 x 2.5 = 5.0 ns. With 0.909 ns of skew between the two synchronizers, the margin
+is 5.0 - 3.6 = 1.4 ns. For ``fab_rst_n``, the fabric side stops within four fabric edges
+(10.0 ns), and the core side resets no sooner than 15 x 0.909 = 13.6 ns, a margin of
+13.6 - 10.9 = 2.7 ns. These margins hold at the functional clocks. In ``shift`` both clocks run
+at 10 ns and the first one fails, but no packet traffic is offered in that mode.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset pin must be held low for at least 64 core cycles and 24 fabric cycles
+("Fluorite-MPE interface", section Resets). While a pin is low, the packet path is reset on
+both sides, and the two resets must overlap long enough for each side's pointer synchronizer
+to pass the other side's reset pointer, 3 edges of its own clock. With a low time T, the core
+reset starts by 17 Tc and ends no sooner than T + 15 Tc, and the fabric reset starts by 4 Tf
+and ends no sooner than T + 2 Tf. The skew between the two synchronizers, at most 909 ps
+(one Tc), shortens the overlap further. The overlap is therefore at least T - 18 Tc - 4 Tf,
+and it must reach 3 Tc + 3 Tf, so T must be at least 21 Tc + 7 Tf.
+
+The stated minimum meets this for any two clock periods, because T >= 64 Tc and T >= 24 Tf
+give T >= 32 Tc + 12 Tf. At the functional clocks T is at least 60 ns (24 x 2.5, above
+64 x 0.909 = 58.2 ns). The overlap is then at least 60 + 5.0 - 15.5 - 0.9 = 48.6 ns, that is
+53 core cycles or 19 fabric cycles, against 7.5 ns needed. The core ``rst`` is high for at least
+62 core edges and the fabric ``rst`` for at least 22 fabric edges. Every register has a
+synchronous reset and every gate is forced on, so one edge clears a domain's pipelines, and
+SRAM requests stop at the first reset edge. The bank clear of 256 cycles runs after release,
+before the first command executes.
+
+Power grid
+----------
+
+The supply is 0.63 V at SS, and the drop budget is 2% of it, 12.6 mV on each rail. The block
+power below is an estimate until the workload's power is measured on the routed netlist.
+
+.. list-table:: Power (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Basis
+   * - SRAMs
+     - 18 mW
+     - 9 x 2 mW, as the specification takes them
+   * - Logic
+     - 30 mW
+     - 50,000 cells at about 0.6 uW each at 1.1 GHz
+   * - Total
+     - 48 mW
+     - 76.2 mA on each rail
+
+The logic current is spread over the free core area and doubled for local peaks such as the
+lanes during a fit, which gives 2 x 30 mW / 0.63 V / 18,909 um2 = 5.0 uA/um2. An SRAM draws
+2 mW / 0.63 V over 16.72 x 42 um, 4.5 uA/um2. The sign-off drop check runs at the typical
+corner (0.70 V, 14 mV). The dynamic current rises with the supply there, so the budget in ohms
+is about the same.
+
+The chip's M8 straps are taken to cross the block every 20 um for each rail, VDD and VSS
+10 um apart, and the drop is fed only at those crossings with the M7 straps. With the
+crossings placed evenly on the 115.56 um die, no M7 strap reaches more than 12.8 um beyond its
+last crossing.
+
+.. list-table:: Straps
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch for each rail
+     - Role
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails and followpins of the cell rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - vertical, over the rows and in each pin channel
+   * - M5 on the SRAMs
+     - 0.12 um
+     - 5.4 um
+     - vertical across each SRAM, onto its M4 supply bars (0.096 um every 0.768 um)
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - horizontal, over the whole core
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - vertical, the block's supply pins, fed by the chip's M8
+
+VDD and VSS straps of one layer run as a pair. The straps take 6% of the M5 and M6 tracks and
+11% of M7. The sheet resistances follow from the kit's RC table, which gives ohms per micron
+at the minimum width (19.3 ohm/um at 0.024 um on M5 is 0.463 ohm/sq), and the via resistances
+are the table's own.
+
+.. list-table:: Resistances assumed
+   :header-rows: 1
+
+   * - Layer or via
+     - Value
+   * - M1, M2
+     - 1.268, 0.832 ohm/sq, the two 0.018 um rails in parallel 27.9 ohm/um
+   * - M4, M5, M6, M7
+     - 0.487, 0.463, 0.380, 0.401 ohm/sq
+   * - V2, V3, V4, V5, V6
+     - 17.2, 17.2, 11.8, 11.8, 8.2 ohm per cut
+   * - V5 at an M5 and M6 crossing
+     - four cuts, 2.95 ohm
+   * - V6 at an M6 and M7 crossing
+     - eight cuts, 1.02 ohm
+
+Each level is taken as a strap with a uniform load, fed at both ends (drop i r L^2 / 8) or at
+one end (i r L^2 / 2), and the worst drops of the levels are added as if they lined up.
+
+.. list-table:: Drop on one rail (estimate)
+   :header-rows: 1
+
+   * - Level
+     - Drop
+     - Arithmetic
+   * - Rails between M5 straps
+     - 0.28 mV
+     - 2.72 uA/um x 27.9 ohm/um x 5.4^2 / 8
+   * - V2 to V4 stack at a rail
+     - 0.68 mV
+     - 14.7 uA x 46.2 ohm
+   * - M5 between M6 straps
+     - 1.53 mV
+     - 27.2 uA/um x 3.86 ohm/um x 10.8^2 / 8
+   * - V5
+     - 0.87 mV
+     - 0.294 mA x 2.95 ohm
+   * - M6 between M7 straps
+     - 1.05 mV
+     - 54.4 uA/um x 1.32 ohm/um x 10.8^2 / 8
+   * - V6
+     - 0.60 mV
+     - 0.587 mA x 1.02 ohm
+   * - M7 beyond the last M8 crossing
+     - 3.28 mV
+     - 54.4 uA/um x 0.737 ohm/um x 12.8^2 / 2
+   * - Total, logic
+     - 8.3 mV
+     - 66% of 12.6 mV
+
+Under an SRAM, the M4 bars and V4 add 0.18 mV, the M5 straps 1.37 mV and V5 0.78 mV, which with
+M6, V6 and M7 above makes 7.3 mV. An M7 segment between two crossings drops 2.0 mV, and the end
+segments dominate. The grid keeps the logic within 2% up to about 1.5 times the estimated
+current density, a logic power near 45 mW. If the measured power is higher, the M5 straps widen
+to 0.216 um first. The sign-off drop check, fed at the M8 crossings, replaces these figures.
+
+Scan
+----
+
+Full scan replaces every flop with a scan flop at the floorplan, except the flops of
+``mpe_reset_sync`` and ``mpe_sync``. These stay plain flops, so that shifting cannot reset a
+domain and no scan mux sits between synchronizer stages, and the reset pins control the reset
+synchronizers directly. There are 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), and a chain
+holds core or fabric flops, never both. The fabric side has about 600 flops and takes one
+chain. The other 15 take the core, which allows up to 18,000 core flops within 1,200 a chain.
+The chains are stitched by location after the first global placement. A full load of 1,200
+flops takes 12 us at 100 MHz. ``scan_en`` forces every SRAM chip enable low, so shifting does
+not write the memories, and it enables every clock gate.
+
+Modes and corners
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``fab_clk``
+     - ``scan_en``
+     - Checked
+   * - ``func``
+     - 909 ps
+     - 2.5 ns
+     - timed as an input
+     - setup at SS, hold at SS and FF
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - high
+     - setup at SS, hold at SS and FF
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with maximum RC
+at the slow corner, minimum RC at the fast one and 5% on-chip variation.
+
+Vt mix
+------
+
+Synthesis and placement use the LVT library (``_L`` cells). SLVT cells (``_SL``) enter only
+through timing repair on setup-critical paths, such as the interpolator loop, the SRAM read
+path and the lane multipliers, and never exceed 28% of the cells, the sensor head's leakage
+budget. RVT is not used. The share is counted over every placed standard cell, tap cells
+excluded, on the final netlist.
