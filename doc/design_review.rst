@@ -74,8 +74,11 @@ run that must show the fix.
      - At 8 lanes with the peak at lag 0, in lane 0 of a pass, the left neighbour from the
        previous pass is gone and the offset cannot be computed.
      - medium
-     - The fitter takes the lane results as one stream in lag order across passes.
-     - ``test=fit_edges``
+     - The fitter takes the lane results as one stream in lag order across passes. The
+       tie rule keeps the offset's denominator negative, so a zero denominator cannot occur
+       there, and the divider's zero case is the zero-sum line.
+     - ``test=fit_edges``: peaks in lane 0 and the last lane for every lane count from 6 to
+       12, at lags -32 and 31, a tie, and zero-sum lines
    * - DR-10
      - A signed Q10.16 centroid wraps for a line above bin 511.
      - medium

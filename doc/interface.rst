@@ -157,6 +157,7 @@ Accumulation is lossless in the operating range, in which consecutive in-range s
 most one bin apart (the magnitude of the increment at most ``2 ** BIN_SHIFT``). Every pair of
 consecutive valid in-range samples more than one bin apart sets ``STATUS.OVERSPEED``, unless a
 new interferometer word, or a write of ``ORIGIN`` or ``BIN_SHIFT``, took effect between them.
+The check runs whether or not ``CTRL.ACC_EN`` is set.
 Beyond the operating range, visits can be lost. A lost visit increments ``VISIT_DROPS`` and
 sets ``STATUS.VISIT_DROP``. When visits are lost is defined cycle by cycle in the section on
 accumulation timing below, so that the model and the block agree exactly.
@@ -227,8 +228,9 @@ wins a tie. With a = C[m* - 1], b = C[m*] and c = C[m* + 1], the parabolic offse
 
    offset = trunc((a - c) * 2 ** 15 / (a - 2b + c))    signed Q1.16, toward zero
 
-A peak at lag -32 or 31 gives offset zero and the ``EDGE`` flag. A zero denominator gives
-offset zero and the ``ZERO_DEN`` flag. The template is not cleared by any reset, and a fit
+A peak at lag -32 or 31 gives offset zero and the ``EDGE`` flag. Because the lowest lag wins a
+tie, a < b and c <= b, so the denominator is always negative and ``ZERO_DEN`` is always zero.
+The bit is kept in the result format. The template is not cleared by any reset, and a fit
 before a full template load gives an unspecified result.
 
 Fit latency
@@ -293,12 +295,15 @@ Commands
      - Writes template words from the given first word on. Each payload word carries one
        tap in bits 15:0, in tap order, four taps to a template word.
 
-Opcodes 5 to 7, and a ``WRITE`` or ``READ`` of an address that is not listed, give a response
-with the error bit and change nothing. A ``TEMPLATE`` whose words pass word 255 wraps to word 0.
+Opcodes 5 to 7, a ``WRITE`` or ``READ`` of an address that is not listed, and a ``WRITE`` of a
+read-only register give a response with the error bit and change nothing. Header bits that are
+given as zero are not checked. A ``TEMPLATE`` whose words pass word 255 wraps to word 0.
 
 A word without the start bit outside a packet is discarded and counts in ``FRAMING_ERRORS``.
 A word with the start bit inside a packet abandons that packet, counts in
-``FRAMING_ERRORS``, and starts a new one. An abandoned packet gets no response. An abandoned
+``FRAMING_ERRORS``, and starts a new one. An abandoned packet gets no response. A packet
+abandoned by a reset does not count, but words of it that arrive after the reset without a start
+bit count as any loose word. An abandoned
 ``TEMPLATE`` has written every template word whose four taps arrived, and no other.
 
 Commands are executed in order. A ``TEMPLATE`` waits for the end of a running fit before it
@@ -458,7 +463,9 @@ Pulse events
      - 47:0
      - Position of the last sample
 
-Events wait in a queue of four. An event that finds the queue full is dropped, increments
+Events wait in a queue of four. An entry is freed when the second word of its event enters the
+result queue, and is free for an event of the following cycle. An event that finds the queue
+full is dropped, increments
 ``EVENT_DROPS`` and sets ``STATUS.EVENT_DROP``.
 
 Result order
@@ -472,7 +479,7 @@ wait for room in the result queue and are never lost while the block is out of r
 Registers
 ---------
 
-Registers are reset by the core reset only.
+Registers are reset by the core reset only, and every register and counter is zero after it.
 
 .. list-table::
    :header-rows: 1
@@ -559,6 +566,10 @@ Registers are reset by the core reset only.
      - read, write clears
      - Discarded command words and abandoned packets, saturating
 
+``READ`` returns a register as it is in the cycle whose sample sequence number the response
+gives. A status flag that is set in the cycle of a write that clears it stays set, and a
+counter that counts in the cycle of a write that clears it reads one afterwards.
+
 Unused register bits read as zero. A write sets a register's listed bits from the low bits of
 the data. ``STATUS.FRAMING`` is set by every count in ``FRAMING_ERRORS``.
 
@@ -582,15 +593,18 @@ out of reset.
        packet path is reset too: both queues, the command parser and the result packetizer.
    * - ``fab_rst_n``
      - Resets the packet path only. Accumulation, configuration and a running fit go on. A
-       command packet in progress is abandoned. A fit result waits until the packet path
-       leaves reset. Events waiting in the event queue are lost with it, and pulse events
+       command packet in progress is abandoned. A fit result that has not started leaving
+       the fitter waits until the packet path leaves reset. Events waiting in the event queue are lost with it, and pulse events
        produced meanwhile are dropped and counted.
    * - both
      - As ``core_rst_n``.
 
 ``ifm_ready`` is low while the core logic is in reset. ``cmd_ready`` and ``res_valid`` are low
-while the packet path is in reset. A result packet that a reset cuts short is followed by a
-packet with the start bit, and a command packet that a reset cuts short leaves the parser
+while the packet path is in reset. A command that is complete but not yet executed when the
+packet path closes is abandoned, so every executed command gets its response unless the result
+queue is reset after it. A reset of the packet path loses the packets in the result queue and
+the rest of a fit result whose first word had left the fitter. A result packet that a reset
+cuts short is followed by a packet with the start bit, and a command packet that a reset cuts short leaves the parser
 discarding words until the next start bit. The trace stages have no reset and an ungated
 clock, so ``trace_out`` follows ``trace_in`` by two cycles through every reset.
 
