@@ -1,0 +1,25 @@
+include = "signoff/fluorite_mpe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/fluorite_mpe.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fluorite_mpe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fluorite_mpe_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after the first global placement"
