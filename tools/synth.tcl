@@ -1,4 +1,4 @@
-set files rtl/files.f
+set files build/rtl.f
 set out build/synth
 set parameters {}
 foreach {option value} $argv {

@@ -4,7 +4,7 @@ STA_TOOL = $(PNR)
 SIM = poppy
 EQUIV = eqcheck
 
-RTL_FILES = rtl/files.f
+RTL_FILES = build/rtl.f
 SYNTH_DIR = build/synth
 SYNTH_PARAMETERS ?=
 SYNTH_COMMAND = $(SYNTH) tools/synth.tcl -files $(RTL_FILES) -out $(SYNTH_DIR) \
