@@ -1,0 +1,113 @@
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+# design.json holds the one list of RTL files
+RTL_FILES := build/rtl.f
+$(shell mkdir -p build && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > build/rtl.f.new \
+	&& { cmp -s build/rtl.f.new build/rtl.f || mv build/rtl.f.new build/rtl.f; })
+
+FLOW_DIR ?= build/flow
+THREADS ?= 4
+NETLIST ?= $(SYNTH_DIR)/fluorite_mpe.v
+SDC ?= constraints/fluorite_mpe_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+STAGE := flow/stage.sh
+RUN_PNR := env BUILD_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(SDC) $(PNR) -threads $(THREADS) -exit
+RUN_PICTURE := env QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init
+SETUP := flow/settings.tcl flow/setup.tcl
+
+.PHONY: synth synth-run floorplan place check-place check-floorplan check-floorplan-negative \
+	picture cts route eco gds signoff cases bench lanes equiv equiv-place early ci
+
+# the synthesized netlist is built here only when the flow reads it from the synthesis folder
+ifeq ($(filter $(SYNTH_DIR)/%,$(NETLIST)),)
+NETLIST_STAGE :=
+else
+NETLIST_STAGE := synth
+endif
+
+synth:
+	@$(STAGE) synth $(FLOW_DIR) $(RTL_FILES) rtl tools/synth.tcl $(TOOLS_MK) $(SDC_FILES) @$(NETLIST) \
+		-- $(MAKE) --no-print-directory synth-run
+
+synth-run:
+	$(synth-recipe)
+
+floorplan: $(NETLIST_STAGE)
+	@$(STAGE) floorplan $(FLOW_DIR) $(NETLIST) $(SDC_FILES) $(SETUP) flow/floorplan.tcl flow/power_grid.tcl \
+		flow/scan_swap.tcl @$(FLOW_DIR)/2_floorplan.odb @$(FLOW_DIR)/2_floorplan.def \
+		-- $(RUN_PNR) flow/floorplan.tcl
+
+place: floorplan
+	@$(STAGE) place $(FLOW_DIR) $(FLOW_DIR)/floorplan.stamp $(SDC_FILES) $(SETUP) flow/place.tcl \
+		flow/scan_stitch.tcl flow/report_timing.tcl @$(FLOW_DIR)/3_place.odb @$(FLOW_DIR)/3_place.def \
+		@$(FLOW_DIR)/scan_chains.txt @$(FLOW_DIR)/3_place.v -- $(RUN_PNR) flow/place.tcl
+	@cat $(FLOW_DIR)/reports/place_summary.txt
+
+# checks of the placed design, also run in CI
+check-place: place
+	@STAGE=3_place $(RUN_PNR) flow/checks.tcl > $(FLOW_DIR)/logs/checks.log 2>&1 \
+		|| { grep -E "^FAIL|Error" $(FLOW_DIR)/logs/checks.log; exit 1; }
+	@grep "pass" $(FLOW_DIR)/logs/checks.log
+	@$(MAKE) --no-print-directory check-floorplan check-floorplan-negative
+
+check-floorplan:
+	@$(RUN_PNR) flow/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 \
+		|| { grep -E "^FAIL|Error" $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^floorplan:|targets met" $(FLOW_DIR)/logs/check_floorplan.log
+
+# The floorplan check must fail on a copy with one SRAM turned and one trace pin moved.
+check-floorplan-negative:
+	@mkdir -p $(FLOW_DIR)/damaged
+	@$(RUN_PNR) flow/damage.tcl > $(FLOW_DIR)/logs/damage.log 2>&1 \
+		|| { tail -5 $(FLOW_DIR)/logs/damage.log; exit 1; }
+	@if DATABASE=$(FLOW_DIR)/damaged/3_place.odb $(RUN_PNR) flow/check_floorplan.tcl \
+		> $(FLOW_DIR)/logs/check_damaged.log 2>&1; then \
+		echo "check_floorplan passed a damaged layout"; exit 1; fi
+	@grep -q "^FAIL SRAM orientations" $(FLOW_DIR)/logs/check_damaged.log \
+		&& grep -q "^FAIL pin trace_out" $(FLOW_DIR)/logs/check_damaged.log \
+		|| { echo "check_floorplan failed the damaged layout for the wrong reason"; \
+		     grep -E "^FAIL|Error" $(FLOW_DIR)/logs/check_damaged.log; exit 1; }
+	@echo "check_floorplan fails the damaged layout as it should"
+
+picture: place
+	@DEF=$(FLOW_DIR)/3_place.def PICTURE=$(abspath $(FLOW_DIR))/place.png $(RUN_PICTURE) flow/picture.tcl \
+		> $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	@test -s $(FLOW_DIR)/place.png && echo "picture in $(FLOW_DIR)/place.png"
+
+# later stages
+cts route eco gds signoff:
+	@echo "$@: stage not built yet (flow/clock.tcl, flow/route.tcl and flow/eco.tcl hold its settings)"
+	@exit 1
+
+# testbench runs in sign-off, with mutants
+SIGNOFF_CONFIG := signoff/fluorite_mpe.toml
+SIGNOFF_OUT ?= build/signoff
+
+cases:
+	python3 tests/cases/gen_cases.py
+	git diff --exit-code --stat tests/cases
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+
+# the correlation edge case on a build whose lane count does not divide 64
+lanes:
+	tests/lanes/run.sh build/lanes
+
+# synthesized and placed netlists against the RTL
+equiv: synth
+	$(equiv-recipe)
+
+equiv-place: place
+	$(MAKE) --no-print-directory equiv-placed-run EQUIV_PLACED_NETLIST=$(FLOW_DIR)/3_place.v
+
+equiv-placed-run:
+	$(equiv-placed-recipe)
+
+# constraints and taps on the placed layout
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
+
+ci: bench lanes check-place equiv equiv-place early picture

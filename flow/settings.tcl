@@ -1,0 +1,69 @@
+set design fluorite_mpe
+set platform $::env(FLOW_HOME)/platforms/asap7
+set threads 4
+
+# libraries
+set corner SS
+set vt_flavors {LVT SLVT}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDFL*}
+set sram_master fakeram_256x64
+set tap_master TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
+
+# floorplan
+set utilization 0.53
+set aspect_ratio 2.0
+# 2.16 um is the least common multiple of the row height and the M4 pitch, so the
+# south SRAM row stays on both grids
+set core_margin 2.16
+set macro_halo {1.08 1.08}
+set pin_channel 8.0
+set macro_grid 0.432
+set accumulator_gap_min 14.0
+
+# trace bus
+set trace_width 265
+set trace_pin_layer M6
+set trace_pin_pitch 0.128
+set trace_band_gap 2.16
+set trace_region_width 6.48
+set trace_region_centers {0.333 0.667}
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set packet_pin_span {0.20 0.66}
+set scan_pin_span {0.72 0.95}
+
+# power grid
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.5}
+set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
+set tap_distance 20
+
+# routing
+set min_routing_layer M1
+set max_routing_layer M7
+set signal_layers M2-M7
+set clock_layers M4-M7
+set global_route_adjustment 0.25
+
+# scan
+set scan_chain_count 16
+set scan_chain_max 1200
+set scan_keep_out_modules {mpe_reset_sync mpe_sync}
+# used when the netlist is flat, so the wrappers are known only by instance name
+set scan_keep_out_instances {*u_core_rst_core.* *u_fab_rst_core.* *u_fab_rst_fab.* *u_core_rst_fab.*
+  *u_wr_gray_sync.* *u_rd_gray_sync.*}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# placement
+set place_density 0.60
+set setup_target -45
+set interp_loop_register u_interp.loop_position
+set trace_instance u_trace
+
+# clock tree
+set clock_wire_layer M5
+set sram_clock_advance 60

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+set build $::env(BUILD_DIR)
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+
+# technology and cells
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach flavor $vt_flavors {
+  set tag [string map {LVT L SLVT SL RVT R} $flavor]
+  read_lef $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $lef_dir/$sram_master.lef
+
+# slow corner timing
+foreach flavor $vt_flavors {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+}
+read_liberty $lib_dir/$sram_master.lib
+
+proc load_stage {name} {
+  global build
+  read_db $build/$name.odb
+  read_sdc $::env(SDC)
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+  write_verilog $build/$name.v
+}
