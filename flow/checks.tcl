@@ -94,8 +94,47 @@ foreach net {VDD VSS} {
   }
 }
 
+# reset pins reach only the first stage of a reset synchronizer, so no register
+# sees a reset pin between clock edges
+foreach port {core_rst_n fab_rst_n} {
+  set reached [get_fanout -from [get_ports $port] -endpoints_only -flat]
+  if {[llength $reached] != 2} {
+    lappend failures "reset pin $port reaches [llength $reached] endpoints, not its two synchronizers"
+  }
+  foreach pin $reached {
+    set name [get_full_name $pin]
+    if {![regexp {^u_(core|fab)_rst_(core|fab)\.stage_n\[0\]\S*/D$} $name]} {
+      lappend failures "reset pin $port reaches $name"
+    }
+  }
+}
+
+# handshake outputs come only from registers of their own clock
+set clock_registers [dict create]
+foreach clock {core_clk fab_clk} {
+  foreach cell [all_registers -clock $clock] {
+    dict set clock_registers [get_full_name $cell] $clock
+  }
+}
+foreach {clock ports} {fab_clk {cmd_ready res_valid res_data[*]} core_clk {ifm_ready}} {
+  foreach port [get_ports $ports] {
+    set sources [get_fanin -to $port -startpoints_only -flat]
+    if {[llength $sources] == 0} {
+      lappend failures "output [get_full_name $port] has no source register"
+    }
+    foreach pin $sources {
+      set cell [get_cells -quiet -of_objects $pin]
+      set source [expr {$cell eq "" ? "" : [get_full_name $cell]}]
+      if {$source eq "" || ![dict exists $clock_registers $source] ||
+          [dict get $clock_registers $source] ne $clock} {
+        lappend failures "output [get_full_name $port] depends on [get_full_name $pin], not only on $clock registers"
+      }
+    }
+  }
+}
+
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} {
   error "$stage: [llength $failures] checks failed"
 }
-puts "$stage: constraints, endpoints, macros and supplies pass"
+puts "$stage: constraints, endpoints, macros, supplies, reset pins and handshake outputs pass"
