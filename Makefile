@@ -14,7 +14,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 STAGE := flow/stage.sh
 RUN_PNR := env BUILD_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(SDC) $(PNR) -threads $(THREADS) -exit
-RUN_PICTURE := env QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init
+RUN_PICTURE := klayout -zz -r
 SETUP := flow/settings.tcl flow/setup.tcl
 
 .PHONY: synth synth-run floorplan place check-place check-floorplan check-floorplan-negative \
@@ -72,7 +72,8 @@ check-floorplan-negative:
 	@echo "check_floorplan fails the damaged layout as it should"
 
 picture: place
-	@DEF=$(FLOW_DIR)/3_place.def PICTURE=$(abspath $(FLOW_DIR))/place.png $(RUN_PICTURE) flow/picture.tcl \
+	@rm -f $(FLOW_DIR)/place.png
+	@DEF=$(FLOW_DIR)/3_place.def PICTURE=$(abspath $(FLOW_DIR))/place.png $(RUN_PICTURE) flow/picture.py \
 		> $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	@test -s $(FLOW_DIR)/place.png && echo "picture in $(FLOW_DIR)/place.png"
 
