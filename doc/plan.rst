@@ -83,8 +83,11 @@ The floorplan, the lane row and the fit bound follow the chosen ``LANES``.
 Trial synthesis result
 ~~~~~~~~~~~~~~~~~~~~~~
 
-This table is filled in from the trial synthesis run record when that run is made. Until
-then the outline below is the one for 50,000 placed cells.
+Trial synthesis at 8, 10 and 12 lanes gave 32,597, 35,231 and 37,530 cells, about 1,225 a lane
+(run record "Trial synthesis and lane count"). A lane is about half the estimate, so even 12
+lanes fall short of 50,000 placed cells. ``LANES`` is set to 12, the largest accepted count, and
+the planned size is corrected to about 42,000 placed cells: 39,705 after placement, plus the
+clock trees and the hold buffers at the SRAM inputs. No logic is added to reach 50,000.
 
 .. list-table::
    :header-rows: 1
@@ -92,19 +95,24 @@ then the outline below is the one for 50,000 placed cells.
    * - Figure
      - Value
    * - ``LANES`` chosen
-     - pending trial synthesis
-   * - Logic cells by unit
-     - pending trial synthesis
+     - 12
+   * - Cells after synthesis
+     - 37,530, of which 10,394 flip-flops, 7.9% SLVT
    * - Cells of one lane
-     - pending trial synthesis
-   * - Placed cells after global placement
-     - pending trial synthesis
-   * - Cell area
-     - pending trial synthesis
+     - 1,225 (250 flip-flops)
+   * - Largest units
+     - lanes 14,700, fitter 5,845, accumulator 4,465, queues 2,830
+   * - Placed cells after detailed placement
+     - 39,705, 6,829 um2, 10.2% SLVT
    * - Die and core
-     - pending trial synthesis
-   * - Fit bound at that ``LANES``
-     - pending trial synthesis
+     - 220.32 x 110.16 um, core 216.00 x 105.84 um
+   * - Utilization
+     - 53.2% as sized, 58.0% placed with scan flops and repair
+   * - Fit bound at 12 lanes
+     - (6 + 1) x 1,024 + 84 = 7,252 cycles
+
+The outline below was derived for 50,000 placed cells. The built core follows the same rule
+from the synthesized cell area, so it is smaller.
 
 Floorplan
 ---------

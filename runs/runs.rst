@@ -1,0 +1,45 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at SS in the functional mode, with the
+constraints' 5% derates and 27 ps setup uncertainty. Until the clock tree exists, clocks are
+ideal and hold is not timed. Each run has a record below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - R1 trial synthesis, ``LANES`` 8, 10, 12
+     - 51ecbe5
+     - synthesis
+     - +3, +1, +1 (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 11,285 / 11,674 / 12,042 um2 cells and SRAMs
+   * - R2 first placement, ``LANES`` 12
+     - 51ecbe5
+     - detailed placement
+     - +57.5
+     - 0
+     - not timed
+     - not run
+     - not run
+     - core 22,861 um2, cells 6,829 um2, 58.0%
+
+Records
+-------
+
+.. toctree::
+
+   r1_trial_synthesis
+   r2_first_placement
