@@ -77,9 +77,20 @@ picture: place
 		> $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	@test -s $(FLOW_DIR)/place.png && echo "picture in $(FLOW_DIR)/place.png"
 
-# later stages
-cts route eco gds signoff:
-	@echo "$@: stage not built yet (flow/clock.tcl, flow/route.tcl and flow/eco.tcl hold its settings)"
+# clock trees and hold repair, with the trees measured at each corner
+LATER := $(SETUP) flow/corners.tcl flow/report_timing.tcl flow/report_clocks.tcl
+REPORT_CLOCKS = for corner in ss ff; do STAGE=$(1) TIMING_CORNERS=$$corner $(RUN_PNR) flow/report_clocks.tcl \
+	> $(FLOW_DIR)/logs/clocks_$(1)_$$corner.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/clocks_$(1)_$$corner.log; exit 1; }; done
+
+cts: place
+	@$(STAGE) cts $(FLOW_DIR) $(FLOW_DIR)/place.stamp $(SDC_FILES) $(LATER) flow/clock.tcl \
+		@$(FLOW_DIR)/4_cts.odb @$(FLOW_DIR)/4_cts.def @$(FLOW_DIR)/4_cts.v -- $(RUN_PNR) flow/clock.tcl
+	@$(call REPORT_CLOCKS,4_cts)
+	@cat $(FLOW_DIR)/reports/cts_summary.txt $(FLOW_DIR)/reports/4_cts_clocks_ss.txt $(FLOW_DIR)/reports/4_cts_clocks_ff.txt \
+		| grep -v "^$$\|^Clock\|^---\|^Latency\|^ *[0-9.-]* *source"
+
+eco signoff:
+	@echo "$@: stage not built yet"
 	@exit 1
 
 # testbench runs in sign-off, with mutants
@@ -91,7 +102,7 @@ cases:
 	git diff --exit-code --stat tests/cases
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 # the correlation edge case on a build whose lane count does not divide 64
 lanes:

@@ -115,14 +115,18 @@ run that must show the fix.
        outputs a cycle before others, and the mix can write a wrong configuration.
      - high
      - Assertion is synchronized in each domain, as release is.
-     - ``test=fab_reset``, with the configuration read back after each reset
+     - ``test=fab_reset``, with the configuration read back after each reset; the placed
+       layout's checks (``make check-place``): each reset pin reaches only the first stage of
+       its two synchronizers
    * - DR-16
      - A core reset alone drops ``cmd_ready`` and ``res_valid`` asynchronously to the running
        sensor controller, and ``ifm_ready`` to the interferometer.
      - high
      - With synchronized assertion every port changes only at an edge of its own clock, and
        the ports close before the logic behind them is reset.
-     - ``test=core_reset``, ``test=both_resets``
+     - ``test=core_reset``, ``test=both_resets``; the placed layout's checks: ``cmd_ready``,
+       ``res_valid`` and ``res_data`` come only from fabric-clock registers, ``ifm_ready`` only
+       from core-clock registers
    * - DR-17
      - When a reset of one side cuts a packet, the other side loses the packet boundaries.
      - high
@@ -135,5 +139,5 @@ run that must show the fix.
      - high
      - Reads take priority, and a colliding write waits in a write buffer of four entries with
        forwarding.
-     - ``test=workload`` and ``test=random``, with reload jumps at one bin a sample and no
-       visit lost
+     - ``test=turnaround``, with repeated reload jumps at one bin a sample, and
+       ``VISIT_DROPS`` read back as zero

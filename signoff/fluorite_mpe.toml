@@ -23,3 +23,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after the first global placement"
+
+# Saturation of a bin takes at least 2^20 samples in one bin (the count) or 2^31 (the sum),
+# and a run ends at 1,048,575 samples; no testbench run is that long.
+[[coverage.exclude]]
+module = "mpe_binacc"
+text = ["record = run_full ?", "write_sum = sum_over ?", "write_count = count_over ?"]
+reason = "saturation and full runs need over a million samples in one bin, beyond any short run"
