@@ -307,7 +307,8 @@ module fluorite_mpe_tb;
 
   // command driver
   int cmd_gap_chance;
-  longint unsigned last_swap_cycle;
+  longint unsigned swap_cycles [256];
+  int swaps_sent;
   int unsigned last_issue_count;
 
   // The caller is SKEW after a fabric edge, or anywhere for the first word of a run of
@@ -338,8 +339,10 @@ module fluorite_mpe_tb;
     end
     if (sent && word[31]) begin
       last_issue_count = sample_count;
-      if (word[30:28] == 3'd3)
-        last_swap_cycle = core_cycles;
+      if (word[30:28] == 3'd3) begin
+        swap_cycles[swaps_sent % 256] = core_cycles;
+        swaps_sent++;
+      end
     end
     if (sent && verbose)
       $display("%0t command word %h", $realtime, word);
@@ -545,6 +548,7 @@ module fluorite_mpe_tb;
 
   task automatic target(input int length, input int base, input int table_address);
     int wanted;
+    int last_wanted;
     int slot;
     if (!landing_known) begin
       while (int'(sample_count) < base)
@@ -555,6 +559,14 @@ module fluorite_mpe_tb;
     for (int phase = 1; phase < 16; phase++)
       if (wanted == 0 && (phases_required & (1 << phase)) && !(phases_covered & (1 << phase)))
         wanted = phase;
+    last_wanted = length;
+    if (table_address != 0 && wanted != 0)
+      for (int k = 0; k < length; k++)
+        if (exp_mem[table_address + k] == wanted)
+          last_wanted = k;
+
+    // A slot that no fabric edge reaches is passed over, and the command lands in the
+    // window anyway, so that a later attempt can try another alignment.
     forever begin
       @(posedge fab_clk);
       slot = int'(sample_count) + core_edges_before($realtime + 5.0) + landing_delay - base;
@@ -563,7 +575,7 @@ module fluorite_mpe_tb;
       if (slot >= 0 && slot < length && table_address != 0 && wanted != 0
           && exp_mem[table_address + slot] == wanted)
         return;
-      if (slot >= length)
+      if (slot > last_wanted || slot >= length)
         return;
     end
   endtask
@@ -703,11 +715,16 @@ module fluorite_mpe_tb;
       fail("the fabric reset sweep missed one side of the crossing");
   endtask
 
-  // figures
-  task automatic figure(input int which, input int bound);
+  // figures; a fit figure is taken for the swap and fit that lie the given count back
+  task automatic figure(input int which, input int bound, input int back);
     if (which == 1) begin
       longint fit_cycles;
-      fit_cycles = longint'(fit_first_cycle[(fits_received - 1) % 256]) - longint'(last_swap_cycle);
+      if (fits_received <= back || swaps_sent <= back) begin
+        fail($sformatf("no fit %0d back for fit_cycles", back));
+        return;
+      end
+      fit_cycles = longint'(fit_first_cycle[(fits_received - 1 - back) % 256])
+                   - longint'(swap_cycles[(swaps_sent - 1 - back) % 256]);
       $display("FIGURE fit_cycles %0d", fit_cycles);
       if (fit_cycles > bound)
         fail($sformatf("fit_cycles %0d above %0d", fit_cycles, bound));
@@ -779,7 +796,7 @@ module fluorite_mpe_tb;
     burst_first_cycle = 0;
     burst_last_cycle = 0;
     cmd_gap_chance = 0;
-    last_swap_cycle = 0;
+    swaps_sent = 0;
     last_issue_count = 0;
     fits_received = 0;
     in_packet = 1'b0;
@@ -900,7 +917,7 @@ module fluorite_mpe_tb;
           if ((phases_covered & a) != a)
             fail($sformatf("landing phases covered %b, required %b", phases_covered, a));
         end
-        OP_FIGURE: figure(a, b);
+        OP_FIGURE: figure(a, b, c);
         OP_SWEEP: sweep(a, b);
         OP_QUIET: check_quiet(b);
         OP_CMD_GAPS: cmd_gap_chance = a;
