@@ -18,7 +18,7 @@ RUN_PICTURE := klayout -zz -r
 SETUP := flow/settings.tcl flow/setup.tcl
 
 .PHONY: synth synth-run floorplan place check-place check-floorplan check-floorplan-negative \
-	picture cts route eco gds signoff cases bench lanes equiv equiv-place early ci
+	picture cts route eco gds final signoff-layout signoff cases bench lanes equiv equiv-place early ci
 
 # the synthesized netlist is built here only when the flow reads it from the synthesis folder
 ifeq ($(filter $(SYNTH_DIR)/%,$(NETLIST)),)
@@ -88,6 +88,27 @@ cts: place
 	@$(call REPORT_CLOCKS,4_cts)
 	@cat $(FLOW_DIR)/reports/cts_summary.txt $(FLOW_DIR)/reports/4_cts_clocks_ss.txt $(FLOW_DIR)/reports/4_cts_clocks_ff.txt \
 		| grep -v "^$$\|^Clock\|^---\|^Latency\|^ *[0-9.-]* *source"
+
+# routing, fill and timing on extracted wires
+route: cts
+	@$(STAGE) route $(FLOW_DIR) $(FLOW_DIR)/cts.stamp $(SDC_FILES) $(LATER) flow/route.tcl \
+		@$(FLOW_DIR)/5_route.odb @$(FLOW_DIR)/5_route.def @$(FLOW_DIR)/5_route.v -- $(RUN_PNR) flow/route.tcl
+	@$(call REPORT_CLOCKS,5_route)
+	@cat $(FLOW_DIR)/reports/route_summary.txt
+	@grep -h "clock_pin_slew\|latency_m" $(FLOW_DIR)/reports/5_route_clocks_ss.txt $(FLOW_DIR)/reports/5_route_clocks_ff.txt
+
+# final database and the merged GDS
+gds final: route
+	@$(STAGE) final $(FLOW_DIR) $(FLOW_DIR)/route.stamp $(SETUP) flow/final.tcl flow/final_gds.py \
+		@$(FLOW_DIR)/final.odb @$(FLOW_DIR)/final.def @$(FLOW_DIR)/final.v @$(FLOW_DIR)/final.gds \
+		-- sh -c '$(RUN_PNR) flow/final.tcl && DEF=$(FLOW_DIR)/final.def GDS=$(FLOW_DIR)/final.gds \
+		PLATFORM=$(FLOW_HOME)/platforms/asap7 $(RUN_PICTURE) flow/final_gds.py'
+	@ls -l $(FLOW_DIR)/final.gds
+
+# sign-off of the routed layout, without the testbench
+SIGNOFF_LAYOUT := slack,electrical,clocks,placement,routing,antenna
+signoff-layout: gds
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT)/layout
 
 eco signoff:
 	@echo "$@: stage not built yet"

@@ -106,7 +106,7 @@ foreach {left right} $bank_b {
   lappend pin_channels [expr {$x + $sram_width}]
   set x [expr {$x + $pair_width + $pair_gap}]
 }
-set template_x [expr {floor(($core_right - $sram_width) * $dbu) / $dbu}]
+set template_x [expr {round(($core_right - $sram_width) * $dbu) / double($dbu)}]
 place_sram $template $template_x R0
 lappend pin_channels [expr {$template_x - $channel}]
 set sram_top [expr {$core_y + $sram_height}]
@@ -162,8 +162,10 @@ foreach stage {0 1} fraction $trace_region_centers {
 set pin_layer [[ord::get_db_tech] findLayer $trace_pin_layer]
 set pin_depth 0.2
 set pin_thick [expr {[$pin_layer getWidth] / double($dbu)}]
+# The pins sit on the M6 tracks, or the router jogs off the grid at every one of them.
+set track_offset [expr {[lindex [[$block findTrackGrid $pin_layer] getGridY] 0] / double($dbu)}]
 for {set i 0} {$i < $trace_width} {incr i} {
-  set y [expr {$trace_bottom + ($i + 0.5) * $trace_pin_pitch}]
+  set y [expr {$trace_bottom + $track_offset + ($i + 0.5) * $trace_pin_pitch}]
   place_pin -pin_name "trace_in\[$i\]" -layer $trace_pin_layer -location [list [expr {$pin_depth / 2}] $y] \
     -pin_size [list $pin_depth $pin_thick]
   place_pin -pin_name "trace_out\[$i\]" -layer $trace_pin_layer \

@@ -67,3 +67,24 @@ set trace_instance u_trace
 # clock tree
 set clock_wire_layer M5
 set sram_clock_advance 60
+set timing_corners {ss ff}
+set clock_max_skew 30
+set sram_clock_cost_per_um 0.3
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_buffer_delay 60
+set cts_setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing
+set layer_adjustments {}
+set route_setup_margin 5
+set bottom_routing_layer M2
+set route_time_limit 2400
+set fill_cells {}
+foreach tag {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}

@@ -35,6 +35,15 @@ ideal and hold is not timed. Each run has a record below the table.
      - not run
      - not run
      - core 22,861 um2, cells 6,829 um2, 58.0%
+   * - R3 clock trees and routing, ``LANES`` 12
+     - 66d73e7 and working tree
+     - detailed route, fill, GDS
+     - +33.1
+     - 0
+     - +14.9 SS, +5.9 FF
+     - 0
+     - 0
+     - core 23,093 um2, 43,141 cells, 60,784 fill
 
 Records
 -------
@@ -43,3 +52,4 @@ Records
 
    r1_trial_synthesis
    r2_first_placement
+   r3_clock_trees_and_routing
