@@ -26,9 +26,8 @@ module mpe_binacc (
     integer i;
     integer j;
 
-    // A visit record is {bank, bin[9:0], sum[32:0], count[19:0]}, and its key
-    // {bank, bin} also names the memory in bits 2:0. A profile word is
-    // {sum[43:0], count[19:0]}.
+    // A visit record is {bank, bin[9:0], sum[32:0], count[19:0]} and lives in
+    // memory {bank, bin[1:0]}. A profile word is {sum[43:0], count[19:0]}.
 
     // run merge
     reg        run_open;
@@ -161,9 +160,10 @@ module mpe_binacc (
         end
     end
 
-    wire head_at_add = add_valid & (add_record[63:53] == head_key);
-    wire head_at_write = write_valid & (write_key == head_key);
-    wire head_pending = head_at_write | |head_in_buffer;
+    wire [10:0] add_key = add_record[63:53];
+    wire        head_at_add = add_valid & (add_key == head_key);
+    wire        head_at_write = write_valid & (write_key == head_key);
+    wire        head_pending = head_at_write | |head_in_buffer;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -199,7 +199,7 @@ module mpe_binacc (
             write_valid <= add_valid;
             st_bin_sat <= write_valid & (sum_over | count_over);
         end
-        write_key <= add_record[63:53];
+        write_key <= add_key;
         write_sum_raw <= sum_raw;
         write_count_raw <= count_raw;
     end
@@ -207,14 +207,9 @@ module mpe_binacc (
     // write step
     reg [3:0] write_hit;
 
-    always @(*) begin
-        for (i = 0; i < 4; i = i + 1) begin
-            write_hit[i] = write_valid & buffer_valid[i] & (buffer_key[11*i +: 11] == write_key);
-        end
-    end
-
-    wire       write_conflict = write_valid & ~|write_hit & read & (write_memory == head_memory);
-    wire       write_direct = write_valid & ~|write_hit & ~(read & (write_memory == head_memory));
+    wire       write_blocked = read & (write_memory == head_memory);
+    wire       write_conflict = write_valid & ~|write_hit & write_blocked;
+    wire       write_direct = write_valid & ~|write_hit & ~write_blocked;
     wire [3:0] first_free = ~buffer_valid & {buffer_valid[2:0], 1'b1} & {buffer_valid[1:0], 2'b11} & {buffer_valid[0], 3'b111};
     wire [3:0] allocate = {4{write_conflict}} & first_free;
 
@@ -250,13 +245,25 @@ module mpe_binacc (
         end
     end
 
+    // The write step's hit is found a cycle ahead, from the buffer as this
+    // cycle leaves it, to keep the key compare off the memory request paths.
+    reg [3:0] hit_ahead;
+
+    always @(*) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            hit_ahead[i] = add_valid & ((allocate[i] & (write_key == add_key)) | (buffer_valid[i] & ~retire[i] & (buffer_key[11*i +: 11] == add_key)));
+        end
+    end
+
     // write buffer
     // buffer_older[4i + j] is set when entry j was taken before entry i.
     always @(posedge clk) begin
         if (rst) begin
             buffer_valid <= 4'd0;
             buffer_older <= 16'd0;
+            write_hit <= 4'd0;
         end else begin
+            write_hit <= hit_ahead;
             buffer_valid <= (buffer_valid & ~retire) | allocate;
             for (i = 0; i < 4; i = i + 1) begin
                 for (j = 0; j < 4; j = j + 1) begin
@@ -311,7 +318,7 @@ module mpe_binacc (
 
     wire [1:0] take_pending = {2{take}} & {sample_bank, ~sample_bank};
     wire [1:0] run_pending = {2{run_open}} & {run_key[10], ~run_key[10]};
-    wire [1:0] add_pending = {2{add_valid}} & {add_record[63], ~add_record[63]};
+    wire [1:0] add_pending = {2{add_valid}} & {add_key[10], ~add_key[10]};
     wire [1:0] write_pending = {2{write_valid}} & {write_key[10], ~write_key[10]};
 
     assign acc_pending = sample_pending | take_pending | run_pending | queue_pending | add_pending | write_pending | buffer_pending;
