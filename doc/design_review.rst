@@ -23,7 +23,9 @@ run that must show the fix.
      - high
      - None in the memories, since a single-port bank cannot read and write two bins of one
        SRAM in a cycle. The operating range (at most one bin a sample) is stated, in which
-       accumulation is lossless. Beyond it, losses are counted and ``OVERSPEED`` is set.
+       accumulation is lossless. Beyond it, losses are counted and ``OVERSPEED`` is set. The
+       write buffer of DR-18 also absorbs the collisions at 2 and 3 bins a sample, so visits
+       are lost from 4 bins a sample on.
      - ``test=workload`` (``samples_per_kcycle`` = 1,000), ``test=overspeed`` at 2 and 4 bins a
        sample
    * - DR-2
