@@ -43,3 +43,14 @@ cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed/in/
 sed 's/^control_rule: off$$/&\nconstants: {scan_en: 0}/' $(SYNTH_DIR)/equiv.yaml > $(EQUIV_DIR)/placed/job.yaml
 cd $(EQUIV_DIR)/placed && $(EQUIV_COMMAND) > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; exit $$status
 endef
+
+# four-state simulation of SIM_TOP from the RTL and SIM_FILES, log in SIM_LOG
+SIM_TOP ?=
+SIM_FILES ?=
+SIM_PARAMETERS ?=
+SIM_LOG ?= /dev/null
+SIM_TIMEOUT ?= 120
+define sim-recipe
+timeout $(SIM_TIMEOUT) $(SIM) sim --top $(SIM_TOP) --threads 1 $(foreach parameter,$(SIM_PARAMETERS),-G $(parameter)) \
+	-f $(RTL_FILES) $(SIM_FILES) > $(SIM_LOG) 2>&1
+endef
