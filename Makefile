@@ -18,7 +18,8 @@ RUN_PICTURE := klayout -zz -r
 SETUP := flow/settings.tcl flow/setup.tcl
 
 .PHONY: synth synth-run floorplan place check-place check-floorplan check-floorplan-negative \
-	picture cts route eco gds final signoff-layout signoff cases bench lanes equiv equiv-place early ci
+	picture cts route eco gds final signoff-layout signoff cases bench lanes equiv equiv-place early ci \
+	own-checks own-checks-negative $(OWN_CHECKS) $(addsuffix -negative,$(OWN_CHECKS))
 
 # the synthesized netlist is built here only when the flow reads it from the synthesis folder
 ifeq ($(filter $(SYNTH_DIR)/%,$(NETLIST)),)
@@ -110,9 +111,23 @@ SIGNOFF_LAYOUT := slack,electrical,clocks,placement,routing,antenna
 signoff-layout: gds
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT)/layout
 
-eco signoff:
+eco:
 	@echo "$@: stage not built yet"
 	@exit 1
+
+# The whole sign-off on a fresh GDS, then the project's own checks where a target for them
+# exists. The verdict's exit status is kept in a file, so that the own checks still run after
+# a FAIL and the target fails afterwards.
+signoff: gds
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
+	@if $(MAKE) --no-print-directory -pRrq : 2>/dev/null | grep -q '^own-checks:'; then \
+		$(MAKE) --no-print-directory own-checks; \
+	else \
+		echo "signoff: no own-checks target"; \
+	fi
+	@status=$$(cat $(SIGNOFF_OUT)/full.status); test "$$status" = 0 \
+		|| { echo "signoff: the sign-off run ended with status $$status"; exit 1; }
 
 # testbench runs in sign-off, with mutants
 SIGNOFF_CONFIG := signoff/fluorite_mpe.toml
@@ -144,3 +159,135 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
 
 ci: bench lanes check-place equiv equiv-place early picture
+
+# own checks of the final layout, netlist and RTL, a verdict line each in build/own
+OWN_DIR := build/own
+OWN_CHECKS := scan-shift reset-x interp-slack vt-mix utilization clocks trace-latency
+RUN_OWN_PNR := env BUILD_DIR=$(FLOW_DIR) SDC=$(SDC) timeout 600 $(PNR) -threads $(THREADS) -exit
+
+# A check passes only with exit 0 and a pass verdict. One that leaves no verdict fails.
+define own-check
+@mkdir -p $(dir $(OWN_DIR)/$(1))
+@rm -f $(OWN_DIR)/$(1).txt
+@$(2) > $(OWN_DIR)/$(1).log 2>&1; status=$$?; \
+	test -s $(OWN_DIR)/$(1).txt || echo "$(notdir $(1)): FAIL, no verdict (exit $$status), log in $(OWN_DIR)/$(1).log" \
+	> $(OWN_DIR)/$(1).txt; \
+	cat $(OWN_DIR)/$(1).txt; test $$status = 0 && grep -q "^$(notdir $(1)): pass" $(OWN_DIR)/$(1).txt
+endef
+
+# a check must fail on its bad input, and for the reason expected
+define own-negative
+@if $(MAKE) --no-print-directory $(1) > /dev/null 2>&1; then \
+	echo "$(1): the check passed a bad input"; exit 1; fi
+@grep -q "$(2)" $(OWN_DIR)/negative/$(1:-negative=).txt \
+	|| { echo "$(1): failed for another reason"; cat $(OWN_DIR)/negative/$(1:-negative=).txt; exit 1; }
+@echo "$(1) fails as it should: $$(cat $(OWN_DIR)/negative/$(1:-negative=).txt)"
+endef
+
+own-checks:
+	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+		test $$failed = 0 && echo "own checks: all pass" || { echo "own checks: some fail"; exit 1; }
+
+own-checks-negative:
+	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check-expect-fail || failed=1; done; \
+		exit $$failed
+
+$(OWN_DIR)/final.spef: $(FLOW_DIR)/final.odb flow/extract.tcl
+	@mkdir -p $(OWN_DIR)
+	@env DATABASE=$< SPEF=$@.new timeout 300 $(PNR) -threads $(THREADS) -exit flow/extract.tcl \
+		> $(OWN_DIR)/extract.log 2>&1 || { tail -5 $(OWN_DIR)/extract.log; exit 1; }
+	@mv $@.new $@
+
+SCAN_SHIFT = timeout 900 python3 tests/own/scan_shift.py $(FLOW_DIR)/final.v $(1) $(OWN_DIR)/scan_shift $(OWN_DIR)/$(2).txt
+scan-shift:
+	$(call own-check,scan-shift,$(call SCAN_SHIFT,$(FLOW_DIR)/scan_chains.txt,scan-shift))
+
+# the fifth and sixth flops of chain 0 swapped
+scan-shift-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	@sed '6{h;d};7G' $(FLOW_DIR)/scan_chains.txt > $(OWN_DIR)/negative/scan_chains.txt
+	$(call own-check,negative/scan-shift,$(call SCAN_SHIFT,$(OWN_DIR)/negative/scan_chains.txt,negative/scan-shift))
+
+scan-shift-expect-fail:
+	$(call own-negative,scan-shift-negative,flop readings out of place)
+
+RESET_X_FILES := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v tests/own/reset_x_tb.sv
+reset-x reset-x-negative: SIM_TOP = reset_x_tb
+reset-x reset-x-negative: SIM_FILES = $(RESET_X_FILES)
+reset-x: SIM_LOG = $(OWN_DIR)/reset-x.sim.log
+reset-x:
+	$(call own-check,reset-x,{ $(sim-recipe) && grep "^reset-x:" $(SIM_LOG) | tail -1 > $(OWN_DIR)/reset-x.txt; })
+
+# checking from the second core edge, before the reset has acted
+reset-x-negative: SIM_LOG = $(OWN_DIR)/negative/reset-x.sim.log
+reset-x-negative: SIM_PARAMETERS = SETTLE_CORE=2
+reset-x-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	$(call own-check,negative/reset-x,{ $(sim-recipe) && grep "^reset-x:" $(SIM_LOG) | tail -1 > $(OWN_DIR)/negative/reset-x.txt; })
+
+reset-x-expect-fail:
+	$(call own-negative,reset-x-negative,samples unknown)
+
+INTERP_SLACK = env DATABASE=$(FLOW_DIR)/final.odb SPEF=$(OWN_DIR)/final.spef TIMING_CORNERS="ss tt ff" REPORTS=$(1) \
+	VERDICT=$(1)/interp-slack.txt $(2) $(RUN_OWN_PNR) flow/interp_slack.tcl
+interp-slack: $(OWN_DIR)/final.spef
+	$(call own-check,interp-slack,$(call INTERP_SLACK,$(OWN_DIR)))
+
+# a loop that must keep a nanosecond of slack
+interp-slack-negative: $(OWN_DIR)/final.spef
+	$(call own-check,negative/interp-slack,$(call INTERP_SLACK,$(OWN_DIR)/negative,SLACK_MIN=1000))
+
+interp-slack-expect-fail:
+	$(call own-negative,interp-slack-negative,below 1000 ps)
+
+vt-mix:
+	$(call own-check,vt-mix,python3 flow/vt_mix.py $(FLOW_DIR)/final.v $(OWN_DIR)/vt-mix.txt)
+
+# at most 5% SLVT
+vt-mix-negative:
+	$(call own-check,negative/vt-mix,python3 flow/vt_mix.py $(FLOW_DIR)/final.v $(OWN_DIR)/negative/vt-mix.txt 5)
+
+vt-mix-expect-fail:
+	$(call own-negative,vt-mix-negative,limit 5%)
+
+UTILIZATION = env DATABASE=$(FLOW_DIR)/final.odb VERDICT=$(1) $(2) $(RUN_OWN_PNR) flow/utilization.tcl
+utilization:
+	$(call own-check,utilization,$(call UTILIZATION,$(OWN_DIR)/utilization.txt))
+
+# at most 55% placed
+utilization-negative:
+	$(call own-check,negative/utilization,$(call UTILIZATION,$(OWN_DIR)/negative/utilization.txt,UTILIZATION_MAX=55))
+
+utilization-expect-fail:
+	$(call own-negative,utilization-negative,placed utilization above 55.0%)
+
+# the flow's clock report, on the final database with the own extraction
+clocks: $(OWN_DIR)/final.spef
+	@mkdir -p $(OWN_DIR)/clocks
+	@ln -sf $(abspath $(FLOW_DIR)/final.odb) $(OWN_DIR)/clocks/final.odb
+	@ln -sf $(abspath $(OWN_DIR)/final.spef) $(OWN_DIR)/clocks/final.spef
+	@rm -f $(OWN_DIR)/clocks/reports/final_clocks_*.txt
+	$(call own-check,clocks,{ for corner in ss ff; do env BUILD_DIR=$(OWN_DIR)/clocks STAGE=final TIMING_CORNERS=$$corner \
+		SDC=$(SDC) timeout 300 $(PNR) -threads $(THREADS) -exit flow/report_clocks.tcl || exit 1; done; \
+		python3 flow/clocks.py $(OWN_DIR)/clocks/reports $(OWN_DIR)/clocks.txt; })
+
+# a skew limit of 10 ps, on the reports of the last run
+clocks-negative:
+	$(call own-check,negative/clocks,env CLOCK_SKEW_MAX=10 python3 flow/clocks.py $(OWN_DIR)/clocks/reports \
+		$(OWN_DIR)/negative/clocks.txt)
+
+clocks-expect-fail:
+	$(call own-negative,clocks-negative,over 10)
+
+trace-latency:
+	$(call own-check,trace-latency,python3 flow/trace_latency.py $(FLOW_DIR)/final.v $(OWN_DIR)/trace-latency.txt)
+
+# a copy of the netlist with the second stage of trace bit 7 turned into an inverter
+trace-latency-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	@python3 flow/damage_trace.py $(FLOW_DIR)/final.v $(OWN_DIR)/negative/final.v > $(OWN_DIR)/negative/damage_trace.log
+	$(call own-check,negative/trace-latency,python3 flow/trace_latency.py $(OWN_DIR)/negative/final.v \
+		$(OWN_DIR)/negative/trace-latency.txt)
+
+trace-latency-expect-fail:
+	$(call own-negative,trace-latency-negative,trace bit 7)

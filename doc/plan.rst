@@ -111,6 +111,10 @@ clock trees and the hold buffers at the SRAM inputs. No logic is added to reach 
    * - Fit bound at 12 lanes
      - (6 + 1) x 1,024 + 84 = 7,252 cycles
 
+The placed utilization is held to at most 59.2%, the 58.0% of the first placement with the
+cell area grown to the corrected 42,000 cells, so that the clock trees and hold buffers find
+room.
+
 The outline below was derived for 50,000 placed cells. The built core follows the same rule
 from the synthesized cell area, so it is smaller.
 
@@ -524,6 +528,43 @@ The fabric tree is built from the ``fab_clk`` pin on the north edge. It serves o
 fabric side of the two queues and their synchronizers, along the north edge, about 600 flops
 (the command queue's 512 storage flops and the pointer and output logic).
 
+Tree limits
+~~~~~~~~~~~
+
+The built trees are held to the limits below on the final layout, with extracted wires, at SS
+and FF. Skew is the spread of the clock arrival over the registers of one clock, with the SRAM
+clock pins and the clock gates left out because they are taken early on purpose. Insertion
+delay is the latest arrival at a register. The SRAM clock advance is the mean register arrival
+less the mean SRAM arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock
+     - SS
+     - FF
+   * - Skew
+     - ``core_clk``, ``fab_clk``
+     - at most 30 ps
+     - at most 30 ps
+   * - Insertion delay
+     - ``core_clk``, ``fab_clk``
+     - at most 340 ps
+     - at most 340 ps
+   * - SRAM clock advance
+     - ``core_clk``
+     - 40 to 80 ps
+     - 24 to 48 ps
+
+The skew limit is the target that the trees are built to. The core insertion delay
+is bounded by the second trace stage (section Ports). The fabric tree is held to the same
+340 ps, because its port budgets of 1,425 ps leave far more and a longer tree would point to a
+fault in the build. The SRAM advance at SS keeps the 60 ps taken above within 20 ps, which
+holds the register-to-SRAM paths above 750 ps and the read data at least 40 ps early. At FF
+the same window is scaled by 0.6, the ratio of the FF to the SS latency, and its upper end
+bounds the advance that hold repair at the SRAM inputs must cover.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -763,5 +804,5 @@ Vt mix
 Synthesis and placement use the LVT library (``_L`` cells). SLVT cells (``_SL``) enter only
 through timing repair on setup-critical paths, such as the interpolator loop, the SRAM read
 path and the lane multipliers, and never exceed 28% of the cells, the sensor head's leakage
-budget. RVT is not used. The share is counted over every placed standard cell, tap cells
-excluded, on the final netlist.
+budget. RVT is not used. The share is counted over every placed standard cell on the final
+netlist, with tap, fill and decap cells left out, since they carry no logic and would dilute it.
