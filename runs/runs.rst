@@ -44,6 +44,15 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0
      - core 23,093 um2, 43,141 cells, 60,784 fill
+   * - R4 first sign-off, ``LANES`` 12
+     - 1b0530b and working tree
+     - whole sign-off, OPEN
+     - +54.9
+     - 0
+     - +18.7 SS, +3.2 FF
+     - not reported
+     - 0
+     - core 23,093 um2, 43,428 cells, 58.7%
 
 Records
 -------
@@ -53,3 +62,4 @@ Records
    r1_trial_synthesis
    r2_first_placement
    r3_clock_trees_and_routing
+   r4_first_signoff
