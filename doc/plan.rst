@@ -806,3 +806,11 @@ through timing repair on setup-critical paths, such as the interpolator loop, th
 path and the lane multipliers, and never exceed 28% of the cells, the sensor head's leakage
 budget. RVT is not used. The share is counted over every placed standard cell on the final
 netlist, with tap, fill and decap cells left out, since they carry no logic and would dilute it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9ad85de. The first whole sign-off run on the routed design found
+no fault in it, and coverage and mutants are in CI from that commit on. Any later change to
+``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, named in
+its commit and in the run table.
