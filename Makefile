@@ -18,7 +18,7 @@ RUN_PICTURE := klayout -zz -r
 SETUP := flow/settings.tcl flow/setup.tcl
 
 .PHONY: synth synth-run floorplan place check-place check-floorplan check-floorplan-negative \
-	picture cts route eco gds final signoff-layout signoff cases bench lanes equiv equiv-place early ci \
+	picture picture-final cts route eco gds final signoff-layout signoff cases bench lanes equiv equiv-place early ci \
 	own-checks own-checks-negative $(OWN_CHECKS) $(addsuffix -negative,$(OWN_CHECKS))
 
 # the synthesized netlist is built here only when the flow reads it from the synthesis folder
@@ -105,6 +105,13 @@ gds final: route
 		-- sh -c '$(RUN_PNR) flow/final.tcl && DEF=$(FLOW_DIR)/final.def GDS=$(FLOW_DIR)/final.gds \
 		PLATFORM=$(FLOW_HOME)/platforms/asap7 $(RUN_PICTURE) flow/final_gds.py'
 	@ls -l $(FLOW_DIR)/final.gds
+
+# picture of the routed layout by unit
+picture-final: gds
+	@rm -f $(FLOW_DIR)/final.png
+	@DEF=$(FLOW_DIR)/final.def PICTURE=$(abspath $(FLOW_DIR))/final.png $(RUN_PICTURE) flow/picture.py \
+		> $(FLOW_DIR)/logs/picture_final.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/picture_final.log; exit 1; }
+	@test -s $(FLOW_DIR)/final.png && echo "picture in $(FLOW_DIR)/final.png"
 
 # sign-off of the routed layout, without the testbench
 SIGNOFF_LAYOUT := slack,electrical,clocks,placement,routing,antenna

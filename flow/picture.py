@@ -55,7 +55,7 @@ def layer_for(key):
 die_layer = layer_for("die")
 top.shapes(die_layer).insert(pya.DBox(die[0], die[1], die[2], die[3]))
 for instance, master, x, y, orientation in placed:
-    if master not in sizes or master.startswith("TAPCELL"):
+    if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
     width, height = sizes[master]
     if orientation in ("E", "W", "FE", "FW"):

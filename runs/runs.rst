@@ -54,6 +54,16 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - core 23,093 um2, 43,428 cells, 58.7%
 
+   * - R5 sign-off pass, chains by clock branch
+     - 4eea84d
+     - sign-off, SIGNOFF PASS
+     - +35.4
+     - 0
+     - +19.7 SS, +7.2 FF
+     - 0
+     - 0 (24,692 stock markers)
+     - core 23,093 um2, 42,422 cells, 58.5%
+
 Records
 -------
 
@@ -63,3 +73,4 @@ Records
    r2_first_placement
    r3_clock_trees_and_routing
    r4_first_signoff
+   r5_signoff_pass
