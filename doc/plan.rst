@@ -769,7 +769,9 @@ domain and no scan mux sits between synchronizer stages, and the reset pins cont
 synchronizers directly. There are 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), and a chain
 holds core or fabric flops, never both. The fabric side has about 600 flops and takes one
 chain. The other 15 take the core, which allows up to 18,000 core flops within 1,200 a chain.
-The chains are stitched by location after the first global placement. A full load of 1,200
+The chains are stitched after the first global placement, by clock branch and then by
+location, because a link between two clock branches loses their shared clock path and needs
+hold buffers (1,386 of them with location alone, 387 by branch). A full load of 1,200
 flops takes 12 us at 100 MHz. ``scan_en`` forces every SRAM chip enable low, so shifting does
 not write the memories, and it enables every clock gate.
 
