@@ -113,6 +113,27 @@ picture-final: gds
 		> $(FLOW_DIR)/logs/picture_final.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/picture_final.log; exit 1; }
 	@test -s $(FLOW_DIR)/final.png && echo "picture in $(FLOW_DIR)/final.png"
 
+# hand-off views of the routed layout, checked against the netlist's ports
+VIEWS_DIR := build/views
+VIEW_FILES := fluorite_mpe.gds fluorite_mpe.v fluorite_mpe_pins.txt fluorite_mpe.lef fluorite_mpe.sdc \
+	fluorite_mpe_ss.lib fluorite_mpe_ss.spef fluorite_mpe_ff.lib fluorite_mpe_ff.spef
+RUN_VIEW = env VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) TIMING_CORNERS=$(2) $(RUN_PNR) flow/views.tcl
+
+views: gds
+	@$(STAGE) views $(VIEWS_DIR) $(addprefix $(FLOW_DIR)/final.,odb def v gds) $(SDC_FILES) \
+		flow/settings.tcl flow/corners.tcl flow/views.tcl flow/pin_order.py $(addprefix @$(VIEWS_DIR)/,$(VIEW_FILES)) \
+		-- $(MAKE) --no-print-directory views-run
+	@python3 flow/check_views.py $(VIEWS_DIR) $(FLOW_DIR)
+
+views-run:
+	rm -rf $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES) sdc)
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/fluorite_mpe.gds
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/fluorite_mpe.v
+	python3 flow/pin_order.py $(FLOW_DIR)/final.def $(VIEWS_DIR)/fluorite_mpe_pins.txt
+	$(call RUN_VIEW,block,ss)
+	$(call RUN_VIEW,ss,ss)
+	$(call RUN_VIEW,ff,ff)
+
 # sign-off of the routed layout, without the testbench
 SIGNOFF_LAYOUT := slack,electrical,clocks,placement,routing,antenna
 signoff-layout: gds
