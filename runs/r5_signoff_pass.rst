@@ -14,6 +14,7 @@ the figures in ``runs/signoff.csv`` and the row removed. The second run took 11 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS fluorite_mpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``make signoff`` repeated the pass on 631d663, with the layout found up to date, in 12 minutes.
 The own checks (``make own-checks``) passed on the same layout::
 
    scan-shift: pass, 16 chains and 10319 flops shifted and read in place, lengths 533 to 653
