@@ -760,6 +760,12 @@ segments dominate. The grid keeps the logic within 2% up to about 1.5 times the 
 current density, a logic power near 45 mW. If the measured power is higher, the M5 straps widen
 to 0.216 um first. The sign-off drop check, fed at the M8 crossings, replaces these figures.
 
+On the signed-off layout (221.40 x 110.70 um) the workload drew 59.6 mW at TT, of which the
+nine SRAMs took 46.0 mW with the 2 mW taken for each, and the logic about 13.6 mW. The static
+drop, fed at 120 VDD and 100 VSS crossings, was 1.17% on VDD and 1.28% (8.95 mV) on VSS, under
+the template SRAM, so the grid keeps its derived pitches. The SRAM's power rests on its
+typical-only view, so these figures are estimates.
+
 Scan
 ----
 
