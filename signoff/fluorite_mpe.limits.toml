@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; this ceiling is twice that
-cells = 100000
+# 12 lanes give about 42,000 placed cells, the corrected planned size; this ceiling is twice that
+cells = 85000
 
 [limits]
 ir_drop_pct = 2.0
@@ -95,12 +95,17 @@ modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# fit latency at 8 lanes: ceil(64/8) + 1 passes of 1,024 cycles, about 9,300 cycles
+# fit latency at 12 lanes: (ceil(64/12) + 1) x 1,024 + 84 cycles
 [[goal]]
 figure = "bench_fit_cycles"
-max = 9300
+max = 7252
 
 # accumulation sustains one sample per cycle
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 221.40 x 110.70 um, 2:1, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24510

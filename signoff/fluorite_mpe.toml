@@ -302,10 +302,3 @@ sources.VSS = [
     ["M7", 209.360, 75.350],
     ["M7", 209.360, 95.350],
 ]
-
-
-# The locked fit goal is the 8-lane figure. At the built 12 lanes the specification bounds the
-# fit at (ceil(64/12) + 1) x 1,024 + 84 cycles, so that tighter bound is held here too.
-[[goal]]
-figure = "bench_fit_cycles"
-max = 7252
