@@ -104,8 +104,6 @@ clock trees and the hold buffers at the SRAM inputs. No logic is added to reach 
      - lanes 14,700, fitter 5,845, accumulator 4,465, queues 2,830
    * - Placed cells after detailed placement
      - 39,705, 6,829 um2, 10.2% SLVT
-   * - Die and core
-     - 220.32 x 110.16 um, core 216.00 x 105.84 um
    * - Utilization
      - 53.2% as sized, 58.0% placed with scan flops and repair
    * - Fit bound at 12 lanes
@@ -115,8 +113,6 @@ The placed utilization is held to at most 59.2%, the 58.0% of the first placemen
 cell area grown to the corrected 42,000 cells, so that the clock trees and hold buffers find
 room.
 
-The outline below was derived for 50,000 placed cells. The built core follows the same rule
-from the synthesized cell area, so it is smaller.
 
 Floorplan
 ---------
@@ -127,30 +123,39 @@ Outline
 The die is a 2:1 rectangle, its long edges north and south, with the core 2.16 um inside it on
 every side. The margin is the least common multiple of the row height (0.27 um) and the M4
 pitch (0.048 um), so the SRAM row at the south core edge stays on both grids. The core takes an
-even number of rows. At the planned 50,000 cells the core must hold (7,000 + 6,320) / 0.53 =
-25,130 um2. Signals are routed on M1 to M7, and M8 and M9 are left to the chip.
+even number of rows. Signals are routed on M1 to M7, and M8 and M9 are left to the chip.
 
-.. list-table:: Outline at 50,000 placed cells
+The core is sized from the synthesized netlist of the frozen RTL at 53% utilization. Its
+cells take 5,889.4 um2 and the SRAMs 6,320.2 um2, so the core must hold
+(5,889.4 + 6,320.2) / 0.53 = 23,037 um2. The floorplan script solves for the die height,
+rounds the rows to an even count and fills the 2:1 width with whole sites. This outline was
+first built in run R3 and is unchanged in every later run. It is frozen with the RTL, and the
+locked limits hold the die to 24,510 um2.
+
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
 
    * - Item
      - Size
      - Derivation
    * - Die
-     - 231.12 x 115.56 um
-     - 2 x 115.56 = 231.12
+     - 221.40 x 110.70 um, 24,509 um2
+     - 2 x 110.70 = 221.40
    * - Core
-     - 226.80 x 111.24 um
-     - 412 rows of 0.27 um, 4,200 sites of 0.054 um
+     - 217.08 x 106.38 um
+     - 394 rows of 0.27 um, 4,020 sites of 0.054 um
    * - Core area
-     - 25,229 um2
-     - at least 25,130 um2
-   * - Utilization
-     - 52.8%
-     - 13,320 / 25,229
+     - 23,093 um2
+     - at least 23,037 um2
+   * - Utilization as sized
+     - 52.9%
+     - 12,209.6 / 23,093
    * - Free core area
-     - 18,909 um2
-     - core less the SRAMs, 37% filled by cells
+     - 16,773 um2
+     - core less the SRAMs
+
+The first estimate, for 50,000 placed cells, asked for a 231.12 x 115.56 um die. It was
+replaced by this outline when trial synthesis set the size at about 42,000 cells.
 
 SRAM row
 ~~~~~~~~
@@ -170,36 +175,37 @@ offers (8 - 0.31) x 48.6 = 374 tracks, 74% used by the pair. The template channe
 the same width. The 74% is at the limit of a clean route, and the first routed run's
 congestion in the channels decides whether they widen to 9 um (66%).
 
-.. list-table:: SRAM row, x in um from the west core edge
+.. list-table:: SRAM row as built, x in um from the west core edge
    :header-rows: 1
 
    * - Object
      - x
      - Orientation
    * - ``u_prof_a0``, channel, ``u_prof_a1``
-     - 0 to 16.72, 16.72 to 24.72, 24.72 to 41.44
+     - 0 to 16.72, 16.72 to 24.93, 24.93 to 41.65
      - MY, R0
    * - ``u_prof_a2``, channel, ``u_prof_a3``
-     - 43.60 to 60.32, 60.32 to 68.32, 68.32 to 85.04
+     - 43.81 to 60.53, 60.53 to 68.74, 68.74 to 85.46
      - MY, R0
    * - Bin accumulator
-     - 85.04 to 117.04
+     - 85.46 to 106.70
      -
    * - ``u_prof_b0``, channel, ``u_prof_b1``
-     - 117.04 to 133.76, 133.76 to 141.76, 141.76 to 158.48
+     - 106.70 to 123.42, 123.42 to 131.63, 131.63 to 148.35
      - MY, R0
    * - ``u_prof_b2``, channel, ``u_prof_b3``
-     - 160.64 to 177.36, 177.36 to 185.36, 185.36 to 202.08
+     - 150.51 to 167.23, 167.23 to 175.44, 175.44 to 192.16
      - MY, R0
    * - Template channel, ``u_tmpl``
-     - 202.08 to 210.08, 210.08 to 226.80
+     - 192.16 to 200.36, 200.36 to 217.08
      - R0
 
-The row is 4 x (2 x 16.72 + 8) + 2 x 2.16 + 8 + 16.72 = 194.80 um wide, and the accumulator
-takes the remaining 32.00 um. The accumulator must keep at least 14 um, so the core can be no
-narrower than about 209 um, whatever ``LANES`` is. The farthest profile channel (between
-``u_prof_a0`` and ``u_prof_a1``, and likewise between ``u_prof_b2`` and ``u_prof_b3``) is
-64 um from the edge of the accumulator and 80 um from its middle.
+The SRAMs stand on a 0.432 um grid, so the 8 um channels become 8.208 um. The row is
+4 x (2 x 16.72 + 8.208) + 2 x 2.16 + 8.208 + 16.72 = 195.84 um wide, and the accumulator takes
+the remaining 21.24 um of the 217.08 um core. The accumulator must keep at least 14 um, so the
+core can be no narrower than about 210 um, whatever ``LANES`` is. The farthest profile channel
+(between ``u_prof_a0`` and ``u_prof_a1``, and likewise between ``u_prof_b2`` and ``u_prof_b3``)
+is 60.5 um from the edge of the accumulator and 71.2 um from its middle.
 
 Regions
 ~~~~~~~
@@ -232,8 +238,8 @@ Trace bus
 The trace pipeline delays ``trace_in`` by exactly two core cycles in two stages that have no
 reset and an ungated clock. The bus crosses the block west to east on M6, one wire per bit at
 the height of its pins, in a band just above the SRAM row. Its first stage is placed at about
-77.8 um from the west die edge and its second stage 77.8 um from the east die edge, so each of
-the three segments is about 78 um long. Each stage region holds 265 scan flops (97 um2 of
+74.5 um from the west die edge and its second stage 74.5 um from the east die edge, so the
+three segments are 72 to 75 um long. Each stage region holds 265 scan flops (97 um2 of
 SDFHx1) in about 6.48 x 36 um, 41% filled.
 
 A trace pin level with an M6 supply strap would force its wire off M6. The pins are therefore
@@ -265,7 +271,7 @@ Pins
      - ``adc_*`` (13), ``ifm_*`` (74), ``core_clk``, ``core_rst_n``
      - 89
      - M4
-     - 68.2 um / 89 = 0.77 um
+     - 63.3 um / 89 = 0.71 um
      - spread by the pin placer, at least 0.048 um
    * - East
      - ``trace_out``
@@ -277,13 +283,13 @@ Pins
      - ``cmd_*`` (34), ``res_*`` (66), ``fab_clk``, ``fab_rst_n``
      - 102
      - M5
-     - 106.3 um / 102 = 1.04 um
+     - 101.8 um / 102 = 1.00 um
      - spread by the pin placer
    * - North
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 33
      - M5
-     - 53.2 um / 33 = 1.61 um
+     - 50.9 um / 33 = 1.54 um
      - spread by the pin placer
    * - South
      - none
@@ -292,9 +298,9 @@ Pins
      -
      -
 
-The block has 754 signal pins. The west edge holds 354 of them on 115.56 um, 0.33 um each on
+The block has 754 signal pins. The west edge holds 354 of them on 110.70 um, 0.31 um each on
 average, and only the trace bus needs a pitch near the track pitch. The other west pins stand
-above the SRAM row (68.2 um of edge). The packet pins take 20% to 66% of the north edge from
+above the SRAM row (63.3 um of edge). The packet pins take 20% to 66% of the north edge from
 the west, over the packet port, and the scan pins 72% to 95%, east of them. The supply pins
 are the M7 straps (section Power grid).
 
@@ -661,14 +667,14 @@ power below is an estimate until the workload's power is measured on the routed 
      - 76.2 mA on each rail
 
 The logic current is spread over the free core area and doubled for local peaks such as the
-lanes during a fit, which gives 2 x 30 mW / 0.63 V / 18,909 um2 = 5.0 uA/um2. An SRAM draws
+lanes during a fit, which gives 2 x 30 mW / 0.63 V / 18,909 um2 = 5.0 uA/um2 on the first outline. An SRAM draws
 2 mW / 0.63 V over 16.72 x 42 um, 4.5 uA/um2. The sign-off drop check runs at the typical
 corner (0.70 V, 14 mV). The dynamic current rises with the supply there, so the budget in ohms
 is about the same.
 
 The chip's M8 straps are taken to cross the block every 20 um for each rail, VDD and VSS
 10 um apart, and the drop is fed only at those crossings with the M7 straps. With the
-crossings placed evenly on the 115.56 um die, no M7 strap reaches more than 12.8 um beyond its
+crossings placed evenly on the 110.70 um die, no M7 strap reaches more than 13.2 um beyond its
 last crossing.
 
 .. list-table:: Straps

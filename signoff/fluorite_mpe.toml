@@ -23,7 +23,7 @@ model = ["tb/models/fakeram_256x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched by clock branch after the first global placement"
 
 # Saturation of a bin takes at least 2^20 samples in one bin (the count) or 2^31 (the sum),
 # and a run ends at 1,048,575 samples; no testbench run is that long.
