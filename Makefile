@@ -168,6 +168,35 @@ cases:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
+# The bench must pass on the RTL and fail on a copy whose lane 2 clock gate has its test
+# enable stuck high, which only its clock-gate check sees.
+BENCH_NEGATIVE_DIR ?= build/bench_negative
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+.PHONY: bench-negative bench-negative-rtl bench-negative-stuck
+bench-negative:
+	@mkdir -p $(BENCH_NEGATIVE_DIR)
+	@$(MAKE) --no-print-directory bench-negative-rtl
+	@grep -qx "BENCH PASS" $(BENCH_NEGATIVE_DIR)/rtl.log \
+		|| { echo "bench-negative: the bench fails on the RTL"; grep "BENCH FAIL\|error" $(BENCH_NEGATIVE_DIR)/rtl.log; exit 1; }
+	@sed "s/\.scan_en(scan_en),/.scan_en(INDEX == 2 ? 1'b1 : scan_en),/" rtl/mpe_lane.v > $(BENCH_NEGATIVE_DIR)/mpe_lane.v
+	@sed "s|^rtl/mpe_lane.v$$|$(BENCH_NEGATIVE_DIR)/mpe_lane.v|" $(RTL_FILES) > $(BENCH_NEGATIVE_DIR)/rtl.f
+	@grep -q "INDEX == 2 ?" $(BENCH_NEGATIVE_DIR)/mpe_lane.v && grep -qx "$(BENCH_NEGATIVE_DIR)/mpe_lane.v" $(BENCH_NEGATIVE_DIR)/rtl.f \
+		|| { echo "bench-negative: the stuck test enable was not applied"; exit 1; }
+	@$(MAKE) --no-print-directory bench-negative-stuck
+	@if grep -qx "BENCH PASS" $(BENCH_NEGATIVE_DIR)/stuck.log; then \
+		echo "bench-negative: the bench passed with a clock gate stuck open"; exit 1; fi
+	@grep -q "^BENCH FAIL .* edges of gated clocks while their enable was low" $(BENCH_NEGATIVE_DIR)/stuck.log \
+		|| { echo "bench-negative: the bench failed for another reason"; grep "BENCH FAIL\|error" $(BENCH_NEGATIVE_DIR)/stuck.log; exit 1; }
+	@echo "bench-negative: the bench fails as it should: $$(grep -m1 'edges of gated clocks' $(BENCH_NEGATIVE_DIR)/stuck.log)"
+
+bench-negative-rtl bench-negative-stuck: SIM_TOP = fluorite_mpe_tb
+bench-negative-rtl bench-negative-stuck: SIM_FILES = $(BENCH_FILES) +test=latency +period_ns=0.909
+bench-negative-rtl: SIM_LOG = $(BENCH_NEGATIVE_DIR)/rtl.log
+bench-negative-stuck: SIM_LOG = $(BENCH_NEGATIVE_DIR)/stuck.log
+bench-negative-stuck: RTL_FILES = $(BENCH_NEGATIVE_DIR)/rtl.f
+bench-negative-rtl bench-negative-stuck:
+	-@$(sim-recipe)
+
 # the correlation edge case on a build whose lane count does not divide 64
 lanes:
 	tests/lanes/run.sh build/lanes

@@ -143,3 +143,25 @@ run that must show the fix.
        forwarding.
      - ``test=turnaround``, with repeated reload jumps at one bin a sample, and
        ``VISIT_DROPS`` read back as zero
+   * - DR-19
+     - The saturation of a bin's count and sum, with ``BIN_SAT``, and the end of a run at
+       1,048,575 samples were specified but never reached, because a short run cannot fill a
+       bin. Coverage left the three branches out.
+     - medium
+     - The testbench preloads bins through its SRAM model, after the bank clear, with words a
+       few samples short of the limits. The model takes the same words, so the responses and
+       fit results are compared exactly. The run of 1,048,575 samples stands in an extra bench,
+       which gate simulation does not repeat, and the coverage exclusion is removed.
+     - ``test=fit_edges``: the count, the sum upward and the sum downward, with ``BIN_SAT`` read
+       and cleared after each and ``SCALE_SAT`` in the fit; ``test=long_run`` in the extra
+       bench, with ``BIN_SAT`` clear after the full run and set by ten more samples
+   * - DR-20
+     - A lane clock gate with its test enable stuck high clocks its lane in every cycle, and no
+       run failed, because no check looked at the gated clocks.
+     - low
+     - The testbench's clock-gate model counts rising edges of the gated clock while the
+       latched functional enable is low and ``scan_en`` is held low, and every run must end
+       with none. Gate simulation flattens the gates into library cells, so the count is idle
+       there.
+     - every testbench run on the RTL; ``make bench-negative``, in which ``test=latency``
+       fails with the test enable of lane 2's gate stuck high

@@ -357,6 +357,18 @@ class Model:
         self.sums[bank][b] = saturate(total, SUM_MIN, SUM_MAX)
         self.counts[bank][b] = min(hits, COUNT_MAX)
 
+    def preload(self, bank, b, total, count):
+        """A bin's word placed straight into its memory while accumulation is idle."""
+        if not self.accumulation_idle():
+            raise ModelError("preload while visits are in flight")
+        if self.run is not None and (self.run["bank"], self.run["bin"]) == (bank, b):
+            raise ModelError("preload under an open run")
+        if total != saturate(total, SUM_MIN, SUM_MAX) or not 0 <= count <= COUNT_MAX:
+            raise ModelError("preload beyond a bin's range")
+        self.sums[bank][b] = total
+        self.counts[bank][b] = count
+        return ((total & ((1 << 44) - 1)) << 20) | count
+
     def accumulation_idle(self):
         return (not self.queue and not self.buffer and self.read_stage is None
                 and self.add_stage is None and self.pending_record is None)

@@ -25,12 +25,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the chains are stitched by clock branch after the first global placement"
 
-# Saturation of a bin takes at least 2^20 samples in one bin (the count) or 2^31 (the sum),
-# and a run ends at 1,048,575 samples; no testbench run is that long.
-[[coverage.exclude]]
-module = "mpe_binacc"
-text = ["record = run_full ?", "write_sum = sum_over ?", "write_count = count_over ?"]
-reason = "saturation and full runs need over a million samples in one bin, beyond any short run"
+# A visit record fills after 1,048,575 samples in one bin, and the run simulates 964 us.
+# The RTL takes 5.4 to 8.5 s for it (110 to 180 us/s), but the final netlist runs at 1.6 us/s,
+# about 10 minutes a start and 40 for gate simulation's four, so the run stands apart from the
+# design's bench and gate simulation leaves it out. Counts and sums saturate in test=fit_edges.
+[[extra_bench]]
+top = "fluorite_mpe_tb"
+files = ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_L.v", "tb/fluorite_mpe_tb.sv"]
+plusargs = ["+test=long_run +watchdog_us=1500"]
 
 # unread command bits
 [[allow]]

@@ -39,6 +39,7 @@ module fluorite_mpe_tb;
   localparam int OP_CMD_GAPS = 19;
   localparam int OP_NOTE = 20;
   localparam int OP_SKIP = 21;
+  localparam int OP_PRELOAD = 22;
 
   // ports
   logic core_clk;
@@ -866,6 +867,7 @@ module fluorite_mpe_tb;
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
     checks_on = 1'b1;
+    clock_gate_check::functional = 1'b1;
     wait_ports_open(3);
 
     pc = 0;
@@ -925,8 +927,15 @@ module fluorite_mpe_tb;
           if ((phases_covered & a) == a)
             pc += b;
         end
+        OP_PRELOAD: begin
+          fakeram_preload::post(a, 8'(b), exp_mem[c]);
+          wait_core(2);
+        end
         OP_END: begin
           check_quiet(200);
+          if (clock_gate_check::disabled_edges != 0)
+            fail($sformatf("%0d edges of gated clocks while their enable was low, the first from %s",
+                           clock_gate_check::disabled_edges, clock_gate_check::first_gate));
           if (errors == 0)
             $display("BENCH PASS");
           else
