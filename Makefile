@@ -114,25 +114,48 @@ picture-final: gds
 	@test -s $(FLOW_DIR)/final.png && echo "picture in $(FLOW_DIR)/final.png"
 
 # hand-off views of the routed layout, checked against the netlist's ports
+.PHONY: views views-run views-negative
 VIEWS_DIR := build/views
 VIEW_FILES := fluorite_mpe.gds fluorite_mpe.v fluorite_mpe_pins.txt fluorite_mpe.lef fluorite_mpe.sdc \
-	fluorite_mpe_ss.lib fluorite_mpe_ss.spef fluorite_mpe_ff.lib fluorite_mpe_ff.spef
-RUN_VIEW = env VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) TIMING_CORNERS=$(2) $(RUN_PNR) flow/views.tcl
+	fluorite_mpe_ss.lib fluorite_mpe_ss.spef fluorite_mpe_ff.lib fluorite_mpe_ff.spef \
+	fluorite_mpe_shift.sdc fluorite_mpe_shift_ss.lib fluorite_mpe_shift_ff.lib
+RUN_VIEW = env VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) MODE=$(2) TIMING_CORNERS=$(3) $(RUN_PNR) flow/views.tcl
 
 views: gds
 	@$(STAGE) views $(VIEWS_DIR) $(addprefix $(FLOW_DIR)/final.,odb def v gds) $(SDC_FILES) \
 		flow/settings.tcl flow/corners.tcl flow/views.tcl flow/pin_order.py $(addprefix @$(VIEWS_DIR)/,$(VIEW_FILES)) \
 		-- $(MAKE) --no-print-directory views-run
 	@python3 flow/check_views.py $(VIEWS_DIR) $(FLOW_DIR)
+	@$(MAKE) --no-print-directory views-negative
 
+# The func model of a corner writes its SPEF, which the shift model of that corner reads.
 views-run:
-	rm -rf $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES) sdc)
+	mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR)/fluorite_mpe* $(VIEWS_DIR)/sdc $(VIEWS_DIR)/damaged
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/fluorite_mpe.gds
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/fluorite_mpe.v
 	python3 flow/pin_order.py $(FLOW_DIR)/final.def $(VIEWS_DIR)/fluorite_mpe_pins.txt
-	$(call RUN_VIEW,block,ss)
-	$(call RUN_VIEW,ss,ss)
-	$(call RUN_VIEW,ff,ff)
+	$(call RUN_VIEW,abstract,func,ss)
+	$(call RUN_VIEW,constraints,func,ss)
+	$(call RUN_VIEW,constraints,shift,ss)
+	$(call RUN_VIEW,model,func,ss)
+	$(call RUN_VIEW,model,shift,ss)
+	$(call RUN_VIEW,model,func,ff)
+	$(call RUN_VIEW,model,shift,ff)
+
+# The views check must fail on a copy with the arcs of scan_en taken out of the shift SS
+# model and pin scan_out[7] taken out of the LEF.
+views-negative:
+	@mkdir -p $(VIEWS_DIR)/logs
+	@python3 flow/damage_views.py $(VIEWS_DIR) $(VIEWS_DIR)/damaged > $(VIEWS_DIR)/logs/damage.log 2>&1 \
+		|| { tail -5 $(VIEWS_DIR)/logs/damage.log; exit 1; }
+	@if python3 flow/check_views.py $(VIEWS_DIR)/damaged $(FLOW_DIR) > $(VIEWS_DIR)/logs/check_damaged.log 2>&1; then \
+		echo "check_views passed damaged views"; exit 1; fi
+	@grep -q "shift SS Liberty: scan_en has no setup and hold arcs" $(VIEWS_DIR)/logs/check_damaged.log \
+		&& grep -q "LEF: 1 ports missing, such as scan_out\[7\]" $(VIEWS_DIR)/logs/check_damaged.log \
+		|| { echo "check_views failed the damaged views for the wrong reason"; \
+		     cat $(VIEWS_DIR)/logs/check_damaged.log; exit 1; }
+	@echo "check_views fails the damaged views as it should"
 
 # sign-off of the routed layout, without the testbench
 SIGNOFF_LAYOUT := slack,electrical,clocks,placement,routing,antenna

@@ -5,6 +5,7 @@ if {[llength $cells] != 1} {
 }
 set cell [lindex $cells 0]
 set out [open $::env(ARCS) w]
+puts $out "library [[$cell liberty_library] name]"
 
 # ports, with bus members one by one
 set ports [$cell liberty_port_iterator]
