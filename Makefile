@@ -98,9 +98,15 @@ route: cts
 	@cat $(FLOW_DIR)/reports/route_summary.txt
 	@grep -h "clock_pin_slew\|latency_m" $(FLOW_DIR)/reports/5_route_clocks_ss.txt $(FLOW_DIR)/reports/5_route_clocks_ff.txt
 
+# hold ECO on the routed layout
+eco: route
+	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/route.stamp $(SDC_FILES) $(LATER) flow/eco.tcl \
+		@$(FLOW_DIR)/6_eco.odb @$(FLOW_DIR)/6_eco.def @$(FLOW_DIR)/6_eco.v -- $(RUN_PNR) flow/eco.tcl
+	@cat $(FLOW_DIR)/reports/eco_summary.txt
+
 # final database and the merged GDS
-gds final: route
-	@$(STAGE) final $(FLOW_DIR) $(FLOW_DIR)/route.stamp $(SETUP) flow/final.tcl flow/final_gds.py \
+gds final: eco
+	@$(STAGE) final $(FLOW_DIR) $(FLOW_DIR)/eco.stamp $(SETUP) flow/final.tcl flow/final_gds.py \
 		@$(FLOW_DIR)/final.odb @$(FLOW_DIR)/final.def @$(FLOW_DIR)/final.v @$(FLOW_DIR)/final.gds \
 		-- sh -c '$(RUN_PNR) flow/final.tcl && DEF=$(FLOW_DIR)/final.def GDS=$(FLOW_DIR)/final.gds \
 		PLATFORM=$(FLOW_HOME)/platforms/asap7 $(RUN_PICTURE) flow/final_gds.py'
@@ -162,16 +168,13 @@ SIGNOFF_LAYOUT := slack,electrical,clocks,placement,routing,antenna
 signoff-layout: gds
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT)/layout
 
-eco:
-	@echo "$@: stage not built yet"
-	@exit 1
-
 # The whole sign-off on a fresh GDS, then the project's own checks where a target for them
 # exists. The verdict's exit status is kept in a file, so that the own checks still run after
 # a FAIL and the target fails afterwards.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release makes it a release run.
 signoff: gds
 	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
 	@if $(MAKE) --no-print-directory -pRrq : 2>/dev/null | grep -q '^own-checks:'; then \
 		$(MAKE) --no-print-directory own-checks; \
 	else \
@@ -183,6 +186,7 @@ signoff: gds
 # testbench runs in sign-off, with mutants
 SIGNOFF_CONFIG := signoff/fluorite_mpe.toml
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_FLAGS ?=
 
 cases:
 	python3 tests/cases/gen_cases.py

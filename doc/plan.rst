@@ -242,12 +242,12 @@ the height of its pins, in a band just above the SRAM row. Its first stage is pl
 three segments are 72 to 75 um long. Each stage region holds 265 scan flops (97 um2 of
 SDFHx1) in about 6.48 x 36 um, 41% filled.
 
-A trace pin level with an M6 supply strap would force its wire off M6. The pins are therefore
-placed on every second M6 track (0.128 um) in groups between the M6 supply pairs,
-which repeat every 10.8 um and take 0.77 um of track with their spacing. One gap holds
-floor((10.8 - 0.77) / 0.128) + 1 = 79 pins, so the 265 pins take four gaps and the band is about
-36.6 um tall. ``trace_in[i]`` and ``trace_out[i]`` stand at the same height, so chained copies
-connect straight across. Half of the M6 tracks in the band stay free for other nets.
+The pins are placed on every second M6 track (0.128 um) without gaps, so the 265 pins
+take 265 x 0.128 = 33.92 um, from 47.50 to 81.30 um above the die's south edge in the built
+layout. The M6 supply straps cross the band every 10.8 um, so the wires of the few pins level
+with a strap cannot stay on M6 beside it, and the router takes them round on other layers. ``trace_in[i]`` and ``trace_out[i]`` stand at the same
+height, so chained copies connect straight across. Half of the M6 tracks in the band stay free
+for other nets.
 
 Pins
 ----
@@ -265,7 +265,7 @@ Pins
      - ``trace_in``
      - 265
      - M6
-     - 36.6 um / 265 = 0.138 um
+     - 33.9 um / 265 = 0.128 um
      - 0.128 um (2 tracks)
    * - West
      - ``adc_*`` (13), ``ifm_*`` (74), ``core_clk``, ``core_rst_n``
@@ -811,6 +811,23 @@ Modes and corners
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with maximum RC
 at the slow corner, minimum RC at the fast one and 5% on-chip variation.
+
+Hold margin
+~~~~~~~~~~~
+
+The tree and routing stages repair hold to 5 ps at SS and FF. On the routed layout of run R5
+that left the worst hold slack at +7.2 ps at FF, with 60 endpoints within 10 ps and 2,534
+within 15 ps. Nearly all are scan links, a QN-to-SI wire between neighbours in a chain, and
+the rest are plain links between synchronizer or reset stages. Chip-level flat timing can
+read hold inside a block a few picoseconds worse than the block alone, so the routed layout
+gets an ECO stage. It puts an ``HB1xp67`` delay cell in front of every endpoint under 12 ps
+of hold at SS or FF that has at least 100 ps of setup slack, routes the changed nets again
+and repeats until none is left. These endpoints are short register-to-register links with at
+least 297 ps of setup slack, so setup does not move.
+
+Setup at SS has no endpoint within 20 ps of failing. The worst is +35.4 ps, and the 47
+endpoints within 20 ps of it are lane products (45) and fitter registers (2), where a 32-bit
+sum of partial products fills the cycle.
 
 Vt mix
 ------

@@ -88,3 +88,9 @@ foreach tag {L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$tag
   }
 }
+
+# hold ECO on the routed layout
+set eco_hold_target 12
+set eco_setup_floor 100
+set eco_hold_cell HB1xp67_ASAP7_75t_L
+set eco_rounds 3
