@@ -1,16 +1,16 @@
 name,figure,value
 fluorite_mpe,bench_fit_cycles,7222
 fluorite_mpe,bench_samples_per_kcycle,1000
-fluorite_mpe,cell_area_um2,7084.8
+fluorite_mpe,cell_area_um2,7116.76
 fluorite_mpe,core_area_um2,23093
 fluorite_mpe,die_area_um2,24509
 fluorite_mpe,excepted_endpoints,464
 fluorite_mpe,exceptions,8
-fluorite_mpe,hold_slack_ns,0.007186
+fluorite_mpe,hold_slack_ns,0.011201
 fluorite_mpe,max_delays_ns,0.909
 fluorite_mpe,period_ns,0.909
-fluorite_mpe,power_mw,59.5871
-fluorite_mpe,setup_slack_ns,0.035364
+fluorite_mpe,power_mw,59.5937
+fluorite_mpe,setup_slack_ns,0.035362
 fluorite_mpe,synth_cells,37908
 fluorite_mpe,timed_endpoints,43551
-fluorite_mpe,wire_length_um,319542
+fluorite_mpe,wire_length_um,319777
