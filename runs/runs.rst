@@ -63,6 +63,15 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 (24,692 stock markers)
      - core 23,093 um2, 42,422 cells, 58.5%
+   * - R6 closure, hold ECO, clean checkout
+     - 417fa5d, repeated on f81636d
+     - sign-off, SIGNOFF PASS
+     - +35.4
+     - 0
+     - +24.6 SS, +11.2 FF
+     - 0
+     - 0 (24,703 stock markers)
+     - core 23,093 um2, 42,970 cells, 58.6%
 
 Records
 -------
@@ -74,3 +83,4 @@ Records
    r3_clock_trees_and_routing
    r4_first_signoff
    r5_signoff_pass
+   r6_closure

@@ -1,0 +1,711 @@
+Fluorite-MPE integration
+========================
+
+``fluorite_mpe`` is one flat ASAP7 macro with nine ``fakeram_256x64`` SRAMs and 12 correlator
+lanes. It runs its core clock at 909 ps and its fabric clock at 2.5 ns, asynchronous to each
+other. The chip takes four instances, one for each alignment wavelength, side by side and
+chained by the trace bus, so that ``trace_out`` of one instance drives ``trace_in`` of the next.
+Ports, packets, resets and registers are specified in "Fluorite-MPE interface", and the
+derivations behind the floorplan, budgets and grid are in "Fluorite-MPE plan".
+
+Figures of the layout are taken from the routed layout of run R6 (commit 417fa5d, after the
+hold ECO), from its sign-off report and from the hand-off views written from it. Every table that holds such
+figures names the run, and those tables are refreshed after a later run. The other figures
+come from the constraints and the flow settings.
+
+Outline and pins
+----------------
+
+Outline
+~~~~~~~
+
+The macro is a 2:1 rectangle with its long edges north and south. Signals and supplies use M1
+to M7. M8 and M9 are free over the whole macro for the chip's grid and routes. The abstract
+blocks M1 to M7 over the whole die, pins included, so the chip cannot route over the macro
+below M8.
+
+.. list-table:: Outline (run R6)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 221.40 x 110.70 um (24,509 um2), origin at the south-west corner
+   * - Core
+     - 217.08 x 106.38 um, 2.16 um inside the die on every side
+   * - Highest layer used
+     - M7, for signals and supplies
+   * - Signal pins
+     - 754, on the west, north and east edges
+   * - Supply pins
+     - ``VDD`` and ``VSS``, 20 M7 straps each (section Power)
+
+Pin sides
+~~~~~~~~~
+
+Positions are pin centres in um from the macro's origin. The pin placer spreads the pins of
+each group within its span, and the pin order file gives the position of every pin.
+
+.. list-table:: Pin sides (run R6)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span
+     - Pitch
+   * - West
+     - ``trace_in[264:0]``
+     - 265
+     - M6
+     - y = 47.504 to 81.296
+     - 0.128 um, bit 0 lowest
+   * - West
+     - ``adc_*``, ``ifm_*``, ``core_clk``, ``core_rst_n``
+     - 89
+     - M4
+     - y = 59.724 to 93.036
+     - at least 0.096 um
+   * - North
+     - ``fab_clk``, ``fab_rst_n``, ``cmd_*``, ``res_*``
+     - 102
+     - M5
+     - x = 44.364 to 146.124
+     - at least 0.096 um
+   * - North
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
+     - M5
+     - x = 159.468 to 210.252
+     - at least 0.096 um
+   * - East
+     - ``trace_out[264:0]``
+     - 265
+     - M6
+     - y = 47.504 to 81.296
+     - 0.128 um, bit 0 lowest
+   * - South
+     - none
+     - 0
+     -
+     -
+     -
+
+The M4 pins are 0.084 x 0.024 um, the M5 pins 0.024 x 0.084 um and the M6 trace pins
+0.200 x 0.032 um, each touching its edge. The clock pins stand at ``core_clk`` (west, y =
+61.548 um) and ``fab_clk`` (north, x = 52.716 um).
+
+Pin order file
+~~~~~~~~~~~~~~
+
+``make views`` writes ``build/views/fluorite_mpe_pins.txt`` from the final DEF with
+``flow/pin_order.py``. It has one line for each of the 754 signal pins, with the columns
+``port``, ``edge``, ``layer``, ``x_um`` and ``y_um`` (the centre of the pin shape). West and
+east pins are listed from south to north, and north pins from west to east. The supply pins are
+not listed. The file is regenerated with the views, so it always matches the GDS and LEF of
+the same run.
+
+Trace bus between instances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``trace_in[i]`` and ``trace_out[i]`` stand at exactly the same height on opposite edges, so
+the bus of one instance meets the next straight across. The connection must provide the
+following:
+
+- 265 wires on M6, one for each bit, each at the height of its pins, at a pitch of 0.128 um
+  across the band from y = 47.504 to 81.296 um.
+- Every instance at the same y and in the same orientation. A flip about the x axis moves
+  the band and reverses its bit order, while R0 chains west to east and MY chains east to west.
+- A clean M6 band between the instances. Nothing else of the chip may use M6 at these heights
+  in the gap.
+
+The west edge carries a second band, the 89 M4 pins of ``adc_*``, ``ifm_*``, ``core_clk`` and
+``core_rst_n`` from y = 59.724 to 93.036 um, which overlaps the trace band in height. Abutment
+would put these pins against the obstruction of the neighbour's east edge, where they cannot
+be reached. The instances must therefore stand apart, with a channel that carries the trace
+bus on M6 and brings the chip's signals to the next instance's M4 pins. The width of this
+channel has not been derived by the block.
+
+The ``trace_in`` of the first instance and the ``trace_out`` of the last are connected by the
+chip. Each instance delays the bus by exactly two core cycles through every reset
+("Fluorite-MPE interface", section Resets). The path between two instances runs from the
+``core_clk`` of one to the ``core_clk`` of the next, so the four ``core_clk`` pins must come
+from one balanced tree (section Clocks).
+
+Power
+-----
+
+Supply pins
+~~~~~~~~~~~
+
+The supply pins are the macro's vertical M7 straps. VDD and VSS run as pairs 0.096 um apart.
+
+.. list-table:: Supply pins (run R6)
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - Pitch
+     - Strap centres, x
+     - Extent, y
+   * - ``VDD``
+     - M7
+     - 20
+     - 0.544 um
+     - 10.8 um
+     - 4.80 to 210.00 um
+     - 2.151 to 108.549 um
+   * - ``VSS``
+     - M7
+     - 20
+     - 0.544 um
+     - 10.8 um
+     - 4.16 to 209.36 um
+     - 2.151 to 108.549 um
+
+Below M7 the block has its own grid of M1 and M2 rails, M5 straps (every 5.4 um, also across
+each SRAM) and M6 straps (every 10.8 um), derived in "Fluorite-MPE plan", section Power grid.
+
+Chip straps assumed
+~~~~~~~~~~~~~~~~~~~
+
+The drop check feeds each rail only where the chip's M8 straps cross the M7 straps. The chip is
+taken to run one horizontal M8 strap for each rail every 20 um, with VDD and VSS 10 um apart.
+``signoff/power_sources.py`` spreads the crossings evenly over the common length of the M7
+straps, which places them at the heights below. Every crossing is an ideal source.
+
+.. list-table:: Feed points of the drop check (run R6)
+   :header-rows: 1
+
+   * - Rail
+     - M8 strap heights, y
+     - Points
+   * - ``VDD``
+     - 5.35, 25.35, 45.35, 65.35, 85.35, 105.35 um
+     - 6 on each of 20 straps, 120
+   * - ``VSS``
+     - 15.35, 35.35, 55.35, 75.35, 95.35 um
+     - 5 on each of 20 straps, 100
+
+No M7 strap then reaches more than 13.2 um beyond its last crossing (VSS, at both ends). A chip
+grid whose M8 straps cross at least these points, or lie closer together, feeds the block at
+least as well. A sparser grid, or one that leaves a longer end of M7 unfed, needs the drop
+check again with its own feed points.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The specification takes each SRAM at 2 mW. The sign-off adds these 2 mW to the power that the
+SRAM's own Liberty gives on the workload, which was 3.09 to 3.17 mW for each instance, so the
+SRAMs enter the drop with more than the 2 mW alone. The drop is static, at the typical corner
+(0.70 V, 25 C), on the functional workload of the testbench, and the specification's limit is 2%
+of the supply (14 mV).
+
+.. list-table:: Power and drop of one instance (run R6)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the workload, TT
+     - 59.6 mW (85 mA on each rail at 0.70 V)
+   * - SRAMs, Liberty
+     - 28.0 mW for the nine
+   * - SRAMs, 2 mW taken for each
+     - 18.0 mW for the nine
+   * - Logic and clock trees
+     - 13.6 mW
+   * - Leakage, included in the total
+     - 1.3 mW
+   * - Static drop, ``VDD``
+     - 1.17% (8.22 mV), under ``u_profile.u_tmpl``
+   * - Static drop, ``VSS``
+     - 1.28% (8.95 mV), under ``u_profile.u_tmpl``
+
+Four instances draw 4 x 59.6 = 238 mW on this workload. Power was measured at TT only.
+
+The drops of the chip and of the block add. The block's share of a chip-level static budget is
+the specification's 2% of the supply, and run R6 uses 1.28% of it on the worse rail. With a
+chip-level budget of B% of the supply, the chip's grid from the bumps to the M8 straps may
+therefore drop B - 2% when the block keeps its full share, and B - 1.28% against the figure of
+run R6. Dynamic drop was not analysed.
+
+Clocks
+------
+
+Both clocks are free-running and asynchronous to each other, and each has its own tree in the
+macro. The core tree is built from ``core_clk`` on the west edge and the fabric tree from
+``fab_clk`` on the north edge. The SRAM clock pins are taken from the core tree early on
+purpose, so that the read data arrives sooner and the hold at the SRAM inputs is eased
+("Fluorite-MPE plan", section Clocks).
+
+Trees in the layout
+~~~~~~~~~~~~~~~~~~~
+
+Latencies are from the clock pin, with the extracted wires of the final layout. Skew is the
+spread of the arrival over the registers of one clock, and the SRAM advance is the mean
+register arrival less the mean SRAM clock arrival. The clock reports apply the constraints' 5%
+derates and count the ``BUFx4_ASAP7_75t_L`` driver that the constraints put on every port.
+
+.. list-table:: Clock trees (run R6), ps
+   :header-rows: 1
+
+   * - Figure
+     - ``core_clk`` SS
+     - ``core_clk`` FF
+     - ``fab_clk`` SS
+     - ``fab_clk`` FF
+     - Limit
+   * - Registers
+     - 9,838
+     - 9,838
+     - 559
+     - 559
+     -
+   * - Earliest register
+     - 233.4
+     - 137.5
+     - 107.7
+     - 60.8
+     -
+   * - Mean register arrival
+     - 243.1
+     - 145.2
+     - 111.6
+     - 63.3
+     -
+   * - Insertion delay (latest register)
+     - 252.8
+     - 155.2
+     - 115.5
+     - 66.2
+     - 340
+   * - Skew
+     - 19.4
+     - 17.8
+     - 7.8
+     - 5.4
+     - 30
+   * - Mean SRAM clock arrival
+     - 177.6
+     - 107.8
+     -
+     -
+     -
+   * - SRAM clock advance
+     - 65.5
+     - 37.4
+     -
+     -
+     - 40 to 80 (SS), 24 to 48 (FF)
+   * - Mean arrival at the port registers, midway between early and late
+     - 230.0
+     - 139.5
+     - 100.3
+     - 57.6
+     -
+   * - Spread over the port registers
+     - 7.2
+     - 9.8
+     - 3.5
+     - 2.7
+     -
+   * - Largest slew at a register clock pin
+     - 43.1
+     - 21.7
+     - 33.2
+     - 21.3
+     -
+
+What the chip balances against
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets (section Port timing) are measured from the clock at a register of the macro
+near the mean arrival, not from the clock pin. The chip's registers at the macro's ports must
+therefore see their clock at about the time the macro's registers do, that is the arrival at
+the clock pin plus the macro's insertion delay. The timing models give that delay as the clock
+pin's maximum clock tree path, and the chip's clock tree synthesis should take it as the
+insertion delay of the clock pin. The minimum clock tree path ends at the SRAM clock pins,
+which are early on purpose, and must not be used for balancing. The models leave out the port
+driver, so their figures are the ones to balance with. The table gives them at a transition of
+20 ps on the clock pin, for a rising edge.
+
+.. list-table:: Clock latency in the timing models (run R6), ps
+   :header-rows: 1
+
+   * - Figure
+     - ``core_clk`` SS
+     - ``core_clk`` FF
+     - ``fab_clk`` SS
+     - ``fab_clk`` FF
+   * - Maximum clock tree path
+     - 237.4
+     - 147.3
+     - 90.6
+     - 55.0
+   * - Minimum clock tree path
+     - 152.4
+     - 93.3
+     - 75.8
+     - 46.0
+   * - Minimum period
+     - 879.1
+     - 569.2
+     - 682.5
+     - 419.9
+
+The four ``core_clk`` pins must be balanced to each other, because the trace bus is timed from
+one instance's ``core_clk`` to the next. The table below takes the worst bit on each side from
+the models, at 20 ps on the clock and data pins and a load of 10 fF.
+
+.. list-table:: Trace path between two instances, from the timing models (run R6), ps
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``trace_out``, clock pin to output, over the 265 bits
+     - 361.2 to 441.2
+     - 205.3 to 242.1
+   * - ``trace_in``, setup to the clock pin
+     - -92.3 to 38.4
+     - -59.7 to -6.8
+   * - ``trace_in``, hold to the clock pin
+     - 38.4 to 162.6
+     - 46.9 to 97.5
+
+With the block's own uncertainties, setup at SS leaves 909 - 27 - 441.2 - 38.4 = 402.4 ps
+for the wire between the instances plus the time by which the sending instance's ``core_clk``
+arrives later than the receiving one's. Hold at FF allows the receiving ``core_clk`` to arrive
+up to 205.3 - 97.5 - 8 = 99.8 ps later than the sending one, plus the delay of the wire.
+
+Resets
+------
+
+Each reset pin is active low, asynchronous at the pin and synchronized into both clock domains
+for assertion and release. No flop has an asynchronous reset, so the chip needs no reset
+timing beyond the minimum length. Both clocks must run while a reset pin is low, because every
+register takes the synchronized reset at a clock edge. The effect of each reset is specified
+in "Fluorite-MPE interface", section Resets, and the synchronizer timing in "Fluorite-MPE
+plan", section Resets. The edges below are counted from the pin's edge in the clock named, and
+the later edge applies where the first synchronizer stage goes metastable.
+
+.. list-table:: Ports during and after reset
+   :header-rows: 1
+
+   * - Reset
+     - ``ifm_ready``
+     - ``cmd_ready``, ``res_valid``
+     - ``trace_out``
+   * - ``core_rst_n`` alone
+     - low from core edge 2 or 3 after the pin falls until core edge 16 or 17 after it rises
+     - low from fabric edge 2 or 3 after the pin falls until fabric edge 3 or 4 after it rises
+     - follows ``trace_in`` by two cycles
+   * - ``fab_rst_n`` alone
+     - unchanged
+     - low from fabric edge 2 or 3 after the pin falls until fabric edge 3 or 4 after it rises
+     - follows ``trace_in`` by two cycles
+   * - Both together
+     - as ``core_rst_n``
+     - as ``core_rst_n``
+     - follows ``trace_in`` by two cycles
+
+A core reset clears both profile banks in 256 core cycles after release, and commands wait
+until then. After either reset the core side of the packet queues opens at core edge 16 or 17
+after the pin rises, so command words taken earlier wait in the command queue. The first
+command word may be offered in the first fabric cycle after ``fab_rst_n`` rises, and the first
+interferometer word in the first core cycle after ``core_rst_n`` rises. Each waits until its
+port opens.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - Reset
+     - Held low for at least
+     - At the functional clocks
+     - At 10 ns on both clocks
+   * - ``core_rst_n``
+     - 64 core cycles and 24 fabric cycles
+     - 60.0 ns
+     - 640 ns
+   * - ``fab_rst_n``
+     - 64 core cycles and 24 fabric cycles
+     - 60.0 ns
+     - 640 ns
+
+At the functional clocks the fabric count sets the length (24 x 2.5 = 60.0 ns, against
+64 x 0.909 = 58.2 ns). The margins that order the queue pointers during a reset are derived
+for the functional clocks ("Fluorite-MPE plan", section Resets), and the one for
+``core_rst_n`` is not met with both clocks at 10 ns. No packet traffic may be offered while a
+reset is given at 10 ns.
+
+Every command word carries a start bit in bit 31 and every result word in bit 63, set only in
+the first word of a packet ("Fluorite-MPE interface", section Packets). After a reset the
+command parser discards words until a start bit, and a result packet cut short by a reset is
+followed by a packet with the start bit. The chip's controller must find packet boundaries
+from the start bit alone, begin each command packet with it, and drop a result packet that a
+new start bit ends early.
+
+Port timing
+-----------
+
+Each port has a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load in both modes. The external
+delays below are maximum delays, measured from the clock at a register near the macro's mean
+arrival (section Clocks). Every minimum delay is 0. The setup uncertainty is 27 ps on
+``core_clk`` and 75 ps on ``fab_clk``, and the hold uncertainty 8 ps on both. What is left in
+the block is the period less the external delay and the setup uncertainty.
+
+.. list-table:: Port budgets by interface and mode
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``func`` external
+     - ``func`` left in the block
+     - ``shift`` external
+   * - ``adc_valid``, ``adc_data``
+     - in
+     - ``core_clk``
+     - 365 ps
+     - 517 ps
+     - 4,000 ps
+   * - ``ifm_valid``, ``ifm_position``, ``ifm_increment``
+     - in
+     - ``core_clk``
+     - 455 ps
+     - 427 ps
+     - 4,000 ps
+   * - ``ifm_ready``
+     - out
+     - ``core_clk``
+     - 455 ps
+     - 427 ps
+     - 4,000 ps
+   * - ``trace_in``
+     - in
+     - ``core_clk``
+     - 410 ps
+     - 472 ps
+     - 4,000 ps
+   * - ``trace_out``
+     - out
+     - ``core_clk``
+     - 410 ps
+     - 472 ps
+     - 4,000 ps
+   * - ``cmd_valid``, ``cmd_data``, ``res_ready``
+     - in
+     - ``fab_clk``
+     - 1,000 ps
+     - 1,425 ps
+     - 4,000 ps
+   * - ``cmd_ready``, ``res_valid``, ``res_data``
+     - out
+     - ``fab_clk``
+     - 1,000 ps
+     - 1,425 ps
+     - 4,000 ps
+   * - ``scan_en``
+     - in
+     - ``core_clk``
+     - 364 ps, held at 0
+     - 518 ps
+     - 4,000 ps, held at 1
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - in, out
+     - ``core_clk``
+     - 40%, 363.6 ps
+     - 518 ps
+     - 40%, 4,000 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - ``fab_clk``
+     - 40%, 1,000 ps
+     - 1,425 ps
+     - 40%, 4,000 ps
+   * - ``core_rst_n``, ``fab_rst_n``
+     - in
+     - none
+     - maximum delay of 909 ps to the first synchronizer stage, without clock latency or hold
+     -
+     - as ``func``
+
+In ``shift`` both clocks run at 10 ns, which leaves 5,973 ps in the block on ``core_clk`` and
+5,925 ps on ``fab_clk``. A scan port is timed against the clock of the flops of its chain.
+Inside the macro the only paths between the clocks are those of the two packet queues, which
+are bounded by a maximum delay of 909 ps in both modes and have no hold check.
+
+Test
+----
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is a scan flop except those of the reset synchronizers and the queue pointer
+synchronizers, which stay plain so that shifting cannot reset a domain. A chain holds flops of
+one clock only. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` is its last flop.
+
+.. list-table:: Scan chains (run R6)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Ports
+   * - 0 to 13
+     - ``core_clk``
+     - 653
+     - ``scan_in[13:0]``, ``scan_out[13:0]``
+   * - 14
+     - ``core_clk``
+     - 644
+     - ``scan_in[14]``, ``scan_out[14]``
+   * - 15
+     - ``fab_clk``
+     - 533
+     - ``scan_in[15]``, ``scan_out[15]``
+
+The chains hold 10,319 of the 10,397 registers. The 78 that are left out are the synchronizer
+flops. A full load takes 653 shift cycles, 6.53 us at 100 MHz.
+
+Modes
+~~~~~
+
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``core_clk``
+     - ``fab_clk``
+     - Reset pins
+   * - Functional
+     - held low
+     - 909 ps
+     - 2.5 ns
+     - as in "Fluorite-MPE interface"
+   * - Shift
+     - held high
+     - 10 ns, for chains 0 to 14
+     - 10 ns, for chain 15
+     - held high
+
+In shift, ``scan_en`` forces every SRAM chip enable low, so shifting does not write the
+memories, and it enables every clock gate. Both clock pins must be driven, because chain 15 is
+on ``fab_clk``. No chain mixes the clocks, so one test clock can drive both pins. The reset
+pins act on the synchronizers directly, and holding them high keeps the domains out of reset
+while the chains shift.
+
+The functional constraints hold ``scan_en`` at 0 and the shift constraints at 1, so neither
+mode times a transition of it. The shift timing models are written with ``scan_en`` left free,
+so they carry its setup and hold against both clocks, at the macro's clock pins:
+
+.. list-table:: ``scan_en`` in the shift timing models (run R6), ps
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - FF
+   * - Setup, hold to ``core_clk``
+     - 700.2, 245.8
+     - 440.4, 145.3
+   * - Setup, hold to ``fab_clk``
+     - 611.8, -84.1
+     - 377.6, -60.5
+
+The hold to ``core_clk`` is large because the macro's clock tree delays the capture. A chip
+that cannot meet these arcs must change ``scan_en`` only while both clocks are stopped. In the functional mode ``scan_out`` follows the last flop of its chain,
+which is a functional register, and the chip must ignore it. The equivalence proofs of the
+netlists assume ``scan_en`` low.
+
+Shifting leaves the registers with the shifted data, so functional operation starts with both
+reset pins low for their minimum length. The SRAMs are not written while ``scan_en`` is high,
+so the template survives a test.
+
+.. list-table:: Shift results (run R6)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack in ``shift``, SS
+     - +619.8 ps
+   * - Worst hold slack in ``shift``, SS and FF
+     - +24.6 ps, +11.2 ps
+   * - Shift simulation of the final netlist
+     - 16 chains and 10,319 flops shifted and read in place
+
+No test patterns have been generated for the macro. Capture with ``scan_en`` low uses the
+functional paths, which are timed in the ``func`` mode.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed layout into ``build/views``. It then checks that
+the LEF, the four timing models and the pin order file agree with the netlist's ports, that
+every port has an arc to or from its clock, except the ports named at the end of this section,
+and that ``scan_en`` and every scan port have arcs in the shift models.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``fluorite_mpe.gds``
+     - Layout, with the standard cells merged in
+   * - ``fluorite_mpe.lef``
+     - Abstract, 221.40 x 110.70 um, M1 to M7 blocked, supply pins on M7
+   * - ``fluorite_mpe.v``
+     - Final flat netlist, with scan and clock trees
+   * - ``fluorite_mpe_ss.spef``, ``fluorite_mpe_ff.spef``
+     - Parasitics of the routed layout
+   * - ``fluorite_mpe_ss.lib``, ``fluorite_mpe_ff.lib``
+     - Timing models of the ``func`` mode, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``fluorite_mpe_shift_ss.lib``, ``fluorite_mpe_shift_ff.lib``
+     - Timing models of the ``shift`` mode at SS and FF, with ``scan_en`` free
+   * - ``fluorite_mpe.sdc``, ``fluorite_mpe_shift.sdc``
+     - Functional and shift constraints as read by the timer
+   * - ``sdc/func/``, ``sdc/shift/``
+     - The constraint files that the timing models were written with, without the port drivers
+   * - ``fluorite_mpe_pins.txt``
+     - Pin order (section Outline and pins)
+
+Each corner's model is written in a session with that corner alone. The models leave out the
+port driver, since a model would count it into every arc. The shift models also hold the
+functional input and output arcs, timed at the shift period, which is conservative for the
+chip. In the shift models every scan port has an arc to or from the clock of its chain. The
+unread ``cmd_data[27:24]`` have no arc. The model writer leaves out path exceptions with
+``-through`` or ``-to`` points, so an arc can be tighter than the block's constraints make it.
+
+Limits of the views
+-------------------
+
+The kit's Liberty for ``fakeram_256x64`` is one typical view (0.70 V, 25 C), used at every
+corner. The SRAM's access, setup and hold times, its power and the drop under it are therefore
+estimates. The figures that rest on it are the following:
+
+- Slack on paths to and from the SRAMs, and the hold at their inputs at FF.
+- The minimum clock tree path of ``core_clk`` in the models, which ends at the SRAM clock pins.
+- 46.0 mW of the 59.6 mW, and the drop figures, whose worst point lies under the template SRAM.
+
+The constraints derate the SRAM's own delays by 10% each way instead of the 5% of the standard
+cells to cover part of this.
+
+No layout of ``fakeram_256x64`` is merged. It stands in the GDS as an empty cell, and the DRC
+and LVS checks took it as its LEF pins. The chip must merge whatever layout stands in for it.
+
+The sign-off's DRC deck ran 258 rules on 56 of the die's 276 windows. It found no marker in
+the rules it judges, and 24,703 markers in the 13 rules that stock blocks also break, which are
+not judged. The other windows were not checked.
+
+ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the pins of the cells and
+found no open on 46,770 nets, no short and every one of the 756 ports labelled, but no device
+was extracted.
+
+The kit has no antenna rules, so no antenna check was made and the LEF has no antenna
+information on the pins.
+
+ASAP7 has one set of RC rules, so both SPEF files hold the same extraction (49.01 pF of wire
+capacitance at SS and FF).
