@@ -8,10 +8,12 @@ chained by the trace bus, so that ``trace_out`` of one instance drives ``trace_i
 Ports, packets, resets and registers are specified in "Fluorite-MPE interface", and the
 derivations behind the floorplan, budgets and grid are in "Fluorite-MPE plan".
 
-Figures of the layout are taken from the routed layout of run R6 (commit 417fa5d, after the
-hold ECO), from its sign-off report and from the hand-off views written from it. Every table that holds such
-figures names the run, and those tables are refreshed after a later run. The other figures
-come from the constraints and the flow settings.
+These notes describe release 1.0. Figures of the layout are taken from the routed layout of
+run R6 (commit 417fa5d, after the hold ECO), from its sign-off report and from the hand-off
+views written from it. The release run R7 rebuilt that layout byte for byte from a clean
+checkout, so the figures hold for release 1.0. Every table that holds such figures names the
+run, and those tables are refreshed after a later run. The other figures come from the
+constraints and the flow settings.
 
 Outline and pins
 ----------------
@@ -617,9 +619,11 @@ so they carry its setup and hold against both clocks, at the macro's clock pins:
      - 377.6, -60.5
 
 The hold to ``core_clk`` is large because the macro's clock tree delays the capture. A chip
-that cannot meet these arcs must change ``scan_en`` only while both clocks are stopped. In the functional mode ``scan_out`` follows the last flop of its chain,
-which is a functional register, and the chip must ignore it. The equivalence proofs of the
-netlists assume ``scan_en`` low.
+that cannot meet these arcs must change ``scan_en`` only while both clocks are stopped.
+
+In the functional mode ``scan_out`` follows the last flop of its chain, which is a functional
+register, and the chip must ignore it. The equivalence proofs of the netlists assume
+``scan_en`` low.
 
 Shifting leaves the registers with the shifted data, so functional operation starts with both
 reset pins low for their minimum length. The SRAMs are not written while ``scan_en`` is high,

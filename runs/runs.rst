@@ -53,7 +53,6 @@ ideal and hold is not timed. Each run has a record below the table.
      - not reported
      - 0
      - core 23,093 um2, 43,428 cells, 58.7%
-
    * - R5 sign-off pass, chains by clock branch
      - 4eea84d
      - sign-off, SIGNOFF PASS
@@ -72,6 +71,15 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 (24,703 stock markers)
      - core 23,093 um2, 42,970 cells, 58.6%
+   * - R7 release 1.0, clean checkout, ``--release``
+     - 463fe3c
+     - sign-off, SIGNOFF PASS, nothing pending
+     - +35.4
+     - 0
+     - +24.6 SS, +11.2 FF
+     - 0
+     - 0 (24,703 stock markers)
+     - the layout of R6, byte for byte
 
 Records
 -------
@@ -84,3 +92,4 @@ Records
    r4_first_signoff
    r5_signoff_pass
    r6_closure
+   r7_release
