@@ -2,10 +2,10 @@ Release 1.0
 ===========
 
 Run R7 is the release run of sign-off. It ran on commit 463fe3c, whose design, constraints,
-flow, testbench and sign-off configuration are those of release 1.0: the commit that names the
-release changes only the README and ``runs/``. Nothing changed in the design or the flow
-since run R6; the run shows that a clean checkout rebuilds the signed-off layout and that it
-passes the release bars with nothing pending.
+flow, testbench and sign-off configuration are those of release 1.0: the commits that name the
+release change only the README, the text of the integration notes and ``runs/``. Nothing
+changed in the design or the flow since run R6; the run shows that a clean checkout rebuilds
+the signed-off layout and that it passes the release bars with nothing pending.
 
 How it ran
 ----------
@@ -67,6 +67,10 @@ The own checks passed on the same layout::
    utilization: pass, 58.2% placed (limit 59.2%), die 221.40 x 110.70 um, 2.000:1
    clocks: pass; core_clk SS skew 19.4 insertion 252.8, fab_clk SS skew 7.8 insertion 115.5, SRAM advance SS 65.5, core_clk FF skew 17.8 insertion 155.2, fab_clk FF skew 5.4 insertion 66.2, SRAM advance FF 37.4 (ps)
    trace-latency: pass, 265 of 265 bits two core_clk flops deep, ungated, even inversions
+
+The release run was repeated in the same checkout on 9719426, the commit that names the
+release, with the layout found up to date (12 minutes 52 seconds): ``SIGNOFF PASS``, 29 passed
+with the same not-applicable checks and the same figures, and all own checks passed.
 
 Views
 -----
