@@ -331,8 +331,17 @@ vt-mix:
 vt-mix-negative:
 	$(call own-check,negative/vt-mix,python3 flow/vt_mix.py $(FLOW_DIR)/final.v $(OWN_DIR)/negative/vt-mix.txt 5)
 
+# a copy of the netlist with one inverter given the SRAM-flavour suffix, which no timing session reads
+.PHONY: vt-mix-flavour-negative
+vt-mix-flavour-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	@sed -E '0,/^ INVx1_ASAP7_75t_(L|SL|R) /s// INVx1_ASAP7_75t_SRAM /' $(FLOW_DIR)/final.v > $(OWN_DIR)/negative/vt_mix.v
+	$(call own-check,negative/vt-mix-flavour,python3 flow/vt_mix.py $(OWN_DIR)/negative/vt_mix.v \
+		$(OWN_DIR)/negative/vt-mix-flavour.txt)
+
 vt-mix-expect-fail:
 	$(call own-negative,vt-mix-negative,limit 5%)
+	$(call own-negative,vt-mix-flavour-negative,INVx1_ASAP7_75t_SRAM .* of no known flavour)
 
 UTILIZATION = env DATABASE=$(FLOW_DIR)/final.odb VERDICT=$(1) $(2) $(RUN_OWN_PNR) flow/utilization.tcl
 utilization:

@@ -1,9 +1,13 @@
+import glob
 import os
 import re
+import sys
+
 import pya
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef"
-lef_files = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef"]
+lef_files = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))) + [
+    os.path.join(platform, "fakeram_256x64.lef")]
 def_file = os.environ["DEF"]
 picture = os.environ["PICTURE"]
 
@@ -26,7 +30,7 @@ macro_colour = 0x90a4ae
 sizes = {}
 for name in lef_files:
     macro = None
-    for line in open(os.path.join(platform, name)):
+    for line in open(name):
         words = line.split()
         if words[:1] == ["MACRO"]:
             macro = words[1]
@@ -39,6 +43,12 @@ scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [float(v) / scale for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 placed = re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components)
+
+# A master without a LEF view would leave a hole in the picture, so it stops the run.
+missing = sorted({master for _, master, _, _, _ in placed if master not in sizes})
+if missing:
+    print("picture: no LEF view for " + " ".join(missing))
+    sys.exit(1)
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -55,7 +65,7 @@ def layer_for(key):
 die_layer = layer_for("die")
 top.shapes(die_layer).insert(pya.DBox(die[0], die[1], die[2], die[3]))
 for instance, master, x, y, orientation in placed:
-    if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
     width, height = sizes[master]
     if orientation in ("E", "W", "FE", "FW"):

@@ -55,10 +55,19 @@ place = {flop: (index << 16) | position for index, chain in enumerate(chains)
 open(data + "_lengths.mem", "w").write("".join(f"{chain['length']:x}\n" for chain in chains))
 open(data + "_places.mem", "w").write("".join(f"{place[flop]:x}\n" for flop in scan_flops))
 
-# cell models from the typical Liberty
+# cell models from the typical Liberty of each flavour in the netlist
+flavors = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+used = set()
+for cell, _ in netlist.instances.values():
+    match = re.search(r"_ASAP7_75t_(\w+)$", cell)
+    if match and match.group(1) in flavors:
+        used.add(match.group(1))
 libraries = []
-for flavor in ("LVT", "SLVT"):
-    libraries += sorted(glob.glob(f"{library}/asap7sc7p5t_*_{flavor}_TT_nldm_*.lib*"))
+for tag in sorted(used):
+    found = sorted(glob.glob(f"{library}/asap7sc7p5t_*_{flavors[tag]}_TT_nldm_*.lib*"))
+    if not found:
+        finish(f"scan-shift: FAIL, no typical Liberty for {flavors[tag]} in {library}", False)
+    libraries += found
 commands = "".join(f"read_liberty -ignore_miss_func {path}; " for path in libraries)
 cells = os.path.join(work, "cells.v")
 subprocess.run(["yosys", "-q", "-p", commands + f"write_verilog -noattr {cells}"], check=True)
@@ -67,11 +76,25 @@ project_models = sorted(glob.glob("tb/models/*.v"))
 for path in project_models:
     models |= set(re.findall(r"^module (\w+)", open(path).read(), re.M))
 
+# The clock gate has no function in the Liberty, and its project model is written for LVT
+# only. Flavours share function and pins, so a renamed copy serves each other flavour.
+copies = os.path.join(work, "flavor_copies.v")
+copied = ""
+for path in project_models:
+    for model in re.finditer(r"^module (\w+_ASAP7_75t_)(\w+)\b.*?^endmodule\n", open(path).read(), re.M | re.S):
+        for tag in sorted(used):
+            name = model.group(1) + tag
+            if name not in models:
+                copied += model.group(0).replace(model.group(1) + model.group(2), name, 1)
+                models.add(name)
+open(copies, "w").write(copied)
+
 # Fill, decap and tap cells have no ports, so they are left out of the simulated copy.
 unmodelled = {cell for cell, _ in netlist.instances.values()} - models
 for cell in sorted(unmodelled):
     if any(pins for kind, pins in netlist.instances.values() if kind == cell):
-        finish(f"scan-shift: FAIL, no model for {cell}", False)
+        read = ", ".join(flavors[tag] for tag in sorted(used)) or "none"
+        finish(f"scan-shift: FAIL, no model for {cell} in the typical Liberty ({read}) or in tb/models", False)
 logic = os.path.join(work, "final_logic.v")
 text = open(netlist_path).read()
 if unmodelled:
@@ -87,7 +110,7 @@ open(os.path.join(work, "scan_flops.svh"), "w").write(
     f"task automatic read_flops(output logic values [FLOPS]);\n{reads}endtask\n")
 
 # The build depends on the netlist alone, so a second chain list reuses it.
-sources = [logic, cells, *project_models, os.path.join(here, "scan_shift_tb.sv")]
+sources = [logic, cells, *project_models, copies, os.path.join(here, "scan_shift_tb.sv")]
 digest = hashlib.sha256()
 for path in sources + [os.path.join(work, "scan_flops.svh")]:
     digest.update(open(path, "rb").read())
