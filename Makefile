@@ -18,7 +18,7 @@ RUN_PICTURE := klayout -zz -r
 SETUP := flow/settings.tcl flow/setup.tcl
 
 .PHONY: synth synth-run floorplan place check-place check-floorplan check-floorplan-negative \
-	picture picture-final cts route eco gds final signoff-layout signoff cases bench lanes equiv equiv-place early ci \
+	picture picture-final cts route eco vt-swap gds final signoff-layout signoff cases bench lanes equiv equiv-place early ci \
 	own-checks own-checks-negative $(OWN_CHECKS) $(addsuffix -negative,$(OWN_CHECKS))
 
 # the synthesized netlist is built here only when the flow reads it from the synthesis folder
@@ -104,11 +104,22 @@ eco: route
 		@$(FLOW_DIR)/6_eco.odb @$(FLOW_DIR)/6_eco.def @$(FLOW_DIR)/6_eco.v -- $(RUN_PNR) flow/eco.tcl
 	@cat $(FLOW_DIR)/reports/eco_summary.txt
 
+# Leakage recovery on the signed-off layout: cells are swapped to flavours that leak less
+# where timing allows, with no cell moved and no wire changed. Every session from here on
+# reads all three flavours.
+LATE_FLAVORS := VT_FLAVORS="LVT SLVT RVT"
+vt-swap: eco
+	@$(STAGE) vt-swap $(FLOW_DIR) $(FLOW_DIR)/eco.stamp $(SDC_FILES) flow/settings.tcl flow/vt_swap.tcl \
+		@$(FLOW_DIR)/7_vt.odb @$(FLOW_DIR)/7_vt.def @$(FLOW_DIR)/7_vt.v \
+		-- env SDC_FUNC=constraints/fluorite_mpe_func.sdc SDC_SHIFT=constraints/fluorite_mpe_shift.sdc \
+		$(RUN_PNR) flow/vt_swap.tcl
+	@cat $(FLOW_DIR)/reports/vt_swap_summary.txt
+
 # final database and the merged GDS
-gds final: eco
-	@$(STAGE) final $(FLOW_DIR) $(FLOW_DIR)/eco.stamp $(SETUP) flow/final.tcl flow/final_gds.py \
+gds final: vt-swap
+	@$(STAGE) final $(FLOW_DIR) $(FLOW_DIR)/vt-swap.stamp $(SETUP) flow/final.tcl flow/final_gds.py \
 		@$(FLOW_DIR)/final.odb @$(FLOW_DIR)/final.def @$(FLOW_DIR)/final.v @$(FLOW_DIR)/final.gds \
-		-- sh -c '$(RUN_PNR) flow/final.tcl && DEF=$(FLOW_DIR)/final.def GDS=$(FLOW_DIR)/final.gds \
+		-- sh -c '$(LATE_FLAVORS) $(RUN_PNR) flow/final.tcl && DEF=$(FLOW_DIR)/final.def GDS=$(FLOW_DIR)/final.gds \
 		PLATFORM=$(FLOW_HOME)/platforms/asap7 $(RUN_PICTURE) flow/final_gds.py'
 	@ls -l $(FLOW_DIR)/final.gds
 
@@ -125,7 +136,7 @@ VIEWS_DIR := build/views
 VIEW_FILES := fluorite_mpe.gds fluorite_mpe.v fluorite_mpe_pins.txt fluorite_mpe.lef fluorite_mpe.sdc \
 	fluorite_mpe_ss.lib fluorite_mpe_ss.spef fluorite_mpe_ff.lib fluorite_mpe_ff.spef \
 	fluorite_mpe_shift.sdc fluorite_mpe_shift_ss.lib fluorite_mpe_shift_ff.lib
-RUN_VIEW = env VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) MODE=$(2) TIMING_CORNERS=$(3) $(RUN_PNR) flow/views.tcl
+RUN_VIEW = env $(LATE_FLAVORS) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) MODE=$(2) TIMING_CORNERS=$(3) $(RUN_PNR) flow/views.tcl
 
 views: gds
 	@$(STAGE) views $(VIEWS_DIR) $(addprefix $(FLOW_DIR)/final.,odb def v gds) $(SDC_FILES) \
@@ -360,7 +371,7 @@ clocks: $(OWN_DIR)/final.spef
 	@ln -sf $(abspath $(FLOW_DIR)/final.odb) $(OWN_DIR)/clocks/final.odb
 	@ln -sf $(abspath $(OWN_DIR)/final.spef) $(OWN_DIR)/clocks/final.spef
 	@rm -f $(OWN_DIR)/clocks/reports/final_clocks_*.txt
-	$(call own-check,clocks,{ for corner in ss ff; do env BUILD_DIR=$(OWN_DIR)/clocks STAGE=final TIMING_CORNERS=$$corner \
+	$(call own-check,clocks,{ for corner in ss ff; do env $(LATE_FLAVORS) BUILD_DIR=$(OWN_DIR)/clocks STAGE=final TIMING_CORNERS=$$corner \
 		SDC=$(SDC) timeout 300 $(PNR) -threads $(THREADS) -exit flow/report_clocks.tcl || exit 1; done; \
 		python3 flow/clocks.py $(OWN_DIR)/clocks/reports $(OWN_DIR)/clocks.txt; })
 

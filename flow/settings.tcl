@@ -5,6 +5,10 @@ set threads 4
 # libraries
 set corner SS
 set vt_flavors {LVT SLVT}
+# the leakage recovery after the hold ECO brings in RVT, so every session from there on reads all three
+if {[info exists ::env(VT_FLAVORS)]} {
+  set vt_flavors $::env(VT_FLAVORS)
+}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDFL*}
 set sram_master fakeram_256x64
 set tap_master TAPCELL_ASAP7_75t_L
@@ -94,3 +98,13 @@ set eco_hold_target 12
 set eco_setup_floor 100
 set eco_hold_cell HB1xp67_ASAP7_75t_L
 set eco_rounds 3
+
+# leakage recovery on the signed-off layout
+set swap_flavors {LVT SLVT RVT}
+set swap_steps {SL L L R}
+set swap_setup_guard 31
+set swap_hold_window 6
+set swap_hold_loss 3
+set swap_thresholds {400 300 250 200 170 150 130 115 100 90 80 70 60 50 45 40 35}
+set swap_rounds 80
+set swap_passes 2

@@ -1,0 +1,514 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+set build $::env(BUILD_DIR)
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+set reports $build/reports
+file mkdir $reports
+
+# The hold ECO's database carries the LVT and SLVT cell libraries only.
+read_db $build/6_eco.odb
+foreach flavor $swap_flavors {
+  set tag [string map {LVT L SLVT SL RVT R} $flavor]
+  if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$tag] eq "NULL"} {
+    read_lef -library $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+}
+
+# every flavour at the slow and fast corners
+foreach process {SS FF} {
+  set libraries($process) {}
+  foreach flavor $swap_flavors {
+    foreach group {AO OA SIMPLE} {
+      lappend libraries($process) $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_211120.lib.gz
+    }
+    lappend libraries($process) $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz
+    lappend libraries($process) $lib_dir/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
+  }
+  lappend libraries($process) $lib_dir/$sram_master.lib
+}
+# The slow libraries are read first, so that cells link to them: the RVT FF view of the XOR
+# cells has an extra arc group that the other corners lack.
+set read {}
+foreach path [concat $libraries(SS) $libraries(FF)] {
+  if {$path ni $read} {
+    read_liberty $path
+    lappend read $path
+  }
+}
+
+# Both modes at both corners in one session, so that a swap is judged on the scan links'
+# hold in shift mode as well as on the functional paths. The extraction is the one that the
+# own reports make of the final layout, and no wire changes here.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_eco_own.spef
+read_spef -name routed $build/6_eco_own.spef
+set scenes {}
+foreach mode {func shift} {
+  foreach process {SS FF} {
+    define_scene ${mode}_$process -mode $mode -liberty $libraries($process) -spef routed
+    lappend scenes ${mode}_$process
+  }
+}
+set setup_scenes {func_SS shift_SS}
+set block [ord::get_db_block]
+
+# clock-tree cells and macros stay as they are
+set fixed [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set fixed [[$iterm getInst] getName] 1
+    }
+  }
+}
+
+# Instances are kept by their database names, since the timer's objects go stale on a swap.
+proc sta_inst {name} {
+  return [sta::db_to_sta_inst [[ord::get_db_block] findInst $name]]
+}
+
+proc db_name {pin} {
+  if {[$pin is_top_level_port]} {
+    return ""
+  }
+  return [[sta::sta_to_db_inst [$pin instance]] getName]
+}
+
+proc next_master {master} {
+  global swap_steps
+  foreach {from to} $swap_steps {
+    if {[regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_$to" next]} {
+      if {[llength [get_lib_cells -quiet */$next]]} {
+        return $next
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+proc leakage {name} {
+  return [lindex [sta::instance_power [sta_inst $name] [sta::find_scene func_SS]] 2]
+}
+
+proc cell_slack {name} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [sta_inst $name]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc endpoint_slacks {side scene window} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max $window \
+                  -group_path_count 10000000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+      dict set slacks $name $slack
+    }
+  }
+  return $slacks
+}
+
+proc worst_slack {side scene} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# cells that may be swapped, and the leakage of all standard cells
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [dict exists $fixed $name]} continue
+  if {[[sta_inst $name] liberty_cell] eq "NULL"} continue
+  lappend candidates $name
+}
+proc total_leakage {} {
+  global candidates fixed block
+  set total 0.0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [[sta_inst $name] liberty_cell] eq "NULL"} continue
+    set total [expr {$total + [leakage $name]}]
+  }
+  return [expr {$total * 1e6}]
+}
+
+# Start figures. An endpoint under the setup guard before the swap keeps its slack. An endpoint
+# within 2 ps of its scene's worst hold loses none, one within the hold window at most 0.1 ps,
+# and any other stays out of the window and loses at most the hold allowance, or stays 20 ps
+# above the worst.
+set start_setup [dict create]
+foreach scene $setup_scenes {
+  dict set start_setup $scene [endpoint_slacks max $scene [expr {$swap_setup_guard + 20}]]
+}
+set start_hold [dict create]
+set hold_worst [dict create]
+foreach scene $scenes {
+  set worst [worst_slack min $scene]
+  dict set hold_worst $scene $worst
+  dict set start_hold $scene [endpoint_slacks min $scene [expr {$worst + 60}]]
+}
+set start_slew [sta::max_slew_violation_count]
+set start_capacitance [sta::max_capacitance_violation_count]
+set start_leakage [total_leakage]
+
+# A path object lasts only until the next search, so each miss is read out at once: its
+# endpoint, slack and the cells that could be taken back.
+proc path_stages {path} {
+  set stages {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      lappend stages [db_name $pin] [expr {max($arrival - $previous, 1.0)}]
+    }
+    set previous $arrival
+  }
+  return $stages
+}
+
+# The timer gives a pin the worst slew of all its arcs, so a slower driver of a side input,
+# or of one of that driver's inputs, slows the path behind that cell.
+proc path_side_drivers {path} {
+  set outputs {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  set names {}
+  foreach level {1 2} {
+    set drivers {}
+    foreach pin $outputs {
+      foreach input [get_pins -quiet -of_objects [$pin instance] -filter "direction==input"] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction==output"] {
+          lappend drivers $driver
+          lappend names [db_name $driver]
+        }
+      }
+    }
+    set outputs $drivers
+  }
+  return [lsort -unique $names]
+}
+
+# loads on a path's nets that are not on the path
+proc path_side_loads {path} {
+  set on_path {}
+  set loads {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    lappend on_path [db_name $pin]
+    if {[get_property $pin direction] ne "output"} continue
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==input"] {
+      lappend loads [db_name $load]
+    }
+  }
+  set names {}
+  foreach name [lsort -unique $loads] {
+    if {$name ni $on_path} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# A swapped register loads its clock net less, so the other registers on that net are clocked
+# a little earlier.
+proc clock_neighbours {name} {
+  set names {}
+  if {$name eq ""} {
+    return $names
+  }
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$iterm isOutputSignal]} continue
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend names [[$load getInst] getName]
+      }
+    }
+  }
+  return $names
+}
+
+# setup misses: endpoints under the guard, or under their start slack
+proc setup_misses {} {
+  global setup_scenes start_setup swap_setup_guard
+  set misses {}
+  foreach scene $setup_scenes {
+    foreach path [find_timing_paths -path_delay max -scenes $scene -slack_max $swap_setup_guard \
+                    -group_path_count 10000000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      set required $swap_setup_guard
+      if {[dict exists $start_setup $scene $name]} {
+        set required [expr {min($required, [dict get $start_setup $scene $name] - 0.01)}]
+      }
+      if {[get_property $path slack] < $required} {
+        set register [db_name [get_property $path endpoint]]
+        lappend misses [list $name $register [path_stages $path] $scene [get_property $path slack] \
+          $required [concat [path_side_drivers $path] [clock_neighbours $register]]]
+      }
+    }
+  }
+  return $misses
+}
+
+proc hold_misses {} {
+  global scenes start_hold hold_worst swap_hold_window swap_hold_loss
+  set misses {}
+  foreach scene $scenes {
+    set worst [dict get $hold_worst $scene]
+    set window [expr {$worst + $swap_hold_window}]
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max [expr {$worst + 40}] \
+                    -group_path_count 10000000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      set required [expr {$worst + 40}]
+      if {[dict exists $start_hold $scene $name]} {
+        set start [dict get $start_hold $scene $name]
+        if {$start < $worst + 2} {
+          set required [expr {$start - 0.01}]
+        } elseif {$start < $window} {
+          set required [expr {$start - 0.1}]
+        } else {
+          set required [expr {max($window, min($start - $swap_hold_loss, $worst + 20))}]
+        }
+      }
+      if {[get_property $path slack] < $required} {
+        set launch [db_name [get_property $path startpoint]]
+        lappend misses [list $name [db_name [get_property $path endpoint]] [path_side_loads $path] \
+          $scene [get_property $path slack] $required [clock_neighbours $launch]]
+      }
+    }
+  }
+  return $misses
+}
+
+# swap state: the original masters, this step's swaps with what each saves, and the cells
+# whose swap was taken back, which stay as they are
+set original [dict create]
+set batch [dict create]
+set saving [dict create]
+set frozen [dict create]
+set hold_tries [dict create]
+
+proc revert {name} {
+  global batch frozen saving
+  replace_cell [sta_inst $name] [dict get $batch $name]
+  dict unset batch $name
+  dict unset saving $name
+  dict set frozen $name 1
+}
+
+# A setup miss is mended by taking back the swap on its path that saves least per picosecond
+# of stage delay, one swap a path and round, until no path misses. The endpoint's own register
+# is costed at 20 ps. With no swap on the path, the swapped drivers of its side inputs and
+# registers on its capture clock net are taken back.
+proc mend_setup {misses} {
+  global batch saving
+  set choices {}
+  foreach miss $misses {
+    lassign $miss endpoint register stages
+    set choice ""
+    set best 1e30
+    foreach {name delay} $stages {
+      if {[dict exists $batch $name] && [dict get $saving $name] / $delay < $best} {
+        set best [expr {[dict get $saving $name] / $delay}]
+        set choice $name
+      }
+    }
+    if {[dict exists $batch $register] && [dict get $saving $register] / 20.0 < $best} {
+      set choice $register
+    }
+    if {$choice ne ""} {
+      lappend choices $choice
+    } else {
+      foreach name [lindex $miss 6] {
+        if {[dict exists $batch $name]} {
+          lappend choices $name
+        }
+      }
+    }
+  }
+  set taken 0
+  foreach name [lsort -unique $choices] {
+    revert $name
+    incr taken
+  }
+  return $taken
+}
+
+# Slower cells only add hold slack. A path loses hold where swapped loads on its nets lighten
+# its drivers, where its capture register was swapped, or where swapped registers on the launch
+# clock net clock it earlier. Those swaps are taken back in that order, a kind a round, and the
+# registers on the launch clock net one a round, the least saving first, and all at once when
+# four rounds have not mended the path.
+proc mend_hold {misses} {
+  global batch saving hold_tries
+  set names {}
+  foreach miss $misses {
+    lassign $miss endpoint register side_loads scene slack required launch_net
+    set key "$scene $endpoint"
+    dict incr hold_tries $key
+    set tries [dict get $hold_tries $key]
+    set found 0
+    if {$tries == 1} {
+      foreach name $side_loads {
+        if {[dict exists $batch $name]} {
+          lappend names $name
+          set found 1
+        }
+      }
+    }
+    if {!$found && [dict exists $batch $register]} {
+      lappend names $register
+      continue
+    }
+    if {$found} continue
+    if {$tries > 6} {
+      lappend names {*}$launch_net {*}$side_loads
+      continue
+    }
+    set choice ""
+    set least 1e30
+    foreach name [concat $launch_net $side_loads] {
+      if {[dict exists $batch $name] && [dict get $saving $name] < $least} {
+        set least [dict get $saving $name]
+        set choice $name
+      }
+    }
+    if {$choice ne ""} {
+      lappend names $choice
+    }
+  }
+  set taken 0
+  foreach name [lsort -unique $names] {
+    if {[dict exists $batch $name]} {
+      revert $name
+      incr taken
+    }
+  }
+  return $taken
+}
+
+# Each threshold swaps every cell whose worst slack is at least that, one flavour a step, and
+# then takes back what the guard and the hold rules need. A swap taken back is not tried again
+# in that pass; the next pass tries it once more, since later swaps taken back may have made
+# room for it.
+set log [open $reports/vt_swap.log w]
+set started [clock seconds]
+for {set pass 1} {$pass <= $swap_passes} {incr pass} {
+  set frozen [dict create]
+  foreach threshold $swap_thresholds {
+    foreach step {1 2} {
+      # Slack and leakage are read for the whole step before any swap and after all of them,
+      # since each read after a swap would update the timing.
+      set chosen {}
+      foreach name $candidates {
+        if {[dict exists $frozen $name]} continue
+        set master [get_property [sta_inst $name] ref_name]
+        set next [next_master $master]
+        if {$next eq "" || [cell_slack $name] < $threshold} continue
+        lappend chosen $name $master $next [leakage $name]
+      }
+      foreach {name master next before} $chosen {
+        if {![dict exists $original $name]} {
+          dict set original $name $master
+        }
+        dict set batch $name $master
+        replace_cell [sta_inst $name] $next
+      }
+      foreach {name master next before} $chosen {
+        dict set saving $name [expr {($before - [leakage $name]) * 1e9}]
+      }
+      set count [expr {[llength $chosen] / 4}]
+
+      set taken 0
+      for {set round 1} {$round <= $swap_rounds} {incr round} {
+        set mended [mend_setup [setup_misses]]
+        if {$mended == 0} {
+          set mended [mend_hold [hold_misses]]
+        }
+        incr taken $mended
+        if {$mended == 0} break
+      }
+      set misses [setup_misses]
+      set hold [hold_misses]
+      puts $log [format "pass %d threshold %4.0f ps step %d: %5d swapped, %4d taken back in %d rounds,\
+        %d setup and %d hold misses left, %d s" $pass $threshold $step $count $taken $round [llength $misses] \
+        [llength $hold] [expr {[clock seconds] - $started}]]
+      foreach miss [concat $misses $hold] {
+        lassign $miss endpoint register cells scene slack required
+        puts $log [format "  left: %s %s %.2f ps, %.2f required" $scene $endpoint $slack $required]
+      }
+      flush $log
+      set batch [dict create]
+      set saving [dict create]
+      set hold_tries [dict create]
+    }
+  }
+}
+close $log
+
+# summary and the list of swaps
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+set final_leakage [total_leakage]
+set moves [dict create]
+set list [open $reports/vt_swap_cells.txt w]
+foreach name [lsort [dict keys $original]] {
+  set from [dict get $original $name]
+  set to [[[$block findInst $name] getMaster] getName]
+  if {$from eq $to} continue
+  regexp {_ASAP7_75t_(\w+)$} $from -> old
+  regexp {_ASAP7_75t_(\w+)$} $to -> new
+  dict incr moves "$old $new"
+  puts $list "$name $from $to"
+}
+close $list
+set summary [open $reports/vt_swap_summary.txt w]
+foreach move [lsort [dict keys $moves]] {
+  puts $summary "swapped_[join $move _to_] [dict get $moves $move]"
+}
+puts $summary [format "leakage_ss_start_uw %.1f" $start_leakage]
+puts $summary [format "leakage_ss_final_uw %.1f" $final_leakage]
+foreach scene $setup_scenes {
+  puts $summary [format "setup_slack_%s_ps %.1f" $scene [worst_slack max $scene]]
+}
+foreach scene $scenes {
+  puts $summary [format "hold_slack_%s_ps %.1f" $scene [worst_slack min $scene]]
+}
+puts $summary "slew_violations $slew"
+puts $summary "capacitance_violations $capacitance"
+close $summary
+
+# what is left must meet the guard and keep hold
+set misses [setup_misses]
+set hold [hold_misses]
+if {[llength $misses] || [llength $hold] || $slew > $start_slew || $capacitance > $start_capacitance} {
+  foreach miss [concat $misses $hold] {
+    puts "miss: [lindex $miss 0]"
+  }
+  error "vt swap: [llength $misses] setup and [llength $hold] hold misses, slew $slew, capacitance $capacitance"
+}
+
+write_db $build/7_vt.odb
+write_def $build/7_vt.def
+write_verilog $build/7_vt.v
