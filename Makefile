@@ -257,8 +257,8 @@ ci: bench bench-negative lanes check-place equiv equiv-place early picture
 
 # own checks of the final layout, netlist and RTL, a verdict line each in build/own
 OWN_DIR := build/own
-OWN_CHECKS := scan-shift reset-x interp-slack vt-mix utilization clocks trace-latency
-RUN_OWN_PNR := env BUILD_DIR=$(FLOW_DIR) SDC=$(SDC) timeout 600 $(PNR) -threads $(THREADS) -exit
+OWN_CHECKS := scan-shift reset-x interp-slack vt-mix utilization clocks trace-latency leakage guard-band
+RUN_OWN_PNR = env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) SDC=$(SDC) timeout 600 $(PNR) -threads $(THREADS) -exit
 
 # A check passes only with exit 0 and a pass verdict. One that leaves no verdict fails.
 define own-check
@@ -395,3 +395,59 @@ trace-latency-negative:
 
 trace-latency-expect-fail:
 	$(call own-negative,trace-latency-negative,trace bit 7)
+
+# The Vt swap's checks compare the final layout with the start, each layout, corner and mode in a
+# session of its own. A layout's extraction is kept beside the others under $(OWN_DIR)/spef.
+START_ODB ?= $(FLOW_DIR)/6_eco.odb
+FINAL_ODB ?= $(FLOW_DIR)/final.odb
+SPEF_OF = $(OWN_DIR)/spef/$(basename $(1)).spef
+.PHONY: leakage leakage-negative leakage-expect-fail guard-band guard-band-negative guard-band-expect-fail
+
+$(OWN_DIR)/spef/%.spef: %.odb flow/extract.tcl
+	@mkdir -p $(dir $@)
+	@env DATABASE=$< SPEF=$@.new timeout 300 $(PNR) -threads $(THREADS) -exit flow/extract.tcl \
+		> $(@:.spef=.log) 2>&1 || { tail -5 $(@:.spef=.log); exit 1; }
+	@mv $@.new $@
+
+# session LAYOUT_CORNER_MODE of a database, in the background
+SWAP_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) DATABASE=$(2) SPEF=$(call SPEF_OF,$(2)) \
+	TIMING_CORNERS=$(word 2,$(subst _, ,$(1))) SDC=constraints/fluorite_mpe_$(word 3,$(subst _, ,$(1))).sdc \
+	RESULTS=$(3)/$(1).txt timeout 600 $(PNR) -threads $(THREADS) -exit flow/swap_measure.tcl > $(3)/$(1).log 2>&1 &
+
+# the runs given, of the start layout and of a final one, into a fresh folder
+SWAP_SESSIONS = rm -rf $(3) && mkdir -p $(3) && { $(foreach run,$(1),$(call SWAP_SESSION,start_$(run),$(START_ODB),$(3)) \
+	$(call SWAP_SESSION,final_$(run),$(2),$(3))) wait; }
+
+LEAKAGE_LIMIT_PCT ?= 50
+LEAKAGE = { $(call SWAP_SESSIONS,ss_func tt_func ff_func ss_shift,$(FINAL_ODB),$(OWN_DIR)/$(1)) && \
+	python3 flow/leakage.py $(OWN_DIR)/$(1) $(OWN_DIR)/$(1).rpt $(OWN_DIR)/$(1).txt $(2); }
+leakage: $(call SPEF_OF,$(START_ODB)) $(call SPEF_OF,$(FINAL_ODB))
+	$(call own-check,leakage,$(call LEAKAGE,leakage,$(LEAKAGE_LIMIT_PCT)))
+
+# at most 10% of the start's leakage
+leakage-negative: $(call SPEF_OF,$(START_ODB)) $(call SPEF_OF,$(FINAL_ODB))
+	$(call own-check,negative/leakage,$(call LEAKAGE,negative/leakage,10))
+
+leakage-expect-fail:
+	$(call own-negative,leakage-negative,above 10%)
+
+GUARD_BAND = { $(call SWAP_SESSIONS,ss_func ss_shift ff_func ff_shift,$(2),$(OWN_DIR)/$(1)) && \
+	python3 flow/guard_band.py $(OWN_DIR)/$(1) $(OWN_DIR)/$(1).rpt $(OWN_DIR)/$(1).txt; }
+guard-band: $(call SPEF_OF,$(START_ODB)) $(call SPEF_OF,$(FINAL_ODB))
+	$(call own-check,guard-band,$(call GUARD_BAND,guard-band,$(FINAL_ODB)))
+
+# The copy is made afresh on every run, because FINAL_ODB may point at another layout than last time.
+DAMAGED_ODB := $(OWN_DIR)/negative/damaged_swap.odb
+guard-band-negative: $(call SPEF_OF,$(START_ODB)) $(call SPEF_OF,$(FINAL_ODB))
+	@mkdir -p $(OWN_DIR)/negative
+	@rm -f $(DAMAGED_ODB) $(OWN_DIR)/negative/guard-band.txt
+	@env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) TIMING_CORNERS=ss DATABASE=$(FINAL_ODB) \
+		SPEF=$(call SPEF_OF,$(FINAL_ODB)) SDC=constraints/fluorite_mpe_func.sdc DAMAGED=$(DAMAGED_ODB) \
+		timeout 600 $(PNR) -threads $(THREADS) -exit flow/damage_swap.tcl > $(OWN_DIR)/negative/damage_swap.log 2>&1 \
+		|| { tail -5 $(OWN_DIR)/negative/damage_swap.log; exit 1; }
+	@grep "^damage:" $(OWN_DIR)/negative/damage_swap.log
+	@$(MAKE) --no-print-directory $(call SPEF_OF,$(DAMAGED_ODB))
+	$(call own-check,negative/guard-band,$(call GUARD_BAND,negative/guard-band,$(DAMAGED_ODB)))
+
+guard-band-expect-fail:
+	$(call own-negative,guard-band-negative,under +30 ps at SS)

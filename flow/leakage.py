@@ -1,0 +1,177 @@
+import math
+import sys
+from pathlib import Path
+
+FLAVORS = ("LVT", "SLVT", "RVT")
+CLASSES = {"flop": "flip-flops", "clock": "clock tree", "logic": "other logic"}
+CORNERS = ("ss", "tt", "ff")
+LAYOUTS = ("start", "final")
+WINDOW = 50.0
+
+
+class SessionError(Exception):
+    pass
+
+
+def read_session(folder, name):
+    path = Path(folder) / f"{name}.txt"
+    if not path.is_file():
+        raise SessionError(f"no results from session {name}, log in {path.with_suffix('.log')}")
+    session = {"leakage": {}, "unjudged": [], "endpoints": {}, "physical": None, "loop": None}
+    complete = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            if fields[0] in ("layout", "corner", "sdc"):
+                session[fields[0]] = fields[1]
+            elif fields[0] == "leakage":
+                session["leakage"][(fields[1], fields[2])] = (int(fields[3]), float(fields[4]))
+            elif fields[0] == "physical":
+                session["physical"] = int(fields[1])
+            elif fields[0] == "loop":
+                session["loop"] = (float(fields[1]), int(fields[2]))
+            elif fields[0] == "unjudged":
+                session["unjudged"].append(fields[1])
+            elif fields[0] == "endpoint":
+                session["endpoints"][fields[1]] = (float(fields[2]), float(fields[3]))
+            elif fields == ["end"]:
+                complete = True
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise SessionError(f"line {number} of {path} not understood: {line[:80]}")
+    if not complete or session["physical"] is None or session["loop"] is None or not session["endpoints"]:
+        raise SessionError(f"{path} is incomplete")
+    return session
+
+
+def worst(values):
+    finite = [value for value in values if math.isfinite(value)]
+    if not finite:
+        raise SessionError("no constrained endpoint")
+    return min(finite)
+
+
+def setup_figures(session):
+    slacks = [setup for setup, hold in session["endpoints"].values()]
+    return worst(slacks), sum(1 for slack in slacks if slack < WINDOW)
+
+
+def standard_cells(session):
+    return {key: figures for key, figures in session["leakage"].items() if key[0] != "SRAM"}
+
+
+def uw(watts):
+    return f"{watts * 1e6:9.1f}"
+
+
+def table(sessions, layouts):
+    lines = ["Standard-cell leakage in uW, func mode, each corner in its own session", ""]
+    lines += [f"{layout:6} {layouts[layout]}" for layout in LAYOUTS] + [""]
+    lines.append(f"{'':24}" + "".join(f"{layout:^37}" for layout in LAYOUTS))
+    lines.append(f"{'flavour':8}{'class':16}"
+                 + (f"{'cells':>10}" + "".join(f"{corner.upper():>9}" for corner in CORNERS)) * len(LAYOUTS))
+    for flavor in FLAVORS:
+        for kind, label in CLASSES.items():
+            row = f"{flavor:8}{label:16}"
+            for layout in LAYOUTS:
+                row += f"{sessions[layout, 'ss', 'func']['leakage'].get((flavor, kind), (0, 0.0))[0]:10d}"
+                for corner in CORNERS:
+                    row += uw(sessions[layout, corner, "func"]["leakage"].get((flavor, kind), (0, 0.0))[1])
+            lines.append(row)
+    lines.append("")
+
+    totals = {}
+    row = f"{'total':24}"
+    for layout in LAYOUTS:
+        row += f"{sum(count for count, watts in standard_cells(sessions[layout, 'ss', 'func']).values()):10d}"
+        for corner in CORNERS:
+            cells = standard_cells(sessions[layout, corner, "func"])
+            totals[layout, corner] = sum(watts for count, watts in cells.values())
+            row += uw(totals[layout, corner])
+    lines.append(row)
+    lines.append(f"{'final of start':24}{'':47}" + "".join(
+        f"{100.0 * totals['final', corner] / totals['start', corner]:8.1f}%" for corner in CORNERS))
+    row = f"{'SRAM (typical view)':24}"
+    for layout in LAYOUTS:
+        row += f"{sessions[layout, 'ss', 'func']['leakage'].get(('SRAM', 'macro'), (0, 0.0))[0]:10d}"
+        for corner in CORNERS:
+            row += uw(sessions[layout, corner, "func"]["leakage"].get(("SRAM", "macro"), (0, 0.0))[1])
+    lines.append(row)
+    lines.append(f"{'fill, decap and tap':24}" + "".join(
+        f"{sessions[layout, 'ss', 'func']['physical']:10d}{'none':>27}" for layout in LAYOUTS))
+    lines += ["", "Fill, decap and tap cells have no Liberty model and carry no leakage.", ""]
+
+    lines.append(f"Setup at SS, worst slack in ps and endpoints within {WINDOW:.0f} ps of failing")
+    lines.append(f"{'':24}" + "".join(f"{layout:>20}" for layout in LAYOUTS))
+    lines.append(f"{'mode':24}" + f"{'worst':>12}{'within':>8}" * len(LAYOUTS))
+    for mode in ("func", "shift"):
+        row = f"{mode:24}"
+        for layout in LAYOUTS:
+            slack, count = setup_figures(sessions[layout, "ss", mode])
+            row += f"{slack:+12.1f}{count:8d}"
+        lines.append(row)
+    lines.append("")
+
+    lines.append("Interpolator loop, worst setup slack in ps in the func mode")
+    lines.append(f"{'corner':24}" + "".join(f"{layout:>20}" for layout in LAYOUTS))
+    for corner in CORNERS:
+        lines.append(f"{corner.upper():24}" + "".join(
+            f"{sessions[layout, corner, 'func']['loop'][0]:+20.1f}" for layout in LAYOUTS))
+    return "\n".join(lines) + "\n", totals
+
+
+def judge(folder, report_path, limit):
+    Path(report_path).unlink(missing_ok=True)
+    runs = [(corner, "func") for corner in CORNERS] + [("ss", "shift")]
+    sessions = {}
+    for layout in LAYOUTS:
+        for corner, mode in runs:
+            sessions[layout, corner, mode] = read_session(folder, f"{layout}_{corner}_{mode}")
+    layouts = {layout: sessions[layout, "ss", "func"]["layout"] for layout in LAYOUTS}
+
+    problems = []
+    for layout in LAYOUTS:
+        unjudged = sorted(set().union(*(sessions[layout, corner, "func"]["unjudged"] for corner in CORNERS)))
+        if unjudged:
+            problems.append(f"{len(unjudged)} cells of the {layout} layout cannot be judged, such as {unjudged[0]}")
+        counts = {corner: {key: count for key, (count, watts) in sessions[layout, corner, "func"]["leakage"].items()}
+                  for corner in CORNERS}
+        if counts["tt"] != counts["ss"] or counts["ff"] != counts["ss"]:
+            problems.append(f"the {layout} layout's cell counts differ between corners")
+    if problems:
+        return f"leakage: FAIL, {', '.join(problems)}"
+
+    text, totals = table(sessions, layouts)
+    Path(report_path).write_text(text)
+    if totals["start", "ss"] <= 0.0:
+        return "leakage: FAIL, the start layout shows no standard-cell leakage"
+    share = {corner: 100.0 * totals["final", corner] / totals["start", corner] for corner in CORNERS}
+    rvt = sum(count for (flavor, kind), (count, watts) in standard_cells(sessions["final", "ss", "func"]).items()
+              if flavor == "RVT")
+    cells = sum(count for count, watts in standard_cells(sessions["final", "ss", "func"]).values())
+    setup = {mode: setup_figures(sessions["final", "ss", mode]) for mode in ("func", "shift")}
+    figure = (f"SS standard-cell leakage {totals['final', 'ss'] * 1e6:.1f} uW, {share['ss']:.1f}% of the start layout's "
+              f"{totals['start', 'ss'] * 1e6:.1f} uW (limit {limit:g}%), TT {share['tt']:.1f}%, FF {share['ff']:.1f}%, "
+              f"RVT {100.0 * rvt / cells:.1f}% of {cells} cells, "
+              f"func SS setup {setup['func'][0]:+.1f} ps ({setup['func'][1]} within {WINDOW:.0f} ps), "
+              f"shift SS setup {setup['shift'][0]:+.1f} ps ({setup['shift'][1]} within {WINDOW:.0f} ps)")
+    if share["ss"] > limit:
+        return f"leakage: FAIL, {figure}: above {limit:g}%"
+    return f"leakage: pass, {figure}"
+
+
+def main():
+    folder, report_path, verdict_path = sys.argv[1:4]
+    limit = float(sys.argv[4]) if len(sys.argv) > 4 else 50.0
+    try:
+        line = judge(folder, report_path, limit)
+    except SessionError as error:
+        line = f"leakage: FAIL, {error}"
+    print(line)
+    Path(verdict_path).write_text(line + "\n")
+    sys.exit(0 if line.startswith("leakage: pass") else 1)
+
+
+if __name__ == "__main__":
+    main()
