@@ -34,6 +34,45 @@ top = "fluorite_mpe_tb"
 files = ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_L.v", "tb/fluorite_mpe_tb.sv"]
 plusargs = ["+test=long_run +watchdog_us=1500"]
 
+# Release 1.1 swaps threshold-voltage flavours on the routed layout that release 1.0 signed
+# off, which the flow rebuilds byte for byte as the hold ECO's DEF.
+[frozen]
+start = "build/flow/6_eco.def"
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
+          "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "a Vt swap changes cell masters only: no cell moves, no wire changes, and the clock-tree cells and SRAMs stay"
+
+# guard band of the Vt swap: setup at SS in both modes, and hold no lower than release 1.0's
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.030
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.0246
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.0246
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0112
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0112
+
+# workload power at TT no higher than release 1.0's
+[[goal]]
+figure = "power_mw"
+max = 59.594
+
 # unread command bits
 [[allow]]
 what = "unread_input"
