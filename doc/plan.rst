@@ -835,9 +835,48 @@ Vt mix
 
 Synthesis and placement use the LVT library (``_L`` cells). SLVT cells (``_SL``) enter only
 through timing repair on setup-critical paths, such as the interpolator loop, the SRAM read
-path and the lane multipliers, and never exceed 28% of the cells, the sensor head's leakage
-budget. RVT is not used. The share is counted over every placed standard cell on the final
+path and the lane multipliers. The share of SLVT never exceeds 28% of the cells, the sensor
+head's leakage budget. The share is counted over every placed standard cell on the final
 netlist, with tap, fill and decap cells left out, since they carry no logic and would dilute it.
+
+Leakage is the power that the sensor head pays for, and at SS an LVT cell leaks about six
+times its RVT twin and an SLVT cell about six times its LVT twin. Most endpoints have far
+more setup slack than they need, so from release 1.1 on the routed layout gets a swap stage
+after the hold ECO. It moves cells to a flavour that leaks less (SLVT to LVT, LVT to RVT) where
+the timing at SS allows. The flavours share footprints and pin shapes, so no cell moves and
+no wire changes, and only the GDS is written again. Clock-tree cells, clock gates and the
+SRAMs keep their masters, so the trees keep their cells, places and sinks.
+
+The stage times both modes at SS and FF in one session on the extraction of the routed wires.
+It swaps every cell whose worst slack is at least a threshold, one flavour a step, with the
+threshold falling from 400 ps to 35 ps. After each step it takes swaps back until these rules
+hold again:
+
+- setup at SS in both modes is at least +31 ps at every endpoint, 1 ps above the guard band of
+  +30 ps; an endpoint that was under +31 ps before the swap keeps its slack;
+- hold in both modes at SS and FF: an endpoint within 2 ps of its scene's worst hold loses
+  nothing, one within 6 ps loses at most 0.1 ps, and any other loses at most 3 ps and stays
+  6 ps above the worst;
+- no new slew or capacitance violation.
+
+A setup miss takes back the swap on its path that saves least for each picosecond of its stage
+delay. Two effects slow a path without a swap on it: a slower driver of a side input, whose
+slew the timer carries to the cell's output, and swapped registers on the capture clock net,
+whose lighter clock pins let that net switch sooner. Those swaps are taken back when the path
+holds none. A swap can only add hold slack to its own path, so a hold miss comes from swapped
+loads that lighten a driver on the path, from a swapped capture register, or from swapped
+registers on the launch clock net. They are taken back in that order. A swap that is taken
+back is not tried again within a pass, and a second pass tries it once more. The rules are
+set by the hold figures: the place-and-route timer reads the worst hold at FF 0.8 ps higher
+than sign-off does, and every endpoint that sign-off puts within 4 ps of its worst lies within
+5 ps of the timer's worst, so the 6 ps window protects them.
+
+RVT is used from release 1.1 on, for every cell whose timing allows it. The leakage report
+(``make leakage``) gives the standard-cell leakage of the start and final layouts at SS, TT and
+FF, split by flavour and by flip-flops, clock-tree cells and other logic. The guard-band report
+(``make guard-band``) holds every endpoint of both modes to +30 ps of setup at SS, or to its
+slack before the swap where that was less, and the worst hold of each mode at SS and FF to its
+value before the swap.
 
 RTL freeze
 ----------
