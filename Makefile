@@ -338,9 +338,9 @@ interp-slack-expect-fail:
 vt-mix:
 	$(call own-check,vt-mix,python3 flow/vt_mix.py $(FLOW_DIR)/final.v $(OWN_DIR)/vt-mix.txt)
 
-# at most 5% SLVT
+# at most 1% SLVT
 vt-mix-negative:
-	$(call own-check,negative/vt-mix,python3 flow/vt_mix.py $(FLOW_DIR)/final.v $(OWN_DIR)/negative/vt-mix.txt 5)
+	$(call own-check,negative/vt-mix,python3 flow/vt_mix.py $(FLOW_DIR)/final.v $(OWN_DIR)/negative/vt-mix.txt 1)
 
 # a copy of the netlist with one inverter given the SRAM-flavour suffix, which no timing session reads
 .PHONY: vt-mix-flavour-negative
@@ -351,7 +351,7 @@ vt-mix-flavour-negative:
 		$(OWN_DIR)/negative/vt-mix-flavour.txt)
 
 vt-mix-expect-fail:
-	$(call own-negative,vt-mix-negative,limit 5%)
+	$(call own-negative,vt-mix-negative,limit 1%)
 	$(call own-negative,vt-mix-flavour-negative,INVx1_ASAP7_75t_SRAM .* of no known flavour)
 
 UTILIZATION = env DATABASE=$(FLOW_DIR)/final.odb VERDICT=$(1) $(2) $(RUN_OWN_PNR) flow/utilization.tcl
