@@ -80,6 +80,15 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 (24,703 stock markers)
      - the layout of R6, byte for byte
+   * - R8 Vt swap on the release 1.0 layout, ``--record``
+     - 0b81752
+     - sign-off, SIGNOFF PASS, layout frozen
+     - +35.0
+     - 0
+     - +24.7 SS, +11.6 FF
+     - 0
+     - 0 (24,703 stock markers)
+     - the layout of R6 with 31,583 cells swapped in flavour, none moved
 
 Records
 -------
@@ -93,3 +102,4 @@ Records
    r5_signoff_pass
    r6_closure
    r7_release
+   r8_vt_swap
