@@ -8,12 +8,14 @@ chained by the trace bus, so that ``trace_out`` of one instance drives ``trace_i
 Ports, packets, resets and registers are specified in "Fluorite-MPE interface", and the
 derivations behind the floorplan, budgets and grid are in "Fluorite-MPE plan".
 
-These notes describe release 1.0. Figures of the layout are taken from the routed layout of
-run R6 (commit 417fa5d, after the hold ECO), from its sign-off report and from the hand-off
-views written from it. The release run R7 rebuilt that layout byte for byte from a clean
-checkout, so the figures hold for release 1.0. Every table that holds such figures names the
-run, and those tables are refreshed after a later run. The other figures come from the
-constraints and the flow settings.
+These notes describe release 1.1. Its layout is the routed layout of release 1.0 with the
+cells' threshold-voltage flavours swapped where timing allows (section Leakage): no cell moved
+and no wire changed, and the clock-tree cells and SRAMs kept their masters. Tables of the
+outline, pins, supplies, feed points and scan chains therefore give the figures of run R6,
+measured on the release 1.0 layout (commit 417fa5d), which hold unchanged. Tables of timing,
+power, leakage and the timing models give the figures of run R8, measured on the release 1.1
+layout, its sign-off report and the hand-off views written from it. Every table names its
+run. The other figures come from the constraints and the flow settings.
 
 Outline and pins
 ----------------
@@ -206,33 +208,88 @@ SRAMs enter the drop with more than the 2 mW alone. The drop is static, at the t
 (0.70 V, 25 C), on the functional workload of the testbench, and the specification's limit is 2%
 of the supply (14 mV).
 
-.. list-table:: Power and drop of one instance (run R6)
+.. list-table:: Power and drop of one instance (run R8)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload, TT
-     - 59.6 mW (85 mA on each rail at 0.70 V)
+     - 59.3 mW (85 mA on each rail at 0.70 V)
    * - SRAMs, Liberty
      - 28.0 mW for the nine
    * - SRAMs, 2 mW taken for each
      - 18.0 mW for the nine
    * - Logic and clock trees
-     - 13.6 mW
+     - 13.2 mW
    * - Leakage, included in the total
-     - 1.3 mW
+     - 1.2 mW, of which the SRAMs 1.16 mW
    * - Static drop, ``VDD``
      - 1.17% (8.22 mV), under ``u_profile.u_tmpl``
    * - Static drop, ``VSS``
      - 1.28% (8.95 mV), under ``u_profile.u_tmpl``
 
-Four instances draw 4 x 59.6 = 238 mW on this workload. Power was measured at TT only.
+Four instances draw 4 x 59.3 = 237 mW on this workload. Power was measured at TT only.
 
 The drops of the chip and of the block add. The block's share of a chip-level static budget is
-the specification's 2% of the supply, and run R6 uses 1.28% of it on the worse rail. With a
+the specification's 2% of the supply, and run R8 uses 1.28% of it on the worse rail. With a
 chip-level budget of B% of the supply, the chip's grid from the bumps to the M8 straps may
 therefore drop B - 2% when the block keeps its full share, and B - 1.28% against the figure of
-run R6. Dynamic drop was not analysed.
+run R8. Dynamic drop was not analysed.
+
+Leakage
+~~~~~~~
+
+Leakage is the part of the block's power that the sensor head's budget counts. From release
+1.1 on, cells whose timing allows it are swapped after the hold ECO to a flavour that leaks
+less: 29,756 from LVT to RVT, 1,206 from SLVT to RVT and 621 from SLVT to LVT. The 735
+clock-tree cells, the clock gates among them, and the SRAMs keep their masters. The figures
+below come from the project's leakage report (``make leakage``), which times each corner in a
+session of its own with the default state probabilities of the inputs. The SRAM's leakage
+comes from its typical view and is the same at every corner.
+
+.. list-table:: Standard-cell leakage in the func mode (run R8), uW
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.0
+     - Release 1.1
+     - Share
+   * - SS
+     - 686.0
+     - 328.1
+     - 47.8%
+   * - TT
+     - 83.3
+     - 39.2
+     - 47.1%
+   * - FF
+     - 48.5
+     - 23.7
+     - 48.9%
+   * - SRAMs, typical view, each corner
+     - 1,160.1
+     - 1,160.1
+     -
+
+.. list-table:: Standard cells by flavour in release 1.1 (run R8)
+   :header-rows: 1
+
+   * - Flavour
+     - Cells
+     - Share
+     - Leakage at SS
+   * - LVT
+     - 10,231
+     - 23.8%
+     - 167.3 uW (121.3 in flip-flops, 16.5 in the clock trees)
+   * - SLVT
+     - 1,777
+     - 4.1%
+     - 113.5 uW
+   * - RVT
+     - 30,962
+     - 72.1%
+     - 47.3 uW
 
 Clocks
 ------
@@ -251,7 +308,7 @@ spread of the arrival over the registers of one clock, and the SRAM advance is t
 register arrival less the mean SRAM clock arrival. The clock reports apply the constraints' 5%
 derates and count the ``BUFx4_ASAP7_75t_L`` driver that the constraints put on every port.
 
-.. list-table:: Clock trees (run R6), ps
+.. list-table:: Clock trees (run R8), ps
    :header-rows: 1
 
    * - Figure
@@ -267,27 +324,27 @@ derates and count the ``BUFx4_ASAP7_75t_L`` driver that the constraints put on e
      - 559
      -
    * - Earliest register
-     - 233.4
+     - 233.2
      - 137.5
-     - 107.7
-     - 60.8
+     - 107.5
+     - 60.6
      -
    * - Mean register arrival
-     - 243.1
-     - 145.2
-     - 111.6
-     - 63.3
+     - 243.0
+     - 145.1
+     - 111.4
+     - 63.1
      -
    * - Insertion delay (latest register)
-     - 252.8
+     - 252.5
      - 155.2
-     - 115.5
-     - 66.2
+     - 115.2
+     - 66.0
      - 340
    * - Skew
-     - 19.4
-     - 17.8
-     - 7.8
+     - 19.3
+     - 17.7
+     - 7.7
      - 5.4
      - 30
    * - Mean SRAM clock arrival
@@ -297,29 +354,32 @@ derates and count the ``BUFx4_ASAP7_75t_L`` driver that the constraints put on e
      -
      -
    * - SRAM clock advance
-     - 65.5
-     - 37.4
+     - 65.3
+     - 37.3
      -
      -
      - 40 to 80 (SS), 24 to 48 (FF)
    * - Mean arrival at the port registers, midway between early and late
-     - 230.0
-     - 139.5
-     - 100.3
-     - 57.6
+     - 229.8
+     - 139.4
+     - 100.0
+     - 57.3
      -
    * - Spread over the port registers
-     - 7.2
-     - 9.8
+     - 6.9
+     - 9.7
      - 3.5
-     - 2.7
+     - 2.6
      -
    * - Largest slew at a register clock pin
      - 43.1
      - 21.7
-     - 33.2
-     - 21.3
+     - 32.6
+     - 20.8
      -
+
+The trees are those of release 1.0. Registers swapped to RVT load the clock nets a little less
+(0.448 fF against 0.462 fF at each clock pin), which moved the arrivals by 0.3 ps or less.
 
 What the chip balances against
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,7 +394,7 @@ which are early on purpose, and must not be used for balancing. The models leave
 driver, so their figures are the ones to balance with. The table gives them at a transition of
 20 ps on the clock pin, for a rising edge.
 
-.. list-table:: Clock latency in the timing models (run R6), ps
+.. list-table:: Clock latency in the timing models (run R8), ps
    :header-rows: 1
 
    * - Figure
@@ -343,45 +403,47 @@ driver, so their figures are the ones to balance with. The table gives them at a
      - ``fab_clk`` SS
      - ``fab_clk`` FF
    * - Maximum clock tree path
-     - 237.4
+     - 237.2
      - 147.3
-     - 90.6
-     - 55.0
+     - 90.4
+     - 54.8
    * - Minimum clock tree path
      - 152.4
      - 93.3
-     - 75.8
-     - 46.0
+     - 75.5
+     - 45.7
    * - Minimum period
-     - 879.1
-     - 569.2
-     - 682.5
-     - 419.9
+     - 878.4
+     - 583.7
+     - 928.3
+     - 495.3
 
 The four ``core_clk`` pins must be balanced to each other, because the trace bus is timed from
 one instance's ``core_clk`` to the next. The table below takes the worst bit on each side from
 the models, at 20 ps on the clock and data pins and a load of 10 fF.
 
-.. list-table:: Trace path between two instances, from the timing models (run R6), ps
+.. list-table:: Trace path between two instances, from the timing models (run R8), ps
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - ``trace_out``, clock pin to output, over the 265 bits
-     - 361.2 to 441.2
-     - 205.3 to 242.1
+     - 412.7 to 536.7
+     - 221.7 to 271.2
    * - ``trace_in``, setup to the clock pin
-     - -92.3 to 38.4
-     - -59.7 to -6.8
+     - -55.1 to 124.1
+     - -45.6 to 20.4
    * - ``trace_in``, hold to the clock pin
-     - 38.4 to 162.6
-     - 46.9 to 97.5
+     - -33.9 to 132.4
+     - 23.3 to 86.9
 
-With the block's own uncertainties, setup at SS leaves 909 - 27 - 441.2 - 38.4 = 402.4 ps
+With the block's own uncertainties, setup at SS leaves 909 - 27 - 536.7 - 124.1 = 221.2 ps
 for the wire between the instances plus the time by which the sending instance's ``core_clk``
 arrives later than the receiving one's. Hold at FF allows the receiving ``core_clk`` to arrive
-up to 205.3 - 97.5 - 8 = 99.8 ps later than the sending one, plus the delay of the wire.
+up to 221.7 - 86.9 - 8 = 126.8 ps later than the sending one, plus the delay of the wire.
+Release 1.0 left 402.4 ps and 99.8 ps: the swap put the trace stages and their buffers into
+RVT, within the port budgets of 410 ps that sign-off holds them to.
 
 Resets
 ------
@@ -605,18 +667,18 @@ The functional constraints hold ``scan_en`` at 0 and the shift constraints at 1,
 mode times a transition of it. The shift timing models are written with ``scan_en`` left free,
 so they carry its setup and hold against both clocks, at the macro's clock pins:
 
-.. list-table:: ``scan_en`` in the shift timing models (run R6), ps
+.. list-table:: ``scan_en`` in the shift timing models (run R8), ps
    :header-rows: 1
 
    * - Arc
      - SS
      - FF
    * - Setup, hold to ``core_clk``
-     - 700.2, 245.8
-     - 440.4, 145.3
+     - 961.0, 249.3
+     - 519.3, 150.2
    * - Setup, hold to ``fab_clk``
-     - 611.8, -84.1
-     - 377.6, -60.5
+     - 832.1, -132.3
+     - 443.4, -75.8
 
 The hold to ``core_clk`` is large because the macro's clock tree delays the capture. A chip
 that cannot meet these arcs must change ``scan_en`` only while both clocks are stopped.
@@ -629,15 +691,15 @@ Shifting leaves the registers with the shifted data, so functional operation sta
 reset pins low for their minimum length. The SRAMs are not written while ``scan_en`` is high,
 so the template survives a test.
 
-.. list-table:: Shift results (run R6)
+.. list-table:: Shift results (run R8)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Worst setup slack in ``shift``, SS
-     - +619.8 ps
+     - +470.8 ps
    * - Worst hold slack in ``shift``, SS and FF
-     - +24.6 ps, +11.2 ps
+     - +24.7 ps, +11.6 ps
    * - Shift simulation of the final netlist
      - 16 chains and 10,319 flops shifted and read in place
 
@@ -692,7 +754,7 @@ estimates. The figures that rest on it are the following:
 
 - Slack on paths to and from the SRAMs, and the hold at their inputs at FF.
 - The minimum clock tree path of ``core_clk`` in the models, which ends at the SRAM clock pins.
-- 46.0 mW of the 59.6 mW, and the drop figures, whose worst point lies under the template SRAM.
+- 46.0 mW of the 59.3 mW, and the drop figures, whose worst point lies under the template SRAM.
 
 The constraints derate the SRAM's own delays by 10% each way instead of the 5% of the standard
 cells to cover part of this.
