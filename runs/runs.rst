@@ -89,6 +89,15 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 (24,703 stock markers)
      - the layout of R6 with 31,583 cells swapped in flavour, none moved
+   * - R9 release 1.1, clean checkout, ``--release``
+     - 06a54d0
+     - sign-off, SIGNOFF PASS, nothing pending
+     - +35.0
+     - 0
+     - +24.7 SS, +11.6 FF
+     - 0
+     - 0 (24,703 stock markers)
+     - the layout of R8, byte for byte
 
 Records
 -------
@@ -103,3 +112,4 @@ Records
    r6_closure
    r7_release
    r8_vt_swap
+   r9_release
