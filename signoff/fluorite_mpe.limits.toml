@@ -5,8 +5,10 @@ kit = "asap7"
 # 12 lanes give about 42,000 placed cells, the corrected planned size; this ceiling is twice that
 cells = 85000
 
+# the block's share of the 2% static drop per rail; the four-instance tile above it keeps 0.6%,
+# and their drops add
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.4
 
 [routing]
 top_layer = "M7"
