@@ -1,0 +1,168 @@
+module fluorite_mpe_quad (
+    input  wire         core_clk,
+    input  wire         core_rst_n,
+    input  wire         fab_clk,
+    input  wire         fab_rst_n,
+
+    input  wire         adc0_valid,
+    input  wire [11:0]  adc0_data,
+    input  wire         ifm0_valid,
+    input  wire [47:0]  ifm0_position,
+    input  wire [23:0]  ifm0_increment,
+    output wire         ifm0_ready,
+    input  wire         cmd0_valid,
+    input  wire [31:0]  cmd0_data,
+    output wire         cmd0_ready,
+    output wire         res0_valid,
+    output wire [63:0]  res0_data,
+    input  wire         res0_ready,
+
+    input  wire         adc1_valid,
+    input  wire [11:0]  adc1_data,
+    input  wire         ifm1_valid,
+    input  wire [47:0]  ifm1_position,
+    input  wire [23:0]  ifm1_increment,
+    output wire         ifm1_ready,
+    input  wire         cmd1_valid,
+    input  wire [31:0]  cmd1_data,
+    output wire         cmd1_ready,
+    output wire         res1_valid,
+    output wire [63:0]  res1_data,
+    input  wire         res1_ready,
+
+    input  wire         adc2_valid,
+    input  wire [11:0]  adc2_data,
+    input  wire         ifm2_valid,
+    input  wire [47:0]  ifm2_position,
+    input  wire [23:0]  ifm2_increment,
+    output wire         ifm2_ready,
+    input  wire         cmd2_valid,
+    input  wire [31:0]  cmd2_data,
+    output wire         cmd2_ready,
+    output wire         res2_valid,
+    output wire [63:0]  res2_data,
+    input  wire         res2_ready,
+
+    input  wire         adc3_valid,
+    input  wire [11:0]  adc3_data,
+    input  wire         ifm3_valid,
+    input  wire [47:0]  ifm3_position,
+    input  wire [23:0]  ifm3_increment,
+    output wire         ifm3_ready,
+    input  wire         cmd3_valid,
+    input  wire [31:0]  cmd3_data,
+    output wire         cmd3_ready,
+    output wire         res3_valid,
+    output wire [63:0]  res3_data,
+    input  wire         res3_ready,
+
+    input  wire [264:0] trace_in,
+    output wire [264:0] trace_out,
+
+    input  wire         scan_en,
+    input  wire [63:0]  scan_in,
+    output wire [63:0]  scan_out
+);
+
+    // trace bus, west to east
+    wire [264:0] trace_01;
+    wire [264:0] trace_12;
+    wire [264:0] trace_23;
+
+    fluorite_mpe u_mpe0 (
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .fab_clk       (fab_clk),
+        .fab_rst_n     (fab_rst_n),
+        .adc_valid     (adc0_valid),
+        .adc_data      (adc0_data),
+        .ifm_valid     (ifm0_valid),
+        .ifm_position  (ifm0_position),
+        .ifm_increment (ifm0_increment),
+        .ifm_ready     (ifm0_ready),
+        .trace_in      (trace_in),
+        .trace_out     (trace_01),
+        .cmd_valid     (cmd0_valid),
+        .cmd_data      (cmd0_data),
+        .cmd_ready     (cmd0_ready),
+        .res_valid     (res0_valid),
+        .res_data      (res0_data),
+        .res_ready     (res0_ready),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in[15:0]),
+        .scan_out      (scan_out[15:0])
+    );
+
+    fluorite_mpe u_mpe1 (
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .fab_clk       (fab_clk),
+        .fab_rst_n     (fab_rst_n),
+        .adc_valid     (adc1_valid),
+        .adc_data      (adc1_data),
+        .ifm_valid     (ifm1_valid),
+        .ifm_position  (ifm1_position),
+        .ifm_increment (ifm1_increment),
+        .ifm_ready     (ifm1_ready),
+        .trace_in      (trace_01),
+        .trace_out     (trace_12),
+        .cmd_valid     (cmd1_valid),
+        .cmd_data      (cmd1_data),
+        .cmd_ready     (cmd1_ready),
+        .res_valid     (res1_valid),
+        .res_data      (res1_data),
+        .res_ready     (res1_ready),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in[31:16]),
+        .scan_out      (scan_out[31:16])
+    );
+
+    fluorite_mpe u_mpe2 (
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .fab_clk       (fab_clk),
+        .fab_rst_n     (fab_rst_n),
+        .adc_valid     (adc2_valid),
+        .adc_data      (adc2_data),
+        .ifm_valid     (ifm2_valid),
+        .ifm_position  (ifm2_position),
+        .ifm_increment (ifm2_increment),
+        .ifm_ready     (ifm2_ready),
+        .trace_in      (trace_12),
+        .trace_out     (trace_23),
+        .cmd_valid     (cmd2_valid),
+        .cmd_data      (cmd2_data),
+        .cmd_ready     (cmd2_ready),
+        .res_valid     (res2_valid),
+        .res_data      (res2_data),
+        .res_ready     (res2_ready),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in[47:32]),
+        .scan_out      (scan_out[47:32])
+    );
+
+    fluorite_mpe u_mpe3 (
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .fab_clk       (fab_clk),
+        .fab_rst_n     (fab_rst_n),
+        .adc_valid     (adc3_valid),
+        .adc_data      (adc3_data),
+        .ifm_valid     (ifm3_valid),
+        .ifm_position  (ifm3_position),
+        .ifm_increment (ifm3_increment),
+        .ifm_ready     (ifm3_ready),
+        .trace_in      (trace_23),
+        .trace_out     (trace_out),
+        .cmd_valid     (cmd3_valid),
+        .cmd_data      (cmd3_data),
+        .cmd_ready     (cmd3_ready),
+        .res_valid     (res3_valid),
+        .res_data      (res3_data),
+        .res_ready     (res3_ready),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in[63:48]),
+        .scan_out      (scan_out[63:48])
+    );
+
+endmodule
