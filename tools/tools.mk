@@ -54,3 +54,11 @@ define sim-recipe
 timeout $(SIM_TIMEOUT) $(SIM) sim --top $(SIM_TOP) --threads 1 $(foreach parameter,$(SIM_PARAMETERS),-G $(parameter)) \
 	-f $(RTL_FILES) $(SIM_FILES) > $(SIM_LOG) 2>&1
 endef
+
+# the tile's netlist, with the copies as macros
+QUAD_SYNTH_COMMAND = $(SYNTH) tools/quad_synth.tcl -out $(QUAD_DIR) -views $(VIEWS_DIR)
+define quad-synth-recipe
+mkdir -p $(QUAD_DIR)
+$(QUAD_SYNTH_COMMAND) > $(QUAD_DIR)/synth.log 2>&1 || { tail -20 $(QUAD_DIR)/synth.log; exit 1; }
+grep -h "FLOW-040" $(QUAD_DIR)/synth.log
+endef
