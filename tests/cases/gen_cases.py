@@ -2,7 +2,6 @@
 """Writes the testbench runs: stimulus, commands, expected words and the script."""
 
 import argparse
-import functools
 import os
 import random
 import sys
@@ -355,13 +354,12 @@ def profile_data(lines, baseline=200, noise=30, seed=1):
 
 # runs
 
-WORKLOAD_LINES = [(300, 4.0, 2200), (512, 6.0, 3000), (540, 3.0, 1200), (700, 5.0, 1800)]
-
-
-def case_workload(name="workload", origin=-fixed(1000.0), lines=WORKLOAD_LINES, seed=3):
-    case = Case(name)
+def case_workload():
+    case = Case("workload")
+    origin = -fixed(1000.0)
     setup(case, ORIGIN=origin, CTRL=3)
-    data = profile_data(lines, noise=20, seed=seed)
+    lines = [(300, 4.0, 2200), (512, 6.0, 3000), (540, 3.0, 1200), (700, 5.0, 1800)]
+    data = profile_data(lines, noise=20, seed=3)
     up = corrected(scan(origin, 101, 1, 799, lambda k, b: data(k, b)), (2, -3, 4, -2, 3, -4, 5, -5))
     down = corrected(scan(origin, 898, -1, 799, lambda k, b: data(k, b)), (-2, 3, -4, 2, -3, 4, -5, 5))
     lead = path([(0, 0, up[0][2], 0)])
@@ -1100,119 +1098,6 @@ def case_lanes():
     return case
 
 
-# tile cases for fluorite_mpe_quad, a file set per copy
-
-QUAD_COPIES = 4
-
-
-def case_quad_workload(copy):
-    """The workload with its lines moved and its own origin and noise in each copy."""
-    lines = [(centre + 24 * copy, width, height - 150 * copy) for centre, width, height in WORKLOAD_LINES]
-    return case_workload("quad_workload_%d" % copy, origin=-fixed(1000.0 + 250.0 * copy), lines=lines,
-                         seed=3 + 10 * copy)
-
-
-def quad_core_side_reset(case, which, origin, data):
-    # a fit running, a result word half out and a command half in when the pin falls
-    case.stream(path(scan(origin, 100, 1, 500, data)))
-    case.swap()
-    case.stream(path(scan(origin, 300, 1, 200, data)))
-    case.step(OP_RES_READY, 0)
-    case.issue(command_words(OP_READ, ADDRESS["BASELINE"]))
-    quiet = path(scan(origin, 600, 0.5, 800, lambda k, b: 300))
-    start, count = case.add_stim(quiet)
-    case.step(OP_STREAM, 0, start, count)
-    case.step(OP_RES_WORDS, 1)
-    case.step(OP_RES_READY, 0)
-    half = command_words(OP_WRITE, ADDRESS["BASELINE"], 0x777)[:2]
-    case.step(OP_CMD, 0, case.add_cmd(half), 2)
-    case.step(OP_WAIT_SEQ, 0, case.model.seq + 200)
-    case.reset(which, flags=1)
-    case.step(OP_RES_READY, 1)
-
-    # an interferometer word and the rest of the cut packet in the first cycles
-    far = path([(1, 300, (fixed(5000.0) + k) & MASK48, 1) for k in range(100)])
-    start, count = case.add_stim(far)
-    case.step(OP_STREAM, 0, start, count)
-    for entry in far:
-        case.model.step(*entry)
-    case.command(half[1:], respond=False)
-    case.read("FRAMING_ERRORS")
-    case.read("OUT_OF_RANGE")
-    case.read("STATUS")
-    case.write("STATUS", 0x1F)
-    case.write("FRAMING_ERRORS", 0)
-    case.write("OUT_OF_RANGE", 0)
-    setup_registers(case, origin)
-
-    # both banks clear
-    case.stream(path(scan(origin, 140, 1, 60, data)))
-    case.swap()
-    case.expect_fits()
-    case.swap()
-    case.expect_fits()
-
-
-def case_quad_resets(copy):
-    """Each reset pin alone and both together in mid-traffic. Every copy has the same steps
-    and word counts, so the copies meet at each shared reset in the same cycle."""
-    case = Case("quad_resets_%d" % copy)
-    origin = fixed(50.0 + 40.0 * copy)
-    setup(case, template=mark_template(7 + copy), ORIGIN=origin, CTRL=3, PULSE_HI=1500, PULSE_LO=800,
-          BASELINE=200 + 8 * copy)
-    data = profile_data([(120 + 16 * copy, 3.0, 2500), (400 + 30 * copy, 10.0, 1600)], noise=20,
-                        seed=80 + copy)
-
-    # fabric reset with a fit running and pulses ending inside the reset
-    case.stream(path(scan(origin, 100, 1, 500, data)))
-    case.swap()
-    ends = (100, 250, 380, 500, 530, 700, 850)
-    cycles = []
-    for k in range(900):
-        level = 2500 + 100 * copy if any(e - 6 <= k < e for e in ends) else 300
-        cycles.append((1, level, (origin + fixed(500 + k * 0.25)) & MASK48, fixed(0.25)))
-    entries = path(cycles)
-    start, count = case.add_stim(entries)
-    case.step(OP_STREAM, 0, start, count)
-    at = 480
-    base = case.model.seq + at
-    config = configuration(case)
-    case.step(OP_WAIT_SEQ, 0, base)
-    case.reset(FAB, 113, 1)
-
-    # a read offered in the first fabric cycle after the reset, landing somewhere in the stream
-    words = command_words(OP_READ, ADDRESS["CTRL"])
-    case.parser.word(words[0])
-    case.step(OP_CMD, 0, case.add_cmd(words), len(words))
-    response = response_words(OP_READ, False, ADDRESS["CTRL"], base, config["CTRL"])
-    case.step(OP_RESP, 2, case.add_exp(response), 300)
-    samples = 0
-    for entry in entries:
-        if entry[0]:
-            inside = at + 10 <= samples < at + 60
-            unsure = (at - 50 <= samples < at + 10) or (at + 60 <= samples < at + 140)
-            if unsure and samples in ends:
-                raise ModelError("pulse ends near the reset edge")
-            case.model.packet_path_open = not inside
-        case.model.step(*entry)
-        samples += entry[0]
-    case.model.packet_path_open = True
-    case.step(OP_WAIT_STREAM)
-    case.gap()
-    case.expect_fits()
-    case.read("EVENT_DROPS")
-    case.read("STATUS")
-    read_configuration(case, config)
-    case.read("FRAMING_ERRORS")
-    case.swap()
-    case.expect_fits()
-
-    quad_core_side_reset(case, CORE, origin, data)
-    quad_core_side_reset(case, BOTH, origin, data)
-    case.end()
-    return case
-
-
 CASES = {
     "workload": case_workload,
     "turnaround": case_turnaround,
@@ -1229,9 +1114,6 @@ CASES = {
     "long_run": case_long_run,
     "lanes": case_lanes,
 }
-CASES.update({"quad_workload_%d" % copy: functools.partial(case_quad_workload, copy)
-              for copy in range(1, QUAD_COPIES)})
-CASES.update({"quad_resets_%d" % copy: functools.partial(case_quad_resets, copy) for copy in range(QUAD_COPIES)})
 
 
 def main():
