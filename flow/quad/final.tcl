@@ -1,0 +1,6 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/5_route.odb
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
