@@ -4,53 +4,118 @@ import re
 import subprocess
 import sys
 
-views, flow = sys.argv[1:3]
-design = "fluorite_mpe"
-modes = ("func", "shift")
-corners = ("ss", "ff")
 here = os.path.dirname(os.path.abspath(__file__))
-constraints = os.path.join(here, os.pardir, "constraints")
+root = os.path.join(here, os.pardir)
+
+# The tile's views are checked with the block's views beside them, whose two models the
+# tile's sign-off leans on.
+tile = sys.argv[1:2] == ["--tile"]
+if tile:
+    views, quad, flow, block_views, verdict_path = sys.argv[2:7]
+    name = "quad-views"
+    design = "fluorite_mpe_quad"
+    constraints = os.path.join(root, "constraints", "quad")
+    copies = ("0", "1", "2", "3")
+    supply_layer = "M8"
+    final_copies = {"gds": [os.path.join(quad, "final.gds")],
+                    "v": [os.path.join(quad, "final.v"), os.path.join(flow, "final.v")]}
+else:
+    views, flow = sys.argv[1:3]
+    verdict_path = None
+    name = "views"
+    design = "fluorite_mpe"
+    constraints = os.path.join(root, "constraints")
+    copies = ("",)
+    supply_layer = "M7"
+    final_copies = {"gds": [os.path.join(flow, "final.gds")], "v": [os.path.join(flow, "final.v")]}
+block = "fluorite_mpe"
+modes = ("func", "shift")
+corners = ("ss", "tt", "ff")
+chains = 16
 
 # Ports that a mode leaves without a timing arc. cmd_data[27:24] are header bits that the
 # design never reads, and the func mode holds scan_en low by case analysis.
-header_bits = {f"cmd_data[{bit}]" for bit in range(24, 28)}
+header_bits = {f"cmd{copy}_data[{bit}]" for copy in copies for bit in range(24, 28)}
 untimed = {"func": header_bits | {"scan_en"}, "shift": header_bits}
 
+# The block's shift constraints hold scan_en high and its shift models are written without
+# that constant, while the tile's shift constraints leave it free.
+held_in_shift = not tile
+
 # ports on the fabric clock, and ports that may be timed against either clock
-fabric_ports = re.compile(r"(cmd|res)_")
+fabric_ports = re.compile(r"(cmd|res)\d?_")
 either_clock = re.compile(r"scan_(in|out)\[|(core|fab)_rst_n$")
 scan_ports = re.compile(r"scan_(in|out)\[")
 stems = {"func": design, "shift": f"{design}_shift"}
 
+# Shared arcs of the block's func and shift models may differ by this much, in ps. The tile's
+# sign-off times both modes with the func models. The two are written in sessions of their own,
+# whose table breakpoints differ, and interpolating between them moved a few SS arcs by 0.43 ps.
+model_tolerance = 0.5
+
 problems, figures = [], []
 
 
-def path(name):
-    return os.path.join(views, name)
+class Stop(Exception):
+    pass
 
 
-def digest(name):
+def path(file_name):
+    return os.path.join(views, file_name)
+
+
+def digest(names):
     sha = hashlib.sha256()
-    with open(name, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            sha.update(block)
+    for file_name in names:
+        with open(file_name, "rb") as stream:
+            for chunk in iter(lambda: stream.read(1 << 20), b""):
+                sha.update(chunk)
     return sha.hexdigest()
 
 
 def compare(what, found, expected):
     missing, extra = sorted(set(expected) - set(found)), sorted(set(found) - set(expected))
-    wrong = sorted(name for name in set(found) & set(expected) if found[name] != expected[name])
+    wrong = sorted(port for port in set(found) & set(expected) if found[port] != expected[port])
     for label, names in (("missing", missing), ("extra", extra), ("with another direction", wrong)):
         if names:
             problems.append(f"{what}: {len(names)} ports {label}, such as {', '.join(names[:3])}")
 
 
 def mode_settings(text):
-    clocks = {name: float(period) for name, period in
+    clocks = {clock: float(period) for clock, period in
               re.findall(r"^\s*create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", text, re.M)}
     cases = dict((port, value) for value, port in
                  re.findall(r"^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\s{}\]]+)\}?\]", text, re.M))
     return clocks, cases
+
+
+def module_text(verilog, module):
+    found = re.search(rf"^module\s+{re.escape(module)}\s*\((.*?)^endmodule", verilog, re.M | re.S)
+    if not found:
+        raise Stop(f"no module {module} in the netlist")
+    return found.group(0)
+
+
+def module_ports(text):
+    header = re.match(r"module\s+\S+\s*\(([^;]*)\)\s*;", text)
+    listed = {port.strip() for port in header.group(1).split(",")}
+    ports, declared = {}, set()
+    for direction, high, low, names in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);",
+                                                  text, re.M):
+        for port in (word.strip() for word in names.split(",")):
+            declared.add(port)
+            if high:
+                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    ports[f"{port}[{bit}]"] = direction
+            else:
+                ports[port] = direction
+    return listed, declared, ports
+
+
+def instances(text):
+    found = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M)
+    return [(cell, instance.lstrip("\\")) for cell, instance in found
+            if cell not in ("module", "input", "output", "inout", "wire", "assign")]
 
 
 def check():
@@ -59,67 +124,69 @@ def check():
     files += [f"{design}_{corner}.spef" for corner in corners]
     files += [f"{stems[mode]}_{corner}.lib" for mode in modes for corner in corners]
     files.append(f"{design}_pins.txt")
-    absent = [name for name in files if not os.path.isfile(path(name)) or os.path.getsize(path(name)) == 0]
+    if tile:
+        files.append(f"{design}_flat.v")
+    absent = [file_name for file_name in files if not os.path.isfile(path(file_name))
+              or os.path.getsize(path(file_name)) == 0]
     if absent:
-        raise SystemExit(f"views: FAIL, missing or empty: {', '.join(absent)}")
+        raise Stop(f"missing or empty: {', '.join(absent)}")
 
     # copies of the final layout and netlist
-    for kind in ("gds", "v"):
-        if digest(path(f"{design}.{kind}")) != digest(os.path.join(flow, f"final.{kind}")):
+    for kind, sources in final_copies.items():
+        if digest([path(f"{design}.{kind}")]) != digest(sources):
             problems.append(f"{design}.{kind} differs from the final {kind}")
 
     # netlist ports, declared as listed in the module header
     verilog = open(path(f"{design}.v")).read()
-    header = re.search(rf"^module\s+{re.escape(design)}\s*\(([^;]*)\)\s*;", verilog, re.M)
-    if not header:
-        raise SystemExit(f"views: FAIL, no module {design} in the netlist")
-    listed = {name.strip() for name in header.group(1).split(",")}
-    netlist, declared = {}, set()
-    for direction, high, low, names in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);",
-                                                  verilog, re.M):
-        for name in (word.strip() for word in names.split(",")):
-            declared.add(name)
-            if high:
-                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
-                    netlist[f"{name}[{bit}]"] = direction
-            else:
-                netlist[name] = direction
+    top_text = module_text(verilog, design)
+    listed, declared, netlist = module_ports(top_text)
     if not netlist:
-        raise SystemExit("views: FAIL, no ports in the netlist")
+        raise Stop("no ports in the netlist")
     if listed != declared:
         problems.append(f"netlist header lists {len(listed)} ports and declares {len(declared)}, "
                         f"differing in {', '.join(sorted(listed ^ declared)[:3])}")
     scans = sorted(port for port in netlist if scan_ports.match(port))
-    if "scan_en" not in netlist or not scans:
-        problems.append("netlist has no scan_en or no scan ports")
+    if "scan_en" not in netlist or len(scans) != 2 * chains * len(copies):
+        problems.append(f"netlist has {len(scans)} scan ports, not {2 * chains * len(copies)}, "
+                        f"or no scan_en")
     figures.append(f"{len(netlist)} ports")
+    if tile:
+        check_flat(verilog, top_text, netlist)
 
     # LEF pins, with the supplies apart
     lef = open(path(f"{design}.lef")).read()
     macro = re.search(rf"^MACRO {re.escape(design)}\n(.*?)^END {re.escape(design)}", lef, re.M | re.S)
     if not macro:
-        raise SystemExit(f"views: FAIL, no macro {design} in the LEF")
+        raise Stop(f"no macro {design} in the LEF")
     lef_pins, lef_layers, supplies = {}, {}, {}
     blocks = re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", macro.group(1), re.M | re.S)
     if len(blocks) != len(re.findall(r"^  PIN ", macro.group(1), re.M)):
         problems.append("LEF has PIN groups that do not parse")
-    for name, body in blocks:
+    for pin, body in blocks:
         direction = re.search(r"DIRECTION (\w+) ;", body)
         if not direction:
-            problems.append(f"LEF pin {name} has no direction")
+            problems.append(f"LEF pin {pin} has no direction")
             continue
         use = re.search(r"USE (\w+) ;", body)
         layers = set(re.findall(r"LAYER (\S+) ;", body))
         if use and use.group(1) in ("POWER", "GROUND"):
-            supplies[name] = (use.group(1), layers)
+            supplies[pin] = (use.group(1), layers)
         else:
-            lef_pins[name] = direction.group(1).lower()
-            lef_layers[name] = layers
+            lef_pins[pin] = direction.group(1).lower()
+            lef_layers[pin] = layers
     compare("LEF", lef_pins, netlist)
-    if supplies != {"VDD": ("POWER", {"M7"}), "VSS": ("GROUND", {"M7"})}:
-        problems.append(f"LEF supplies are {supplies}, not VDD and VSS on M7")
-    if "OBS" not in macro.group(1):
+    if supplies != {"VDD": ("POWER", {supply_layer}), "VSS": ("GROUND", {supply_layer})}:
+        problems.append(f"LEF supplies are {supplies}, not VDD and VSS on {supply_layer}")
+
+    # every metal up to the supplies' obstructed, and nothing above
+    obstruction = re.search(r"^  OBS\n(.*?)^  END$", macro.group(1), re.M | re.S)
+    if not obstruction:
         problems.append("LEF has no obstructions")
+    else:
+        routing = {layer for layer in re.findall(r"LAYER (\S+) ;", obstruction.group(1)) if re.fullmatch(r"[MV]\d+", layer)}
+        expected = {f"M{level}" for level in range(1, int(supply_layer[1:]) + 1)}
+        if routing != expected:
+            problems.append(f"LEF obstructs {' '.join(sorted(routing))}, not M1 to {supply_layer}")
 
     # pin order against the netlist and the LEF
     lines = open(path(f"{design}_pins.txt")).read().splitlines()
@@ -144,8 +211,10 @@ def check():
     for mode in modes:
         source = mode_settings(open(os.path.join(constraints, f"{design}_{mode}.sdc")).read())
         written = mode_settings(open(path(f"{stems[mode]}.sdc")).read())
-        if not source[0] or "scan_en" not in source[1]:
-            problems.append(f"the {mode} constraints set no clock or no scan_en constant")
+        held = mode == "func" or held_in_shift
+        if not source[0] or ("scan_en" in source[1]) != held:
+            state = "no scan_en constant" if held else "a scan_en constant"
+            problems.append(f"the {mode} constraints set no clock or {state}")
         elif written != source:
             problems.append(f"{stems[mode]}.sdc has clocks {written[0]} and constants {written[1]}, "
                             f"not {source[0]} and {source[1]}")
@@ -158,9 +227,52 @@ def check():
                 clock_to_output[corner] = delay
 
         # The slowest clock-to-output must differ between the corners, which it does not
-        # when both views come from one session with both corners loaded.
-        if len(clock_to_output) == 2 and not clock_to_output["ff"] < clock_to_output["ss"]:
-            problems.append(f"the {mode} FF model is not faster than the {mode} SS model")
+        # when the views come from one session with several corners loaded.
+        if len(clock_to_output) == len(corners):
+            if not clock_to_output["ff"] < clock_to_output["ss"]:
+                problems.append(f"the {mode} FF model is not faster than the {mode} SS model")
+            elif not clock_to_output["ff"] < clock_to_output["tt"] < clock_to_output["ss"]:
+                problems.append(f"the {mode} TT model is not between the {mode} FF and SS models")
+
+    if tile:
+        for corner in corners:
+            compare_block_models(corner)
+
+
+# the tile's own cells and every cell of each copy, by instance path
+def check_flat(verilog, top_text, netlist):
+    flat = open(path(f"{design}_flat.v")).read()
+    modules = re.findall(r"^module\s+(\S+)", flat, re.M)
+    if modules != [design]:
+        problems.append(f"flat netlist holds the modules {', '.join(modules[:3])}, not {design} alone")
+        return
+    listed, declared, flat_ports = module_ports(module_text(flat, design))
+    if listed != declared:
+        problems.append(f"flat netlist header lists {len(listed)} ports and declares {len(declared)}")
+    compare("flat netlist", flat_ports, netlist)
+
+    block_cells = instances(module_text(verilog, block))
+    expected = {}
+    copy_names = []
+    for cell, instance in instances(top_text):
+        if cell == block:
+            copy_names.append(instance)
+        else:
+            expected[instance] = cell
+    if len(copy_names) != len(copies):
+        problems.append(f"netlist holds {len(copy_names)} copies of {block}, not {len(copies)}")
+    for copy in copy_names:
+        for cell, instance in block_cells:
+            expected[f"{copy}/{instance}"] = cell
+    found = {instance: cell for cell, instance in instances(flat)}
+    if found != expected:
+        missing = sorted(set(expected) - set(found))
+        extra = sorted(set(found) - set(expected))
+        other = sorted(instance for instance in set(found) & set(expected) if found[instance] != expected[instance])
+        problems.append(f"flat netlist has {len(found)} cells against {len(expected)} expected: "
+                        f"{len(missing)} missing, {len(extra)} extra, {len(other)} of another cell, "
+                        f"such as {', '.join((missing + extra + other)[:3])}")
+    figures.append(f"flat netlist {len(found)} cells")
 
 
 def check_liberty(mode, corner, netlist, scans):
@@ -200,7 +312,7 @@ def check_liberty(mode, corner, netlist, scans):
         problems.append(f"{label} holds the library {library}, not {stems[mode]}_{corner}")
     compare(label, ports, netlist)
 
-    clocks = {name for name, arcs in related.items() if {(name, "width"), (name, "period")} <= arcs}
+    clocks = {port for port, arcs in related.items() if {(port, "width"), (port, "period")} <= arcs}
     if clocks != {"core_clk", "fab_clk"}:
         problems.append(f"{label} has clocks {sorted(clocks)}, not core_clk and fab_clk")
     bare = []
@@ -215,6 +327,11 @@ def check_liberty(mode, corner, netlist, scans):
     if bare:
         problems.append(f"{label}: {len(bare)} ports without an arc to or from their clock, "
                         f"such as {', '.join(bare[:3])}")
+    if tile:
+        check_periods(label, mode, corner, liberty)
+    timed_header = sorted(port for port in header_bits if related.get(port))
+    if timed_header:
+        problems.append(f"{label}: the unread header bits {', '.join(timed_header[:3])} have arcs")
 
     # scan enable and chains in the shift model
     if mode == "shift":
@@ -247,11 +364,218 @@ def check_liberty(mode, corner, netlist, scans):
     return max(delays)
 
 
+def minimum_periods(liberty):
+    text = open(liberty).read()
+    found = re.findall(r'related_pin : "(\w+)";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*'
+                       r'values\("([\d.]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([\d.]+)"\);', text)
+    return {clock: max(float(rise), float(fall)) for clock, rise, fall in found}
+
+
+# no clock of the tile faster than the copies allow
+def check_periods(label, mode, corner, liberty):
+    copy_model = os.path.join(block_views, f"{block}{'_shift' if mode == 'shift' else ''}_{corner}.lib")
+    own, needed = minimum_periods(liberty), minimum_periods(copy_model)
+    if set(needed) != {"core_clk", "fab_clk"}:
+        problems.append(f"{label}: the copies' model gives minimum periods for {sorted(needed)}")
+    short = [f"{clock} {own.get(clock, 0.0):.1f} ps against {period:.1f} ps"
+             for clock, period in sorted(needed.items()) if own.get(clock, 0.0) < period]
+    if short:
+        problems.append(f"{label}: minimum period below the copies', {', '.join(short)}")
+
+
+# groups as (name, arguments, attributes, children)
+def liberty_tree(liberty):
+    text = re.sub(r"/\*.*?\*/", " ", open(liberty).read(), flags=re.S).replace("\\\n", " ")
+    tokens = re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
+    position = 0
+
+    def take():
+        nonlocal position
+        if position >= len(tokens):
+            raise ValueError(f"{liberty} ends inside a group")
+        position += 1
+        return tokens[position - 1]
+
+    def group_body():
+        attributes, children = [], []
+        while True:
+            word = take()
+            if word == "}":
+                return attributes, children
+            mark = take()
+            if mark == ":":
+                value = []
+                while (token := take()) != ";":
+                    value.append(token.strip('"'))
+                attributes.append((word, " ".join(value)))
+            elif mark == "(":
+                arguments = []
+                while (token := take()) != ")":
+                    if token != ",":
+                        arguments.append(token.strip('"'))
+                after = take()
+                if after == "{":
+                    children.append((word, arguments, *group_body()))
+                elif after == ";":
+                    attributes.append((word, arguments))
+                else:
+                    raise ValueError(f"{liberty}: {word}(...) followed by {after}")
+            else:
+                raise ValueError(f"{liberty}: {word} followed by {mark}")
+
+    if take() != "library" or take() != "(":
+        raise ValueError(f"{liberty} does not start with a library group")
+    library_name = take().strip('"')
+    if take() != ")" or take() != "{":
+        raise ValueError(f"{liberty}: library group does not open")
+    return ("library", [library_name], *group_body())
+
+
+def numbers(arguments):
+    return [float(value) for argument in arguments for value in argument.split(",")]
+
+
+# timing groups by pin, related pin, type, sense and condition
+def model_arcs(liberty):
+    library = liberty_tree(liberty)
+    templates = {}
+    for group, arguments, attributes, _ in library[3]:
+        if group == "lu_table_template":
+            templates[arguments[0]] = {key: numbers(value) for key, value in attributes if key.startswith("index_")}
+    cells = [child for child in library[3] if child[0] == "cell" and child[1] == [block]]
+    if len(cells) != 1:
+        raise ValueError(f"{liberty} holds {len(cells)} cells {block}")
+    pins = []
+    for group, arguments, _, children in cells[0][3]:
+        if group == "pin":
+            pins.append((arguments[0], children))
+        elif group == "bus":
+            pins += [(bit_arguments[0], bit_children) for bit_group, bit_arguments, _, bit_children in children
+                     if bit_group == "pin"]
+    arcs = {}
+    for pin, children in pins:
+        for group, _, attributes, tables in children:
+            if group != "timing":
+                continue
+            settings = dict(attributes)
+            key = (pin, settings.get("related_pin", "-"), settings.get("timing_type", "combinational"),
+                   settings.get("timing_sense", ""), settings.get("sdf_cond", ""), settings.get("when", ""))
+            values = {}
+            for table, table_arguments, table_attributes, _ in tables:
+                fields = dict(table_attributes)
+                indices = dict(templates.get(table_arguments[0] if table_arguments else "", {}))
+                indices.update({key_name: numbers(value) for key_name, value in table_attributes
+                                if key_name.startswith("index_")})
+                if "values" not in fields:
+                    raise ValueError(f"{liberty}: {pin} {table} has no values")
+                values[table] = (tuple(sorted((axis, tuple(points)) for axis, points in indices.items())),
+                                 numbers(fields["values"]))
+            number = 0
+            while key + (number,) in arcs:
+                number += 1
+            arcs[key + (number,)] = values
+    return arcs
+
+
+# bilinear, extended linearly past the edges
+def table_value(axes, values, point):
+    weights = []
+    for (_, points), coordinate in zip(axes, point):
+        if len(points) == 1:
+            weights.append([(0, 1.0)])
+            continue
+        upper = next((index for index, value in enumerate(points) if value >= coordinate), len(points) - 1)
+        upper = min(max(upper, 1), len(points) - 1)
+        share = (coordinate - points[upper - 1]) / (points[upper] - points[upper - 1])
+        weights.append([(upper - 1, 1.0 - share), (upper, share)])
+    if not axes:
+        return values[0]
+    width = len(axes[1][1]) if len(axes) > 1 else 1
+    if len(weights) == 1:
+        weights.append([(0, 1.0)])
+    return sum(row_weight * column_weight * values[row * width + column]
+               for row, row_weight in weights[0] for column, column_weight in weights[1])
+
+
+# Two tables are compared at every breakpoint of either, which bounds their difference
+# anywhere, and at the breakpoints of both. Models written in separate sessions can pick
+# different breakpoints, so the first can exceed the second.
+def table_gap(table, other):
+    (axes, values), (other_axes, other_values) = table, other
+    if [axis for axis, _ in axes] != [axis for axis, _ in other_axes]:
+        return float("inf"), float("inf")
+    for table_axes, table_values in ((axes, values), (other_axes, other_values)):
+        size = 1
+        for _, points in table_axes:
+            size *= len(points)
+        if size != len(table_values):
+            raise ValueError(f"a table of {len(table_values)} values on axes of {size} points")
+    grids = [sorted(set(points) | set(other_points)) for (_, points), (_, other_points) in zip(axes, other_axes)]
+    points = [()]
+    for grid in grids:
+        points = [point + (value,) for point in points for value in grid]
+    every, shared = 0.0, 0.0
+    for point in points:
+        gap = abs(table_value(axes, values, point) - table_value(other_axes, other_values, point))
+        every = max(every, gap)
+        if all(any(abs(coordinate - value) < 1e-3 for value in own_points) and
+               any(abs(coordinate - value) < 1e-3 for value in other_points)
+               for coordinate, (_, own_points), (_, other_points) in zip(point, axes, other_axes)):
+            shared = max(shared, gap)
+    return every, shared
+
+
+# The tile's sign-off times both modes with the block's func models. That is exact only when
+# the shift model has every arc of the func model unchanged and adds only those of scan_en.
+def compare_block_models(corner):
+    label = f"block {corner.upper()} models"
+    func = model_arcs(os.path.join(block_views, f"{block}_{corner}.lib"))
+    shift = model_arcs(os.path.join(block_views, f"{block}_shift_{corner}.lib"))
+    missing = sorted(set(func) - set(shift))
+    added = sorted(arc for arc in set(shift) - set(func) if "scan_en" not in arc[:2])
+    differing = []
+    worst, worst_common = 0.0, 0.0
+    for arc in sorted(set(func) & set(shift)):
+        if arc[2] == "minimum_period":
+            continue
+        if set(func[arc]) != set(shift[arc]):
+            differing.append((arc, float("inf")))
+            continue
+        gaps = [table_gap(func[arc][table], shift[arc][table]) for table in func[arc]]
+        gap = max([0.0] + [every for every, _ in gaps])
+        worst, worst_common = max(worst, gap), max([worst_common] + [shared for _, shared in gaps])
+        if gap > model_tolerance + 1e-9:
+            differing.append((arc, gap))
+
+    def named(arc):
+        return f"{arc[0]}/{arc[1]} {arc[2]}{' ' + arc[4] if arc[4] else ''}"
+
+    if missing:
+        problems.append(f"{label}: the shift model lacks {len(missing)} func arcs, such as "
+                        f"{', '.join(named(arc) for arc in missing[:3])}")
+    if added:
+        problems.append(f"{label}: the shift model adds {len(added)} arcs other than scan_en's, such as "
+                        f"{', '.join(named(arc) for arc in added[:3])}")
+    if differing:
+        differing.sort(key=lambda item: -item[1])
+        problems.append(f"{label} differ on {len(differing)} shared arcs, such as "
+                        f"{', '.join(f'{named(arc)} ({gap:.2f} ps)' for arc, gap in differing[:3])}")
+    scan_enable = len(set(shift) - set(func)) - len(added)
+    figures.append(f"block {corner.upper()} models share {len(set(func) & set(shift))} arcs within {worst:.2f} ps "
+                   f"({worst_common:.2f} ps at breakpoints of both), shift adds {scan_enable} of scan_en")
+
+
 try:
     check()
+except Stop as stop:
+    problems.append(str(stop))
 except (OSError, ValueError, AttributeError, IndexError, KeyError) as error:
     problems.append(f"{type(error).__name__}: {error}")
 
-verdict = f"FAIL, {'; '.join(problems)}" if problems else "pass"
-print(f"views: {verdict}; {', '.join(figures)}")
+verdict = f"FAIL, {'; '.join(problems)}; " if problems else "pass, "
+line = f"{name}: {verdict}{', '.join(figures)}"
+print(line)
+if verdict_path:
+    with open(verdict_path, "w") as out:
+        out.write(line + "\n")
 sys.exit(1 if problems else 0)

@@ -3,11 +3,21 @@ import re
 import shutil
 import sys
 
-views, damaged = sys.argv[1:3]
-design = "fluorite_mpe"
+# The tile's damaged views take a damaged copy of the block's views along, in block/.
+tile = sys.argv[1:2] == ["--tile"]
+if tile:
+    views, damaged, block_views = sys.argv[2:5]
+    design = "fluorite_mpe_quad"
+    lost_pin = "scan_out[37]"
+else:
+    views, damaged = sys.argv[1:3]
+    design = "fluorite_mpe"
+    lost_pin = "scan_out[7]"
+block = "fluorite_mpe"
 lef_name = f"{design}.lef"
 liberty_name = f"{design}_shift_ss.lib"
-lost_pin = "scan_out[7]"
+block_liberty_name = f"{block}_shift_ss.lib"
+moved_pin = "adc_valid"
 
 
 def group_end(text, start):
@@ -22,11 +32,15 @@ def group_end(text, start):
     raise SystemExit(f"unbalanced group at offset {start}")
 
 
+def link_all(source, target, prefix, kept_out):
+    for name in sorted(os.listdir(source)):
+        if name.startswith(prefix) and os.path.isfile(os.path.join(source, name)) and name not in kept_out:
+            os.symlink(os.path.relpath(os.path.join(source, name), target), os.path.join(target, name))
+
+
 shutil.rmtree(damaged, ignore_errors=True)
 os.makedirs(damaged)
-for name in sorted(os.listdir(views)):
-    if name.startswith(design) and name not in (lef_name, liberty_name):
-        os.symlink(os.path.relpath(os.path.join(views, name), damaged), os.path.join(damaged, name))
+link_all(views, damaged, design, (lef_name, liberty_name))
 
 # LEF without one pin
 lef = open(os.path.join(views, lef_name)).read()
@@ -55,3 +69,22 @@ if not removed:
     raise SystemExit(f"{liberty_name}: scan_en has no timing groups")
 open(os.path.join(damaged, liberty_name), "w").write(liberty[:start] + "".join(kept) + liberty[end:])
 print(f"{lef_name} without pin {lost_pin}, {liberty_name} without {removed} timing groups of scan_en")
+
+# block's shift model with the first setup value of one input 1 ps later
+if tile:
+    block_damaged = os.path.join(damaged, "block")
+    os.makedirs(block_damaged)
+    link_all(block_views, block_damaged, block, (block_liberty_name,))
+    liberty = open(os.path.join(block_views, block_liberty_name)).read()
+    start = liberty.find(f'pin("{moved_pin}") {{')
+    if start < 0:
+        raise SystemExit(f"{block_liberty_name}: no pin {moved_pin}")
+    end = group_end(liberty, start)
+    setup = re.compile(r'timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\("(-?[\d.]+)')
+    found = setup.search(liberty, start, end)
+    if not found:
+        raise SystemExit(f"{block_liberty_name}: {moved_pin} has no setup table")
+    value = float(found.group(1))
+    liberty = liberty[:found.start(1)] + f"{value + 1:g}" + liberty[found.end(1):]
+    open(os.path.join(block_damaged, block_liberty_name), "w").write(liberty)
+    print(f"{block_liberty_name} with the setup of {moved_pin} at {value + 1:g} ps, not {value:g} ps")
