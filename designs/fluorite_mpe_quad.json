@@ -59,8 +59,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cases",
-      "+test=resets"
+      "+test=cases +round=0",
+      "+test=cases +round=1",
+      "+test=cases +round=2",
+      "+test=cases +round=3",
+      "+test=cases +round=4",
+      "+test=cases +round=5",
+      "+test=cases +round=6",
+      "+test=resets",
+      "+test=corners"
     ]
   },
   "spec": "doc/interface.rst",

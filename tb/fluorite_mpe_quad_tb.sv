@@ -52,20 +52,32 @@ package quad_bench;
 
   // A block case that resets cannot run beside others, because the copies share the reset
   // pins. The reset run gives every copy a tile case of the same shape instead.
-  function automatic string case_of(input string test, input int copy);
+  function automatic string case_of(input string test, input int round, input int copy);
     case (test)
       "workload": return copy == 0 ? "workload" : $sformatf("quad_workload_%0d", copy);
-      "cases": begin
-        case (copy)
-          0: return "swaps";
-          1: return "overspeed";
-          2: return "config";
-          default: return "random";
-        endcase
-      end
+      "cases": return rotated_case(round, copy);
       "resets": return $sformatf("quad_resets_%0d", copy);
+      "corners": return $sformatf("quad_corners_%0d", copy);
       default: return "";
     endcase
+  endfunction
+
+  // Over the seven rounds every copy runs each case of the block's bench that needs neither a
+  // reset nor a preload. The three long cases share the first four rounds to keep the runs short.
+  localparam int ROUNDS = 7;
+
+  function automatic string rotated_case(input int round, input int copy);
+    string longer [3];
+    string shorter [4];
+    int offset;
+    longer = '{"swaps", "overspeed", "random"};
+    shorter = '{"workload", "turnaround", "template", "config"};
+    if (round < 0 || round >= ROUNDS)
+      return "";
+    offset = (copy - round + 4) % 4;
+    if (round < 4)
+      return offset < 3 ? longer[offset] : shorter[round];
+    return shorter[(copy + round - 2) % 4];
   endfunction
 
 endpackage
@@ -281,11 +293,16 @@ module quad_copy (
       end
     cmd_valid = 1'b1;
     cmd_data = word;
-    forever begin
+    // a word waits at most about 2,600 fabric cycles, behind a running fit
+    for (int waited = 0; ; waited++) begin
       @(posedge fab_clk);
       if (cmd_ready || !core_rst_n || !fab_rst_n) begin
         sent = cmd_ready;
         break;
+      end
+      if (waited == 20000) begin
+        copy_fail($sformatf("command word %h not taken in 20,000 fabric cycles", word));
+        $finish;
       end
     end
     if (sent && word[31]) begin
@@ -535,9 +552,10 @@ module quad_copy (
     while (!(cmd_ready === 1'b1 && ((which & 1) == 0 || ifm_ready === 1'b1))) begin
       @(posedge fab_clk);
       waited++;
+      // stop here, because every later step of the script would wait out the watchdog
       if (waited > 2000) begin
         copy_fail("ports did not open after a reset");
-        break;
+        $finish;
       end
     end
   endtask
@@ -580,6 +598,7 @@ module quad_copy (
   // script
   initial begin : sequencer
     string test;
+    int round;
     int unsigned seed;
     int pc;
     logic [95:0] step;
@@ -610,7 +629,11 @@ module quad_copy (
       random_state = 1;
     if (!$value$plusargs("test=%s", test))
       test = "";
-    case_name = case_of(test, copy);
+    if (!$value$plusargs("round=%d", round))
+      round = 0;
+    case_name = case_of(test, round, copy);
+    // +caseK=NAME runs case NAME on copy K instead, to repeat one copy's failure
+    void'($value$plusargs($sformatf("case%0d=%%s", copy), case_name));
     if (case_name == "") begin
       $display("BENCH FAIL no case for +test=%s", test);
       $finish;
@@ -935,6 +958,15 @@ module fluorite_mpe_quad_tb;
       limit_us = 400.0;
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog at %0t", $realtime);
+    $finish;
+  end
+
+  // A run ends 20 us after its first failure, because a copy that has failed often waits for
+  // words that never come.
+  initial begin
+    wait (errors > 0);
+    #20000;
+    $display("BENCH FAIL %0d errors, stopped 20 us after the first", errors);
     $finish;
   end
 

@@ -1,6 +1,7 @@
 import argparse
 import functools
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -159,8 +160,62 @@ def case_quad_resets(copy):
     return case
 
 
+def case_quad_corners(copy):
+    """Lane edges, bank reuse, a swap behind a running fit and framing errors past 64."""
+    case = Case("quad_corners_%d" % copy)
+    origin = fixed(-7.0)
+    baseline = 2048
+    rng = random.Random(90 + copy)
+
+    # Peak at lag 6, which lane 2 computes in pass 4. Bins 0 and 1 are filled because lane 2 takes
+    # them beside taps of the pass before, which must count as zero.
+    taps, bins = edge_profile(rng, 6)
+    bins.update({0: 1500, 1: 1700})
+    setup(case, template=[t & 0xFFFF for t in taps], ORIGIN=origin, BASELINE=baseline, SCALE_SHIFT=0,
+          LINE_HI=1200, LINE_LO=300, PULSE_HI=4095, PULSE_LO=4095)
+    case.stream(path(bins_to_cycles(origin, bins, baseline)))
+    case.swap()
+    case.expect_fits()
+
+    # Bank B is visited twice in every bin, most visits leaving memory between the two. Bin 390
+    # first takes over 8,192 samples, so that its count has a high bit set when it is read back.
+    data = profile_data([(180 + 8 * copy, 4.0, 1400), (260, 6.0, 900)], baseline=baseline, noise=25,
+                        seed=100 + copy)
+    position = (origin + fixed(390.5)) & MASK48
+    dwell = path([(1, baseline + (6 if k % 2 else -6), position, 0) for k in range(1024)])
+    start, count = case.add_stim(dwell)
+    for _ in range(9):
+        case.step(OP_STREAM, 0, start, count)
+        for entry in dwell:
+            case.model.step(*entry)
+    case.step(OP_WAIT_STREAM)
+    case.gap()
+    case.stream(path(scan(origin, 100, 1, 300, data)))
+    case.stream(path(scan(origin, 399, -1, 300, data)))
+    case.swap()
+    case.expect_fits()
+
+    # The second swap arrives while bank A's fit is running and waits for it, so bank B is
+    # fitted again right after the clear behind its last pass.
+    case.stream(path(scan(origin, 500, 1, 200, data)))
+    case.swap()
+    case.stream(path(scan(origin, 120, 1, 240, data)))
+    case.swap()
+    case.expect_fits()
+
+    # framing errors past 64
+    case.command([0x00000005 + k for k in range(100)], respond=False)
+    case.read("FRAMING_ERRORS")
+    case.write("FRAMING_ERRORS", 0)
+    case.read("FRAMING_ERRORS")
+    case.read("STATUS")
+    case.end()
+    return case
+
+
 QUAD_CASES = {"quad_workload_%d" % copy: functools.partial(case_quad_workload, copy) for copy in range(1, QUAD_COPIES)}
 QUAD_CASES.update({"quad_resets_%d" % copy: functools.partial(case_quad_resets, copy) for copy in range(QUAD_COPIES)})
+QUAD_CASES.update({"quad_corners_%d" % copy: functools.partial(case_quad_corners, copy) for copy in range(QUAD_COPIES)})
 
 
 def main():
