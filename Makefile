@@ -29,7 +29,7 @@ NETLIST_STAGE := synth
 endif
 
 synth:
-	@$(STAGE) synth $(FLOW_DIR) $(RTL_FILES) rtl tools/synth.tcl $(TOOLS_MK) $(SDC_FILES) @$(NETLIST) \
+	@$(STAGE) synth $(FLOW_DIR) $(RTL_FILES) $(shell cat $(RTL_FILES)) tools/synth.tcl $(TOOLS_MK) $(SDC_FILES) @$(NETLIST) \
 		-- $(MAKE) --no-print-directory synth-run
 
 synth-run:
@@ -134,13 +134,13 @@ picture-final: gds
 .PHONY: views views-run views-negative
 VIEWS_DIR := build/views
 VIEW_FILES := fluorite_mpe.gds fluorite_mpe.v fluorite_mpe_pins.txt fluorite_mpe.lef fluorite_mpe.sdc \
-	fluorite_mpe_ss.lib fluorite_mpe_ss.spef fluorite_mpe_ff.lib fluorite_mpe_ff.spef \
-	fluorite_mpe_shift.sdc fluorite_mpe_shift_ss.lib fluorite_mpe_shift_ff.lib
+	fluorite_mpe_ss.lib fluorite_mpe_ss.spef fluorite_mpe_tt.lib fluorite_mpe_tt.spef fluorite_mpe_ff.lib fluorite_mpe_ff.spef \
+	fluorite_mpe_shift.sdc fluorite_mpe_shift_ss.lib fluorite_mpe_shift_tt.lib fluorite_mpe_shift_ff.lib
 RUN_VIEW = env $(LATE_FLAVORS) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) MODE=$(2) TIMING_CORNERS=$(3) $(RUN_PNR) flow/views.tcl
 
-views: gds
+block-views: gds
 	@$(STAGE) views $(VIEWS_DIR) $(addprefix $(FLOW_DIR)/final.,odb def v gds) $(SDC_FILES) \
-		flow/settings.tcl flow/corners.tcl flow/views.tcl flow/pin_order.py $(addprefix @$(VIEWS_DIR)/,$(VIEW_FILES)) \
+		flow/settings.tcl flow/corners.tcl flow/views.tcl flow/pin_order.py flow/supply_pins.py $(addprefix @$(VIEWS_DIR)/,$(VIEW_FILES)) \
 		-- $(MAKE) --no-print-directory views-run
 	@python3 flow/check_views.py $(VIEWS_DIR) $(FLOW_DIR)
 	@$(MAKE) --no-print-directory views-negative
@@ -153,10 +153,13 @@ views-run:
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/fluorite_mpe.v
 	python3 flow/pin_order.py $(FLOW_DIR)/final.def $(VIEWS_DIR)/fluorite_mpe_pins.txt
 	$(call RUN_VIEW,abstract,func,ss)
+	python3 flow/supply_pins.py $(VIEWS_DIR)/fluorite_mpe.lef
 	$(call RUN_VIEW,constraints,func,ss)
 	$(call RUN_VIEW,constraints,shift,ss)
 	$(call RUN_VIEW,model,func,ss)
 	$(call RUN_VIEW,model,shift,ss)
+	$(call RUN_VIEW,model,func,tt)
+	$(call RUN_VIEW,model,shift,tt)
 	$(call RUN_VIEW,model,func,ff)
 	$(call RUN_VIEW,model,shift,ff)
 
@@ -179,28 +182,29 @@ SIGNOFF_LAYOUT := slack,electrical,clocks,placement,routing,antenna
 signoff-layout: gds
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT)/layout
 
-# The whole sign-off on a fresh GDS, then the project's own checks where a target for them
-# exists. The verdict's exit status is kept in a file, so that the own checks still run after
-# a FAIL and the target fails afterwards.
+# The whole sign-off of both levels, each on a fresh GDS and followed by its own checks: the
+# block first, whose passing run the tile's takes, then the tile. Each verdict's exit status is
+# kept in a file, so that the own checks still run after a FAIL and the target fails afterwards.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release makes it a release run.
-signoff: gds
-	@mkdir -p $(SIGNOFF_OUT)
+signoff: quad-gds
+	@mkdir -p $(SIGNOFF_OUT)/quad
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
-	@if $(MAKE) --no-print-directory -pRrq : 2>/dev/null | grep -q '^own-checks:'; then \
-		$(MAKE) --no-print-directory own-checks; \
-	else \
-		echo "signoff: no own-checks target"; \
-	fi
-	@status=$$(cat $(SIGNOFF_OUT)/full.status); test "$$status" = 0 \
-		|| { echo "signoff: the sign-off run ended with status $$status"; exit 1; }
+	@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own.status
+	@signoff run $(QUAD_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/quad/full; echo $$? > $(SIGNOFF_OUT)/quad/full.status
+	@$(MAKE) --no-print-directory quad-own-checks; echo $$? > $(SIGNOFF_OUT)/quad/own.status
+	@failed=0; for level in full own quad/full quad/own; do status=$$(cat $(SIGNOFF_OUT)/$$level.status); \
+		test "$$status" = 0 || { echo "signoff: $$level ended with status $$status"; failed=1; }; done; \
+		test $$failed = 0 && echo "signoff: both levels and their own checks pass"
 
 # testbench runs in sign-off, with mutants
 SIGNOFF_CONFIG := signoff/fluorite_mpe.toml
+QUAD_SIGNOFF_CONFIG := signoff/fluorite_mpe_quad.toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
 cases:
 	python3 tests/cases/gen_cases.py
+	python3 tests/cases/gen_quad_cases.py
 	git diff --exit-code --stat tests/cases
 
 bench:
@@ -305,6 +309,26 @@ scan-shift-negative:
 
 scan-shift-expect-fail:
 	$(call own-negative,scan-shift-negative,flop readings out of place)
+
+# scan shift of the tile's 64 chains, the copies from the block's final netlist
+.PHONY: quad-scan-shift quad-scan-shift-negative quad-scan-shift-expect-fail
+QUAD_NETLIST ?= build/quad/final.v
+QUAD_SCAN_DIR := build/quad_scan
+QUAD_SCAN_SHIFT = timeout 1800 python3 tests/own/quad_scan_shift.py $(1) $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt \
+	$(QUAD_SCAN_DIR)/$(2) $(OWN_DIR)/$(3).txt
+quad-scan-shift:
+	$(call own-check,quad-scan-shift,$(call QUAD_SCAN_SHIFT,$(QUAD_NETLIST),tile,quad-scan-shift))
+
+# scan_in bits 3 and 4 of u_mpe2 swapped in a copy of the tile netlist
+quad-scan-shift-negative:
+	@mkdir -p $(OWN_DIR)/negative $(QUAD_SCAN_DIR)
+	@rm -f $(OWN_DIR)/negative/quad-scan-shift.txt
+	@python3 tests/own/quad_scan_shift_damage.py $(QUAD_NETLIST) $(QUAD_SCAN_DIR)/damaged.v
+	$(call own-check,negative/quad-scan-shift,$(call QUAD_SCAN_SHIFT,$(QUAD_SCAN_DIR)/damaged.v,damaged,negative/quad-scan-shift))
+
+QUAD_SCAN_DAMAGE := wrong u_mpe2 chain 3 (tile 35), u_mpe2 chain 4 (tile 36), lengths
+quad-scan-shift-expect-fail:
+	$(call own-negative,quad-scan-shift-negative,$(QUAD_SCAN_DAMAGE))
 
 RESET_X_FILES := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v tests/own/reset_x_tb.sv
 reset-x reset-x-negative: SIM_TOP = reset_x_tb
@@ -451,3 +475,250 @@ guard-band-negative: $(call SPEF_OF,$(START_ODB)) $(call SPEF_OF,$(FINAL_ODB))
 
 guard-band-expect-fail:
 	$(call own-negative,guard-band-negative,under +30 ps at SS)
+
+# Four-instance tile: four copies of the signed-off block in one row, placed and routed above
+# them. Its stages read the block's views and GDS, so the block is built first.
+QUAD_DIR ?= build/quad
+# the block's views that the tile's stages read: the routed block's, or in CI the placed block's
+QUAD_VIEWS_TARGET ?= block-views
+QUAD_SDC_FILES := $(wildcard constraints/quad/*.sdc)
+QUAD_SETUP := flow/quad/settings.tcl flow/quad/setup.tcl
+QUAD_BLOCK_VIEWS := $(addprefix $(VIEWS_DIR)/,fluorite_mpe.lef fluorite_mpe_ss.lib fluorite_mpe_ff.lib fluorite_mpe_shift_ss.lib \
+	fluorite_mpe_shift_ff.lib)
+QUAD_SDC := constraints/quad/fluorite_mpe_quad_func.sdc
+QUAD_SHIFT_SDC := constraints/quad/fluorite_mpe_quad_shift.sdc
+RUN_QUAD_PNR := env BUILD_DIR=$(QUAD_DIR) BLOCK_VIEWS=$(VIEWS_DIR) $(PNR) -threads $(THREADS) -exit
+.PHONY: quad-synth quad-synth-run quad-floorplan quad-place quad-route quad-gds quad-picture quad-picture-final
+
+quad-synth: $(QUAD_VIEWS_TARGET)
+	@$(STAGE) quad-synth $(QUAD_DIR) rtl/fluorite_mpe_quad.v tools/quad_synth.tcl $(TOOLS_MK) $(QUAD_BLOCK_VIEWS) \
+		@$(QUAD_DIR)/synth.v -- $(MAKE) --no-print-directory quad-synth-run
+
+quad-synth-run:
+	$(quad-synth-recipe)
+
+quad-floorplan: quad-synth
+	@$(STAGE) quad-floorplan $(QUAD_DIR) $(QUAD_DIR)/synth.v $(QUAD_SDC_FILES) $(QUAD_SETUP) $(QUAD_BLOCK_VIEWS) \
+		flow/quad/floorplan.tcl flow/quad/power_grid.tcl @$(QUAD_DIR)/2_floorplan.odb \
+		-- env NETLIST=$(QUAD_DIR)/synth.v SDC=$(QUAD_SDC) $(RUN_QUAD_PNR) flow/quad/floorplan.tcl
+
+# placement in the func mode, then hold in the shift mode
+quad-place: quad-floorplan
+	@$(STAGE) quad-place $(QUAD_DIR) $(QUAD_DIR)/quad-floorplan.stamp $(QUAD_SDC_FILES) $(QUAD_SETUP) $(QUAD_BLOCK_VIEWS) \
+		flow/quad/place.tcl flow/quad/place_shift.tcl @$(QUAD_DIR)/3_place.odb @$(QUAD_DIR)/3_place.def \
+		-- sh -c 'env SDC=$(QUAD_SDC) $(RUN_QUAD_PNR) flow/quad/place.tcl && \
+		env SDC=$(QUAD_SHIFT_SDC) BLOCK_MODE=shift $(RUN_QUAD_PNR) flow/quad/place_shift.tcl'
+	@cat $(QUAD_DIR)/reports/place_summary.txt
+
+quad-route: quad-place
+	@$(STAGE) quad-route $(QUAD_DIR) $(QUAD_DIR)/quad-place.stamp $(QUAD_SDC_FILES) $(QUAD_SETUP) $(QUAD_BLOCK_VIEWS) \
+		flow/quad/route.tcl @$(QUAD_DIR)/5_route.odb @$(QUAD_DIR)/5_route.def \
+		-- env SDC=$(QUAD_SDC) $(RUN_QUAD_PNR) flow/quad/route.tcl
+	@cat $(QUAD_DIR)/reports/route_summary.txt
+
+# final database and the GDS with the four copies merged
+quad-gds: quad-route gds
+	@$(STAGE) quad-final $(QUAD_DIR) $(QUAD_DIR)/quad-route.stamp $(QUAD_SETUP) flow/quad/final.tcl flow/quad/final_gds.py \
+		$(VIEWS_DIR)/fluorite_mpe.lef $(FLOW_DIR)/final.gds \
+		@$(QUAD_DIR)/final.odb @$(QUAD_DIR)/final.def @$(QUAD_DIR)/final.v @$(QUAD_DIR)/final.gds \
+		-- sh -c '$(RUN_QUAD_PNR) flow/quad/final.tcl && DEF=$(QUAD_DIR)/final.def GDS=$(QUAD_DIR)/final.gds \
+		BLOCK_LEF=$(VIEWS_DIR)/fluorite_mpe.lef BLOCK_GDS=$(FLOW_DIR)/final.gds \
+		PLATFORM=$(FLOW_HOME)/platforms/asap7 $(RUN_PICTURE) flow/quad/final_gds.py'
+	@ls -l $(QUAD_DIR)/final.gds
+
+QUAD_PICTURE = DEF=$(QUAD_DIR)/$(1).def BLOCK_LEF=$(VIEWS_DIR)/fluorite_mpe.lef PICTURE=$(abspath $(QUAD_DIR))/$(2).png \
+	$(RUN_PICTURE) flow/quad/picture.py > $(QUAD_DIR)/logs/$(2)_picture.log 2>&1 || { tail -5 $(QUAD_DIR)/logs/$(2)_picture.log; exit 1; }
+quad-picture: quad-place
+	@$(call QUAD_PICTURE,3_place,place)
+	@echo "picture in $(QUAD_DIR)/place.png"
+
+quad-picture-final: quad-gds
+	@$(call QUAD_PICTURE,final,final)
+	@echo "picture in $(QUAD_DIR)/final.png"
+
+# Hand-off views of the tile, written and checked as the block's are. The tile's models of a mode
+# time the copies with the block's models of that mode.
+QUAD_VIEWS_DIR := $(VIEWS_DIR)/quad
+QUAD_VIEW_FILES := $(addprefix fluorite_mpe_quad,.gds .v _flat.v _pins.txt .lef .sdc _shift.sdc \
+	$(foreach corner,ss tt ff,_$(corner).spef _$(corner).lib _shift_$(corner).lib))
+QUAD_VIEW_INPUTS := $(addprefix $(QUAD_DIR)/final.,odb def v gds) $(FLOW_DIR)/final.v $(VIEWS_DIR)/fluorite_mpe.lef \
+	$(foreach corner,ss tt ff,$(VIEWS_DIR)/fluorite_mpe_$(corner).lib $(VIEWS_DIR)/fluorite_mpe_shift_$(corner).lib)
+RUN_QUAD_VIEW = env VIEWS_DIR=$(QUAD_VIEWS_DIR) VIEW=$(1) MODE=$(2) BLOCK_MODE=$(2) TIMING_CORNERS=$(3) SDC=$(QUAD_SDC) \
+	BLOCK_NETLIST=$(FLOW_DIR)/final.v $(RUN_QUAD_PNR) flow/quad/views.tcl
+CHECK_QUAD_VIEWS = python3 flow/check_views.py --tile $(1) $(QUAD_DIR) $(FLOW_DIR) $(2) $(OWN_DIR)/$(3).txt
+.PHONY: block-views quad-views quad-views-run quad-views-check quad-views-negative quad-views-expect-fail
+
+views: block-views quad-views
+
+quad-views: quad-gds
+	@$(STAGE) quad-views $(QUAD_VIEWS_DIR) $(QUAD_VIEW_INPUTS) $(QUAD_SDC_FILES) $(QUAD_SETUP) flow/quad/views.tcl \
+		flow/pin_order.py $(addprefix @$(QUAD_VIEWS_DIR)/,$(QUAD_VIEW_FILES)) -- $(MAKE) --no-print-directory quad-views-run
+	@$(MAKE) --no-print-directory quad-views-check
+	@$(MAKE) --no-print-directory quad-views-expect-fail
+
+# The func model of a corner writes the tile's SPEF, which the shift model of that corner reads.
+quad-views-run:
+	mkdir -p $(QUAD_VIEWS_DIR)
+	rm -rf $(QUAD_VIEWS_DIR)/fluorite_mpe_quad* $(QUAD_VIEWS_DIR)/sdc $(QUAD_VIEWS_DIR)/damaged
+	cp $(QUAD_DIR)/final.gds $(QUAD_VIEWS_DIR)/fluorite_mpe_quad.gds
+	cat $(QUAD_DIR)/final.v $(FLOW_DIR)/final.v > $(QUAD_VIEWS_DIR)/fluorite_mpe_quad.v
+	python3 flow/pin_order.py $(QUAD_DIR)/final.def $(QUAD_VIEWS_DIR)/fluorite_mpe_quad_pins.txt
+	$(call RUN_QUAD_VIEW,flat,func,ss)
+	$(call RUN_QUAD_VIEW,abstract,func,ss)
+	$(call RUN_QUAD_VIEW,constraints,func,ss)
+	$(call RUN_QUAD_VIEW,constraints,shift,ss)
+	$(call RUN_QUAD_VIEW,model,func,ss)
+	$(call RUN_QUAD_VIEW,model,shift,ss)
+	$(call RUN_QUAD_VIEW,model,func,tt)
+	$(call RUN_QUAD_VIEW,model,shift,tt)
+	$(call RUN_QUAD_VIEW,model,func,ff)
+	$(call RUN_QUAD_VIEW,model,shift,ff)
+
+quad-views-check quad-views-negative quad-views-expect-fail: OWN_DIR = $(QUAD_VIEWS_DIR)/checks
+quad-views-check:
+	$(call own-check,quad-views,$(call CHECK_QUAD_VIEWS,$(QUAD_VIEWS_DIR),$(VIEWS_DIR),quad-views))
+
+# a copy with pin scan_out[37] out of the LEF, the arcs of scan_en out of the shift SS model,
+# and one setup value of the block's shift SS model 1 ps later
+quad-views-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	@python3 flow/damage_views.py --tile $(QUAD_VIEWS_DIR) $(QUAD_VIEWS_DIR)/damaged $(VIEWS_DIR) \
+		> $(OWN_DIR)/negative/damage.log 2>&1 || { tail -5 $(OWN_DIR)/negative/damage.log; exit 1; }
+	$(call own-check,negative/quad-views,$(call CHECK_QUAD_VIEWS,$(QUAD_VIEWS_DIR)/damaged,$(QUAD_VIEWS_DIR)/damaged/block,negative/quad-views))
+
+QUAD_VIEWS_DAMAGE := LEF: 1 ports missing, such as scan_out\[37\].*shift SS Liberty: scan_en has no setup and hold arcs.*block SS models differ on [0-9]* shared arcs, such as adc_valid/core_clk setup_rising (1.00 ps)
+quad-views-expect-fail:
+	$(call own-negative,quad-views-negative,$(QUAD_VIEWS_DAMAGE))
+
+# The flat timing run reads every copy of the tile from the block's final netlist and extraction,
+# and sets each figure beside a session that times the copies by their timing models. The clock
+# spread is measured at the copies' clock pins with the models. An empty QUAD_SPEF_DIR reads no
+# tile parasitics, for the unbuffered stand-in netlist, and both checks then fail.
+QUAD_FINAL_NETLIST ?= build/signoff/quad/full/layout/final.v
+QUAD_SPEF_DIR ?= build/signoff/quad/full/parasitics
+BLOCK_FINAL_NETLIST ?= build/signoff/full/layout/final.v
+BLOCK_SPEF_DIR ?= build/signoff/full/parasitics
+QUAD_FLAT_DIR := build/quad_flat
+QUAD_FLAT_JOBS ?= 4
+QUAD_FLAT_UNANNOTATED_MAX ?= 10
+CLOCK_SPREAD_MAX_PS ?= 10
+.PHONY: quad-flat quad-flat-negative quad-flat-expect-fail quad-clock-spread quad-clock-spread-negative \
+	quad-clock-spread-expect-fail
+
+# one session of the arguments VIEW MODE CORNER, with the constraints of folder $(1), results in
+# folder $(2), tile netlist $(3) and script $(4)
+QUAD_SESSION = corner=$$(echo $$3 | tr a-z A-Z); run=$(2)/$$1_$$2_$$3; \
+	env $(LATE_FLAVORS) BUILD_DIR=$(QUAD_FLAT_DIR) VIEW=$$1 MODE=$$2 TIMING_CORNERS=$$3 \
+	TILE_NETLIST=$(3) TILE_SPEF=$(if $(QUAD_SPEF_DIR),$(QUAD_SPEF_DIR)/$$corner.spef) \
+	BLOCK_NETLIST=$(BLOCK_FINAL_NETLIST) BLOCK_SPEF=$(BLOCK_SPEF_DIR)/$$corner.spef \
+	BLOCK_LEF=$(VIEWS_DIR)/fluorite_mpe.lef BLOCK_LIB=$(VIEWS_DIR)/fluorite_mpe$$(test $$2 = shift && echo _shift)_$$3.lib \
+	SDC=$(1)/fluorite_mpe_quad_$$2.sdc RESULTS=$$run.txt \
+	/usr/bin/time -f "seconds %e kilobytes %M" -o $$run.time \
+	timeout 900 $(STA_TOOL) -threads $(THREADS) -exit $(4) > $$run.log 2>&1
+
+QUAD_FLAT = rm -rf $(2) && mkdir -p $(2) && \
+	{ for view in flat model; do for mode in func shift; do for corner in ss ff; do echo $$view $$mode $$corner; \
+	done; done; done | xargs -P $(QUAD_FLAT_JOBS) -L 1 sh -c '$(call QUAD_SESSION,$(1),$(2),$(QUAD_FINAL_NETLIST),flow/quad/flat_timing.tcl)' session; \
+	python3 flow/quad/flat_report.py $(2) $(OWN_DIR)/$(3).rpt $(OWN_DIR)/$(3).txt $(QUAD_FLAT_UNANNOTATED_MAX); }
+quad-flat:
+	$(call own-check,quad-flat,$(call QUAD_FLAT,constraints/quad,$(QUAD_FLAT_DIR)/run,quad-flat))
+
+# a copy of the tile constraints with the trace_out budget raised from 410 to 800 ps
+quad-flat-negative:
+	@mkdir -p $(OWN_DIR)/negative $(QUAD_FLAT_DIR)/negative_constraints
+	@cp constraints/quad/*.sdc $(QUAD_FLAT_DIR)/negative_constraints/
+	@sed -i 's/^\(port_budget core_clk 3 output\) 410 \(\[get_ports trace_out\)/\1 800 \2/' \
+		$(QUAD_FLAT_DIR)/negative_constraints/fluorite_mpe_quad_func.sdc
+	@grep -q "output 800 \[get_ports trace_out" $(QUAD_FLAT_DIR)/negative_constraints/fluorite_mpe_quad_func.sdc
+	$(call own-check,negative/quad-flat,$(call QUAD_FLAT,$(QUAD_FLAT_DIR)/negative_constraints,$(QUAD_FLAT_DIR)/negative,negative/quad-flat))
+
+quad-flat-expect-fail:
+	$(call own-negative,quad-flat-negative,func SS trace_out setup -)
+
+QUAD_CLOCK_SPREAD = rm -rf $(2) && mkdir -p $(2) && \
+	{ for corner in ss ff; do echo spread func $$corner; done | xargs -L 1 \
+	sh -c '$(call QUAD_SESSION,constraints/quad,$(2),$(1),flow/quad/clock_spread.tcl)' session; \
+	python3 flow/quad/flat_clock_spread.py $(2) $(OWN_DIR)/$(3).rpt $(OWN_DIR)/$(3).txt $(4); }
+quad-clock-spread:
+	$(call own-check,quad-clock-spread,$(call QUAD_CLOCK_SPREAD,$(QUAD_FINAL_NETLIST),$(QUAD_FLAT_DIR)/spread,quad-clock-spread,$(CLOCK_SPREAD_MAX_PS)))
+
+# a copy of the tile netlist with the core clock pin of u_mpe2 left unconnected
+quad-clock-spread-negative:
+	@mkdir -p $(OWN_DIR)/negative $(QUAD_FLAT_DIR)
+	@python3 flow/quad/flat_damage_clock.py $(QUAD_FINAL_NETLIST) $(QUAD_FLAT_DIR)/damaged_clock.v u_mpe2 core_clk
+	$(call own-check,negative/quad-clock-spread,$(call QUAD_CLOCK_SPREAD,$(QUAD_FLAT_DIR)/damaged_clock.v,$(QUAD_FLAT_DIR)/spread_negative,negative/quad-clock-spread,$(CLOCK_SPREAD_MAX_PS)))
+
+quad-clock-spread-expect-fail:
+	$(call own-negative,quad-clock-spread-negative,u_mpe2/core_clk has no propagated arrival)
+
+# The tile's own checks: the flat timing run, the clock spread at the copies' pins, the scan
+# shift of its 64 chains and its static drop from the copies' measured currents, each on the
+# tile's signed-off layout.
+QUAD_OWN_CHECKS := quad-flat quad-clock-spread quad-scan-shift quad-drop
+.PHONY: quad-own-checks quad-own-checks-negative quad-drop quad-drop-negative quad-drop-expect-fail
+quad-own-checks:
+	@failed=0; for check in $(QUAD_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+		test $$failed = 0 && echo "tile own checks: all pass" || { echo "tile own checks: some fail"; exit 1; }
+
+quad-own-checks-negative:
+	@failed=0; for check in $(QUAD_OWN_CHECKS); do $(MAKE) --no-print-directory $$check-expect-fail || failed=1; done; \
+		exit $$failed
+
+# The drop check of sign-off draws a copy's whole current at the middle height of its M7 pins,
+# so this check stands in with the currents that the block's own run measured at each feed point.
+QUAD_DROP = python3 flow/quad/drop.py $(QUAD_DIR)/final.def $(QUAD_SIGNOFF_CONFIG) $(SIGNOFF_CONFIG) \
+	$(SIGNOFF_OUT)/full/ir $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/quad/full/power/instances.tsv \
+	$(OWN_DIR)/$(1).rpt $(OWN_DIR)/$(1).txt $(2)
+quad-drop:
+	$(call own-check,quad-drop,$(call QUAD_DROP,quad-drop))
+
+# M8 straps a quarter as wide
+quad-drop-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	$(call own-check,negative/quad-drop,$(call QUAD_DROP,negative/quad-drop,--width_scale 0.25))
+
+quad-drop-expect-fail:
+	$(call own-negative,quad-drop-negative,over 0.6%)
+
+# CI checks of the tile: its design file, one short testbench run on the RTL, and the early
+# sign-off run on a placement of the tile made from views of the placed block.
+EARLY_VIEWS_DIR := build/early_views
+EARLY_VIEW_FILES := fluorite_mpe.lef fluorite_mpe_ss.lib fluorite_mpe_tt.lib fluorite_mpe_ff.lib fluorite_mpe_shift_ss.lib \
+	fluorite_mpe_shift_ff.lib
+RUN_EARLY_VIEW = env $(LATE_FLAVORS) VIEW_STAGE=3_place VIEWS_DIR=$(EARLY_VIEWS_DIR) VIEW=$(1) MODE=$(2) TIMING_CORNERS=$(3) \
+	$(RUN_PNR) flow/views.tcl
+.PHONY: early-views early-views-run quad-design quad-bench-short quad-early
+early-views: place
+	@$(STAGE) early-views $(EARLY_VIEWS_DIR) $(FLOW_DIR)/place.stamp $(SDC_FILES) flow/settings.tcl flow/corners.tcl flow/views.tcl \
+		flow/supply_pins.py \
+		$(addprefix @$(EARLY_VIEWS_DIR)/,$(EARLY_VIEW_FILES)) -- $(MAKE) --no-print-directory early-views-run
+
+early-views-run:
+	mkdir -p $(EARLY_VIEWS_DIR)
+	rm -rf $(EARLY_VIEWS_DIR)/fluorite_mpe* $(EARLY_VIEWS_DIR)/sdc
+	$(call RUN_EARLY_VIEW,abstract,func,ss)
+	python3 flow/supply_pins.py $(EARLY_VIEWS_DIR)/fluorite_mpe.lef
+	$(call RUN_EARLY_VIEW,model,func,ss)
+	$(call RUN_EARLY_VIEW,model,shift,ss)
+	$(call RUN_EARLY_VIEW,model,func,tt)
+	$(call RUN_EARLY_VIEW,model,func,ff)
+	$(call RUN_EARLY_VIEW,model,shift,ff)
+
+quad-design:
+	signoff run $(QUAD_SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/quad/design
+
+QUAD_BENCH_FILES := rtl/fluorite_mpe_quad.v $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fluorite_mpe_quad.json"))["bench"]["files"]))')
+quad-bench-short: SIM_TOP = fluorite_mpe_quad_tb
+quad-bench-short: SIM_FILES = $(QUAD_BENCH_FILES) +test=resets +period_ns=0.909
+quad-bench-short: SIM_LOG = $(QUAD_DIR)/bench_short.log
+quad-bench-short:
+	@mkdir -p $(QUAD_DIR)
+	-@$(sim-recipe)
+	@grep -q "^FIGURE trace_latency_cycles 8$$" $(QUAD_DIR)/bench_short.log && tail -1 $(QUAD_DIR)/bench_short.log | grep -qx "BENCH PASS" \
+		|| { echo "quad-bench-short: the tile's reset run failed"; grep "BENCH FAIL\|rror" $(QUAD_DIR)/bench_short.log | head; exit 1; }
+	@echo "quad-bench-short: test=resets passes, trace latency 8"
+
+# the tile placed on the placed block's views, then its constraints and taps
+quad-early: early-views
+	$(MAKE) --no-print-directory quad-place QUAD_DIR=build/quad_early QUAD_VIEWS_TARGET=early-views VIEWS_DIR=$(EARLY_VIEWS_DIR)
+	signoff run $(QUAD_SIGNOFF_CONFIG) --early build/quad_early/3_place.def -D views=$(EARLY_VIEWS_DIR) --out $(SIGNOFF_OUT)/quad/early

@@ -8,8 +8,11 @@ set stem [expr {$mode eq "func" ? $design : "${design}_$mode"}]
 if {![file exists $mode_sdc]} {
   error "no constraints for the $mode mode in $mode_sdc"
 }
+# The views of a placed layout, with estimated wires, let the tile's early checks run before
+# the block is routed.
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
 set ::clock_tree_built 1
-read_db $build/final.odb
+read_db $build/$stage.odb
 
 # abstract
 if {$view eq "abstract"} {
@@ -38,13 +41,17 @@ set corner $timing_corners
 
 # parasitics of the routed layout, extracted once a corner
 set spef $views_dir/${design}_$corner.spef
-if {$mode eq "func"} {
+if {$stage ne "final"} {
+  estimate_parasitics -placement
+} elseif {$mode eq "func"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
 } elseif {![file exists $spef]} {
   error "the $mode model reads $spef, which the func model of its corner writes"
 }
-read_spef $spef
+if {$stage eq "final"} {
+  read_spef $spef
+}
 
 # The timing model counts a port's driving cell into every arc, that of the clock port
 # included, so the models read copies of the constraints without set_driving_cell.

@@ -159,6 +159,8 @@ def main():
     parser.add_argument("--limit", type=float, default=0.6)
     parser.add_argument("--total", type=float, default=2.0)
     parser.add_argument("--width_scale", type=float, default=1.0)
+    parser.add_argument("--derive", action="store_true",
+                        help="tabulate the drop for other strap widths and feed pitches, and judge nothing")
     arguments = parser.parse_args()
 
     def finish(line, passed):
@@ -198,6 +200,28 @@ def main():
     if not cuts:
         finish("quad-drop: FAIL, no V7 arrays between the M8 straps and the copies' M7 pins", False)
     block_ohms = V7_CUT_OHMS / cuts
+
+    if arguments.derive:
+        lines = []
+        for width in (1.2, 1.6, 2.0):
+            for pitch in (10.0, 15.0, 20.0, 30.0):
+                trial = {rail: [(y, width, x1, x2) for y, _, x1, x2 in straps[rail]] for rail in ("VDD", "VSS")}
+                feeds_at = {rail: [] for rail in ("VDD", "VSS")}
+                for rail, first in (("VDD", pitch / 4), ("VSS", 3 * pitch / 4)):
+                    for y, _, x1, x2 in trial[rail]:
+                        x = first
+                        while x <= x2:
+                            feeds_at[rail].append(("M8", x, y))
+                            x += pitch
+                cuts_at = max(1, int(0.544 / 0.1)) * max(1, int(width / 0.1))
+                result = tile_drop(die, places, trial, feeds_at, feeds, tile_power, copies, copy_origin,
+                                   V7_CUT_OHMS / cuts_at)
+                worst = max(drop for drop, _ in result.values())
+                lines.append(f"width {width:.1f} um, feed pitch {pitch:.0f} um: VDD {result['VDD'][0] * 1e3:.2f} mV, "
+                             f"VSS {result['VSS'][0] * 1e3:.2f} mV, worst {worst * 1e3 / SUPPLY_MV * 100:.3f}%")
+        open(arguments.report, "w").write("\n".join(lines) + "\n")
+        print("\n".join(lines))
+        return
 
     results = tile_drop(die, places, straps, sources, feeds, tile_power, copies, copy_origin, block_ohms)
     lines = [f"copies' feed currents from {arguments.block_ir}, V7 arrays of {cuts} cuts ({block_ohms * 1e3:.1f} mohm)",

@@ -8,6 +8,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build/reports
 file mkdir $reports
 
+# The clock wires keep twice the spacing, so that neighbours couple alike onto the mirrored
+# halves of each tree.
+create_ndr -name clock_spacing -spacing *2
+assign_ndr -ndr clock_spacing -all_clocks
+
 # global route
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 global_route -congestion_report_file $reports/route_congestion.rpt

@@ -11,11 +11,11 @@ set copies {u_mpe0 u_mpe1 u_mpe2 u_mpe3}
 # floorplan, derived in the plan's tile section
 set block_width 221.4
 set block_height 110.7
-set channel_width 10.824
+set channel_width 10.056
 # The copies' width is an odd multiple of half the M5 pitch, so the channels between copies
 # are too, and the west margin is 24 nm narrower to put the first copy on the track grid.
-set west_margin 10.8
-set east_margin 7.2
+set west_margin 10.032
+set east_margin 6.21
 set south_margin 2.304
 set north_margin 6.48
 set block_halo 1.08
@@ -33,7 +33,7 @@ set trace_pin_layer M6
 # power grid
 set rail_pitch 0.54
 set strap_m6 {width 0.544 spacing 0.096}
-set strap_m7 {width 0.544 spacing 0.096 per_copy 12}
+set strap_m7 {width 0.544 spacing 0.096 per_copy 48}
 set strap_m8 {width 2.0 pitch 20.0 first_vdd 5.35 rail_offset 10.0}
 set feed_pitch 15.0
 
