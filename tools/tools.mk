@@ -62,3 +62,6 @@ mkdir -p $(QUAD_DIR)
 $(QUAD_SYNTH_COMMAND) > $(QUAD_DIR)/synth.log 2>&1 || { tail -20 $(QUAD_DIR)/synth.log; exit 1; }
 grep -h "FLOW-040" $(QUAD_DIR)/synth.log
 endef
+
+# sourced by the tile's flat timing sessions, after the design is linked
+STA_TABLES_HOOK = tools/sta_tables.tcl
