@@ -612,7 +612,7 @@ QUAD_SESSION = corner=$$(echo $$3 | tr a-z A-Z); run=$(2)/$$1_$$2_$$3; \
 	TILE_NETLIST=$(3) TILE_SPEF=$(if $(QUAD_SPEF_DIR),$(QUAD_SPEF_DIR)/$$corner.spef) \
 	BLOCK_NETLIST=$(BLOCK_FINAL_NETLIST) BLOCK_SPEF=$(BLOCK_SPEF_DIR)/$$corner.spef \
 	BLOCK_LEF=$(VIEWS_DIR)/fluorite_mpe.lef BLOCK_LIB=$(VIEWS_DIR)/fluorite_mpe$$(test $$2 = shift && echo _shift)_$$3.lib \
-	SDC=$(1)/fluorite_mpe_quad_$$2.sdc RESULTS=$$run.txt \
+	SDC=$(1)/fluorite_mpe_quad_$$2.sdc RESULTS=$$run.txt STA_HOOK=$(STA_TABLES_HOOK) \
 	/usr/bin/time -f "seconds %e kilobytes %M" -o $$run.time \
 	timeout 900 $(STA_TOOL) -threads $(THREADS) -exit $(4) > $$run.log 2>&1
 

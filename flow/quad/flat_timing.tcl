@@ -87,6 +87,11 @@ foreach name $unannotated {
   }
 }
 
+# the delay calculation that sign-off's timer uses
+if {[info exists ::env(STA_HOOK)] && $::env(STA_HOOK) ne ""} {
+  source $::env(STA_HOOK)
+}
+
 # constraints, with the corner named as sign-off names it, so the block offsets are this corner's
 set ::env(SIGNOFF_CORNER) [string toupper $timing_corners]
 set ::env(SIGNOFF_MODE) $mode

@@ -93,6 +93,33 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 
+# ifm_ready leaves each copy with about 30 ps of its budget to spare, so its port is driven
+# by one strong buffer next to the copy's pin, and repair leaves that path alone afterwards.
+foreach copy {0 1 2 3} {
+  set pin [[$block findInst u_mpe$copy] findITerm ifm_ready]
+  set first [lindex [lmap iterm [[$pin getNet] getITerms] {
+    expr {[$iterm getInst] eq [$pin getInst] ? [continue] : [$iterm getInst]}}] 0]
+  set extra {}
+  set driver $first
+  while {[set port_net [[$driver findITerm Y] getNet]] ne "NULL" && [llength [$port_net getBTerms]] == 0} {
+    set next [lindex [lmap iterm [$port_net getITerms] {expr {[$iterm getInst] eq $driver ? [continue] : [$iterm getInst]}}] 0]
+    lappend extra [$next getName]
+    set driver $next
+  }
+  if {[llength $extra]} {
+    remove_buffers {*}$extra
+  }
+  replace_cell [get_cells [$first getName]] $port_strong_buffer
+  $first setDoNotTouch 1
+  foreach iterm [$first getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+detailed_placement
+check_placement -verbose
+
 save_stage 3_1_place
 
 # reports

@@ -46,6 +46,7 @@ set global_route_adjustment 0.3
 # clock trees
 set clock_buffer BUFx12f_ASAP7_75t_L
 set port_buffer BUFx4_ASAP7_75t_L
+set port_strong_buffer BUFx12f_ASAP7_75t_SL
 set hold_margin 10
 # The flat run reads scan_en without the clock-path credit that the models give it, about 22 ps
 # of shared tree, so the shift-mode hold repair keeps more margin.
