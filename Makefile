@@ -532,9 +532,11 @@ quad-picture: quad-place
 	@$(call QUAD_PICTURE,3_place,place)
 	@echo "picture in $(QUAD_DIR)/place.png"
 
+# the whole row, and the channel between u_mpe1 and u_mpe2 with the margin above it
 quad-picture-final: quad-gds
 	@$(call QUAD_PICTURE,final,final)
-	@echo "picture in $(QUAD_DIR)/final.png"
+	@WINDOW="440 40 510 119.5" GROW=0 $(call QUAD_PICTURE,final,channel)
+	@echo "pictures in $(QUAD_DIR)/final.png and $(QUAD_DIR)/channel.png"
 
 # Hand-off views of the tile, written and checked as the block's are. The tile's models of a mode
 # time the copies with the block's models of that mode.

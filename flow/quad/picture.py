@@ -65,8 +65,8 @@ for instance, master, x, y, orientation in placed:
     else:
         key = next(kind for kind, pattern, _ in kinds if re.search(pattern, instance))
     counts[key] = counts.get(key, 0) + 1
-    # cells are drawn four times their size, so that single buffers show at this scale
-    grow = 0.0 if key == "copies" else 0.6
+    # cells are drawn larger than they are, so that single buffers show on the whole die
+    grow = 0.0 if key == "copies" else float(os.environ.get("GROW", "0.6"))
     top.shapes(layer_for(key)).insert(pya.DBox(left - grow, bottom - grow, left + width + grow, bottom + height + grow))
 
 view = pya.LayoutView()
@@ -92,6 +92,10 @@ for key, layer in layers.items():
 view.max_hier()
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
-view.zoom_box(pya.DBox(die[0] - 2, die[1] - 2, die[2] + 2, die[3] + 2))
-view.save_image(picture, 1600, 230)
+# a window such as one channel, "x1 y1 x2 y2" in um, or the whole die
+window = [float(value) for value in os.environ.get("WINDOW", "").split()] or [die[0] - 2, die[1] - 2, die[2] + 2, die[3] + 2]
+width = 1600
+height = max(200, int(width * (window[3] - window[1]) / (window[2] - window[0])))
+view.zoom_box(pya.DBox(*window))
+view.save_image(picture, width, height)
 print("picture: " + ", ".join(f"{key} {count}" for key, count in sorted(counts.items())))
