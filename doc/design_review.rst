@@ -2,7 +2,8 @@ Fluorite-MPE design review
 ==========================
 
 The plan was reviewed twice, each time by reviewers who had no part in it and who worked
-concrete cases through it. Every finding below was shown with a failing case, and
+concrete cases through it, and its four-instance tile once more when the tile was added
+(findings T1 to T4). Every finding below was shown with a failing case, and
 its fix, or the reason for none, now stands in "Fluorite-MPE plan", "Fluorite-MPE interface"
 or "Fluorite-MPE units". The last column names the testbench run (``test=NAME``) or the flow
 run that must show the fix.
@@ -165,3 +166,44 @@ run that must show the fix.
        there.
      - every testbench run on the RTL; ``make bench-negative``, in which ``test=latency``
        fails with the test enable of lane 2's gate stuck high
+   * - T1
+     - Sign-off counts a port budget from the mean clock arrival at a level's own registers and
+       leaves hard blocks out. Every register of the tile is inside a copy, so each budget
+       would count from the ideal edge at the tile's clock port, about the tile tree's latency
+       plus 228 ps before the registers' clock at SS. ``trace_out`` then needs its data by
+       472 ps against up to 537 ps from the copy's model plus the tree, and some 610 core-clock
+       inputs would need the tree's latency plus up to 95 ps of hold delay at FF.
+     - high
+     - The tile's limits hold clocks, drivers and loads but no port budgets. The tile's
+       constraints count each budget from the copy's clock pin plus the copy's own mean
+       register arrival behind it at the corner, taken from the block's final layout, and a
+       flat timing run holds every port to the specification's budget against the mean
+       arrival of the registers that it sees.
+     - ``make quad-flat`` (the port groups in both modes at SS and FF), the tile's sign-off
+       slack
+   * - T2
+     - 46.0 of a copy's 59.3 mW is drawn by the SRAM row in its south 42 um, beside two VSS
+       straps of the chip grid. If 70% of the SRAM current takes those two, each carries about
+       1.6 times the even share, so a grid that passes at 0.60% under an even load drops about
+       0.95% there, and 1.28 + 0.95 = 2.2% is over the 2% per rail.
+     - medium
+     - The M8 strap width and the M9 feed pitch are derived from the block's measured current
+       at each of its feed points, so the tile's share of 0.6% holds under the real
+       distribution ("Fluorite-MPE plan", section Tile power grid).
+     - ``make quad-drop`` with the block run's feed currents; the tile's drop check
+   * - T3
+     - Every switching port needs a buffer, and the copies' abstracts block M1 to M7 over
+       their whole area, so the 265 ``trace_out`` buffers can only stand east of ``u_mpe3``,
+       where the plan had no margin. The electrical check would fail on 265 ports.
+     - medium
+     - An east margin, derived like the channels, with rows, taps and straps for the buffers
+       within the trace band.
+     - the tile's placement and electrical checks
+   * - T4
+     - Chains threaded through the four copies would be 4 x 653 = 2,612 flops long (2,576 and
+       2,132 for the last two), over the block's limit of 1,200, and a load would take 26.1 us
+       at 100 MHz.
+     - medium
+     - Each copy's 16 chains come out to tile ports of their own, 64 in and 64 out, so no chain
+       is longer than 653 flops and the chip's test logic sees every one.
+     - ``make quad-scan-shift`` (all 64 chains on the tile's final netlist)

@@ -1,21 +1,254 @@
 Fluorite-MPE integration
 ========================
 
-``fluorite_mpe`` is one flat ASAP7 macro with nine ``fakeram_256x64`` SRAMs and 12 correlator
-lanes. It runs its core clock at 909 ps and its fabric clock at 2.5 ns, asynchronous to each
-other. The chip takes four instances, one for each alignment wavelength, side by side and
-chained by the trace bus, so that ``trace_out`` of one instance drives ``trace_in`` of the next.
-Ports, packets, resets and registers are specified in "Fluorite-MPE interface", and the
-derivations behind the floorplan, budgets and grid are in "Fluorite-MPE plan".
+The chip takes the alignment sensor's four mark position extractors as one hard macro, the
+four-instance tile ``fluorite_mpe_quad``: four copies of the block ``fluorite_mpe`` in a row,
+one for each alignment wavelength, chained by the trace bus. Each copy is one flat ASAP7 macro
+with nine ``fakeram_256x64`` SRAMs and 12 correlator lanes, and runs its core clock at 909 ps
+and its fabric clock at 2.5 ns, asynchronous to each other. Ports, packets, resets and
+registers are specified in "Fluorite-MPE interface", and the derivations behind the floorplans,
+budgets and grids are in "Fluorite-MPE plan".
 
-These notes describe release 1.1. Its layout is the routed layout of release 1.0 with the
-cells' threshold-voltage flavours swapped where timing allows (section Leakage): no cell moved
-and no wire changed, and the clock-tree cells and SRAMs kept their masters. Tables of the
-outline, pins, supplies, feed points and scan chains therefore give the figures of run R6,
-measured on the release 1.0 layout (commit 417fa5d), which hold unchanged. Tables of timing,
-power, leakage and the timing models give the figures of run R8, measured on the release 1.1
-layout, its sign-off report and the hand-off views written from it. Every table names its
-run. The other figures come from the constraints and the flow settings.
+The first section below describes the tile, release 1.2, with the figures of run R12. The
+sections after it describe the block itself, which the tile holds four times and which a chip
+could also take alone. The block is that of release 1.1: its layout is the routed layout of
+release 1.0 with the cells' threshold-voltage flavours swapped where timing allows (section
+Leakage), no cell moved and no wire changed. Tables of the block's outline, pins, supplies,
+feed points and scan chains therefore give the figures of run R6, measured on the release 1.0
+layout (commit 417fa5d), which hold unchanged, and tables of its timing, power, leakage and
+timing models give the figures of run R8. Every table names its run. The other figures come
+from the constraints and the flow settings.
+
+Four-instance tile
+------------------
+
+The tile ``fluorite_mpe_quad`` holds four copies of the block, ``u_mpe0`` to ``u_mpe3`` from
+west to east, all in orientation R0 at the same height, with a channel west of each copy and
+margins on the other sides. Its own cells, 1,803 in run R12, are 1,408 port buffers, two clock
+trees of ten buffers each, buffers on the resets and the scan enable, and hold delay. Every register is inside a copy.
+The tile is signed off as a level of its own above the block, and its hand-off views describe
+it as one macro.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Outline of the tile (run R12)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 932.010 x 119.484 um (111,361 um2), origin at the south-west corner
+   * - Copies
+     - at x = 10.032 + 231.456 k um (k = 0 to 3) and y = 2.304 um, R0
+   * - Channels
+     - 10.056 um between copies, a west margin of 10.032 um, an east margin of 6.21 um, a
+       north margin of 6.48 um and a south margin of 2.304 um
+   * - Highest layer used
+     - M8, for the supplies; signals on M2 to M7
+   * - Signal pins
+     - 1,411: 265 west, 881 north, 265 east
+   * - Supply pins
+     - ``VDD`` and ``VSS``, the M8 straps across the whole width
+
+The abstract blocks M1 to M8 over the whole die, so the chip cannot route over the tile below
+M9.
+
+.. list-table:: Pin sides of the tile (run R12)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Placement
+   * - West
+     - ``trace_in[264:0]``
+     - M6
+     - y = 49.808 to 83.600 um, 0.128 um apart, bit 0 lowest
+   * - East
+     - ``trace_out[264:0]``
+     - M6
+     - at the same heights as ``trace_in``
+   * - North
+     - ``cmdK_*``, ``resK_*``, ``scan_in``/``scan_out`` bits of copy K
+     - M5
+     - straight above the copy's own pins
+   * - North
+     - ``adcK_*``, ``ifmK_*``
+     - M5
+     - over the 20 um above the channel west of copy K and the east end of the copy before
+       it, in the order of the copy's west pins from south to north
+   * - North
+     - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``, ``scan_en``
+     - M5
+     - x = 475.0 to 479.0 um, over the west end of ``u_mpe2``
+
+``make views`` writes ``build/views/quad/fluorite_mpe_quad_pins.txt`` with the position of
+every pin, in the format of the block's pin order file.
+
+Power
+~~~~~
+
+The tile's supplies are the chip grid's M8 straps, 2.0 um wide, drawn over the whole width:
+``VDD`` at y = 7.654 + 20 k um and ``VSS`` at y = 17.654 + 20 k um (k = 0 to 5), which are the
+heights at which the block's drop check fed each copy. V7 arrays join them to every copy's M7
+supply pins and to the tile's own M7 straps. A narrower ``VDD`` strap (0.5 um) at y = 114.916 um
+joins the north margin's M7 straps to M8. M9 is free for the chip.
+
+The tile's drop check is fed where the chip's M9 straps cross the M8 straps: one M9 strap for
+each rail every 15 um, ``VDD`` at x = 3.75 + 15 k um and ``VSS`` at x = 11.25 + 15 k um. A chip
+grid whose M9 straps cross at least these points, or lie closer together, feeds the tile at
+least as well. The pitch is derived from the block's measured currents, which are far from
+even: the straps over the SRAM row carry up to 2.93 mA at one crossing ("Fluorite-MPE plan",
+section Tile power grid).
+
+.. list-table:: Static drop (runs R10 and R12)
+   :header-rows: 1
+
+   * - Figure
+     - ``VDD``
+     - ``VSS``
+   * - Power on the workload at TT, the four copies and the tile's cells
+     - 238.0 mW
+     - 238.0 mW
+   * - Tile, sign-off, each copy's current shared over its supply windows
+     - 0.30% (2.12 mV)
+     - 0.30% (2.07 mV)
+   * - Tile, the copies' measured feed currents (``make quad-drop``)
+     - 0.32% (2.26 mV)
+     - 0.30% (2.11 mV)
+   * - Block, its own sign-off
+     - 1.17%
+     - 1.28%
+   * - Sum of the tile's worse figure and the block's
+     - 1.49%
+     - 1.58%
+
+The drops of the tile and of the block add. With the chip's grid above M9 taking whatever the
+two levels leave of a chip-level budget, the tile and a copy together use at most the figure
+in the last row.
+
+Clocks
+~~~~~~
+
+Each clock has one tree of ``BUFx12f`` buffers from its pin to the four copies, mirrored about
+the middle of the row, and its wires keep twice the normal spacing. The copies are identical, so
+equal arrival at their clock pins gives equal arrival at their registers.
+
+.. list-table:: Clock arrival at the copies' pins, from the tile's pin (run R12), ps
+   :header-rows: 1
+
+   * - Figure
+     - ``core_clk`` SS
+     - ``core_clk`` FF
+     - ``fab_clk`` SS
+     - ``fab_clk`` FF
+   * - Latest arrival at a copy's pin
+     - 210.0
+     - 152.1
+     - 191.6
+     - 136.8
+   * - Spread over the four pins
+     - 4.3
+     - 3.4
+     - 6.7
+     - 5.7
+
+The figures are late arrivals with the constraints' derates and the port's ``BUFx4`` driver,
+measured by ``make quad-clock-spread`` on the extracted layout. The spread counts straight into
+the trace paths between copies, which keep over 200 ps of margin.
+
+The chip balances its registers at the tile's ports against the tile's insertion delay, which
+the timing models give as the clock pin's maximum clock tree path: the tile's tree to the
+copies' pins plus each copy's own insertion. The minimum clock tree path ends at the copies'
+SRAM clock pins, which are early on purpose, and must not be used for balancing.
+
+.. list-table:: Clock latency in the tile's timing models (run R12), ps, at a sharp edge on the pin
+   :header-rows: 1
+
+   * - Figure
+     - ``core_clk`` SS
+     - ``core_clk`` FF
+     - ``fab_clk`` SS
+     - ``fab_clk`` FF
+   * - Maximum clock tree path
+     - 408.7
+     - 278.4
+     - 245.9
+     - 171.3
+   * - Minimum clock tree path
+     - 314.0
+     - 216.7
+     - 220.7
+     - 154.6
+   * - Minimum period
+     - 878.4
+     - 583.7
+     - 928.3
+     - 495.3
+
+The tile's models, like the block's, leave out the port driver, and their minimum periods are
+the copies' own.
+
+Port timing
+~~~~~~~~~~~
+
+The tile's ports keep the block's budgets (section Port timing), counted from the mean clock
+arrival at the registers of the copies: the arrival at a copy's clock pin plus 222.1 ps at SS
+and 134.6 ps at FF for ``core_clk``, and 82.6 ps and 50.2 ps for ``fab_clk``. The chip's
+registers at the tile's ports must therefore see their clock at about the tile's insertion
+delay above. The tile's own cells take their share of each budget out of the copies' internal
+margin, so the chip keeps the whole budget.
+
+``ifmK_ready`` is the tightest port: it leaves each copy about 30 ps before its budget at SS,
+and the tile drives each one from a single strong buffer at the copy's pin. The trace bus
+between two copies runs from the second trace stage of one to the first of the next on
+``core_clk`` and has over 200 ps of setup and hold margin at SS.
+
+Resets and test
+~~~~~~~~~~~~~~~
+
+``core_rst_n`` and ``fab_rst_n`` reset all four copies at once, with the minimum length of the
+block: 64 core cycles and 24 fabric cycles. Each pin is asynchronous and reaches the copies'
+synchronizers within one core period.
+
+The tile has 64 scan chains: ``scan_in[16K + j]`` to ``scan_out[16K + j]`` is chain j of
+``u_mpeK``, at most 653 flops. Chains 15, 31, 47 and 63 hold fabric-clock flops and shift on
+``fab_clk``. ``scan_en`` reaches all four copies through a buffer tree with hold delay. In the
+shift models ``scan_en`` has a hold of 214.9 ps to ``core_clk`` at SS, from the
+copies' clock insertion; a chip that cannot meet it changes ``scan_en`` with the clocks
+stopped.
+
+Hand-off views of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes the tile's views into ``build/views/quad`` after the block's, and checks
+them as the block's are checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``fluorite_mpe_quad.gds``
+     - The tile with the four copies' layout merged
+   * - ``fluorite_mpe_quad.lef``
+     - Abstract, with the supply pins on M8 and M1 to M8 blocked
+   * - ``fluorite_mpe_quad.v``, ``fluorite_mpe_quad_flat.v``
+     - The tile's final netlist with the block's beside it, and the same flattened
+   * - ``fluorite_mpe_quad.sdc``, ``fluorite_mpe_quad_shift.sdc``
+     - The func and shift constraints as read
+   * - ``fluorite_mpe_quad_pins.txt``
+     - The pin order
+   * - ``fluorite_mpe_quad_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - The tile's own wires; the copies' wires are the block's SPEF
+   * - ``fluorite_mpe_quad_ss.lib``, ``_tt.lib``, ``_ff.lib`` and the ``_shift_`` set
+     - Timing models of the func and shift modes, each corner written in a session of its own,
+       from the constraints without the port drivers
+
+The tile's timing models are built on the copies' models, so a path inside a copy is in them
+only as the copy's model gives it. The project's flat timing run (``make quad-flat``) times
+the row with every copy's netlist and wires.
 
 Outline and pins
 ----------------
@@ -128,8 +361,8 @@ The west edge carries a second band, the 89 M4 pins of ``adc_*``, ``ifm_*``, ``c
 ``core_rst_n`` from y = 59.724 to 93.036 um, which overlaps the trace band in height. Abutment
 would put these pins against the obstruction of the neighbour's east edge, where they cannot
 be reached. The instances must therefore stand apart, with a channel that carries the trace
-bus on M6 and brings the chip's signals to the next instance's M4 pins. The width of this
-channel has not been derived by the block.
+bus on M6 and brings the chip's signals to the next instance's M4 pins. The four-instance tile
+derives that channel and carries it ("Fluorite-MPE plan", section Four-instance tile).
 
 The ``trace_in`` of the first instance and the ``trace_out`` of the last are connected by the
 chip. Each instance delays the bus by exactly two core cycles through every reset
@@ -144,6 +377,10 @@ Supply pins
 ~~~~~~~~~~~
 
 The supply pins are the macro's vertical M7 straps. VDD and VSS run as pairs 0.096 um apart.
+From release 1.2 the abstract gives each pin as the windows of its straps where the chip grid's
+M8 straps cross them, 2.0 um tall and centred on the heights of the feed points below, and the
+rest of every strap lies under the obstruction, so that a chip connects to the block only where
+its drop check fed it.
 
 .. list-table:: Supply pins (run R6)
    :header-rows: 1

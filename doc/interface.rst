@@ -641,3 +641,88 @@ A record's old value is the newest of: the record written in t + 1, the record w
 t, the buffer entry with its bank and bin, and the memory. This is only a matter of
 scheduling: within the operating range no record is lost, and every visit is added exactly
 once.
+
+Four-instance tile
+------------------
+
+The tile ``fluorite_mpe_quad`` holds four copies of the block, ``u_mpe0`` to ``u_mpe3``, in one
+row. Each copy behaves exactly as specified above, on ports of its own, except that the clocks,
+the resets and the scan enable are shared and the trace bus is chained through the copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``, ``fab_clk``
+     - in
+     - 1 each
+     -
+     - The clocks of all four copies.
+   * - ``core_rst_n``, ``fab_rst_n``
+     - in
+     - 1 each
+     -
+     - The resets of all four copies, active low, asynchronous at the pin.
+   * - ``adcK_valid``, ``adcK_data``
+     - in
+     - 1, 12
+     - ``core_clk``
+     - ``adc_valid`` and ``adc_data`` of ``u_mpeK`` (K = 0 to 3).
+   * - ``ifmK_valid``, ``ifmK_position``, ``ifmK_increment``, ``ifmK_ready``
+     - in, out
+     - 1, 48, 24, 1
+     - ``core_clk``
+     - The interferometer stream of ``u_mpeK``.
+   * - ``cmdK_valid``, ``cmdK_data``, ``cmdK_ready``
+     - in, out
+     - 1, 32, 1
+     - ``fab_clk``
+     - The command stream of ``u_mpeK``.
+   * - ``resK_valid``, ``resK_data``, ``resK_ready``
+     - out, in
+     - 1, 64, 1
+     - ``fab_clk``
+     - The result stream of ``u_mpeK``.
+   * - ``trace_in``, ``trace_out``
+     - in, out
+     - 265 each
+     - ``core_clk``
+     - The trace bus into ``u_mpe0`` and out of ``u_mpe3``.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable of all four copies. Low in functional operation.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 64 each
+     - both
+     - Scan chains. Bit 16 K + j is chain j of ``u_mpeK``.
+
+Trace bus
+~~~~~~~~~
+
+``trace_out`` of each copy drives ``trace_in`` of the next, from ``u_mpe0`` to ``u_mpe3``, so
+``trace_out`` of the tile is ``trace_in`` of the tile delayed by exactly eight core cycles: the
+word transferred at edge E leaves at edge E + 8. Every bit keeps its index. The trace stages have
+no reset, so the latency holds through every reset of either pin, alone or together.
+
+Resets
+~~~~~~
+
+Each reset pin resets all four copies at once, with the effects and the minimum length of
+section Resets: at least 64 core cycles and 24 fabric cycles. At the specified clocks the 24
+fabric cycles (60 ns) are the longer. Each copy opens its ports on its own clock edges, so the
+copies leave a reset in the same cycle, but nothing outside a copy relies on that.
+
+Scan
+~~~~
+
+The tile has no scan logic of its own. Chain j of ``u_mpeK`` runs from ``scan_in[16K + j]`` to
+``scan_out[16K + j]``, so the tile has 64 chains of at most 653 flops. Chains 15, 31, 47 and 63
+hold fabric-clock flops and the others core-clock flops. ``scan_en`` is shared by the four
+copies.

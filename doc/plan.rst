@@ -885,3 +885,245 @@ The RTL is frozen at commit 9ad85de. The first whole sign-off run on the routed 
 no fault in it, and coverage and mutants are in CI from that commit on. Any later change to
 ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, named in
 its commit and in the run table.
+
+Four-instance tile
+------------------
+
+The chip carries four copies of the block in a row, one for each alignment wavelength, chained
+by the trace bus. From release 1.2 that row is hardened as a second sign-off level above the
+block, ``fluorite_mpe_quad``, and the chip takes the tile as one macro. The block is used as
+released in 1.1: its RTL, layout, views and sign-off do not change. The tile holds the four
+copies, ``u_mpe0`` to ``u_mpe3`` from west to east, and its own cells: port buffers, two clock
+trees, reset and scan-enable buffers, and hold delay where timing needs it. Its ports are
+specified in "Fluorite-MPE interface", section Four-instance tile.
+
+Outline
+~~~~~~~
+
+Every copy stands in orientation R0 at the same height, so that each ``trace_out`` pin faces
+the ``trace_in`` pin of the next copy straight across. A channel west of each copy carries the
+copy's ADC and interferometer wires, its core clock and core reset, the trace bus and the
+tile's cells there. A west margin of the same contents takes the place of the first channel.
+The copies' abstracts block M1 to M7 over their whole area, so every tile wire runs in a
+channel or a margin.
+
+.. list-table:: Channel west of each copy
+   :header-rows: 1
+
+   * - Content
+     - Width
+   * - 87 data wires (86 inputs and ``ifm_ready``) and ``core_rst_n`` on M5, from the north
+       edge down to the copy's M4 pins
+     - 88 tracks
+   * - ``core_clk`` on M5 with a free track on each side
+     - 3 tracks
+   * - Routing held to half of the tracks, as global routing needs
+     - 182 tracks, 8.736 um at the 0.048 um pitch
+   * - VDD and VSS M7 straps (2 x 0.544 + 0.096 um), whose via stacks take the M5 tracks
+       under them
+     - 25 tracks, 1.200 um
+   * - One track of spacing to each copy's obstruction
+     - 2 tracks, 0.096 um
+   * - Sum
+     - 10.032 um
+
+The copies are 221.40 um wide, an odd multiple of half the M5 pitch, and their north pins
+stand on the block's M5 tracks. A copy's pins fall on the tile's tracks only if it starts on a
+multiple of 0.048 um, so a channel between copies must be an odd multiple of 0.024 um. The
+channels are therefore 10.056 um and the west margin 10.032 um, which puts ``u_mpe0`` at
+x = 10.032 um and the copies 231.456 um apart.
+
+The rows for the tile's cells fill each channel between placement halos of 1.08 um to the
+copies, under the M5 wires. Between copies they stop 1.08 um short of the trace band
+(y = 47.504 to 81.296 um in the copy), so that no supply via stack lands on M6 where the bus
+crosses. The west margin has rows over its full height for the 265 ``trace_in`` buffers.
+
+.. list-table:: Margins
+   :header-rows: 1
+
+   * - Margin
+     - Contents
+     - Size
+   * - North
+     - Halo of 1.08 um above the copies. Eight rows of 0.27 um for about 900 port buffers and the
+       trees (the 219 port buffers over one copy fill less than a third of one row). The
+       ADC and interferometer wires jog from their pins' 20 um spread to the 8 um of the
+       channel, so at most about 45 of them cross any vertical cut, with five trunks of the
+       clocks, resets and scan enable at three tracks each: 60 tracks, doubled for routing,
+       are 3.3 um of M4 and M6 over the rows. The VDD and VSS pair on M6 (1.184 um) and 0.54 um
+       to the die edge.
+     - 6.09 um, 6.48 um on the row grid
+   * - East
+     - Halo of 1.08 um, rows for the 265 ``trace_out`` buffers within the trace band (125 rows,
+       about three buffers a row), the M7 pair where the channels' strap pattern puts it,
+       5.03 um in, and 0.54 um to the die edge.
+     - 6.16 um, 6.21 um on the site grid
+   * - South
+     - Nothing: the copies have no south pins. The least multiple of 0.192 um (the M4 and M6
+       pitches, which keep every copy pin on a track) above the block's own core margin of
+       2.16 um.
+     - 2.304 um
+
+.. list-table:: Outline of the tile
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 932.010 x 119.484 um (111,361 um2)
+   * - Copies
+     - at x = 10.032 + 231.456 k um, y = 2.304 um, R0
+   * - Copy area
+     - 98,036 um2, 88.0% of the die
+
+Pins
+~~~~
+
+Each group stands at its copy. The packet and scan pins of ``u_mpeK`` stand on the north edge
+straight above the copy's own, on M5, so that their wires run straight down. The 86 ADC and
+interferometer inputs and ``ifmK_ready`` stand on the north edge above the channel west of the
+copy and the east end of the copy before it, 20 um in all, in the order of the copy's west
+pins from south to north. The trace bus enters on the west edge and leaves on the east edge on
+M6 at the copies' trace heights (y = 49.808 to 83.600 um), bit 0 lowest. The clock, reset and
+scan-enable pins stand on the north edge over the west end of ``u_mpe2``, next to the middle
+of the row.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The tile's ports keep the block's budgets, counted as at the block from the mean clock
+arrival at the registers. Every register of the tile is inside a copy, which sign-off times by
+its model and leaves out of the mean, so sign-off would count the budgets from the tile's clock
+port. The constraints therefore count each budget from the copy's clock pin (a reference pin,
+which carries the tile tree's latency to it) plus the copy's own mean register arrival behind
+that pin. ``flow/quad/block_arrival.tcl`` measures the second on the block's final layout at
+each corner, with the clock pin driven at 20 ps and no port driver, since the tile's tree
+drives it.
+
+.. list-table:: Mean register arrival behind a copy's clock pins, ps
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 222.1
+     - 166.4
+     - 134.6
+   * - ``fab_clk``
+     - 82.6
+     - 62.1
+     - 50.2
+
+An input's maximum delay is its budget plus this arrival and its minimum the arrival, and an
+output's maximum delay is its budget less the arrival and its minimum the negative arrival.
+Sign-off names the corner of each session, and the constraints take that corner's figure. A
+flow session with several corners takes the slow figure for maximum delays and the fast one
+for minimum delays, which is the pessimistic pair. A flat session, which sees every register
+of the row, counts from the register nearest their mean instead, with the specification's
+figures alone. Scan ports are timed against the clock of their chain (chain 15 of every copy
+is the fabric chain).
+
+The copies are timed by their models: the func models in the func mode, the shift models in the
+shift mode. The shift models hold every arc of the func models (within 0.43 ps, from the table
+breakpoints of separate sessions) and the setup and hold of ``scan_en`` besides. The tile's
+sign-off takes one model for each corner and times both modes with the func models, so the
+shift mode leaves ``scan_en`` free in the constraints, and the flow and the flat run time it
+with the shift models.
+
+Clocks
+~~~~~~
+
+Each clock has one tree from its port to the four macro pins. Below the port every buffer
+(``BUFx12f``) drives one wire to one place: two root buffers next to the middle of the row, two
+branch buffers at each quarter point, and a leaf buffer at each copy, so that the tree is a
+mirror image about the middle of the row and each pin sees the same buffers and wire lengths.
+The core clock's leaf buffers stand in the channel just above the trace band, 21 um above the
+copy's ``core_clk`` pin, because the channels between copies have no rows in the band. The
+fabric clock's leaf buffers stand in the north margin above each copy's ``fab_clk`` pin. The
+buffers are placed by the flow script and held in place, and the router connects them with
+twice the normal spacing to other wires, so that neighbours couple alike onto the two halves
+of each tree. The copies are identical, so equal arrival at their pins gives equal arrival at their registers;
+``make quad-clock-spread`` measures the spread at the pins.
+
+The tile tree's latency adds to the copies' own clock insertion, and the chip must balance its
+registers at the tile's ports against the sum ("Fluorite-MPE integration", section Tile
+clocks).
+
+Hold
+~~~~
+
+The flow repairs hold to 10 ps in the func mode and then in the shift mode with the shift
+models, and to 35 ps on ``scan_en`` alone. The shift models ask ``scan_en`` for about a quarter
+of a nanosecond of hold at SS, and the flat run reads it against a register in one copy,
+without the credit for the 22 ps of tree that the launch and capture paths share, so its repair
+keeps that much more. A flow session holds both corners, so its minimum input delays take the
+fast corner's arrival at SS too, 88 ps early on ``core_clk``, and the flow adds more hold delay
+than the sign-off's single-corner sessions need.
+
+Tile power grid
+~~~~~~~~~~~~~~~
+
+The tile draws the chip grid's M8 layer over its whole width: one horizontal strap for each
+rail every 20 um, VDD at y = 5.35 + 20 k um and VSS at 15.35 + 20 k um in the copies, the
+heights at which the block's drop check fed it, with V7 arrays onto every copy's M7 supply
+pins and onto the tile's own M7 straps. The M8 straps are the tile's supply pins. M9 is left
+to the chip, and the tile's drop check is fed where the chip's M9 straps cross the M8 straps.
+The tile's cells get M1 and M2 rails, M7 pairs in every channel and margin and every 4.822 um
+across the north margin (a 48th of the copy pitch, so that one pair lands in the middle of every
+channel and the others only over the north margin), stacked vias from the rails to M7 outside
+the trace band, and one M6 pair along the north margin, which joins its short M7 straps to those
+of the channels. The rails are 0.018 um wide, and with pairs every 19.3 um the two root buffers
+of the core clock in the north margin dropped 0.62% on VSS in sign-off (run R11); every 4.8 um
+the tile's own cells drop at most 0.27%.
+
+The drops of the two levels add, and the tile keeps 0.6% of the 2% per rail. A copy does not
+draw its current evenly: the block's drop run measured 84.7 mA on each rail at 59.3 mW, of
+which the straps at y = 15.35 um (VSS, 37.1 mA) and 25.35 um (VDD, 35.4 mA) carry the most,
+up to 2.93 mA at one crossing, against 0.05 to 0.2 mA on the straps above the lanes.
+``flow/quad/feed_currents.py`` takes these currents from the block's drop run at each feed
+point, and ``flow/quad/drop.py`` draws them from the tile's M8 straps through the V7 arrays at
+the same points, solves each strap as a line of resistors between the feed points, and
+tabulates the worst drop for other widths and pitches with ``--derive``.
+
+.. list-table:: Worst drop on the M8 straps, from the copies' measured currents (run R12)
+   :header-rows: 1
+
+   * - M8 width
+     - Feed pitch 10 um
+     - 15 um
+     - 20 um
+     - 30 um
+   * - 1.2 um
+     - 0.41%
+     - 0.54%
+     - 0.72%
+     - 1.30%
+   * - 1.6 um
+     - 0.30%
+     - 0.40%
+     - 0.54%
+     - 0.97%
+   * - 2.0 um
+     - 0.24%
+     - 0.32%
+     - 0.43%
+     - 0.78%
+
+M8 allows straps of 2.0 um at most. At that width a feed every 20 um for each rail leaves
+0.43%, too little margin under the 0.6% for a figure that rests on one workload, and every
+15 um leaves 0.32%. The tile therefore asks the chip for M9 straps every 15 um for each rail,
+VDD and VSS 7.5 um apart, and feeds its drop check there; the sum with the block's 1.28% is
+then 1.60%. ``make quad-drop`` holds the built grid to this calculation at every sign-off.
+The sign-off drop check draws each copy's current through its supply pins, which the block's
+abstract gives as the windows of its M7 straps under the chip grid's M8 straps, so it reads
+the tile's M8 and V7 alone, as this calculation does, but with each copy's current shared
+evenly over its windows.
+
+Scan
+~~~~
+
+Each copy's 16 chains come out to tile ports of their own: chain 16 K + j of the tile is chain
+j of ``u_mpeK``, so no chain is longer than the block's 653 flops and there is no scan path
+between copies. ``scan_en`` goes to all four copies through a buffer tree with hold delay.

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that reached a stage. Slack is at SS in the functional mode, with the
-constraints' 5% derates and 27 ps setup uncertainty. Until the clock tree exists, clocks are
+constraints' 5% derates and 27 ps setup uncertainty; for the tile, by the copies' timing models
+and, where named, by the flat run. Until the clock tree exists, clocks are
 ideal and hold is not timed. Each run has a record below the table.
 
 .. list-table::
@@ -98,6 +99,33 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 (24,703 stock markers)
      - the layout of R8, byte for byte
+   * - R10 block against the limits of release 1.2
+     - 0b1d507
+     - sign-off, SIGNOFF PASS
+     - +35.0
+     - 0
+     - +24.7 SS, +11.6 FF
+     - 0
+     - 0 (24,703 stock markers)
+     - the layout of R8; drop 1.28% against the block's 1.4%
+   * - R11 tile, first layouts and sign-offs
+     - 93977da to dc71854 and working tree
+     - tile sign-off, FAIL then OPEN
+     - +47.4 (models)
+     - 0
+     - +52.6 worst (models)
+     - 0
+     - 7,238 (V6 spacing), then 0
+     - die 111,847 um2, channels 10.824 um
+   * - R12 tile sign-off, ``--record``
+     - cce73e3
+     - tile sign-off, SIGNOFF PASS; own checks pass
+     - +63.3 (models), +12.8 (flat)
+     - 0
+     - +83.5 SS, +29.8 FF (models); +11.6 FF (flat)
+     - 0
+     - 0 (131,276 stock markers)
+     - die 111,360 um2, 1,803 cells of 143.4 um2 beside four copies
 
 Records
 -------
@@ -113,3 +141,6 @@ Records
    r7_release
    r8_vt_swap
    r9_release
+   r10_block_limits
+   r11_tile_first_signoff
+   r12_tile_signoff

@@ -14,3 +14,19 @@ fluorite_mpe,setup_slack_ns,0.035023
 fluorite_mpe,synth_cells,37908
 fluorite_mpe,timed_endpoints,43551
 fluorite_mpe,wire_length_um,319777
+fluorite_mpe_quad,bench_fit_cycles,7222
+fluorite_mpe_quad,bench_samples_per_kcycle,1000
+fluorite_mpe_quad,bench_trace_latency_cycles,8
+fluorite_mpe_quad,cell_area_um2,143.423
+fluorite_mpe_quad,core_area_um2,108330
+fluorite_mpe_quad,die_area_um2,111360
+fluorite_mpe_quad,excepted_endpoints,32
+fluorite_mpe_quad,exceptions,3
+fluorite_mpe_quad,hold_slack_ns,0.029833
+fluorite_mpe_quad,max_delays_ns,0.909
+fluorite_mpe_quad,period_ns,0.909
+fluorite_mpe_quad,power_mw,238.012
+fluorite_mpe_quad,setup_slack_ns,0.063293
+fluorite_mpe_quad,synth_cells,0
+fluorite_mpe_quad,timed_endpoints,4386
+fluorite_mpe_quad,wire_length_um,42658.1
