@@ -38,7 +38,7 @@ Outline and pins
    * - Item
      - Value
    * - Die
-     - 932.010 x 119.484 um (111,361 um2), origin at the south-west corner
+     - 932.010 x 119.484 um (111,360 um2), origin at the south-west corner
    * - Copies
      - at x = 10.032 + 231.456 k um (k = 0 to 3) and y = 2.304 um, R0
    * - Channels
@@ -200,8 +200,11 @@ registers at the tile's ports must therefore see their clock at about the tile's
 delay above. The tile's own cells take their share of each budget out of the copies' internal
 margin, so the chip keeps the whole budget.
 
-``ifmK_ready`` is the tightest port: it leaves each copy about 30 ps before its budget at SS,
-and the tile drives each one from a single strong buffer at the copy's pin. The trace bus
+``ifmK_ready`` is the tightest port. The block's own sign-off leaves it 62 ps of its budget at
+SS, the least of its outputs, and the tile drives each one from a single strong buffer at the
+copy's pin. Timed flat, the outputs of three copies count from a register in the fourth and
+carry the derates of the clock paths that they do not share with it, so ``ifm2_ready`` keeps
++12.8 ps at SS. The trace bus
 between two copies runs from the second trace stage of one to the first of the next on
 ``core_clk`` and has over 200 ps of setup and hold margin at SS.
 

@@ -892,7 +892,9 @@ Four-instance tile
 The chip carries four copies of the block in a row, one for each alignment wavelength, chained
 by the trace bus. From release 1.2 that row is hardened as a second sign-off level above the
 block, ``fluorite_mpe_quad``, and the chip takes the tile as one macro. The block is used as
-released in 1.1: its RTL, layout, views and sign-off do not change. The tile holds the four
+released in 1.1: its RTL and layout do not change. Its views gain timing models at TT, and its
+abstract gives the supply pins where the chip grid's M8 straps cross them (section Tile power
+grid). It is signed off again against its share of the drop, 1.4% per rail. The tile holds the four
 copies, ``u_mpe0`` to ``u_mpe3`` from west to east, and its own cells: port buffers, two clock
 trees, reset and scan-enable buffers, and hold delay where timing needs it. Its ports are
 specified in "Fluorite-MPE interface", section Four-instance tile.
@@ -970,7 +972,7 @@ crosses. The west margin has rows over its full height for the 265 ``trace_in`` 
    * - Item
      - Value
    * - Die
-     - 932.010 x 119.484 um (111,361 um2)
+     - 932.010 x 119.484 um (111,360 um2)
    * - Copies
      - at x = 10.032 + 231.456 k um, y = 2.304 um, R0
    * - Copy area

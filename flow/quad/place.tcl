@@ -93,8 +93,9 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 
-# ifm_ready leaves each copy with about 30 ps of its budget to spare, so its port is driven
-# by one strong buffer next to the copy's pin, and repair leaves that path alone afterwards.
+# ifm_ready has the least setup margin of the tile's outputs once the flat run counts three
+# copies' budgets from a register in the fourth, so its port is driven by one strong buffer
+# next to the copy's pin, and repair leaves that path alone afterwards.
 foreach copy {0 1 2 3} {
   set pin [[$block findInst u_mpe$copy] findITerm ifm_ready]
   set first [lindex [lmap iterm [[$pin getNet] getITerms] {
