@@ -257,7 +257,7 @@ equiv-placed-run:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
 
-ci: cases bench bench-negative lanes check-place equiv equiv-place early picture quad-design quad-bench-short quad-early
+ci: cases bench bench-negative lanes check-place equiv equiv-place early picture quad-design quad-bench-short quad-bench-negative quad-early
 
 # own checks of the final layout, netlist and RTL, a verdict line each in build/own
 OWN_DIR := build/own
@@ -719,6 +719,31 @@ quad-bench-short:
 	@grep -q "^FIGURE trace_latency_cycles 8$$" $(QUAD_DIR)/bench_short.log && tail -1 $(QUAD_DIR)/bench_short.log | grep -qx "BENCH PASS" \
 		|| { echo "quad-bench-short: the tile's reset run failed"; grep "BENCH FAIL\|rror" $(QUAD_DIR)/bench_short.log | head; exit 1; }
 	@echo "quad-bench-short: test=resets passes, trace latency 8"
+
+# The tile's bench must fail on a copy whose SRAM wrapper lets the chip enable through while
+# scan_en is high: its shift while the profile banks clear finds the enables.
+QUAD_BENCH_NEGATIVE_DIR ?= build/quad_bench_negative
+.PHONY: quad-bench-negative quad-bench-negative-run
+quad-bench-negative:
+	@mkdir -p $(QUAD_BENCH_NEGATIVE_DIR)
+	@sed "s/^\( *wire enable = ce\) & ~scan_en;/\1;/" rtl/mpe_sram.v > $(QUAD_BENCH_NEGATIVE_DIR)/mpe_sram.v
+	@sed "s|^rtl/mpe_sram.v$$|$(QUAD_BENCH_NEGATIVE_DIR)/mpe_sram.v|" $(RTL_FILES) > $(QUAD_BENCH_NEGATIVE_DIR)/rtl.f
+	@grep -q "^ *wire enable = ce;" $(QUAD_BENCH_NEGATIVE_DIR)/mpe_sram.v \
+		&& grep -qx "$(QUAD_BENCH_NEGATIVE_DIR)/mpe_sram.v" $(QUAD_BENCH_NEGATIVE_DIR)/rtl.f \
+		|| { echo "quad-bench-negative: the ungated chip enable was not applied"; exit 1; }
+	@$(MAKE) --no-print-directory quad-bench-negative-run
+	@if grep -qx "BENCH PASS" $(QUAD_BENCH_NEGATIVE_DIR)/ungated.log; then \
+		echo "quad-bench-negative: the bench passed with the SRAMs enabled while shifting"; exit 1; fi
+	@grep -q "^BENCH FAIL .* shift while the banks clear: .* SRAM edges with the chip enable not low" $(QUAD_BENCH_NEGATIVE_DIR)/ungated.log \
+		|| { echo "quad-bench-negative: the bench failed for another reason"; grep "BENCH FAIL\|rror" $(QUAD_BENCH_NEGATIVE_DIR)/ungated.log | head; exit 1; }
+	@echo "quad-bench-negative: the bench fails as it should: $$(grep -m1 'SRAM edges with the chip enable' $(QUAD_BENCH_NEGATIVE_DIR)/ungated.log)"
+
+quad-bench-negative-run: SIM_TOP = fluorite_mpe_quad_tb
+quad-bench-negative-run: SIM_FILES = $(QUAD_BENCH_FILES) +test=resets +period_ns=0.909
+quad-bench-negative-run: SIM_LOG = $(QUAD_BENCH_NEGATIVE_DIR)/ungated.log
+quad-bench-negative-run: RTL_FILES = $(QUAD_BENCH_NEGATIVE_DIR)/rtl.f
+quad-bench-negative-run:
+	-@$(sim-recipe)
 
 # the tile placed on the placed block's views, then its constraints and taps
 quad-early: early-views

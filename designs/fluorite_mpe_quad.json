@@ -48,7 +48,7 @@
   "bench": {
     "top": "fluorite_mpe_quad_tb",
     "files": [
-      "tb/models/fakeram_256x64.v",
+      "tb/quad_models/fakeram_256x64.v",
       "tb/models/ICGx1_ASAP7_75t_L.v",
       "tb/fluorite_mpe_quad_tb.sv"
     ],

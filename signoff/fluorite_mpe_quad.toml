@@ -21,7 +21,7 @@ sdc = ["constraints/quad/fluorite_mpe_quad_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
+model = ["tb/quad_models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fluorite_mpe"

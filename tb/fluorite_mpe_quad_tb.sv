@@ -35,6 +35,7 @@ package quad_bench;
 
   int errors = 0;
 
+
   // reset requests of the copies, applied once all of them have asked
   int reset_arrivals = 0;
   int reset_generation = 0;
@@ -732,6 +733,7 @@ module fluorite_mpe_quad_tb;
 
   localparam int TRACE_STAGES = 8;
   localparam int TRACE_DEPTH = 12;
+  localparam int SHIFT_CYCLES = 16;
   localparam real SKEW = 0.1;
 
   logic core_clk;
@@ -970,6 +972,34 @@ module fluorite_mpe_quad_tb;
     $finish;
   end
 
+  // SHIFT_CYCLES cycles with scan_en high from the next core edge on, in which the SRAM models
+  // count the memories clocked and the edges with a chip enable not low
+  task automatic shift_check(input string when);
+    sram_shift_check::srams_clocked = 0;
+    sram_shift_check::enabled_edges = 0;
+    sram_shift_check::first_sram = "";
+    sram_shift_check::shift_number++;
+    @(posedge core_clk);
+    #(SKEW);
+    scan_en = 1'b1;
+    sram_shift_check::shifting = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      @(posedge core_clk);
+      #(SKEW);
+      scan_in = {next_random(), next_random()};
+    end
+    scan_en = 1'b0;
+    sram_shift_check::shifting = 1'b0;
+    if (sram_shift_check::srams != COPIES * 9 || sram_shift_check::srams_clocked != COPIES * 9)
+      fail($sformatf("shift %s: %0d SRAMs modelled and %0d of them clocked, expected %0d", when,
+                     sram_shift_check::srams, sram_shift_check::srams_clocked, COPIES * 9));
+    if (sram_shift_check::enabled_edges != 0)
+      fail($sformatf("shift %s: %0d SRAM edges with the chip enable not low while scan_en was high, the first at %s",
+                     when, sram_shift_check::enabled_edges, sram_shift_check::first_sram));
+    $display("shift %s, %0d cycles: %0d SRAMs clocked, none enabled", when, SHIFT_CYCLES,
+             sram_shift_check::srams_clocked);
+  endtask
+
   initial begin : sequencer
     int unsigned seed;
     longint fit_cycles;
@@ -998,6 +1028,18 @@ module fluorite_mpe_quad_tb;
     #(reset_ns);
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
+
+    // Each copy clears its profile banks in the 256 cycles after a core reset, with their chip
+    // enables requested. A shift in that time must find every SRAM's enable held low, and a
+    // second reset then starts the run afresh.
+    repeat (8) @(posedge core_clk);
+    shift_check("while the banks clear");
+    #(reset_ns);
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    #(reset_ns);
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
     checks_on = 1'b1;
     clock_gate_check::functional = 1'b1;
 
@@ -1007,6 +1049,12 @@ module fluorite_mpe_quad_tb;
                      clock_gate_check::disabled_edges, clock_gate_check::first_gate));
     if (trace_checked < 1000)
       fail($sformatf("trace bus checked in %0d cycles only", trace_checked));
+
+    // The run's functional checks are over. A second shift, with the copies idle, must find
+    // no SRAM enabled either.
+    checks_on = 1'b0;
+    clock_gate_check::functional = 1'b0;
+    shift_check("at the end of the run");
 
     fit_cycles = -1;
     sample_rate = -1;
