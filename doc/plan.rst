@@ -1129,3 +1129,10 @@ Scan
 Each copy's 16 chains come out to tile ports of their own: chain 16 K + j of the tile is chain
 j of ``u_mpeK``, so no chain is longer than the block's 653 flops and there is no scan path
 between copies. ``scan_en`` goes to all four copies through a buffer tree with hold delay.
+
+Every run of the tile's testbench raises ``scan_en`` for 16 core cycles twice: while the
+copies clear their profile banks after a reset, when those banks' chip enables are requested,
+and again at its end, with the copies idle. The bench's model of the SRAM fails the run at any
+edge at which a chip enable of the 36 SRAMs is not low then. The gating of section Scan is so
+checked on the RTL and on the tile's netlists, and ``make quad-bench-negative`` shows the run
+failing on a copy of the SRAM wrapper without it.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Release 1.0 is commit fa52c67 (tag v1.0), release 1.1 commit 74bc10c (tag v1.1), and release 1.2
-the commit that records run R13 (tag v1.2). Each stays buildable from its commit.
+commit 40ab1d8 (tag v1.2), which records run R13. Each stays buildable from its commit.
 
 One row per run that reached a stage. Slack is at SS in the functional mode, with the
 constraints' 5% derates and 27 ps setup uncertainty; for the tile, by the copies' timing models
@@ -138,6 +138,15 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 at both levels
      - the layouts of R8 and R12, byte for byte
+   * - R14 tile bench checks SRAM enables while shifting
+     - f00d765
+     - sign-off of both levels, SIGNOFF PASS; own checks pass
+     - block +35.0; tile +63.3 (models), +12.8 (flat)
+     - 0
+     - block +24.7 SS, +11.6 FF; tile +83.5 SS, +29.8 FF
+     - 0
+     - 0 at both levels
+     - the layouts of R13; tile mutants 30 of 30
 
 Records
 -------
@@ -157,3 +166,4 @@ Records
    r11_tile_first_signoff
    r12_tile_signoff
    r13_release
+   r14_tile_bench_shift
