@@ -18,7 +18,7 @@ RUN_PICTURE := klayout -zz -r
 SETUP := flow/settings.tcl flow/setup.tcl
 
 .PHONY: synth synth-run floorplan place check-place check-floorplan check-floorplan-negative \
-	picture picture-final cts route eco vt-swap gds final signoff-layout signoff cases bench lanes equiv equiv-place early ci \
+	picture picture-final cts route eco vt-swap spares held-nets-negative gds final signoff-layout signoff cases bench lanes equiv equiv-place early ci \
 	own-checks own-checks-negative $(OWN_CHECKS) $(addsuffix -negative,$(OWN_CHECKS))
 
 # the synthesized netlist is built here only when the flow reads it from the synthesis folder
@@ -115,9 +115,26 @@ vt-swap: eco
 		$(RUN_PNR) flow/vt_swap.tcl
 	@cat $(FLOW_DIR)/reports/vt_swap_summary.txt
 
+# Spare-cell groups on the signed-off layout: they take free sites, and only their tie nets are
+# routed, on M1 and M2, with every other wire held.
+SPARE_SCRIPTS := flow/spares.sh flow/spares.tcl flow/route_held.tcl flow/apply_wires.tcl flow/spare_avoid.py \
+	flow/held_nets.py
+spares: vt-swap
+	@$(STAGE) spares $(FLOW_DIR) $(FLOW_DIR)/vt-swap.stamp $(SETUP) $(SPARE_SCRIPTS) \
+		@$(FLOW_DIR)/8_spares.odb @$(FLOW_DIR)/8_spares.def @$(FLOW_DIR)/8_spares.v @$(FLOW_DIR)/spares.txt \
+		-- env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) PNR_RUN="$(PNR) -threads $(THREADS) -exit" sh flow/spares.sh
+	@cat $(FLOW_DIR)/reports/spares_summary.txt $(FLOW_DIR)/reports/spares_held.txt
+
+# The held-net check must fail on the hold ECO's layout, whose nets differ from the routed one's.
+held-nets-negative:
+	@if python3 flow/held_nets.py $(FLOW_DIR)/5_route.def $(FLOW_DIR)/6_eco.def $(FLOW_DIR)/spare_nets.txt \
+		> $(FLOW_DIR)/reports/held_nets_negative.txt; then echo "held_nets passed a changed layout"; exit 1; fi
+	@grep -q "changed" $(FLOW_DIR)/reports/held_nets_negative.txt && head -1 $(FLOW_DIR)/reports/held_nets_negative.txt
+	@echo "held_nets fails the changed layout as it should"
+
 # final database and the merged GDS
-gds final: vt-swap
-	@$(STAGE) final $(FLOW_DIR) $(FLOW_DIR)/vt-swap.stamp $(SETUP) flow/final.tcl flow/final_gds.py \
+gds final: spares
+	@$(STAGE) final $(FLOW_DIR) $(FLOW_DIR)/spares.stamp $(SETUP) flow/final.tcl flow/final_gds.py \
 		@$(FLOW_DIR)/final.odb @$(FLOW_DIR)/final.def @$(FLOW_DIR)/final.v @$(FLOW_DIR)/final.gds \
 		-- sh -c '$(LATE_FLAVORS) $(RUN_PNR) flow/final.tcl && DEF=$(FLOW_DIR)/final.def GDS=$(FLOW_DIR)/final.gds \
 		PLATFORM=$(FLOW_HOME)/platforms/asap7 $(RUN_PICTURE) flow/final_gds.py'
@@ -686,7 +703,7 @@ quad-drop-expect-fail:
 # sign-off run on a placement of the tile made from views of the placed block.
 EARLY_VIEWS_DIR := build/early_views
 EARLY_VIEW_FILES := fluorite_mpe.lef fluorite_mpe_ss.lib fluorite_mpe_tt.lib fluorite_mpe_ff.lib fluorite_mpe_shift_ss.lib \
-	fluorite_mpe_shift_ff.lib
+	fluorite_mpe_shift_tt.lib fluorite_mpe_shift_ff.lib
 RUN_EARLY_VIEW = env $(LATE_FLAVORS) VIEW_STAGE=3_place VIEWS_DIR=$(EARLY_VIEWS_DIR) VIEW=$(1) MODE=$(2) TIMING_CORNERS=$(3) \
 	$(RUN_PNR) flow/views.tcl
 .PHONY: early-views early-views-run quad-design quad-bench-short quad-early
@@ -703,6 +720,7 @@ early-views-run:
 	$(call RUN_EARLY_VIEW,model,func,ss)
 	$(call RUN_EARLY_VIEW,model,shift,ss)
 	$(call RUN_EARLY_VIEW,model,func,tt)
+	$(call RUN_EARLY_VIEW,model,shift,tt)
 	$(call RUN_EARLY_VIEW,model,func,ff)
 	$(call RUN_EARLY_VIEW,model,shift,ff)
 

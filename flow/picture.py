@@ -22,6 +22,7 @@ units = [
     ("queues", r"^u_(cmd_fifo|res_fifo)", 0x827717),
     ("packet path", r"^u_(cmd|res)\.", 0xad1457),
     ("trace", r"^u_trace", 0xfdd835),
+    ("spares", r"^spare_g", 0x000000),
 ]
 other_colour = 0x9e9e9e
 macro_colour = 0x90a4ae
@@ -62,6 +63,7 @@ def layer_for(key):
     return layers[key]
 
 
+groups = {}
 die_layer = layer_for("die")
 top.shapes(die_layer).insert(pya.DBox(die[0], die[1], die[2], die[3]))
 for instance, master, x, y, orientation in placed:
@@ -81,6 +83,14 @@ for instance, master, x, y, orientation in placed:
                 key = unit
                 break
     top.shapes(layer_for(key)).insert(pya.DBox(left, bottom, left + width, bottom + height))
+    if key == "spares":
+        group = instance.split("_")[1]
+        box = groups.get(group, pya.DBox(left, bottom, left + width, bottom + height))
+        groups[group] = box + pya.DBox(left, bottom, left + width, bottom + height)
+
+# each spare group framed, a micron wider than its cells, so that it shows at this scale
+for box in groups.values():
+    top.shapes(layer_for("spare groups")).insert(box.enlarged(1.0, 1.0))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -98,6 +108,11 @@ for key, layer in layers.items():
         node.frame_color = 0x000000
         node.fill_color = 0xffffff
         node.dither_pattern = 1
+    elif key == "spare groups":
+        node.frame_color = 0x000000
+        node.fill_color = 0x000000
+        node.dither_pattern = 1
+        node.width = 2
     else:
         node.fill_color = colours[key]
         node.frame_color = colours[key]

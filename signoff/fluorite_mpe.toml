@@ -34,14 +34,16 @@ top = "fluorite_mpe_tb"
 files = ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_L.v", "tb/fluorite_mpe_tb.sv"]
 plusargs = ["+test=long_run +watchdog_us=1500"]
 
-# Release 1.1 swaps threshold-voltage flavours on the routed layout that release 1.0 signed
-# off, which the flow rebuilds byte for byte as the hold ECO's DEF.
+# Release 1.3 adds spare-cell groups to the routed layout of release 1.1, which the flow
+# rebuilds as the Vt swap's DEF. The spares take free sites and only their tie nets are routed,
+# on M1 and M2, so every other layer keeps its wires.
 [frozen]
-start = "build/flow/6_eco.def"
-keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
-          "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "a Vt swap changes cell masters only: no cell moves, no wire changes, and the clock-tree cells and SRAMs stay"
+start = "build/flow/7_vt.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
+          "V0", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+except = ["spare_g*"]
+reason = "spare groups take free sites and their tie nets run on M1 and M2 alone, so no cell moves or changes and no other wire moves; the spare flops count as new clock-tree sinks although their clock pins are tied low"
 
 # guard band of the Vt swap: setup at SS in both modes, and hold no lower than release 1.0's
 [[goal]]

@@ -23,11 +23,14 @@ sdc = ["constraints/quad/fluorite_mpe_quad_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/quad_models/fakeram_256x64.v"]
 
+# The shift models carry every arc of the func models (the views check holds them within
+# 0.43 ps) and the setup and hold arcs of scan_en besides, so both modes are timed with them
+# and scan_en is timed at the tile's port in the shift mode.
 [[macro]]
 name = "fluorite_mpe"
 lef = "$views/fluorite_mpe.lef"
 gds = "build/flow/final.gds"
-lib = { slow = "$views/fluorite_mpe_ss.lib", typical = "$views/fluorite_mpe_tt.lib", fast = "$views/fluorite_mpe_ff.lib" }
+lib = { slow = "$views/fluorite_mpe_shift_ss.lib", typical = "$views/fluorite_mpe_shift_tt.lib", fast = "$views/fluorite_mpe_shift_ff.lib" }
 report = "build/signoff/full/report.json"
 
 # reset pins

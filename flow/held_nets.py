@@ -1,0 +1,47 @@
+import re
+import sys
+
+# Every net of the start layout keeps its connections and wire exactly, and the special nets
+# keep theirs but for the new cells' supply pins. Only the listed nets may be new.
+start, final, listed = sys.argv[1:4]
+allowed = {line.strip() for line in open(listed) if line.strip()}
+
+
+def nets(path, section):
+    text = open(path).read()
+    body = text[text.index("\n%s " % section):text.index("\nEND %s" % section)]
+    entries = {}
+    for entry in body.split(";\n")[:-1]:
+        entry = entry.strip()
+        if not entry.startswith("- "):
+            if "\n- " not in entry:
+                continue
+            entry = entry[entry.find("\n- ") + 1:].strip()
+        name = entry.split()[1]
+        entries[name] = entry
+    return entries
+
+
+before = nets(start, "NETS")
+after = nets(final, "NETS")
+changed = [name for name in before if after.get(name) != before[name]]
+added = sorted(set(after) - set(before))
+unlisted = [name for name in added if name not in allowed]
+
+special_before = nets(start, "SPECIALNETS")
+special_after = nets(final, "SPECIALNETS")
+
+
+def wiring(entry):
+    return re.sub(r"^- \S+ .*?(?=\n\s+\+ |\Z)", "", entry, flags=re.S)
+
+
+special_changed = [name for name in special_before
+                   if wiring(special_after.get(name, "")) != wiring(special_before[name])]
+
+print("held nets: %d nets of the start, %d changed, %d added (%d not listed), %d special nets with other wiring"
+      % (len(before), len(changed), len(added), len(unlisted), len(special_changed)))
+for name in changed[:10] + unlisted[:10] + special_changed:
+    print("  " + name)
+if changed or unlisted or special_changed:
+    sys.exit(1)
