@@ -13,8 +13,12 @@ while {[gets $input line] >= 0} {
   if {$net eq "NULL"} {
     error "apply_wires: no net $name"
   }
+  # a net that kept its wire in the scratch session comes back whole, with its new branches
   if {[$net getWire] ne "NULL"} {
-    error "apply_wires: net $name already has a wire"
+    if {![info exists ::env(REPLACE)]} {
+      error "apply_wires: net $name already has a wire"
+    }
+    odb::dbWire_destroy [$net getWire]
   }
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]

@@ -2,7 +2,7 @@ import re
 import sys
 
 # Every net of the start layout keeps its connections and wire exactly, and the special nets
-# keep theirs but for the new cells' supply pins. Only the listed nets may be new.
+# keep their wiring. Only the listed nets may be new or changed.
 start, final, listed = sys.argv[1:4]
 allowed = {line.strip() for line in open(listed) if line.strip()}
 
@@ -24,7 +24,8 @@ def nets(path, section):
 
 before = nets(start, "NETS")
 after = nets(final, "NETS")
-changed = [name for name in before if after.get(name) != before[name]]
+changed = [name for name in before if after.get(name) != before[name] and name not in allowed]
+rerouted = [name for name in before if after.get(name) != before[name] and name in allowed]
 added = sorted(set(after) - set(before))
 unlisted = [name for name in added if name not in allowed]
 
@@ -39,8 +40,9 @@ def wiring(entry):
 special_changed = [name for name in special_before
                    if wiring(special_after.get(name, "")) != wiring(special_before[name])]
 
-print("held nets: %d nets of the start, %d changed, %d added (%d not listed), %d special nets with other wiring"
-      % (len(before), len(changed), len(added), len(unlisted), len(special_changed)))
+print("held nets: %d nets of the start, %d changed outside the list, %d listed and rerouted, %d added (%d not listed), "
+      "%d special nets with other wiring"
+      % (len(before), len(changed), len(rerouted), len(added), len(unlisted), len(special_changed)))
 for name in changed[:10] + unlisted[:10] + special_changed:
     print("  " + name)
 if changed or unlisted or special_changed:

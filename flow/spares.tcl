@@ -93,8 +93,9 @@ proc free_spans {y} {
 }
 
 # group places
-# A grid of 8 columns by 4 rows over the standard-cell area above the SRAM row keeps every cell
-# there within 13.6 + 8.1 um of a group. In the SRAM row, every gap between SRAMs that holds
+# A grid of 9 columns by 4 rows over the standard-cell area above the SRAM row keeps every cell
+# there within 12.1 + 7.9 um of a group's place, which leaves 5 um for a group to move to free
+# sites and still reach 25 um. In the SRAM row, every gap between SRAMs that holds
 # rows of cells (the pin channels and the bin accumulator's gap) gets two groups, a quarter of
 # the row's height from its ends.
 set sram_top 0
@@ -102,7 +103,7 @@ foreach box $srams {
   set sram_top [expr {max($sram_top, [$box yMax])}]
 }
 set upper_bottom [expr {$sram_top + 1080}]
-set columns 8
+set columns 9
 set grid_rows 4
 set targets {}
 for {set j 0} {$j < $grid_rows} {incr j} {
@@ -190,11 +191,11 @@ proc m2_in_window {y x0 x1} {
 
 # group windows
 # Cells go left to right in the group's order where the gaps allow, or else the widest first.
-# Of the windows within 4 um of rows and 5 um along them from the group's place, the one taken
+# Of the windows within 3 um of rows and 4 um along them from the group's place, the one taken
 # has the least M2 in use, then the shortest span and the least distance.
 set window_max 16000
-set search_y 4000
-set search_x 5000
+set search_y 3000
+set search_x 4000
 set m2_weight 2.0
 set extra_search 0
 puts "spares: M2 use in [dict size $m2_use] bins"
@@ -418,18 +419,20 @@ foreach target $targets {
     set parts [list $first $second]
     set found {}
     set skip ""
+    set part_y $ty
     foreach part $parts {
       # where the flops find no site clear of M2, the search widens in steps of 2 um
       set place ""
       for {set extra_search 0} {$extra_search <= 8000 && $place eq ""} {incr extra_search 2000} {
         set place [place_group [lmap cell $part {lindex $cell 3}] [lmap cell $part {master_shapes [lindex $cell 1]}] \
-          $tx $ty $part_span $skip]
+          $tx $part_y $part_span $skip]
       }
       if {$place eq ""} {
         error "spares: no rows for group $group near [expr {$tx / 1000.0}] [expr {$ty / 1000.0}]"
       }
       lappend found $place
       set skip [lindex $place 0]
+      set part_y [expr {$skip + $row_height / 2}]
       set y [lindex $place 0]
       foreach cell $part spot [lindex $place 1] {
         dict lappend occupied $y [list [lindex $spot 0] [expr {[lindex $spot 0] + [lindex $cell 3]}]]
