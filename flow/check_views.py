@@ -4,6 +4,8 @@ import re
 import subprocess
 import sys
 
+from spare_reach import Failed, centre, flavor_of, outline, read_def, read_lef, spare_group
+
 here = os.path.dirname(os.path.abspath(__file__))
 root = os.path.join(here, os.pardir)
 
@@ -126,6 +128,8 @@ def check():
     files.append(f"{design}_pins.txt")
     if tile:
         files.append(f"{design}_flat.v")
+    else:
+        files.append(f"{design}_spares.txt")
     absent = [file_name for file_name in files if not os.path.isfile(path(file_name))
               or os.path.getsize(path(file_name)) == 0]
     if absent:
@@ -152,6 +156,8 @@ def check():
     figures.append(f"{len(netlist)} ports")
     if tile:
         check_flat(verilog, top_text, netlist)
+    else:
+        check_spares(top_text)
 
     # LEF pins, with the supplies apart
     lef = open(path(f"{design}.lef")).read()
@@ -273,6 +279,53 @@ def check_flat(verilog, top_text, netlist):
                         f"{len(missing)} missing, {len(extra)} extra, {len(other)} of another cell, "
                         f"such as {', '.join((missing + extra + other)[:3])}")
     figures.append(f"flat netlist {len(found)} cells")
+
+
+# every spare of the final netlist once, with the layout's cell and place
+def check_spares(top_text):
+    lines = open(path(f"{design}_spares.txt")).read().splitlines()
+    if not lines or lines[0].split() != ["instance", "cell", "vt", "x_um", "y_um", "group"]:
+        problems.append("spare list has no header line")
+        return
+    listed = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        try:
+            if len(fields) != 6:
+                raise ValueError
+            listed.setdefault(fields[0], []).append((fields[1], fields[2], float(fields[3]), float(fields[4]),
+                                                     int(fields[5])))
+        except ValueError:
+            problems.append(f"spare list line {number} does not parse: {line.strip()}")
+    twice = sorted(name for name, entries in listed.items() if len(entries) > 1)
+    if twice:
+        problems.append(f"spare list names {len(twice)} spares more than once, such as {', '.join(twice[:3])}")
+
+    spares = {instance: cell for cell, instance in instances(top_text) if spare_group(instance) is not None}
+    if not spares:
+        problems.append("the final netlist has no spares")
+        return
+    missing, extra = sorted(set(spares) - set(listed)), sorted(set(listed) - set(spares))
+    for label, names in (("missing", missing), ("not in the final netlist", extra)):
+        if names:
+            problems.append(f"spare list: {len(names)} spares {label}, such as {', '.join(names[:3])}")
+
+    layout = read_def(os.path.join(flow, "final.def"))
+    macros = read_lef()
+    wrong = []
+    for name in sorted(set(spares) & set(listed)):
+        cell, vt, x, y, group = listed[name][0]
+        try:
+            place = centre(outline(layout, macros, name)) if name in layout["components"] else None
+        except Failed:
+            place = None
+        if place is None or cell != spares[name] or cell != layout["components"][name][0] or vt != flavor_of(cell) \
+                or group != spare_group(name) or max(abs(x - place[0]), abs(y - place[1])) > 0.0006:
+            wrong.append(name)
+    if wrong:
+        problems.append(f"spare list: {len(wrong)} spares with another cell, Vt, group or place than the layout's, "
+                        f"such as {', '.join(wrong[:3])}")
+    figures.append(f"spare list {len(listed)} spares in {len({spare_group(name) for name in listed})} groups")
 
 
 def check_liberty(mode, corner, netlist, scans):
@@ -525,8 +578,9 @@ def table_gap(table, other):
     return every, shared
 
 
-# The tile's sign-off times both modes with the block's func models. That is exact only when
-# the shift model has every arc of the func model unchanged and adds only those of scan_en.
+# The tile's sign-off times both modes with the block's shift models. That is exact only when
+# the shift model has every arc of the func model unchanged, the same least periods, and adds
+# only the arcs of scan_en.
 def compare_block_models(corner):
     label = f"block {corner.upper()} models"
     func = model_arcs(os.path.join(block_views, f"{block}_{corner}.lib"))
@@ -537,6 +591,8 @@ def compare_block_models(corner):
     worst, worst_common = 0.0, 0.0
     for arc in sorted(set(func) & set(shift)):
         if arc[2] == "minimum_period":
+            if func[arc] != shift[arc]:
+                differing.append((arc, float("inf")))
             continue
         if set(func[arc]) != set(shift[arc]):
             differing.append((arc, float("inf")))
@@ -569,7 +625,7 @@ try:
     check()
 except Stop as stop:
     problems.append(str(stop))
-except (OSError, ValueError, AttributeError, IndexError, KeyError) as error:
+except (Failed, OSError, ValueError, AttributeError, IndexError, KeyError) as error:
     problems.append(f"{type(error).__name__}: {error}")
 
 verdict = f"FAIL, {'; '.join(problems)}; " if problems else "pass, "

@@ -15,6 +15,8 @@ else:
     lost_pin = "scan_out[7]"
 block = "fluorite_mpe"
 lef_name = f"{design}.lef"
+spares_name = f"{design}_spares.txt"
+lost_spare = "spare_g1_nand0"
 liberty_name = f"{design}_shift_ss.lib"
 block_liberty_name = f"{block}_shift_ss.lib"
 moved_pin = "adc_valid"
@@ -40,7 +42,7 @@ def link_all(source, target, prefix, kept_out):
 
 shutil.rmtree(damaged, ignore_errors=True)
 os.makedirs(damaged)
-link_all(views, damaged, design, (lef_name, liberty_name))
+link_all(views, damaged, design, (lef_name, liberty_name, spares_name))
 
 # LEF without one pin
 lef = open(os.path.join(views, lef_name)).read()
@@ -69,6 +71,15 @@ if not removed:
     raise SystemExit(f"{liberty_name}: scan_en has no timing groups")
 open(os.path.join(damaged, liberty_name), "w").write(liberty[:start] + "".join(kept) + liberty[end:])
 print(f"{lef_name} without pin {lost_pin}, {liberty_name} without {removed} timing groups of scan_en")
+
+# block's spare list without one spare
+if not tile:
+    lines = open(os.path.join(views, spares_name)).read().splitlines(keepends=True)
+    kept = [line for line in lines if line.split()[:1] != [lost_spare]]
+    if len(kept) != len(lines) - 1:
+        raise SystemExit(f"{spares_name}: {len(lines) - len(kept)} lines of {lost_spare}")
+    open(os.path.join(damaged, spares_name), "w").writelines(kept)
+    print(f"{spares_name} without {lost_spare}")
 
 # block's shift model with the first setup value of one input 1 ps later
 if tile:

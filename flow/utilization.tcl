@@ -14,18 +14,29 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 # area by kind, physical cells aside
 set cell_area 0.0
 set sram_area 0.0
+set spare_area 0.0
+set spares 0
+set loose_spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set sram_area [expr {$sram_area + $area}]
+  } elseif {[regexp {^spare_g\d+_} [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+    if {![$inst isDoNotTouch]} {
+      incr loose_spares
+    }
   } elseif {![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set placed [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
-puts [format "core %.2f x %.2f um, cells %.1f um2, SRAMs %.1f um2" [um [$core dx]] [um [$core dy]] $cell_area $sram_area]
+puts [format "core %.2f x %.2f um, cells %.1f um2, SRAMs %.1f um2, %d spares %.1f um2" \
+  [um [$core dx]] [um [$core dy]] $cell_area $sram_area $spares $spare_area]
 
+# The spare groups stand outside the bound, which was derived for the design's own cells.
 # The plan gives 58.0% placed at 39,705 cells and corrects the size to 42,000 cells for the
 # clock trees and hold buffers, which grows the cell area to about 59.2% of this core.
 set limit [expr {[info exists ::env(UTILIZATION_MAX)] ? $::env(UTILIZATION_MAX) : 59.2}]
@@ -44,8 +55,9 @@ foreach margin $margins {
 if {$placed > $limit} {
   lappend problems [format "placed utilization above %.1f%%" $limit]
 }
-set figure [format "%.1f%% placed (limit %.1f%%), die %.2f x %.2f um, %.3f:1" \
-  $placed $limit [um [$die dx]] [um [$die dy]] $die_ratio]
+set figure [format "%.1f%% placed (limit %.1f%%), die %.2f x %.2f um, %.3f:1, %d spares beside (%.1f um2, %.2f%% of the core, %.1f%% placed with them, %d not dont_touch)" \
+  $placed $limit [um [$die dx]] [um [$die dy]] $die_ratio $spares $spare_area \
+  [expr {100.0 * $spare_area / $core_area}] [expr {$placed + 100.0 * $spare_area / $core_area}] $loose_spares]
 if {[llength $problems]} {
   set line "utilization: FAIL, $figure: [join $problems {, }]"
 } else {

@@ -10,6 +10,7 @@ from netlist import Netlist
 
 here = os.path.dirname(os.path.abspath(__file__))
 FLAVORS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+SPARE = re.compile(r"spare_g\d+_")
 
 
 class Failed(Exception):
@@ -35,9 +36,20 @@ def read_chains(path, count):
     return chains
 
 
-def listed_scan_flops(netlist, chains):
-    scan_flops = sorted(name for name, (cell, _) in netlist.instances.items() if cell.startswith("SDF"))
+# Spare flops that an ECO took are scan flops like any other, on a chain and clocked.
+def spare_flops(netlist, taken=()):
+    return sorted(name for name, (cell, _) in netlist.instances.items()
+                  if cell.startswith("SDF") and SPARE.match(name) and name not in taken)
+
+
+def listed_scan_flops(netlist, chains, taken=()):
+    spares = set(spare_flops(netlist, taken))
+    scan_flops = sorted(name for name, (cell, _) in netlist.instances.items()
+                        if cell.startswith("SDF") and name not in spares)
     listed = [flop for chain in chains for flop in chain["flops"]]
+    chained_spares = [flop for flop in listed if flop in spares]
+    if chained_spares:
+        raise Failed(f"{len(chained_spares)} spare flops on a chain, such as {chained_spares[0]}")
     unknown = [flop for flop in listed if flop not in set(scan_flops)]
     missing = set(scan_flops) - set(listed)
     if unknown or missing or len(set(listed)) != len(listed):
@@ -45,6 +57,16 @@ def listed_scan_flops(netlist, chains):
         raise Failed(f"chain list and netlist disagree: {len(unknown)} listed flops not in the netlist, "
                      f"{len(missing)} scan flops unlisted, {len(listed) - len(set(listed))} repeated (e.g. {example})")
     return scan_flops
+
+
+# A spare flop must have every input, its clock included, on a net driven low by a tie cell.
+def unclocked_spares(netlist, spares):
+    low = {pins.get("L") for cell, pins in netlist.instances.values() if cell.startswith("TIELO")}
+    for name in spares:
+        pins = netlist.instances[name][1]
+        for pin in ("CLK", "D", "SI", "SE"):
+            if pins.get(pin) not in low:
+                raise Failed(f"spare flop {name} has {pin} on {pins.get(pin) or 'nothing'}, not on a low tie net")
 
 
 def cell_models(cell_types, work):
@@ -126,6 +148,7 @@ def build(sources, headers, work, top, binary_name, jobs=4):
 
 def main():
     netlist_path, chains_path, work, verdict_path = sys.argv[1:5]
+    taken = set(sys.argv[5].split(",")) if len(sys.argv) > 5 else set()
     data = os.path.splitext(verdict_path)[0]
     os.makedirs(work, exist_ok=True)
 
@@ -137,7 +160,9 @@ def main():
     try:
         chains = read_chains(chains_path, 16)
         netlist = Netlist(netlist_path)
-        scan_flops = listed_scan_flops(netlist, chains)
+        scan_flops = listed_scan_flops(netlist, chains, taken)
+        spares = spare_flops(netlist, taken)
+        unclocked_spares(netlist, spares)
         listed = [flop for chain in chains for flop in chain["flops"]]
 
         # lengths and places, read by the testbench at run time
@@ -166,7 +191,8 @@ def main():
     lengths = f"lengths {min(c['length'] for c in chains)} to {max(c['length'] for c in chains)}"
     if result.returncode == 0 and re.search(r"^SHIFT PASS", result.stdout, re.M):
         finish(f"scan-shift: pass, 16 chains and {len(listed)} flops shifted and read in place, {lengths}, "
-               "parity by length", True)
+               f"parity by length, {len(spares)} spare flops off every chain and unclocked"
+               + (f", {len(taken)} taken by the ECO on their chains" if taken else ""), True)
     summary = re.search(r"^SHIFT FAIL.*", result.stdout, re.M)
     finish(f"scan-shift: FAIL, {summary.group(0) if summary else 'simulation ended without a verdict'} ({lengths})", False)
 
