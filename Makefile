@@ -152,12 +152,14 @@ picture-final: gds
 VIEWS_DIR := build/views
 VIEW_FILES := fluorite_mpe.gds fluorite_mpe.v fluorite_mpe_pins.txt fluorite_mpe.lef fluorite_mpe.sdc \
 	fluorite_mpe_ss.lib fluorite_mpe_ss.spef fluorite_mpe_tt.lib fluorite_mpe_tt.spef fluorite_mpe_ff.lib fluorite_mpe_ff.spef \
-	fluorite_mpe_shift.sdc fluorite_mpe_shift_ss.lib fluorite_mpe_shift_tt.lib fluorite_mpe_shift_ff.lib
+	fluorite_mpe_shift.sdc fluorite_mpe_shift_ss.lib fluorite_mpe_shift_tt.lib fluorite_mpe_shift_ff.lib fluorite_mpe_spares.txt
 RUN_VIEW = env $(LATE_FLAVORS) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) MODE=$(2) TIMING_CORNERS=$(3) $(RUN_PNR) flow/views.tcl
 
 block-views: gds
 	@$(STAGE) views $(VIEWS_DIR) $(addprefix $(FLOW_DIR)/final.,odb def v gds) $(SDC_FILES) \
-		flow/settings.tcl flow/corners.tcl flow/views.tcl flow/pin_order.py flow/supply_pins.py $(addprefix @$(VIEWS_DIR)/,$(VIEW_FILES)) \
+		flow/settings.tcl flow/corners.tcl flow/views.tcl flow/pin_order.py flow/supply_pins.py flow/shift_min_period.py \
+		$(addprefix @$(VIEWS_DIR)/,$(VIEW_FILES)) \
+		$(FLOW_DIR)/spares.txt flow/spare_list.py flow/spare_reach.py \
 		-- $(MAKE) --no-print-directory views-run
 	@python3 flow/check_views.py $(VIEWS_DIR) $(FLOW_DIR)
 	@$(MAKE) --no-print-directory views-negative
@@ -169,6 +171,7 @@ views-run:
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/fluorite_mpe.gds
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/fluorite_mpe.v
 	python3 flow/pin_order.py $(FLOW_DIR)/final.def $(VIEWS_DIR)/fluorite_mpe_pins.txt
+	python3 flow/spare_list.py $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.txt $(VIEWS_DIR)/fluorite_mpe_spares.txt
 	$(call RUN_VIEW,abstract,func,ss)
 	python3 flow/supply_pins.py $(VIEWS_DIR)/fluorite_mpe.lef
 	$(call RUN_VIEW,constraints,func,ss)
@@ -179,9 +182,12 @@ views-run:
 	$(call RUN_VIEW,model,shift,tt)
 	$(call RUN_VIEW,model,func,ff)
 	$(call RUN_VIEW,model,shift,ff)
+	for corner in ss tt ff; do python3 flow/shift_min_period.py $(VIEWS_DIR)/fluorite_mpe_$$corner.lib \
+		$(VIEWS_DIR)/fluorite_mpe_shift_$$corner.lib; done
 
 # The views check must fail on a copy with the arcs of scan_en taken out of the shift SS
 # model and pin scan_out[7] taken out of the LEF.
+# Its spare list also lacks spare_g1_nand0.
 views-negative:
 	@mkdir -p $(VIEWS_DIR)/logs
 	@python3 flow/damage_views.py $(VIEWS_DIR) $(VIEWS_DIR)/damaged > $(VIEWS_DIR)/logs/damage.log 2>&1 \
@@ -190,6 +196,7 @@ views-negative:
 		echo "check_views passed damaged views"; exit 1; fi
 	@grep -q "shift SS Liberty: scan_en has no setup and hold arcs" $(VIEWS_DIR)/logs/check_damaged.log \
 		&& grep -q "LEF: 1 ports missing, such as scan_out\[7\]" $(VIEWS_DIR)/logs/check_damaged.log \
+		&& grep -q "spare list: 1 spares missing, such as spare_g1_nand0" $(VIEWS_DIR)/logs/check_damaged.log \
 		|| { echo "check_views failed the damaged views for the wrong reason"; \
 		     cat $(VIEWS_DIR)/logs/check_damaged.log; exit 1; }
 	@echo "check_views fails the damaged views as it should"
@@ -278,7 +285,7 @@ ci: cases bench bench-negative lanes check-place equiv equiv-place early picture
 
 # own checks of the final layout, netlist and RTL, a verdict line each in build/own
 OWN_DIR := build/own
-OWN_CHECKS := scan-shift reset-x interp-slack vt-mix utilization clocks trace-latency leakage guard-band
+OWN_CHECKS := scan-shift reset-x interp-slack vt-mix utilization clocks trace-latency leakage guard-band spare-reach spare-structure
 RUN_OWN_PNR = env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) SDC=$(SDC) timeout 600 $(PNR) -threads $(THREADS) -exit
 
 # A check passes only with exit 0 and a pass verdict. One that leaves no verdict fails.
@@ -492,6 +499,36 @@ guard-band-negative: $(call SPEF_OF,$(START_ODB)) $(call SPEF_OF,$(FINAL_ODB))
 
 guard-band-expect-fail:
 	$(call own-negative,guard-band-negative,under +30 ps at SS)
+
+# Spare-cell groups of the final layout: every placed cell within reach of a group, and every
+# group's cells, ties and chains as the spare list gives them.
+.PHONY: spare-reach spare-reach-negative spare-reach-expect-fail spare-structure spare-structure-negative spare-structure-expect-fail
+SPARE_REACH = python3 flow/spare_reach.py reach $(FLOW_DIR)/final.def $(OWN_DIR)/$(1).txt --report $(OWN_DIR)/$(1).rpt $(2)
+spare-reach:
+	$(call own-check,spare-reach,$(call SPARE_REACH,spare-reach))
+
+# the group whose loss gives the largest worst distance left out
+spare-reach-negative:
+	$(call own-check,negative/spare-reach,$(call SPARE_REACH,negative/spare-reach,--leave-out-worst))
+
+spare-reach-expect-fail:
+	$(call own-negative,spare-reach-negative,um above 25 um with group [0-9]* left out)
+
+SPARE_STRUCTURE = python3 flow/spare_reach.py structure $(1) $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.txt $(2) $(OWN_DIR)/$(3).txt
+spare-structure:
+	$(call own-check,spare-structure,$(call SPARE_STRUCTURE,$(FLOW_DIR)/final.v,$(FLOW_DIR)/scan_chains.txt,spare-structure))
+
+# a copy of the netlist with the first D input of group 1 on group 2's tie net, and a copy of
+# the chain list with spare_g1_sdfh0 at the head of chain 0
+spare-structure-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	@sed '0,/\.D(spare_g1_lo)/s//.D(spare_g2_lo)/' $(FLOW_DIR)/final.v > $(OWN_DIR)/negative/spare_structure.v
+	@sed '1a\  spare_g1_sdfh0' $(FLOW_DIR)/scan_chains.txt > $(OWN_DIR)/negative/spare_chains.txt
+	$(call own-check,negative/spare-structure,$(call SPARE_STRUCTURE,$(OWN_DIR)/negative/spare_structure.v,$(OWN_DIR)/negative/spare_chains.txt,negative/spare-structure))
+
+SPARE_STRUCTURE_DAMAGE := 1 pins of other cells on the spares' tie nets, such as spare_g1_sdfh[01]/D on spare_g2_lo;.*1 spare flops on a scan chain, such as spare_g1_sdfh0 on chain 0
+spare-structure-expect-fail:
+	$(call own-negative,spare-structure-negative,$(SPARE_STRUCTURE_DAMAGE))
 
 # Four-instance tile: four copies of the signed-off block in one row, placed and routed above
 # them. Its stages read the block's views and GDS, so the block is built first.
@@ -709,7 +746,7 @@ RUN_EARLY_VIEW = env $(LATE_FLAVORS) VIEW_STAGE=3_place VIEWS_DIR=$(EARLY_VIEWS_
 .PHONY: early-views early-views-run quad-design quad-bench-short quad-early
 early-views: place
 	@$(STAGE) early-views $(EARLY_VIEWS_DIR) $(FLOW_DIR)/place.stamp $(SDC_FILES) flow/settings.tcl flow/corners.tcl flow/views.tcl \
-		flow/supply_pins.py \
+		flow/supply_pins.py flow/shift_min_period.py \
 		$(addprefix @$(EARLY_VIEWS_DIR)/,$(EARLY_VIEW_FILES)) -- $(MAKE) --no-print-directory early-views-run
 
 early-views-run:
@@ -723,6 +760,8 @@ early-views-run:
 	$(call RUN_EARLY_VIEW,model,shift,tt)
 	$(call RUN_EARLY_VIEW,model,func,ff)
 	$(call RUN_EARLY_VIEW,model,shift,ff)
+	for corner in ss tt ff; do python3 flow/shift_min_period.py $(EARLY_VIEWS_DIR)/fluorite_mpe_$$corner.lib \
+		$(EARLY_VIEWS_DIR)/fluorite_mpe_shift_$$corner.lib; done
 
 quad-design:
 	signoff run $(QUAD_SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/quad/design
@@ -767,3 +806,155 @@ quad-bench-negative-run:
 quad-early: early-views
 	$(MAKE) --no-print-directory quad-place QUAD_DIR=build/quad_early QUAD_VIEWS_TARGET=early-views VIEWS_DIR=$(EARLY_VIEWS_DIR)
 	signoff run $(QUAD_SIGNOFF_CONFIG) --early build/quad_early/3_place.def -D views=$(EARLY_VIEWS_DIR) --out $(SIGNOFF_OUT)/quad/early
+
+# Metal-only ECO, front half. A change is a patch of the RTL in eco/NAME, synthesized as the block
+# is, cut against the final layout's netlist and fitted to the spare cells within reach. The plan
+# in ECO_WORK is what the back half reads.
+ECO_CHANGE ?= trial
+ECO_ROOT := build/eco_trial
+ECO_WORK ?= $(ECO_ROOT)
+ECO_SPARES ?= $(FLOW_DIR)/spares.txt
+ECO_NETLIST ?=
+ECO_FLAGS ?=
+ECO_BENCH_FILES := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
+ECO_BENCH_TOP = $(basename $(notdir $(wildcard eco/$(ECO_CHANGE)/*_tb.sv)))
+ECO_SYNTH_COMMAND = $(SYNTH) tools/eco_synth.tcl -patch $(ECO_WORK)/$(1).v -top $(2) -out $(ECO_WORK)/$(1)
+# The timing is read from the final layout unless ECO_TIMING_ODB names another with the same logic.
+ECO_TIMING_ODB ?= $(FLOW_DIR)/final.odb
+ECO_SPEF = $(ECO_ROOT)/$(notdir $(basename $(ECO_TIMING_ODB))).spef
+RUN_ECO_STA = env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) DATABASE=$(ECO_TIMING_ODB) SPEF=$(ECO_SPEF) \
+	SDC=$(SDC) TIMING_CORNERS=ss timeout 600 $(STA_TOOL) -threads $(THREADS) -exit
+.PHONY: eco-rtl eco-synth eco-synth-run eco-bench eco-bench-models eco-plan eco-plan-negative eco-plan-stop eco-preview
+
+eco-rtl:
+	@rm -rf $(ECO_WORK)/rtl && mkdir -p $(ECO_WORK)/rtl $(ECO_WORK)/logs
+	@cp rtl/*.v $(ECO_WORK)/rtl/
+	@patch -s -p1 -d $(ECO_WORK) < eco/$(ECO_CHANGE)/rtl.patch
+	@sed 's|^rtl/|$(ECO_WORK)/rtl/|' build/rtl.f > $(ECO_WORK)/rtl.f
+
+eco-synth: eco-rtl
+	@$(STAGE) eco-synth $(ECO_WORK) eco/$(ECO_CHANGE)/rtl.patch $(wildcard rtl/*.v) tools/synth.tcl $(TOOLS_MK) \
+		$(SDC_FILES) @$(ECO_WORK)/synth/fluorite_mpe.v -- \
+		$(MAKE) --no-print-directory eco-synth-run SYNTH_DIR=$(ECO_WORK)/synth RTL_FILES=$(ECO_WORK)/rtl.f
+
+eco-synth-run:
+	$(synth-recipe)
+
+# The bench runs on the changed RTL, or on the gate netlist ECO_NETLIST with the kit's cell models.
+eco-bench: SIM_TOP = $(ECO_BENCH_TOP)
+eco-bench: SIM_FILES = $(if $(ECO_NETLIST),,$(ECO_BENCH_FILES)) eco/$(ECO_CHANGE)/$(ECO_BENCH_TOP).sv
+eco-bench: SIM_LOG = $(ECO_WORK)/logs/bench$(if $(ECO_NETLIST),_netlist).log
+eco-bench: RTL_FILES = $(if $(ECO_NETLIST),$(ECO_WORK)/bench_netlist/files.f,$(ECO_WORK)/rtl.f)
+eco-bench: $(if $(ECO_NETLIST),eco-bench-models,eco-rtl)
+	@test -n "$(ECO_BENCH_TOP)" || { echo "eco-bench: no bench in eco/$(ECO_CHANGE)"; exit 1; }
+	-@$(sim-recipe)
+	@grep -q "^$(subst _,-,$(subst _tb,,$(ECO_BENCH_TOP))): pass" $(SIM_LOG) \
+		|| { echo "eco-bench: FAIL on $(or $(ECO_NETLIST),the changed RTL)"; grep "FAIL\|rror" $(SIM_LOG) | head; exit 1; }
+	@echo "eco-bench: $$(grep -m1 ': pass' $(SIM_LOG)) on $(or $(ECO_NETLIST),the changed RTL)"
+
+eco-bench-models:
+	@mkdir -p $(ECO_WORK)/logs
+	@python3 flow/eco/bench_models.py $(ECO_NETLIST) $(ECO_WORK)/bench_netlist
+
+$(ECO_SPEF): $(ECO_TIMING_ODB) flow/extract.tcl
+	@mkdir -p $(ECO_ROOT)/logs
+	@env DATABASE=$< SPEF=$@.new timeout 300 $(PNR) -threads $(THREADS) -exit flow/extract.tcl \
+		> $(ECO_ROOT)/logs/extract.log 2>&1 || { tail -5 $(ECO_ROOT)/logs/extract.log; exit 1; }
+	@mv $@.new $@
+
+# setup timing of every cell output, from which the cut rates each tap's own paths
+ECO_OUTPUTS = $(basename $(ECO_SPEF))_outputs.tsv
+$(ECO_OUTPUTS): $(ECO_SPEF) flow/eco/timing.tcl
+	@mkdir -p $(ECO_ROOT)/logs
+	@env RESULTS=$@ $(RUN_ECO_STA) flow/eco/timing.tcl > $(ECO_ROOT)/logs/outputs.log 2>&1 \
+		|| { tail -5 $(ECO_ROOT)/logs/outputs.log; exit 1; }
+
+# Cut, the differences and the patch synthesized alone, the layout's timing at the pins concerned,
+# and the plan, which is written only for a change that is metal-only. ECO_FLAGS=--unplaced-spares
+# lets a trial run on a spare list whose cells the layout does not hold yet,
+# ECO_FLAGS=--own-function-only lets no spare stand in for another function, and
+# ECO_FLAGS="--keep PLAN" estimates the spares of an earlier plan again instead of choosing them.
+CUT = python3 flow/eco/cut.py $(FLOW_DIR)/final.v $(ECO_WORK)/synth/fluorite_mpe.v eco/$(ECO_CHANGE)/change.json \
+	$(ECO_WORK) --spares $(ECO_SPARES) --def $(FLOW_DIR)/final.def --timing $(ECO_OUTPUTS) --stage $(1) \
+	> $(ECO_WORK)/logs/cut_$(1).log 2>&1 || { tail -3 $(ECO_WORK)/logs/cut_$(1).log; exit 1; }
+ECO_SYNTH_STEP = $(call ECO_SYNTH_COMMAND,$(1),$(2)) > $(ECO_WORK)/logs/$(1)_synth.log 2>&1 \
+	|| { tail -5 $(ECO_WORK)/logs/$(1)_synth.log; exit 1; }
+ECO_PLAN = rm -rf $(ECO_WORK)/differences $(ECO_WORK)/patch $(ECO_WORK)/plan.json $(ECO_WORK)/plan.rpt; \
+	$(call CUT,differences); \
+	if [ -f $(ECO_WORK)/differences.v ]; then $(call ECO_SYNTH_STEP,differences,eco_difference); fi; \
+	$(call CUT,patch); \
+	$(call ECO_SYNTH_STEP,patch,eco_patch); \
+	env PINS=$(ECO_WORK)/pins.txt RESULTS=$(ECO_WORK)/timing.tsv $(RUN_ECO_STA) flow/eco/timing.tcl \
+		> $(ECO_WORK)/logs/timing.log 2>&1 || { tail -5 $(ECO_WORK)/logs/timing.log; exit 1; }; \
+	python3 flow/eco/plan.py --work $(ECO_WORK) --base $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def \
+		--spares $(ECO_SPARES) --chains $(FLOW_DIR)/scan_chains.txt --timing-database $(ECO_TIMING_ODB) \
+		--outputs $(ECO_OUTPUTS) \
+		--verdict $(OWN_DIR)/$(1).txt $(ECO_FLAGS)
+
+eco-plan: OWN_DIR = $(ECO_WORK)
+eco-plan: eco-synth $(if $(ECO_BENCH_TOP),eco-bench) $(ECO_OUTPUTS)
+	$(call own-check,eco-plan,$(call ECO_PLAN,eco-plan))
+
+# A change that is not metal-only must end in the plan's stop, before the layout is touched: an
+# 8-bit saturating count of error responses at 0x16 (eco/error_count). The verdict is removed
+# first, because a failed prerequisite would leave the last one in place.
+eco-plan-negative: ECO_CHANGE = error_count
+eco-plan-negative: ECO_WORK = $(ECO_ROOT)/negative
+eco-plan-negative eco-plan-stop: OWN_DIR = $(ECO_ROOT)
+eco-plan-negative: eco-synth $(ECO_OUTPUTS)
+	$(call own-check,negative/eco-plan,$(call ECO_PLAN,negative/eco-plan))
+
+eco-plan-stop:
+	@rm -f $(OWN_DIR)/negative/eco-plan.txt
+	$(call own-negative,eco-plan-negative,not metal-only: error_count)
+
+# the plan applied to a copy of the final netlist, for the bench before the layout is touched
+eco-preview:
+	@test -f $(ECO_WORK)/plan.json || { echo "eco-preview: no plan in $(ECO_WORK)"; exit 1; }
+	@python3 flow/eco/preview.py $(ECO_WORK)/plan.json $(FLOW_DIR)/final.v $(ECO_WORK)/preview.v
+	@$(MAKE) --no-print-directory eco-bench ECO_NETLIST=$(ECO_WORK)/preview.v
+
+# Metal-only ECO trial, layout half: the plan's spares wired into a copy of the final layout and
+# the changed nets alone routed with every other wire held, then the change's bench and the scan
+# shift on the patched netlist, timing at the patched pins, and the trial's own sign-off. It runs
+# after make signoff, in a build folder and a sign-off folder of its own, and every step runs
+# before the target fails on a miss.
+ECO_LAYOUT := $(ECO_ROOT)/flow
+ECO_SIGNOFF_OUT := build/signoff_eco
+ECO_SIGNOFF_CHECKS := lock,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
+ECO_LINK_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef \
+	PINS=$(ECO_LAYOUT)/eco_pins.txt MODE=$(1) TIMING_CORNERS=$(2) SDC=constraints/fluorite_mpe_$(1).sdc \
+	RESULTS=$(ECO_LAYOUT)/links_$(1)_$(2).tsv timeout 600 $(PNR) -threads $(THREADS) -exit flow/eco/links.tcl \
+	> $(ECO_LAYOUT)/logs/links_$(1)_$(2).log 2>&1
+.PHONY: eco-trial eco-layout eco-layout-checks
+
+eco-trial: eco-plan
+	@$(MAKE) --no-print-directory eco-layout
+	@$(MAKE) --no-print-directory eco-layout-checks
+
+eco-layout:
+	@$(STAGE) eco-layout $(ECO_LAYOUT) $(ECO_WORK)/plan.json $(addprefix $(FLOW_DIR)/,final.odb final.def scan_chains.txt) \
+		$(SETUP) flow/eco/wire.sh flow/eco/plan_tcl.py flow/eco/connect.tcl flow/route_held.tcl flow/apply_wires.tcl \
+		flow/held_nets.py flow/final_gds.py @$(ECO_LAYOUT)/final.odb @$(ECO_LAYOUT)/final.def @$(ECO_LAYOUT)/final.v \
+		@$(ECO_LAYOUT)/final.gds -- env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) BASE_DIR=$(FLOW_DIR) PLAN=$(ECO_WORK)/plan.json \
+		PNR_RUN="$(PNR) -threads $(THREADS) -exit" PICTURE_RUN="$(RUN_PICTURE)" sh flow/eco/wire.sh
+	@cat $(ECO_LAYOUT)/reports/eco_connect.txt $(ECO_LAYOUT)/reports/eco_held.txt
+
+eco-layout-checks:
+	@mkdir -p $(ECO_LAYOUT)/status
+	@$(MAKE) --no-print-directory eco-bench ECO_NETLIST=$(ECO_LAYOUT)/final.v; echo $$? > $(ECO_LAYOUT)/status/bench
+	@timeout 900 python3 tests/own/scan_shift.py $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/scan_chains.txt $(ECO_LAYOUT)/scan \
+		$(ECO_LAYOUT)/scan_shift.txt $$(python3 -c 'import json, sys; print(",".join(f["spare"] for f in json.load(open(sys.argv[1]))["new_flops"]))' \
+		$(ECO_WORK)/plan.json) > $(ECO_LAYOUT)/logs/scan_shift.log 2>&1; echo $$? > $(ECO_LAYOUT)/status/scan_shift; \
+		cat $(ECO_LAYOUT)/scan_shift.txt
+	@env DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef timeout 300 $(PNR) -threads $(THREADS) -exit \
+		flow/extract.tcl > $(ECO_LAYOUT)/logs/extract.log 2>&1 || { tail -5 $(ECO_LAYOUT)/logs/extract.log; exit 1; }
+	@rm -f $(ECO_LAYOUT)/links_*.tsv
+	@{ $(call ECO_LINK_SESSION,func,ss) & $(call ECO_LINK_SESSION,func,ff) & $(call ECO_LINK_SESSION,shift,ss) & \
+		$(call ECO_LINK_SESSION,shift,ff) & wait; }
+	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		design["files"] = [sys.argv[1] + name[4:] if name.startswith("rtl/") else name for name in design["files"]]; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_WORK)/rtl/ $(ECO_ROOT)/design.json
+	@signoff run signoff/fluorite_mpe_eco.toml --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_SIGNOFF_OUT) \
+		> $(ECO_LAYOUT)/logs/signoff.log 2>&1; echo $$? > $(ECO_LAYOUT)/status/signoff; tail -1 $(ECO_LAYOUT)/logs/signoff.log
+	@python3 flow/eco/record.py $(ECO_WORK)/plan.json $(ECO_LAYOUT) $(ECO_SIGNOFF_OUT)/report.json | tee $(ECO_ROOT)/record.txt
