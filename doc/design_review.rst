@@ -2,8 +2,8 @@ Fluorite-MPE design review
 ==========================
 
 The plan was reviewed twice, each time by reviewers who had no part in it and who worked
-concrete cases through it, and its four-instance tile once more when the tile was added
-(findings T1 to T4). Every finding below was shown with a failing case, and
+concrete cases through it, its four-instance tile once more when the tile was added
+(findings T1 to T4), and its spare cells once more when they were added (findings S1 to S5). Every finding below was shown with a failing case, and
 its fix, or the reason for none, now stands in "Fluorite-MPE plan", "Fluorite-MPE interface"
 or "Fluorite-MPE units". The last column names the testbench run (``test=NAME``) or the flow
 run that must show the fix.
@@ -207,3 +207,60 @@ run that must show the fix.
      - Each copy's 16 chains come out to tile ports of their own, 64 in and 64 out, so no chain
        is longer than 653 flops and the chip's test logic sees every one.
      - ``make quad-scan-shift`` (all 64 chains on the tile's final netlist)
+   * - S1
+     - A patch flop near the lane row that takes the nearest leaf of the tree gets a lane's
+       gated clock, which runs only during a fit, so it misses every other update. Spliced into
+       the nearest chain, its links cross clock branches (stitching by branch needed 387 hold
+       buffers against 1,386 by location) or enter the fabric chain, where a fabric-to-core
+       link at FF loses about 89 ps of hold behind the hold false path between the domains.
+     - high
+     - A patch flop takes the clock net of the registers that it joins in the new netlist, and
+       is spliced into their chain right after one of them, never across the core and fabric
+       domains. Each group carries two hold delay cells for the new links.
+     - ``make eco-trial``: the new flop's clock, chain and hold, and the scan shift simulation
+       of the patched netlist
+   * - S2
+     - The router moves neighbouring wires and clock trunks even when they are fixed, while the
+       1.1 layout keeps +0.1 ps of hold at SS and +0.4 ps at FF over its goals and 625 endpoints
+       within 50 ps of setup. A frozen check with no wiring layers would report no moved wire,
+       only a goal missed at the end.
+     - high
+     - The tie nets are routed in a scratch session in which every other net is taken out and
+       its wire near them stands as obstructions, and their wires alone are copied into the
+       layout. The stage checks every other net's wire unchanged, and sign-off's frozen check
+       keeps every wire on M3 and above against the 1.1 layout. The ECO routes its changed nets
+       the same way.
+     - ``make spares`` (held nets), the frozen check and the hold and guard-band goals of the
+       block's sign-off
+   * - S3
+     - Synthesis maps to AO, OA, AND, OR and adder cells, so most cells of a copied cone have no
+       spare of their function, a register's fan-in cone runs back to other registers (tens to
+       hundreds of gates) against 11 logic cells in a group, and removing a dead gate's inputs
+       leaves inputs floating.
+     - high
+     - The new netlist is cut at signals that the base has (registers and ports by name, nets
+       equal by simulation signature and proved by the equivalence check of the patched
+       layout), and only the patch is synthesized onto the spare functions, its count checked
+       against the free spares within reach before the layout is touched. Dead logic is cut at
+       its outputs and any input left undriven is tied low.
+     - ``make eco-trial`` (the patch's cells by function and the spares taken), ``make
+       eco-plan-stop``
+   * - S4
+     - An 8 x 4 grid above the SRAM row reaches about 21.5 um there, but the bin accumulator's
+       gap and the SRAM pin channels stand in the row from y = 0 to 42 um, 58 to 63 um from the
+       lowest groups, and they hold the read-modify-write path.
+     - medium
+     - Two groups in each pin channel and in the accumulator's gap, and a 9 x 4 grid above the
+       row, 48 groups in all. An own check measures the distance from every placed cell to its
+       nearest group and fails above 25 um.
+     - ``make spare-reach``, seen failing with one group left out (``make spare-reach-expect-fail``)
+   * - S5
+     - At SS a spare 25 um away adds about 4.8 fF to its driver (18 to 36 ps), 47 ps (LVT) to
+       59 ps (RVT) for a ``NAND2xp5`` driving back, and some wire, about 70 to 85 ps in all,
+       while 625 endpoints of release 1.1 have less than 50 ps of setup slack.
+     - medium
+     - The LVT ``NAND2`` and ``INV`` of each group are x2. The procedure estimates each patched
+       path's setup at SS from the spares' distances before it routes, and stops where the
+       estimate falls under the 30 ps guard band. "Fluorite-MPE integration" names the paths
+       that a metal change cannot reach.
+     - ``make eco-trial`` (the estimate beside the patched layout's sign-off slack)

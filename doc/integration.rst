@@ -977,13 +977,59 @@ and that ``scan_en`` and every scan port have arcs in the shift models.
      - The constraint files that the timing models were written with, without the port drivers
    * - ``fluorite_mpe_pins.txt``
      - Pin order (section Outline and pins)
+   * - ``fluorite_mpe_spares.txt``
+     - Every spare cell's instance, cell, Vt, place (centre, um) and group (section Spare cells)
 
 Each corner's model is written in a session with that corner alone. The models leave out the
 port driver, since a model would count it into every arc. The shift models also hold the
 functional input and output arcs, timed at the shift period, which is conservative for the
-chip. In the shift models every scan port has an arc to or from the clock of its chain. The
+chip. In the shift models every scan port has an arc to or from the clock of its chain. Their
+least periods are those of the func models of the same corner: with ``scan_en`` free, the
+model's session timed the functional paths for either scan enable state and put ``core_clk`` at
+909.30 ps at SS against 878.43 ps, which the tile would have read in its functional mode. The
+views check holds the two models' least periods equal. The
 unread ``cmd_data[27:24]`` have no arc. The model writer leaves out path exceptions with
 ``-through`` or ``-to`` points, so an arc can be tighter than the block's constraints make it.
+
+Spare cells
+-----------
+
+From release 1.3 on the block carries 48 spare-cell groups in its base layers, 838 cells and
+90.5 um2 (0.39% of the core). Each group has two ``SDFHx1`` scan flops, ``NAND2xp5``,
+``NAND2x2`` (LVT), two ``NOR2xp33``, ``INVx1``, ``INVx2`` (LVT), ``AOI22xp5``, ``OAI22xp5``,
+``XOR2xp5``, ``XNOR2xp5``, ``BUFx2``, two ``HB1xp67`` hold delay cells, a ``TIEHIx1`` and a
+``TIELOx1``, all RVT but the two LVT cells. A group in two rows has a second ``TIELOx1``. Every
+spare input is tied low, the outputs are open, the flops are on no chain and not clocked, and
+every spare is named ``spare_gG_ROLE``. ``fluorite_mpe_spares.txt`` lists them. Every placed
+cell lies within 25 um (Manhattan) of a group, 24.7 um at worst. The spares draw 1.34 uW of
+leakage at SS and nothing else.
+
+A fix in metal alone follows the ECO procedure of the project (``eco/``):
+
+1. The changed RTL is synthesized as the block is, and the new netlist is cut at signals that
+   the layout already has: register outputs and ports by name, and nets of equal function found
+   by simulation signatures. Only the patch is left, and it is synthesized again onto the spare
+   functions.
+2. Before the layout is touched, the patch's cells are compared by function with the free
+   spares within 25 um, and each patched path's setup at SS is estimated from the spares'
+   distances. So is the slack left on every existing path through a tapped net, which the
+   added load slows. A fix whose estimate falls under the 30 ps guard band, or that needs more
+   spares than lie within reach, is not metal-only, and the procedure stops.
+3. A new register takes the clock net of the registers that it joins in the new netlist and is
+   spliced into their scan chain right after one of them, never across the core and fabric
+   domains. The group's delay cells mend a new link's hold. The spare takes the register's
+   name, so that equivalence pairs them.
+4. The spares are wired in metal, and only the changed nets are routed, with every other wire
+   held. Dead logic is cut at its outputs, and an input that it leaves undriven is tied low.
+5. The patched layout is signed off with the base layers held against the released layout and
+   equivalence against the changed RTL.
+
+A metal change cannot reach every fault. The wide datapaths (the 48-bit accumulators of the
+lanes and the bin accumulator) would need tens to hundreds of cells. The interpolator loop has
++32 ps of setup at SS, and 625 endpoints have less than 50 ps, while a spare at full reach
+costs some 70 to 85 ps, so a fix on a path with less than about 115 ps of slack, or a tap on a
+net of such a path, is not metal-only. A change that needs new registers beyond the two flops
+of each group within reach needs new base layers.
 
 Limits of the views
 -------------------

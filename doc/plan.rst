@@ -878,6 +878,94 @@ FF, split by flavour and by flip-flops, clock-tree cells and other logic. The gu
 slack before the swap where that was less, and the worst hold of each mode at SS and FF to its
 value before the swap.
 
+Spare cells
+-----------
+
+A released block is mended after its base layers are fixed, in metal alone, so from release
+1.3 on the block carries spare-cell groups. They go in as a stage after the Vt swap
+(``make spares``), on the routed layout of release 1.1. No cell of that layout moves, changes
+master or goes away, and no wire of it moves, so the closure of release 1.1 stands as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Roles
+     - Cell
+     - Vt
+     - Use in a patch
+   * - ``sdfh0``, ``sdfh1``
+     - ``SDFHx1``
+     - RVT
+     - a new register, spliced into a scan chain
+   * - ``nand0``, ``nand1``
+     - ``NAND2xp5``, ``NAND2x2``
+     - RVT, LVT
+     - logic; the LVT x2 for a path with little setup slack
+   * - ``nor0``, ``nor1``
+     - ``NOR2xp33``
+     - RVT
+     - logic
+   * - ``inv0``, ``inv1``
+     - ``INVx1``, ``INVx2``
+     - RVT, LVT
+     - logic; the LVT x2 for a path with little setup slack
+   * - ``aoi22``, ``oai22``
+     - ``AOI22xp5``, ``OAI22xp5``
+     - RVT
+     - logic, or a NAND2 or NOR2 with two inputs tied
+   * - ``xor2``, ``xnor2``
+     - ``XOR2xp5``, ``XNOR2xp5``
+     - RVT
+     - logic
+   * - ``buf``
+     - ``BUFx2``
+     - RVT
+     - a load split off a tapped net
+   * - ``hb0``, ``hb1``
+     - ``HB1xp67``
+     - RVT
+     - hold delay on a new scan or data link
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - RVT
+     - the low tie of every spare input; the high tie is left unloaded for a patch
+
+Every spare is named ``spare_gG_ROLE`` for group G and is dont_touch through every later step.
+Every input, the flops' clock, data and scan pins included, is on the group's low tie net
+``spare_gG_lo``, so no input floats and no spare switches, and the outputs are open. The
+flops are on no chain and not clocked.
+
+The groups stand on a grid of 9 columns by 4 rows over the standard-cell area above the SRAM
+row, 24.1 um by 15.8 um, so a cell there lies within 12.1 + 7.9 = 20.0 um of a group's place.
+That leaves 5 um for a group to move to free sites and still reach every cell within 25 um
+(Manhattan), the distance at which a spare costs some 70 to 85 ps at SS. In the SRAM row, each
+of the five pin channels and the bin accumulator's gap gets two groups, a quarter of the row's
+height from its ends. That gives 48 groups. A group takes the window within 3 um of rows and
+4 um along them from its place that holds its cells in the fewest microns of a row with the
+least M2 in use. The power rails run on M1 and M2 along every row, so a tie net cannot leave its
+row on those layers. A group whose cells do not fit within 8.5 um of one row (every group in
+the 6 um rows of a pin channel, and some in busy rows) takes two rows, and its second row gets
+a ``TIELO`` of its own (``tielo2``, net ``spare_gG_lo2``). The scan flop has pins and
+blockages on M2, so it only takes a site where no existing M2 lies within 54 nm.
+
+The tie nets are routed on M1 and M2 alone. The router moves neighbouring wires and clock
+trunks to make way even when they are fixed, and release 1.1 keeps only +0.1 ps of hold at SS
+over its goal, so the tie nets are routed in a scratch copy of the layout in which every other
+signal net is taken out and its wire near the groups stands as obstructions. Their wires alone
+are then copied into the layout, and the stage checks every other net's connections and wire
+against the Vt swap's DEF. A group whose tie nets leave a violation is placed elsewhere in the
+next round. Fill under a spare is taken out and the gaps around it are filled again.
+
+Sign-off's frozen check holds the final layout to the Vt swap's output, built in the same run:
+ports, placement, clock tree, pins, pin order and outline, and every wire and via on M3 and
+above and on V0, V2 and up. The spare flops are listed as an exception for the clock tree,
+which counts them as new sinks although their clocks are tied low. The own reports count the
+spares and name them apart: the scan check holds the spare flops off every chain and
+unclocked, the Vt mix and leakage count them in, and the utilization bound of the design's own
+cells stays as derived, with the spares' area shown beside it. The reach check (``make
+spare-reach``) measures the distance from every placed cell, taps included, to the centre of
+its nearest group's cells and fails above 25 um.
+
 RTL freeze
 ----------
 
