@@ -879,17 +879,25 @@ CUT = python3 flow/eco/cut.py $(FLOW_DIR)/final.v $(ECO_WORK)/synth/fluorite_mpe
 	> $(ECO_WORK)/logs/cut_$(1).log 2>&1 || { tail -3 $(ECO_WORK)/logs/cut_$(1).log; exit 1; }
 ECO_SYNTH_STEP = $(call ECO_SYNTH_COMMAND,$(1),$(2)) > $(ECO_WORK)/logs/$(1)_synth.log 2>&1 \
 	|| { tail -5 $(ECO_WORK)/logs/$(1)_synth.log; exit 1; }
-ECO_PLAN = rm -rf $(ECO_WORK)/differences $(ECO_WORK)/patch $(ECO_WORK)/plan.json $(ECO_WORK)/plan.rpt; \
+ECO_PLAN = rm -rf $(ECO_WORK)/differences $(ECO_WORK)/patch $(ECO_WORK)/prove $(ECO_WORK)/plan.json $(ECO_WORK)/plan.rpt; \
 	$(call CUT,differences); \
 	if [ -f $(ECO_WORK)/differences.v ]; then $(call ECO_SYNTH_STEP,differences,eco_difference); fi; \
 	$(call CUT,patch); \
 	$(call ECO_SYNTH_STEP,patch,eco_patch); \
 	env PINS=$(ECO_WORK)/pins.txt RESULTS=$(ECO_WORK)/timing.tsv $(RUN_ECO_STA) flow/eco/timing.tcl \
 		> $(ECO_WORK)/logs/timing.log 2>&1 || { tail -5 $(ECO_WORK)/logs/timing.log; exit 1; }; \
-	python3 flow/eco/plan.py --work $(ECO_WORK) --base $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def \
+	{ python3 flow/eco/plan.py --work $(ECO_WORK) --base $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def \
 		--spares $(ECO_SPARES) --chains $(FLOW_DIR)/scan_chains.txt --timing-database $(ECO_TIMING_ODB) \
 		--outputs $(ECO_OUTPUTS) \
-		--verdict $(OWN_DIR)/$(1).txt $(ECO_FLAGS)
+		--verdict $(OWN_DIR)/$(1).txt $(ECO_FLAGS) && { $(call ECO_PROVE,$(1)); }; }
+# The plan is kept only when its patched endpoints are proved equal to the changed synthesis, and an
+# undecided proof counts as a failure.
+ECO_PROVE = python3 flow/eco/prove.py $(ECO_WORK)/plan.json $(FLOW_DIR)/final.v $(ECO_WORK)/synth/fluorite_mpe.v \
+	$(ECO_WORK)/prove --spares $(ECO_SPARES) --cut $(ECO_WORK)/cut.json > $(ECO_WORK)/logs/prove.log 2>&1 \
+	&& echo "$$(cat $(OWN_DIR)/$(1).txt), $$(sed -n 's/^prove: pass, //p' $(ECO_WORK)/logs/prove.log)" \
+		> $(OWN_DIR)/$(1).txt.new && mv $(OWN_DIR)/$(1).txt.new $(OWN_DIR)/$(1).txt \
+	|| { rm -f $(ECO_WORK)/plan.json $(ECO_WORK)/plan.rpt; \
+		echo "$(notdir $(1)): FAIL, the plan does not prove, $$(grep -m1 '^prove: FAIL' $(ECO_WORK)/logs/prove.log || tail -1 $(ECO_WORK)/logs/prove.log)" > $(OWN_DIR)/$(1).txt; false; }
 
 eco-plan: OWN_DIR = $(ECO_WORK)
 eco-plan: eco-synth $(if $(ECO_BENCH_TOP),eco-bench) $(ECO_OUTPUTS)
@@ -957,4 +965,5 @@ eco-layout-checks:
 		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_WORK)/rtl/ $(ECO_ROOT)/design.json
 	@signoff run signoff/fluorite_mpe_eco.toml --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_SIGNOFF_OUT) \
 		> $(ECO_LAYOUT)/logs/signoff.log 2>&1; echo $$? > $(ECO_LAYOUT)/status/signoff; tail -1 $(ECO_LAYOUT)/logs/signoff.log
-	@python3 flow/eco/record.py $(ECO_WORK)/plan.json $(ECO_LAYOUT) $(ECO_SIGNOFF_OUT)/report.json | tee $(ECO_ROOT)/record.txt
+	@python3 flow/eco/record.py $(ECO_WORK)/plan.json $(ECO_LAYOUT) $(ECO_SIGNOFF_OUT)/report.json > $(ECO_ROOT)/record.txt; \
+		status=$$?; cat $(ECO_ROOT)/record.txt; exit $$status

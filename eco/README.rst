@@ -44,9 +44,11 @@ Running
    make eco-preview                        # the bench on the final netlist with the plan applied
    make eco-bench ECO_NETLIST=FILE         # the bench on any gate netlist, such as the patched one
    make eco-plan-stop                      # error_count must end in the stop
+   make eco-plan ECO_FLAGS="--keep FILE"   # the spares of an earlier plan estimated again
 
 ``eco-plan`` prints one verdict line and keeps it in ``ECO_WORK/eco-plan.txt``. It exits non-zero,
-and writes no plan, for a change that is not metal-only or for a step that cannot run. The timing is
+and leaves no plan, for a change that is not metal-only, for a plan whose endpoints are not proved
+equal to the changed synthesis, or for a step that cannot run. The timing is
 read from ``build/flow/final.odb`` with an extraction of its own. ``ECO_TIMING_ODB`` names another
 database of the same logic when the final one cannot be extracted.
 
@@ -83,6 +85,9 @@ Steps
    * - Spares, estimate and plan
      - ``flow/eco/plan.py``
      - ``plan.json``, ``plan.rpt``
+   * - Endpoint proof of the plan
+     - ``flow/eco/prove.py``
+     - ``prove/``, ``logs/prove.log``
 
 Cut
 ~~~
@@ -100,13 +105,29 @@ An endpoint that reads a new register is taken as changed outright, because the 
 set the new register and select it at a decoded read in the same cycle. Spare cells and
 ``scan_out`` are left out.
 
-The walk from each changed endpoint stops at every net whose signature equals a base net's, or
-its complement, and whose tap is allowed (see Taps below). A net with fewer than four ones or
-zeros, such as a decoded write strobe, cannot be told apart by its signature. It is matched by its
-driver instead: a cell of the new logic whose inputs match base nets equals a base cell of the
-same function on those nets. These tapped nets are candidates only: they rest on simulation
-signatures, and the patched layout's equivalence proof against the changed RTL, run by sign-off in
-the back half, is what proves them.
+The walk from each changed endpoint stops at every net that is proved equal to a base net, or to
+its complement, and whose tap is allowed (see Taps below). The candidates come from the
+simulation. A net whose signature equals a base net's, or its complement, has those base nets as
+candidates. A net with fewer than four ones or zeros, such as a decoded write strobe, cannot be
+told apart by its signature. It is matched by its driver instead: a cell of the new logic whose
+inputs match base nets equals a base cell of the same function on those nets.
+
+Neither kind of match is taken as it stands. The candidates are tried in the order given under
+Taps, and each is proved by SAT (Yosys ``miter`` and ``sat``): the cone of the new net in the new
+netlist and the cone of the base net in ``final.v``, complemented where the match is, are built
+down to register outputs, input ports and SRAM outputs, which are the same free variables in both
+by name. The first candidate proved equal is tapped. A refuted candidate is dropped, and where no
+candidate is proved the walk goes on through the new driver. A refutation is kept in ``cut.json``
+(``refuted``) with its counterexample, the sources set high and those that decide it, and the proof
+of each tap is kept in ``taps/``. A net of the synthesized differences is proved the same way,
+after the cone of each of its input ports has been replaced by the new netlist's cone of the net
+that the port stands for (``differences.json``).
+
+The signatures alone are not enough. In the trial, the new netlist's not-reset
+(``u_core_rst_core.stage_n[15]``) has the same signature as the complement of ``u_cmd._0529_``,
+which is the load term of ``cfg_scale_shift``, ``(SCALE_SHIFT decoded & register write) | rst``,
+because the write strobe is almost never high on the vectors. The proof refutes it, with the
+address set to 0x06 and a write pending, and the tap moves to the reset tree.
 
 Every cut net that stands for the same base net, or for its complement, reads one input of the
 patch. Synthesis then shares the cells that read the same nets, such as two NAND2 of the same two
@@ -118,6 +139,9 @@ new register are written from the sources up (``differences.v``) and synthesized
 their difference to the condition under which the register shows. The endpoint then takes
 ``old | (register & difference)`` where synthesis shows that setting the register never clears it,
 and ``old ^ (register & difference)`` otherwise. The old net stays loaded, so no base logic dies.
+The difference is a kept net of the patch (``(* keep *)``), so that the register and the old net
+meet it in the last gates before the endpoint. Synthesis builds the patch for area and would
+otherwise fold the register into the far end of the difference's chain.
 
 Taps
 ~~~~
@@ -159,11 +183,11 @@ Fit
 
 Every free spare within 25 um (Manhattan) of a patch pin is in reach. The patch pins are the
 drivers of the tapped nets and the changed endpoints. A spare is free when its outputs drive
-nothing. Each patch cell gets the nearest free spare of its own function, then moves and swaps
-between like spares are taken while they shorten the patch's wire. Wire to the driver of a tap
-with less than twice the guard band of side slack counts four times, so that its reader is placed
-near the driver. Cells left over take a spare of another function with the inputs they do not use
-held at a tie net:
+nothing. Each patch cell first gets the nearest free RVT spare of its own function, then moves and
+swaps between like spares are taken while they shorten the patch's wire. Wire to the driver of a
+tap with less than twice the guard band of side slack counts four times, so that its reader is
+placed near the driver. Cells left over take a spare of another function with the inputs they do
+not use held at a tie net:
 
 .. list-table::
    :header-rows: 1
@@ -179,24 +203,56 @@ held at a tie net:
    * - BUF
      - HB, XOR2 with B low, XNOR2 with B high
 
+A stand-in whose tie level has no net in the layout is taken only where no other spare serves. The
+plan then takes the group's own tie cell as well, to drive the new tie net, so that the preview,
+the proof and the back half connect it as any other pin.
+
 A change whose cells outnumber the free spares within reach, stand-ins included, is not metal-only.
 ``ECO_FLAGS=--own-function-only`` counts each function's own spares alone.
+
+The choice is then improved on the estimate below. A path whose cells lie in different groups
+runs its wire between them and back, and a weak cell such as ``AOI22xp5`` or ``NOR2xp33`` on a
+long wire gives a slow edge that also slows the next stage and raises the flop's setup time. The
+cells of the worst path, with its new flop, are therefore tried together in each group in reach,
+once with the LVT x2 cells (``NAND2x2``, ``INVx2``) first and once with the RVT cells first. Single
+cells are also tried on every other free spare that can serve them, stand-ins included, and like
+cells are swapped. The trial that raises the worst estimated slack, of the paths and the taps
+together, is kept, and this is repeated until no trial raises it. Of equal trials, the one with
+fewer stand-ins and then less wire wins. A stand-in whose tie level has no net in the layout yet is
+not tried here, because it would take the group's tie cell as well.
 
 Estimate
 ~~~~~~~~
 
-The arrival of each tapped net is read from the layout at SS. Along the patch, each arc adds the
-Liberty delay of its cell at SS for its load, with an input slew of 30 ps, and the Elmore delay of
-a straight wire to each load. The base driver of a tapped net adds the rise of its own delay
-found for its side paths (see Taps). The wire takes the largest resistance and capacitance of M2 to M4 in the
-kit's ``setRC.tcl``, 0.046 kOhm/um and 0.189 fF/um, so a spare 25 um away adds about 4.7 fF to its
-driver.
+Both edges are followed separately. The arrival and slew of each edge at a tapped driver are read
+from the layout at SS, and the driver adds the rise of its own delay and output slew found for its
+side paths (see Taps). Each spare's arc then takes the delay and output transition of its Liberty
+tables at SS for the slew arriving at its pin and for its load. A negative unate arc turns an
+edge over, and where several inputs reach an output edge the latest arrival and the largest slew
+are kept. The load of a stage is a straight (Manhattan) wire to each of its loads plus their pin
+capacitance. Each wire adds its Elmore delay, and the slew at its far end grows to
+``sqrt(slew ** 2 + (ln 9 * elmore) ** 2)``. The wire takes the largest resistance and capacitance
+of M2 to M4 in the kit's ``setRC.tcl``, 0.046 kOhm/um and 0.189 fF/um, so a spare 25 um away adds
+about 4.7 fF to its driver.
 
-The estimated slack of a patched path is the endpoint's required time less its estimated arrival.
-For a new flop, the required time and clock arrival are those of its scan neighbour. A path below
-the 30 ps setup guard band is not metal-only. The estimate is run first with RVT spares throughout
-and again with the LVT NAND2 and INV preferred on the worst path and its wire counted four times in
-the fit, and the better one is kept. Hold is not estimated.
+The estimated slack of a patched path is the endpoint's required time less its estimated arrival,
+for the worse edge. The setup time at a register endpoint is looked up for each edge at the slew
+that the patch brings, and the required time moves by its difference from the setup time at the
+slew in the layout. A new flop takes the required time, clock arrival and clock slew of its scan
+neighbour, and its own ``SDFHx1`` setup table. A path below the 30 ps setup guard band is not
+metal-only. Hold is not estimated.
+
+Proof
+~~~~~
+
+Once the plan is written, ``flow/eco/prove.py`` applies it to a copy of ``final.v`` (spares on
+their new nets, changed endpoints moved, dead cells cut, missing tie nets at their levels) and
+proves each patched endpoint equal to the same endpoint of the changed synthesis, with the cones
+and SAT proof that the cut uses for its taps. A patched cone that reads a spare the plan does not
+take fails. When an endpoint differs, the counterexample is reduced to the fewest sources high and
+each tap in the cone is evaluated under it, which names a wrong tap. ``make eco-plan`` keeps the
+plan only when every endpoint is proved equal. A difference, an undecided proof or a crash removes
+``plan.json`` and turns the verdict into a failure.
 
 Plan
 ----
@@ -209,7 +265,7 @@ Plan
    * - ``change``, ``title``
      - The change
    * - ``basis``
-     - How far the tapped nets are proved
+     - How the taps and the patched endpoints are proved
    * - ``patch_functions``, ``free_within_reach``
      - Patch cells and free spares in reach, by function
    * - ``spares``
@@ -226,15 +282,16 @@ Plan
    * - ``dead``
      - Base cells whose outputs the patch leaves unloaded, to be cut at their outputs and tied
    * - ``tie_nets_missing``
-     - Tie nets that the plan names but the layout lacks, to be made from the group's tie cell
+     - Tie nets that the plan names but the layout lacks. Each is driven by its group's tie cell,
+       which is listed in ``spares`` with no patch cell.
    * - ``inputs``
      - Digest of each layout file read. The run fails when one changes while it runs.
    * - ``new_flops``
      - Each new register: its spare, clock net, the registers of its clock and group, the registers
        it reads and that read it, and the scan chain, position and neighbour after which it goes
    * - ``paths``
-     - Each patched path: base slack, added delay, estimated slack, and its spares with their
-       distances
+     - Each patched path: base slack, added delay, estimated slack, slew at the endpoint, and its
+       spares with their distances
    * - ``limits``
      - Reach, guard band, corner and wire figures of the estimate, and the side-path rule
 
@@ -255,13 +312,17 @@ bit 7 set, and checks bit 7 and the error bit of every response (25 checks). It 
 changed RTL, on its synthesized netlist and on the final netlist with the plan applied. On the
 final netlist without the plan it fails the 5 checks that expect bit 7 set.
 
-The patch has 19 cells: 1 AOI22, 6 INV, 7 NAND2, 4 NOR2 and one SDFH, each on a spare of its own
-function, so ``ECO_FLAGS=--own-function-only`` gives the same plan. ``resp_data[7]`` is mended at
-its old net (``old | (flag & read of STATUS)``), so no base cell dies. The clear term taps
-``u_cmd._0855_``, the inverted write of ``STATUS``, which only the match by driver finds because
-the write strobe is almost never high on random vectors. ``u_cmd._0438_`` is read through its
-inverter ``u_cmd._2195_`` (``u_cmd._1141_``) and a spare INV. On the layout with spares as it
-stood for this run, whose digests the plan records:
+The patch has 22 cells: 9 INV, 2 NAND2, 9 NOR2, 1 OAI22 and one SDFH. Eight NOR2 lie within
+reach, so ``spare_g12_aoi22`` stands in for the ninth with A2 and B2 high, and ``spare_g3_xnor2``
+stands in for an INV with B low. Group 12 has no high tie net in the layout, so the plan takes its
+tie cell ``spare_g12_tiehi`` to make ``spare_g12_hi``. ``resp_data[7]`` is mended at its old net
+(``old | (flag & read of STATUS)``), so no base cell dies. The clear term taps ``u_cmd._0855_``,
+the inverted write of ``STATUS``, which only the match by driver finds because the write strobe is
+almost never high on random vectors. The not-reset taps ``net2341`` (``rebuffer2357``, INVx4) of
+the reset tree, after the proofs refuted ``u_cmd._0529_``, ``u_cmd._1147_`` and ``u_cmd._1146_``
+(see Cut). The 13 taps and both patched endpoints are proved (48 sources at ``command_error``,
+25 at ``resp_data[7]``). On the layout with spares as it stood for this run, whose digests the
+plan records:
 
 .. list-table::
    :header-rows: 1
@@ -273,19 +334,21 @@ stood for this run, whose digests the plan records:
      - Spares (longest wire, um)
    * - ``u_cmd.resp_data[7]`` D
      - +192.2
-     - +81.4
-     - +110.9
-     - ``spare_g12_nor0`` (13.2), ``spare_g12_inv0`` (13.5)
-   * - ``command_error`` in ``spare_g12_sdfh0``, D
-     - +261.9
-     - +217.4
-     - +44.4
-     - ``spare_g3_inv1`` (17.9), ``spare_g3_nand1`` (18.6), ``spare_g12_aoi22`` (19.0),
-       ``spare_g3_nor1`` (17.7)
+     - +141.3
+     - +46.4
+     - ``spare_g3_sdfh1`` (37.8), ``spare_g11_nor0`` (9.6), ``spare_g11_nor1`` (23.9),
+       ``spare_g11_inv1`` (24.0)
+   * - ``command_error`` in ``spare_g3_sdfh1``, D
+     - +460.4
+     - +413.4
+     - +54.8
+     - ``spare_g21_inv1`` (22.3), ``spare_g21_nor1`` (17.1), ``spare_g21_nor0`` (23.4),
+       ``spare_g12_aoi22`` (20.0), ``spare_g3_oai22`` (1.9), ``spare_g3_nand0`` (23.0),
+       ``spare_g3_xnor2`` (0.9)
 
 For the new flop the base slack is that of its latest tapped source against the neighbour's
-required time. The flop is clocked from ``clknet_leaf_151_core_clk`` and goes after
-``u_cmd.status_flags[4]``, at position 183 of chain 4. The spares lie in groups 3, 11, 12 and 21.
+required time. The flop is clocked from ``clknet_leaf_167_core_clk`` and goes after
+``u_cmd.status_flags[2]``, at position 214 of chain 4. The spares lie in groups 3, 11, 12 and 21.
 
 The 13 tapped nets, worst first (delays in ps, of which the next stage's in parentheses):
 
@@ -298,84 +361,107 @@ The 13 tapped nets, worst first (delays in ps, of which the next stage's in pare
      - Added (fF)
      - Delay (ps)
      - Side slack (ps)
-   * - ``u_cmd._0439_``
-     - ``u_cmd._1493_`` (AND3x1)
-     - +135.4
-     - 5.36
-     - 50.2 (15.1)
-     - +85.3
    * - ``net959``
      - ``rebuffer975`` (INVx1)
      - +135.4
-     - 4.60
-     - 42.2 (12.7)
-     - +93.2
+     - 4.44
+     - 40.7 (12.3)
+     - +94.7
+   * - ``u_cmd._0439_``
+     - ``u_cmd._1493_`` (AND3x1)
+     - +135.4
+     - 3.47
+     - 33.2 (10.3)
+     - +102.3
    * - ``net1823``
      - ``rebuffer1839`` (INVx2)
      - +163.2
-     - 4.93
-     - 25.7 (9.9)
-     - +137.5
-   * - ``u_cmd._0529_``
-     - ``u_cmd._1583_`` (AO21x1)
-     - +173.3
-     - 3.01
-     - 24.8 (5.5)
-     - +148.5
-   * - ``u_cmd._0855_``
-     - ``u_cmd._1909_`` (OR2x2)
-     - +190.2
-     - 4.54
-     - 17.2 (5.0)
-     - +173.0
+     - 5.37
+     - 27.8 (10.5)
+     - +135.4
    * - ``u_cmd._0208_``
      - ``u_cmd._1262_`` (AO32x1)
      - +192.2
-     - 2.82
-     - 17.7
-     - +174.5
+     - 4.85
+     - 28.5
+     - +163.8
+   * - ``u_cmd._0855_``
+     - ``u_cmd._1909_`` (OR2x2)
+     - +190.2
+     - 3.67
+     - 14.0 (4.0)
+     - +176.2
    * - ``u_cmd._0105_``
      - ``u_cmd._1159_`` (INVx2)
      - +284.7
-     - 7.50
-     - 35.6 (11.6)
-     - +249.1
+     - 3.19
+     - 15.4 (5.1)
+     - +269.4
    * - ``u_cmd._0139_``
      - ``u_cmd._1193_`` (NAND2x1)
      - +294.2
-     - 4.39
-     - 36.7 (8.6)
-     - +257.5
+     - 2.54
+     - 21.3 (5.1)
+     - +272.9
+   * - ``net2341``
+     - ``rebuffer2357`` (INVx4)
+     - +319.0
+     - 4.85
+     - 12.2 (4.4)
+     - +306.8
    * - ``u_cmd._1141_``
      - ``u_cmd._2195_`` (INVx1)
      - +375.5
-     - 5.64
-     - 56.0 (19.2)
-     - +319.5
+     - 3.57
+     - 36.4 (12.9)
+     - +339.1
    * - ``u_cmd._1142_``
      - ``u_cmd._2196_`` (AO332x1)
      - +375.5
-     - 4.01
-     - 35.1 (9.8)
-     - +340.3
+     - 3.30
+     - 29.6 (8.3)
+     - +345.9
    * - ``net2510``
      - ``rebuffer2526`` (INVx1)
      - +494.0
-     - 4.58
-     - 37.2 (8.0)
-     - +456.7
-   * - ``net4797``
-     - ``hold5135`` (HB1xp67)
-     - +693.5
-     - 3.41
-     - 31.2
-     - +662.3
+     - 2.99
+     - 24.3 (5.2)
+     - +469.7
    * - ``net4746``
      - ``hold5084`` (HB1xp67)
      - +693.0
-     - 2.89
-     - 26.2
-     - +666.8
+     - 3.85
+     - 35.5
+     - +657.5
+   * - ``net4797``
+     - ``hold5135`` (HB1xp67)
+     - +693.5
+     - 3.03
+     - 27.6
+     - +666.0
+
+The previous plan put the flop in ``spare_g12_sdfh0`` and the rest of its path in group 3, and was
+estimated at +44.4 ps with one input slew of 30 ps throughout. Its patched and routed layout missed
+setup at the flop's D by 0.9 ps at SS. The ``AOI22xp5`` in group 12 and the ``NOR2xp33`` in group 3
+each drove about 18 um of wire between the groups, their output slews reached 144 and 142 ps, their
+delays 79 and 115 ps, and the flop's setup time 38.7 ps. The estimate above, run on that plan's
+spares (``--keep``), gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patched path, previous spares
+     - Estimate with 30 ps slew (ps)
+     - Estimate with slews (ps)
+     - Patched layout (ps)
+   * - ``command_error`` D
+     - +44.4
+     - -3.8
+     - -0.9
+   * - ``u_cmd.resp_data[7]`` D
+     - +110.9
+     - +93.7
+     - +96.0
 
 The plan made before the side-path rule read ``u_cmd._0438_`` from two identical NAND2, 9.8 fF
 on the ``AO221x1`` at ``u_cmd._1492_``, which this estimate rates at 60.7 ps there and 21.1 ps at
@@ -384,21 +470,34 @@ at 106.0 and 102.6 ps with 11.17 fF on the net, against 44.8 and 83.6 ps with 1.
 timing read here, and missed setup by 1.8 ps at ``u_cmd.cfg_origin[41]``. The same plan's taps of
 ``_3752_`` (+20.2 ps) and ``u_cmd._0441_`` (+24.0 ps) are also under the guard band now.
 
-``error_count`` adds ``COMMAND_ERRORS`` at 0x16, an 8-bit saturating count of error responses. Its
-patch of 95 cells needs 41 NOR2 where 10 lie within reach, and ``make eco-plan-stop`` shows the
-procedure stopping on it.
+The plan made before the proofs tapped ``u_cmd._0529_`` for the not-reset and failed sign-off's
+equivalence at ``u_cmd.command_error``: a write of ``SCALE_SHIFT`` while the flag was set cleared
+it. With ``net2341`` in its place the patch changed only in that input's polarity, but synthesis,
+which has no path timed and builds for area, then put the new flop at the far end of a chain of
+seven cells to ``resp_data[7]``, estimated at -100.1 ps (-103.3 ps at the flop's D). Keeping the
+difference as a net of its own gives the plan above.
+
+``error_count`` adds ``COMMAND_ERRORS`` at 0x16, an 8-bit saturating count of error responses. With
+the taps proved (64 proved, 61 candidates refuted, 50 of them for the one net ``u_cmd._0550_``),
+its patch of 132 cells needs 52 NAND2 where 25 lie within reach, and
+``make eco-plan-stop`` shows the procedure stopping on it.
 
 Limits
 ------
 
 - An endpoint that differs from the base only on rare vectors, and reads no new register, can
-  pass as unchanged. The equivalence proof of the back half finds it.
-- The estimate takes one input slew at the spares and straight wires. The side estimate stops at
-  the next stage and leaves out register and SRAM inputs, the resistance of the new wire as seen
-  by the old loads, and the loads that a patch takes off a net. It orders changes, and sign-off
-  times the result.
-- A match by driver holds only as far as the signatures of the driver's inputs do. The
-  equivalence proof of the back half covers both kinds of match.
+  pass as unchanged. It is not among the endpoints proved, and the equivalence proof of the back
+  half finds it.
+- The estimate takes straight wires with a lumped load at each driver, where the router's timer
+  sees the wire's resistance too. It came within 3 ps of the patched layout of the previous plan.
+  The side estimate takes an input slew of 30 ps at the tapped driver, stops at the next stage and
+  leaves out register and SRAM inputs, the resistance of the new wire as seen by the old loads,
+  and the loads that a patch takes off a net. It orders changes, and sign-off times the result.
+- The proofs of the taps and of the changed endpoints are combinational. They take a register,
+  port or SRAM output of the same name as the same variable in both netlists, and a new register
+  as a free one, so they hold only as far as that correspondence of state does. The cell
+  functions are those of the Liberty at SS. Sign-off's equivalence proof of the patched layout
+  against the changed RTL covers the whole block.
 - A tap on an input port or an SRAM output has no driver model to rate it, so the plan stops on
   it.
 - The bench runs from unknown states in four-state simulation. The netlist runs use the kit's

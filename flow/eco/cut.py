@@ -6,6 +6,7 @@ import math
 import os
 import random
 import re
+import shutil
 import sys
 from collections import deque
 
@@ -13,6 +14,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout
 import liberty
+import prove
 from netlist import Netlist
 
 CONSTANTS = {"1'b0": 0, "1'b1": 1}
@@ -418,10 +420,67 @@ class Structure:
         return self.table.get(key[:2], [])
 
 
+class Proof:
+    """Each tap's base net proved equal to the new net that it stands for, or to its complement, over
+    both cones down to register outputs, ports and SRAM outputs."""
+
+    def __init__(self, base, new, cells, out):
+        self.designs = {"base": prove.Design("base", base.path, cells, base.netlist),
+                        "new": prove.Design("new", new.path, cells, new.netlist)}
+        for design in self.designs.values():
+            design.index()
+        self.bindings = {}
+        self.out = out
+        shutil.rmtree(out, ignore_errors=True)
+        self.results = {}
+        self.proved = []
+        self.refuted = []
+
+    # A difference net's cone ends at the ports of the differences netlist, each of which stands
+    # for a net of the new netlist, so the new cones of those nets are put in before the proof.
+    def add_difference(self, logic, bindings):
+        self.designs["difference"] = prove.Design("difference", logic.path, logic.cells, logic.netlist)
+        self.designs["difference"].index()
+        self.bindings = bindings
+
+    def new_cone(self, tag, net):
+        design = self.designs[tag]
+        root = design.resolve(net)
+        nodes = design.cone(root)
+        if tag == "difference":
+            nodes, root = prove.bind(nodes, root, self.designs["new"], self.bindings, "difference")
+        return nodes, root
+
+    def check(self, tag, net, base_net, complement):
+        key = (tag, net, base_net, complement)
+        if key in self.results:
+            return self.results[key]
+        base = self.designs["base"]
+        base_root = base.resolve(base_net)
+        new_nodes, new_root = self.new_cone(tag, net)
+        name = f"tap_{len(self.results)}"
+        count, counterexample = prove.prove(self.out, name, (base.cone(base_root), base_root),
+                                            (new_nodes, new_root), complement)
+        record = {"netlist": tag, "net": net, "base_net": base_net, "complement": complement,
+                  "sources": count, "folder": os.path.join(self.out, name)}
+        if counterexample is None:
+            self.proved.append(record)
+        else:
+            assignment, deciding, base_values, new_values = counterexample
+            record["counterexample"] = {"high": sorted(source for source, level in assignment.items() if level),
+                                        "deciding": {source: assignment[source] for source in deciding},
+                                        "base_value": base_values[base_root] ^ complement,
+                                        "new_value": new_values[new_root]}
+            self.refuted.append(record)
+        self.results[key] = counterexample is None
+        return self.results[key]
+
+
 class Walk:
     """Cells of the new logic between the changed endpoints and nets that the layout already has."""
 
-    def __init__(self, base, base_values, arguments, distance, side, budget, structure):
+    def __init__(self, base, base_values, arguments, distance, side, budget, structure, proof):
+        self.proof = proof
         self.distance = distance
         self.structure = structure
         self.side = side
@@ -449,7 +508,10 @@ class Walk:
             self.rated[net] = self.side.estimate(net, self.budget)
         return self.rated[net]
 
-    def match(self, logic, values, net):
+    # Candidates are tried in their rank, and the first whose cone is proved equal to the new net's,
+    # or complementary, is taken. A signature or a matching driver alone proves nothing: a decoded
+    # write strobe that the vectors never raise looks like a constant or like the reset beside it.
+    def match(self, tag, logic, values, net):
         value = values[net]
         if not weak(value, self.mask, self.vectors, self.floor):
             key, complement = canonical(value, self.mask)
@@ -467,8 +529,10 @@ class Walk:
             slack = side.get("estimated_side_slack_ps")
             left = math.inf if side.get("note") == "unconstrained" else slack if slack is not None else -math.inf
             return not side["allowed"], -min(left, 2 * self.side.guard), self.distance(entry[1]), entry[0] != complement
-        base_complement, base_net = min(candidates, key=rank)
-        return base_net, complement != base_complement, self.rate(base_net)
+        for base_complement, base_net in sorted(candidates, key=rank):
+            if self.proof.check(tag, net, base_net, complement != base_complement):
+                return base_net, complement != base_complement, self.rate(base_net)
+        return None
 
     def cut_base(self, net):
         self.cuts[("base", net)] = {"base_net": net, "complement": False}
@@ -487,7 +551,7 @@ class Walk:
             driver = logic.drivers.get(net)
             is_new_register = driver is not None and driver[0] in logic.registers and driver[0] not in known_registers
             structural = logic if tag == "new" else None
-            found = None if net in blocked or is_new_register else self.match(structural, values, net)
+            found = None if net in blocked or is_new_register else self.match(tag, structural, values, net)
 
             # A tap that would take its base paths under the guard band is passed by, and the walk
             # goes on through the new logic's driver. At a register or source it must be taken,
@@ -705,13 +769,15 @@ def main():
         budget = capacitance * arguments.reach + max(max(cells[master].inputs.values()) for master in spare_masters)
         side = Side(base, cells, read_timing(arguments.timing), arguments.guard)
         structure = Structure(base, base_values, cells, mask, arguments.vectors, arguments.floor)
-        walk = Walk(base, base_values, arguments, distance, side, budget, structure)
+        proof = Proof(base, new, cells, os.path.join(arguments.out, "taps"))
+        walk = Walk(base, base_values, arguments, distance, side, budget, structure, proof)
         if rectified:
             if not os.path.exists(differences_netlist):
                 raise Failed(f"no synthesized differences in {differences_netlist}")
             sources = json.load(open(os.path.join(arguments.out, "differences.json")))
             difference = Logic(differences_netlist, cells, arguments.vectors, arguments.seed)
             difference_values = difference.simulate(bound={port: new_values[net] for port, net in sources.items()})
+            proof.add_difference(difference, sources)
         for item in changed:
             if "rectify" in item:
                 number = [r["endpoint"] for r in rectified].index(item["endpoint"])
@@ -766,7 +832,7 @@ def main():
             for input_net in inputs.values():
                 load_count[input_net] -= 1
                 stack.append(input_net)
-    except (Failed, KeyError, ValueError) as failure:
+    except (Failed, prove.Failed, KeyError, ValueError, OSError, prove.subprocess.TimeoutExpired) as failure:
         sys.exit(f"cut: FAIL, {failure}")
 
     # the patch as a module of its own, on the cut nets
@@ -820,10 +886,15 @@ def main():
         item["port"] = port
         ports_out.append(port)
         if "rectify" in item:
+            # Keep the difference as a net of its own. Synthesis builds the patch for area and
+            # otherwise folds the new register into the far end of the difference's chain, which
+            # put seven cells between the flop and resp_data[7] in the trial.
             state = states[item["rectify"]["register"]]
             operator = "|" if item["rectify"]["form"] == "or" else "^"
-            body.append(f"  assign {port} = {name('base', item['base_net'])} {operator} ({state} & "
-                        f"{name('difference', item['difference_net'])});")
+            kept = f"kept_{number}"
+            body.append(f"  (* keep *) wire {kept};")
+            body.append(f"  assign {kept} = {name('difference', item['difference_net'])};")
+            body.append(f"  assign {port} = {name('base', item['base_net'])} {operator} ({state} & {kept});")
         else:
             body.append(f"  assign {port} = {name('new', item['new_net'])};")
     declared = sorted(set(names.values()))
@@ -860,6 +931,8 @@ def main():
         "cuts": [dict(cut, tag=tag, net=net) for (tag, net), cut in sorted(cuts.items())],
         "taps": [walk.rate(net) for net in port_of],
         "passed": walk.passed,
+        "proved": proof.proved,
+        "refuted": proof.refuted,
         "tap_budget_ff": round(budget, 2),
         "patch_cells": [{"netlist": tag, "instance": instance, "cell": logic.pending[instance][0]}
                         for tag, logic, instance in walk.taken],
@@ -883,11 +956,19 @@ def main():
             pins += [f"{register}/D", f"{register}/CLK"]
     open(os.path.join(arguments.out, "pins.txt"), "w").write("".join(f"{pin}\n" for pin in dict.fromkeys(pins)))
 
+    for record in proof.refuted:
+        example = record["counterexample"]
+        deciding = list(example["deciding"].items())
+        print(f"cut: refuted {record['base_net']}{' inverted' if record['complement'] else ''} for "
+              f"{record['netlist']} net {record['net']}: {example['base_value']} where the new net is "
+              f"{example['new_value']}, with {len(example['high'])} sources high, {len(deciding)} deciding, such as "
+              + ", ".join(f"{source} = {level}" for source, level in deciding[:4]))
     for side in walk.passed:
         print(f"cut: passed by {side_line(side)}")
     for net in port_of:
         print(f"cut: tap {side_line(walk.rate(net))}")
     cut_nets = sum(1 for cut in cuts.values() if "base_net" in cut)
+    print(f"cut: {len(proof.proved)} taps proved and {len(proof.refuted)} refuted over their cones")
     print(f"cut: {cut_nets} cut nets on {len(port_of)} base nets "
           f"({sum(1 for cut in cuts.values() if cut.get('complement'))} complemented), "
           f"{len(walk.taken)} cells of the new logic and {len(new_registers)} new registers in the patch, "

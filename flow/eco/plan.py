@@ -125,8 +125,10 @@ def main():
         side = min(plan["tapped_nets"], key=side_order)
         side_text = "unconstrained" if side.get("note") == "unconstrained" else f"{side['estimated_side_slack_ps']:+.1f} ps"
         side_text += f" at {side['net']}"
-    finish(f"eco-plan: pass, {plan['change']} is metal-only: {counts} from {len(plan['spares'])} spares within "
-           f"{arguments.reach:g} um ({standing} standing in), worst estimated setup slack {worst:+.1f} ps at SS, "
+    ties = [spare for spare in plan["spares"] if spare["patch_cell"] is None]
+    made = "".join(f", {spare['instance']} making {next(iter(spare['pins'].values()))}" for spare in ties)
+    finish(f"eco-plan: pass, {plan['change']} is metal-only: {counts} from {len(plan['spares']) - len(ties)} spares within "
+           f"{arguments.reach:g} um ({standing} standing in{made}), worst estimated setup slack {worst:+.1f} ps at SS, "
            f"worst side slack {side_text} (guard {arguments.guard:g} ps)", True)
 
 
@@ -271,7 +273,13 @@ def make_plan(arguments):
         raise Stop(str(failure))
 
     # Nearest free spare of each cell's own function, RVT where offered, then stand-ins of other
-    # functions for the cells left over.
+    # functions for the cells left over. A stand-in whose tie level the layout lacks is taken only
+    # where no other serves, because it also takes the group's tie cell to make that net.
+    layout_nets = {net for _, pins in base.instances.values() for net in pins.values()}
+
+    def tied(spare, form):
+        return all(f"spare_g{spare['group']}_{level}" in layout_nets for level in form[2].values())
+
     def assign():
         taken, used = {}, set()
         order = sorted(cells)
@@ -287,7 +295,8 @@ def make_plan(arguments):
                            if spare["function"] == form[0] and spare["instance"] not in used]
                 if not choices:
                     continue
-                _, spare, form = min(choices, key=lambda choice: (choice[1]["vt"] != "RVT", choice[0]))
+                _, spare, form = min(choices, key=lambda choice: (not tied(choice[1], choice[2]),
+                                                                  choice[1]["vt"] != "RVT", choice[0]))
                 pin_map = form[1] or {pin: pin for pin in cell["pins"]}
                 used.add(spare["instance"])
                 taken[instance] = dict(spare, model=libraries[spare["master"]], pin_map=pin_map, ties=form[2],
@@ -542,11 +551,6 @@ def make_plan(arguments):
     # as the worst estimated slack, paths and taps together, rises.
     # A stand-in whose tie level the layout lacks needs a new tie connection in the back half, so
     # the search takes none.
-    layout_nets = {net for _, pins in base.instances.values() for net in pins.values()}
-
-    def tied(spare, form):
-        return all(f"spare_g{spare['group']}_{level}" in layout_nets for level in form[2].values())
-
     def improve(taken):
         score, rated = rate(taken)
         for _ in range(40):
@@ -660,8 +664,20 @@ def make_plan(arguments):
     base_nets = set(base_loads) | {net for _, pins in base.instances.values() for net in pins.values()}
     missing_ties = sorted({net for row in spare_rows for net in row["pins"].values()
                            if re.fullmatch(r"spare_g\d+_(hi|lo)", net) and net not in base_nets})
+    # The group's own tie cell is taken like a spare to drive the missing net, so that the preview,
+    # the proof and the wiring of the back half treat it as one more pin to connect.
     for net in missing_ties:
-        report.append(f"tie net {net} is not in {arguments.base}")
+        group, level = re.fullmatch(r"spare_g(\d+)_(hi|lo)", net).groups()
+        function = "TIEHI" if level == "hi" else "TIELO"
+        tie = next((spare for spare in spares if spare["group"] == group and spare["function"] == function), None)
+        if tie is None or tie["instance"] not in base.instances:
+            raise Stop(f"tie net {net} is not in {arguments.base}, and group {group} has no {function} cell to make it")
+        if any(base_loads.get(other) for other in base.instances[tie["instance"]][1].values()):
+            raise Stop(f"tie net {net} is not in {arguments.base}, and {tie['instance']} already drives another net")
+        spare_rows.append({"instance": tie["instance"], "master": tie["master"], "function": function,
+                           "vt": tie["vt"], "group": int(group), "x_um": tie["x_um"], "y_um": tie["y_um"],
+                           "patch_cell": None, "pins": {"H" if level == "hi" else "L": net}, "distance_um": 0.0})
+        report.append(f"tie net {net} is not in {arguments.base}, made from {tie['instance']}")
 
     endpoints = []
     for item in cut["changed"]:
@@ -688,14 +704,26 @@ def make_plan(arguments):
     for path in (arguments.base, arguments.def_path, arguments.spares):
         if path not in cut["inputs"]:
             raise Stop(f"the cut did not read {path}")
+
+    # every tap must rest on a proof of its cone
+    proved = {(record["netlist"], record["net"], record["base_net"], record["complement"]) for record in cut["proved"]}
+    for item in cut["cuts"]:
+        if "base_net" in item and item["tag"] != "base" and \
+                (item["tag"], item["net"], item["base_net"], item["complement"]) not in proved:
+            raise Stop(f"tap {item['base_net']} for {item['tag']} net {item['net']} has no proof in the cut")
     return {
         "change": cut["change"],
         "title": cut["title"],
         "inputs": cut["inputs"],
         "layout": {"netlist": arguments.base, "def": arguments.def_path, "spares": arguments.spares},
-        "basis": (f"The cut nets are candidates found by simulation signatures over {cut['vectors']} random "
-                  "vectors. The patched layout's equivalence proof against the changed RTL, run by sign-off in "
-                  "the back half, is what proves them."),
+        "basis": (f"Candidate taps were found by simulation signatures over {cut['vectors']} random vectors or "
+                  "by a matching driver, and each tap taken was proved by SAT equal to the net it stands for, "
+                  "or to its complement, over both cones down to register outputs, ports and SRAM outputs "
+                  f"({len(cut['proved'])} proved, {len(cut['refuted'])} candidates refuted, with their "
+                  "counterexamples in cut.json). A difference net's cone is joined to the new netlist's "
+                  "cones of its sources first. The make target then proves every patched endpoint against "
+                  "the changed synthesis the same way and keeps the plan only if all are equal. Sign-off "
+                  "proves the patched layout against the changed RTL."),
         "limits": {"reach_um": arguments.reach, "guard_ps": arguments.guard, "corner": "SS",
                    "wire_capacitance_ff_per_um": capacitance, "wire_resistance_kohm_per_um": resistance,
                    "slew": "each edge's arrival and slew through the Liberty tables at SS from the layout's "

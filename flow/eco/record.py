@@ -35,7 +35,7 @@ for flop in plan["new_flops"]:
     lines.append(f"new flop clock: {flop['clock_net']}, as {', '.join(flop['clock_registers'][:2])} and the rest of its group")
 held = read(os.path.join(layout, "reports", "eco_held.txt")).strip()
 lines.append(held)
-if not held.startswith("held nets:") or not re.search(r" 0 changed outside the list, .* 0 not listed\), 0 special", held):
+if not held.startswith("held nets:") or not re.search(r"\b0 changed outside the list, .*\(0 not listed\), 0 special", held):
     misses.append("nets outside the change moved")
 
 # timing at the patched pins, every mode and corner, beside the estimate
