@@ -147,6 +147,33 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 at both levels
      - the layouts of R13; tile mutants 30 of 30
+   * - R15 spare groups on the 1.1 layout
+     - d0a65b0
+     - spare stage, block sign-off, SIGNOFF PASS; own checks pass
+     - +35.0
+     - 0
+     - +24.7 SS, +11.6 FF
+     - 0
+     - 0
+     - 838 spares, 90.5 um2; cells within 24.7 um of a group
+   * - R16 tile sign-off with the shift models
+     - d0a65b0
+     - tile sign-off; min period missed by 0.3 ps, then all timing passes
+     - +46.5 (models)
+     - 0
+     - +84.5 SS, +31.0 FF
+     - 0
+     - not run again
+     - the tile's layout built again from the new views
+   * - R17 ECO trial, status flag in metal (third layout)
+     - working checkout after d0a65b0
+     - trial sign-off: frozen, equivalence, DRC, LVS pass; hold goal at FF missed
+     - +35.0 (patched endpoints +58.6 and +77.8)
+     - 0
+     - +24.7 SS, +10.7 FF (goal +11.2)
+     - 0
+     - 0
+     - 22 spares and a tie cell wired, 46 nets routed, no cell added or moved
 
 Records
 -------
@@ -167,3 +194,6 @@ Records
    r12_tile_signoff
    r13_release
    r14_tile_bench_shift
+   r15_spare_cells
+   r16_tile_shift_models
+   r17_eco_trial
