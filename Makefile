@@ -929,7 +929,7 @@ eco-preview:
 # before the target fails on a miss.
 ECO_LAYOUT := $(ECO_ROOT)/flow
 ECO_SIGNOFF_OUT := build/signoff_eco
-ECO_SIGNOFF_CHECKS := lock,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
+ECO_SIGNOFF_CHECKS := lock,design,bench,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
 ECO_LINK_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef \
 	PINS=$(ECO_LAYOUT)/eco_pins.txt MODE=$(1) TIMING_CORNERS=$(2) SDC=constraints/fluorite_mpe_$(1).sdc \
 	RESULTS=$(ECO_LAYOUT)/links_$(1)_$(2).tsv timeout 600 $(PNR) -threads $(THREADS) -exit flow/eco/links.tcl \
@@ -938,6 +938,7 @@ ECO_LINK_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(ECO_LA
 
 eco-trial: eco-plan
 	@$(MAKE) --no-print-directory eco-layout
+	@$(MAKE) --no-print-directory eco-hold
 	@$(MAKE) --no-print-directory eco-layout-checks
 
 eco-layout:
@@ -948,6 +949,62 @@ eco-layout:
 		PNR_RUN="$(PNR) -threads $(THREADS) -exit" PICTURE_RUN="$(RUN_PICTURE)" sh flow/eco/wire.sh
 	@cat $(ECO_LAYOUT)/reports/eco_connect.txt $(ECO_LAYOUT)/reports/eco_held.txt
 
+# Hold at SS and FF against the release's goals after the patch. An endpoint that the patch took
+# under its goal, as a capture flop on the new flop's clock leaf can be, gets the nearest free
+# hold delay cell of a group within reach, wired in a second round on the patched layout.
+ECO_HOLD_DIR := $(ECO_ROOT)/hold
+ECO_HOLD_GOALS := ss 24.6 ff 11.2
+ECO_HOLD_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef \
+	MODE=$(1) TIMING_CORNERS=$(2) GOAL=$(3) SDC=constraints/fluorite_mpe_$(1).sdc RESULTS=$(ECO_LAYOUT)/hold_$(1)_$(2).tsv \
+	timeout 600 $(PNR) -threads $(THREADS) -exit flow/eco/hold_check.tcl > $(ECO_LAYOUT)/logs/hold_$(1)_$(2).log 2>&1
+ECO_EXTRACT = env DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef timeout 300 $(PNR) -threads $(THREADS) -exit \
+	flow/extract.tcl > $(ECO_LAYOUT)/logs/extract.log 2>&1 || { tail -5 $(ECO_LAYOUT)/logs/extract.log; exit 1; }
+.PHONY: eco-hold eco-hold-check
+
+ECO_BASE_HOLD_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_ROOT) DATABASE=$(FLOW_DIR)/final.odb SPEF=$(ECO_ROOT)/base.spef \
+	MODE=$(1) TIMING_CORNERS=$(2) GOAL=$(3) SDC=constraints/fluorite_mpe_$(1).sdc RESULTS=$(ECO_ROOT)/base_hold_$(1)_$(2).tsv \
+	timeout 600 $(PNR) -threads $(THREADS) -exit flow/eco/hold_check.tcl > $(ECO_ROOT)/logs/base_hold_$(1)_$(2).log 2>&1
+
+# the base layout's endpoints under the same goals, by the same timer
+$(ECO_ROOT)/base_hold.tsv: $(FLOW_DIR)/final.odb flow/eco/hold_check.tcl
+	@mkdir -p $(ECO_ROOT)/logs
+	@env DATABASE=$(FLOW_DIR)/final.odb SPEF=$(ECO_ROOT)/base.spef timeout 300 $(PNR) -threads $(THREADS) -exit \
+		flow/extract.tcl > $(ECO_ROOT)/logs/base_extract.log 2>&1 || { tail -5 $(ECO_ROOT)/logs/base_extract.log; exit 1; }
+	@rm -f $(ECO_ROOT)/base_hold_*.tsv
+	@{ $(call ECO_BASE_HOLD_SESSION,func,ss,24.6) & $(call ECO_BASE_HOLD_SESSION,func,ff,11.2) & \
+		$(call ECO_BASE_HOLD_SESSION,shift,ss,24.6) & $(call ECO_BASE_HOLD_SESSION,shift,ff,11.2) & wait; }
+	@for mode in func shift; do for corner in ss ff; do test -f $(ECO_ROOT)/base_hold_$${mode}_$$corner.tsv \
+		|| { echo "eco-hold: no base hold report for $$mode $$corner"; exit 1; }; done; done
+	@cat $(ECO_ROOT)/base_hold_*.tsv > $@
+
+eco-hold-check:
+	@$(ECO_EXTRACT)
+	@rm -f $(ECO_LAYOUT)/hold_*.tsv
+	@{ $(call ECO_HOLD_SESSION,func,ss,24.6) & $(call ECO_HOLD_SESSION,func,ff,11.2) & \
+		$(call ECO_HOLD_SESSION,shift,ss,24.6) & $(call ECO_HOLD_SESSION,shift,ff,11.2) & wait; }
+	@for mode in func shift; do for corner in ss ff; do test -f $(ECO_LAYOUT)/hold_$${mode}_$$corner.tsv \
+		|| { echo "eco-hold: no hold report for $$mode $$corner"; tail -3 $(ECO_LAYOUT)/logs/hold_$${mode}_$$corner.log; exit 1; }; \
+		done; done
+	@echo "eco-hold: $$(cat $(ECO_LAYOUT)/hold_*.tsv | wc -l) endpoints under the hold goals"; cat $(ECO_LAYOUT)/hold_*.tsv
+
+eco-hold: eco-hold-check $(ECO_ROOT)/base_hold.tsv
+	@rm -rf $(ECO_HOLD_DIR) && mkdir -p $(ECO_HOLD_DIR)
+	@python3 flow/eco/hold_plan.py $(ECO_WORK)/plan.json $(FLOW_DIR)/spares.txt $(ECO_LAYOUT)/final.def \
+		$(ECO_ROOT)/base_hold.tsv $(ECO_HOLD_DIR)/plan.json $(ECO_LAYOUT)/hold_*.tsv | tee $(ECO_LAYOUT)/reports/eco_hold_plan.txt
+	@if python3 -c 'import json, sys; sys.exit(0 if json.load(open(sys.argv[1]))["spares"] else 1)' $(ECO_HOLD_DIR)/plan.json; then \
+		env $(LATE_FLAVORS) BUILD_DIR=$(ECO_HOLD_DIR) BASE_DIR=$(ECO_LAYOUT) PLAN=$(ECO_HOLD_DIR)/plan.json \
+			PNR_RUN="$(PNR) -threads $(THREADS) -exit" PICTURE_RUN="$(RUN_PICTURE)" sh flow/eco/wire.sh && \
+		for file in final.odb final.def final.v final.gds scan_chains.txt; do \
+			cp $(ECO_HOLD_DIR)/$$file $(ECO_LAYOUT)/$$file; done && \
+		{ echo; cat $(ECO_HOLD_DIR)/eco_pins.txt; } >> $(ECO_LAYOUT)/eco_pins.txt && \
+		{ echo; cat $(ECO_HOLD_DIR)/eco_nets.txt; } >> $(ECO_LAYOUT)/eco_nets.txt && \
+		{ echo; cat $(ECO_HOLD_DIR)/eco_changed.txt; } >> $(ECO_LAYOUT)/eco_changed.txt && \
+		cp $(ECO_HOLD_DIR)/reports/eco_connect.txt $(ECO_LAYOUT)/reports/eco_hold_connect.txt && \
+		python3 flow/held_nets.py $(FLOW_DIR)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/eco_changed.txt \
+			> $(ECO_LAYOUT)/reports/eco_held.txt && cat $(ECO_LAYOUT)/reports/eco_held.txt && \
+		$(MAKE) --no-print-directory eco-hold-check; \
+	fi
+
 eco-layout-checks:
 	@mkdir -p $(ECO_LAYOUT)/status
 	@$(MAKE) --no-print-directory eco-bench ECO_NETLIST=$(ECO_LAYOUT)/final.v; echo $$? > $(ECO_LAYOUT)/status/bench
@@ -955,8 +1012,7 @@ eco-layout-checks:
 		$(ECO_LAYOUT)/scan_shift.txt $$(python3 -c 'import json, sys; print(",".join(f["spare"] for f in json.load(open(sys.argv[1]))["new_flops"]))' \
 		$(ECO_WORK)/plan.json) > $(ECO_LAYOUT)/logs/scan_shift.log 2>&1; echo $$? > $(ECO_LAYOUT)/status/scan_shift; \
 		cat $(ECO_LAYOUT)/scan_shift.txt
-	@env DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef timeout 300 $(PNR) -threads $(THREADS) -exit \
-		flow/extract.tcl > $(ECO_LAYOUT)/logs/extract.log 2>&1 || { tail -5 $(ECO_LAYOUT)/logs/extract.log; exit 1; }
+	@$(ECO_EXTRACT)
 	@rm -f $(ECO_LAYOUT)/links_*.tsv
 	@{ $(call ECO_LINK_SESSION,func,ss) & $(call ECO_LINK_SESSION,func,ff) & $(call ECO_LINK_SESSION,shift,ss) & \
 		$(call ECO_LINK_SESSION,shift,ff) & wait; }

@@ -1017,7 +1017,8 @@ A fix in metal alone follows the ECO procedure of the project (``eco/``):
    spares than lie within reach, is not metal-only, and the procedure stops.
 3. A new register takes the clock net of the registers that it joins in the new netlist and is
    spliced into their scan chain right after one of them, never across the core and fabric
-   domains. The group's delay cells mend a new link's hold. The spare takes the register's
+   domains. The group's delay cells mend a new link's hold, and any hold that the patch takes
+   under the release's goals. The spare takes the register's
    name, so that equivalence pairs them.
 4. The spares are wired in metal, and only the changed nets are routed, with every other wire
    held. Dead logic is cut at its outputs, and an input that it leaves undriven is tied low.

@@ -10,8 +10,9 @@ the result off. It reads the plan and nothing else from this side.
 
 Release 1.3 places groups of 17 spare cells in the block's routed layout and lists them in
 ``build/flow/spares.txt``, one cell a line with its group, master, function, flavour and centre.
-Every spare input is tied to its group's tie nets, ``spare_gG_lo`` or ``spare_gG_hi``, every spare
-output is open, and the spare flops are on no scan chain.
+Every spare input is tied to its row's low tie net (``spare_gG_lo``, or ``spare_gG_lo2`` in the
+second row of a group that takes two), the ``TIEHI`` output and every other spare output are
+open, and the spare flops are on no scan chain.
 
 Changes
 -------
@@ -481,6 +482,32 @@ difference as a net of its own gives the plan above.
 the taps proved (64 proved, 61 candidates refuted, 50 of them for the one net ``u_cmd._0550_``),
 its patch of 132 cells needs 52 NAND2 where 25 lie within reach, and
 ``make eco-plan-stop`` shows the procedure stopping on it.
+
+Layout half
+-----------
+
+``make eco-trial`` runs the plan and then the layout half in ``build/eco_trial/flow``, on a copy of
+the final layout:
+
+1. ``flow/eco/connect.tcl`` moves the plan's spare pins and changed endpoints to their nets. A
+   new flop takes the clock net and the scan enable of the register after which it goes, is
+   spliced into that register's chain, and takes the new register's name, so that equivalence
+   pairs them. Every net that lost a pin loses its wire, which would still touch the old pin.
+2. The changed nets alone are routed on M1 to M7 in a scratch session in which every other
+   signal net is taken out and its wire near them stands as obstructions
+   (``flow/route_held.tcl``), and their wires are copied into the layout
+   (``flow/apply_wires.tcl``). A net left with a violation is routed whole in the next round.
+   Every other net's connections and wire are then checked unchanged against the final layout.
+3. Hold at SS and FF is read on the patched layout against the release's goals (+24.6 and
+   +11.2 ps) and on the base layout by the same timer. An endpoint that the patch took lower
+   and under its goal gets the nearest free ``HB1xp67`` of a group within reach in front of it,
+   in a second round of the same wiring. An added clock pin slows its leaf, which can take a
+   scan link on that leaf under the goal.
+4. The change's bench and the scan shift run on the patched netlist, setup and hold are read at
+   the patched pins in both modes at SS and FF, and the trial is signed off with
+   ``signoff/fluorite_mpe_eco.toml`` (base layers frozen against the final layout, equivalence
+   against the changed RTL and its synthesis, the release's goals). ``build/eco_trial/record.txt``
+   collects the results and ends in a pass or a list of misses.
 
 Limits
 ------

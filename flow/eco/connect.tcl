@@ -61,6 +61,10 @@ foreach spare [dict get $plan spares] {
   set name [dict get $spare instance]
   lappend taken $name
   dict for {pin net} [dict get $spare pins] {
+    # a hold delay cell takes the net that drives its endpoint now
+    if {[regexp {^net_of:(.*)/([^/]+)$} $net -> inst_name pin_name]} {
+      set net [[[[find_inst $inst_name] findITerm $pin_name] getNet] getName]
+    }
     attach $name $pin $net
   }
 }
@@ -194,7 +198,18 @@ foreach name [dict keys $lost] {
     incr rerouted
   }
 }
+# A net left with a single pin, such as a tie net whose every load the patch took, needs no wire.
+set routable {}
+foreach name $nets {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend routable $name
+  }
+}
 set listing [open $build/eco_nets.txt w]
+puts -nonewline $listing [join $routable "\n"]
+close $listing
+set listing [open $build/eco_changed.txt w]
 puts -nonewline $listing [join $nets "\n"]
 close $listing
 
@@ -222,6 +237,7 @@ close $listing
 set report [open $build/reports/eco_connect.txt w]
 puts $report "spares_taken [llength $taken]"
 puts $report "nets_changed [llength $nets]"
+puts $report "nets_routed [llength $routable]"
 puts $report "nets_without_wire $rerouted"
 puts $report "dead_cells [llength $dead]"
 puts $report "dead_inputs_tied $tied"

@@ -65,10 +65,10 @@ for step, verdict in (("bench", None), ("scan_shift", os.path.join(layout, "scan
 # sign-off of the trial
 report = json.loads(read(report_path) or "{}")
 for name, check in sorted(report.get("checks", {}).items()):
-    failed = [item for item in check.get("items", []) if item.get("status") == "fail"]
+    failed = [item for item in check.get("items", []) if item.get("status") not in ("pass", "n/a")]
     lines.append(f"signoff {name}: {check['status']}" + "".join(f"; {item['name']}: {item['text']}" for item in failed[:2]))
-    if check["status"] == "fail":
-        misses.append(f"signoff {name}")
+    if check["status"] not in ("pass", "n/a"):
+        misses.append(f"signoff {name} ({check['status']})")
 figures = report.get("figures", {})
 for key in ("setup_slack_func_SS_ns", "hold_slack_func_SS_ns", "hold_slack_func_FF_ns", "setup_slack_shift_SS_ns",
             "hold_slack_shift_SS_ns", "hold_slack_shift_FF_ns"):

@@ -30,6 +30,8 @@ grep "route_held:" "$build/logs/route_$round.log" | tail -2
 
 env DATABASE="$build/eco_connected.odb" WIRES="$build/eco_wires.txt" STAGE=final REPLACE=1 \
   $PNR_RUN flow/apply_wires.tcl > "$build/logs/apply.log" 2>&1 || { tail -5 "$build/logs/apply.log"; exit 1; }
-python3 flow/held_nets.py "$BASE_DIR/final.def" "$build/final.def" "$build/eco_nets.txt" | tee "$build/reports/eco_held.txt"
+python3 flow/held_nets.py "$BASE_DIR/final.def" "$build/final.def" "$build/eco_changed.txt" > "$build/reports/eco_held.txt" \
+  || { cat "$build/reports/eco_held.txt"; exit 1; }
+cat "$build/reports/eco_held.txt"
 env DEF="$build/final.def" GDS="$build/final.gds" PLATFORM="$FLOW_HOME/platforms/asap7" \
   $PICTURE_RUN flow/final_gds.py > "$build/logs/gds.log" 2>&1 || { tail -5 "$build/logs/gds.log"; exit 1; }
