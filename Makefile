@@ -953,7 +953,6 @@ eco-layout:
 # under its goal, as a capture flop on the new flop's clock leaf can be, gets the nearest free
 # hold delay cell of a group within reach, wired in a second round on the patched layout.
 ECO_HOLD_DIR := $(ECO_ROOT)/hold
-ECO_HOLD_GOALS := ss 24.6 ff 11.2
 ECO_HOLD_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef \
 	MODE=$(1) TIMING_CORNERS=$(2) GOAL=$(3) SDC=constraints/fluorite_mpe_$(1).sdc RESULTS=$(ECO_LAYOUT)/hold_$(1)_$(2).tsv \
 	timeout 600 $(PNR) -threads $(THREADS) -exit flow/eco/hold_check.tcl > $(ECO_LAYOUT)/logs/hold_$(1)_$(2).log 2>&1
@@ -990,7 +989,8 @@ eco-hold-check:
 eco-hold: eco-hold-check $(ECO_ROOT)/base_hold.tsv
 	@rm -rf $(ECO_HOLD_DIR) && mkdir -p $(ECO_HOLD_DIR)
 	@python3 flow/eco/hold_plan.py $(ECO_WORK)/plan.json $(FLOW_DIR)/spares.txt $(ECO_LAYOUT)/final.def \
-		$(ECO_ROOT)/base_hold.tsv $(ECO_HOLD_DIR)/plan.json $(ECO_LAYOUT)/hold_*.tsv | tee $(ECO_LAYOUT)/reports/eco_hold_plan.txt
+		$(ECO_ROOT)/base_hold.tsv $(ECO_HOLD_DIR)/plan.json $(ECO_LAYOUT)/hold_*.tsv > $(ECO_LAYOUT)/reports/eco_hold_plan.txt; \
+		status=$$?; cat $(ECO_LAYOUT)/reports/eco_hold_plan.txt; exit $$status
 	@if python3 -c 'import json, sys; sys.exit(0 if json.load(open(sys.argv[1]))["spares"] else 1)' $(ECO_HOLD_DIR)/plan.json; then \
 		env $(LATE_FLAVORS) BUILD_DIR=$(ECO_HOLD_DIR) BASE_DIR=$(ECO_LAYOUT) PLAN=$(ECO_HOLD_DIR)/plan.json \
 			PNR_RUN="$(PNR) -threads $(THREADS) -exit" PICTURE_RUN="$(RUN_PICTURE)" sh flow/eco/wire.sh && \
