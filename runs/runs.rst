@@ -1,8 +1,9 @@
 Runs
 ====
 
-Release 1.0 is commit fa52c67 (tag v1.0), release 1.1 commit 74bc10c (tag v1.1), and release 1.2
-commit 40ab1d8 (tag v1.2), which records run R13. Each stays buildable from its commit.
+Release 1.0 is commit fa52c67 (tag v1.0), release 1.1 commit 74bc10c (tag v1.1), release 1.2
+commit 40ab1d8 (tag v1.2), which records run R13, and release 1.3 commit e7db21d (tag v1.3),
+which records run R18. Each stays buildable from its commit.
 
 One row per run that reached a stage. Slack is at SS in the functional mode, with the
 constraints' 5% derates and 27 ps setup uncertainty; for the tile, by the copies' timing models
@@ -165,15 +166,24 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - not run again
      - the tile's layout built again from the new views
-   * - R17 ECO trial, status flag in metal (third layout)
-     - working checkout after d0a65b0
-     - trial sign-off: frozen, equivalence, DRC, LVS pass; hold goal at FF missed
+   * - R17 ECO trial, status flag in metal (third layout, hold mended)
+     - db6ed26, in the checkout of R18
+     - trial sign-off of 25 checks, SIGNOFF PARTIAL with none failed; record pass
      - +35.0 (patched endpoints +58.6 and +77.8)
      - 0
-     - +24.7 SS, +10.7 FF (goal +11.2)
+     - +24.7 SS, +11.6 FF
      - 0
      - 0
-     - 22 spares and a tie cell wired, 46 nets routed, no cell added or moved
+     - 22 spares, a tie cell and a hold cell wired; no cell added or moved
+   * - R18 release 1.3, clean checkout, ``--release``, both levels
+     - e7db21d
+     - sign-off of both levels, SIGNOFF PASS, nothing pending; own checks pass
+     - block +35.0; tile +46.5 (shift models), +12.9 (flat)
+     - 0
+     - block +24.7 SS, +11.6 FF; tile +84.5 SS, +31.0 FF
+     - 0
+     - 0 at both levels
+     - the layouts of R15 and R16, byte for byte
 
 Records
 -------
@@ -197,3 +207,4 @@ Records
    r15_spare_cells
    r16_tile_shift_models
    r17_eco_trial
+   r18_release
