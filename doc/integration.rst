@@ -1007,9 +1007,10 @@ leakage at SS and nothing else.
 A fix in metal alone follows the ECO procedure of the project (``eco/``):
 
 1. The changed RTL is synthesized as the block is, and the new netlist is cut at signals that
-   the layout already has: register outputs and ports by name, and nets of equal function found
-   by simulation signatures. Only the patch is left, and it is synthesized again onto the spare
-   functions.
+   the layout already has: register outputs and ports by name, and nets found by simulation
+   signatures and then proved equal by SAT. Only the patch is left, and it is synthesized again
+   onto the spare functions. Each patched endpoint is proved equal to the changed synthesis
+   before the layout is touched.
 2. Before the layout is touched, the patch's cells are compared by function with the free
    spares within 25 um, and each patched path's setup at SS is estimated from the spares'
    distances. So is the slack left on every existing path through a tapped net, which the
@@ -1017,9 +1018,9 @@ A fix in metal alone follows the ECO procedure of the project (``eco/``):
    spares than lie within reach, is not metal-only, and the procedure stops.
 3. A new register takes the clock net of the registers that it joins in the new netlist and is
    spliced into their scan chain right after one of them, never across the core and fabric
-   domains. The group's delay cells mend a new link's hold, and any hold that the patch takes
-   under the release's goals. The spare takes the register's
-   name, so that equivalence pairs them.
+   domains. The groups' delay cells mend a new link's hold, and any hold that the patch takes
+   under the release's goals, as a capture flop on the new register's clock leaf can be. The
+   spare takes the register's name, so that equivalence pairs them.
 4. The spares are wired in metal, and only the changed nets are routed, with every other wire
    held. Dead logic is cut at its outputs, and an input that it leaves undriven is tied low.
 5. The patched layout is signed off with the base layers held against the released layout and

@@ -9,8 +9,9 @@ layout of release 1.3, in ``build/eco_trial`` and ``build/signoff_eco``, with it
 configuration (``signoff/fluorite_mpe_eco.toml``), whose frozen check keeps the base layers
 against the 1.3 layout and whose equivalence is against the changed RTL. The released design
 does not carry the change. Three layouts were made. The first two failed sign-off, each for a
-cause that the procedure then learned to see before the layout is touched, and the third misses
-one goal.
+cause that the procedure then learned to see before the layout is touched. The third missed one
+goal, which a second wiring round with a hold delay cell mended, and then passed every check of
+the trial's sign-off.
 
 First layout: names and taps
 ----------------------------
@@ -110,9 +111,65 @@ and timing checks)::
            fail hold_slack_shift_FF_ns: 0.010718 (at least 0.0112)
 
 The base layers are those of release 1.3 (``base_layers``, with the renamed flop in its place),
-setup at SS is +35.0 ps, the block's worst as before, and hold at SS +24.7 ps. The miss is hold
+setup at SS is +35.0 ps, the block's worst as before, and hold at SS +24.7 ps. The miss was hold
 at FF, +10.7 ps against the release's +11.2 ps, on an existing scan link,
 ``u_binacc.queue_data[94]`` to ``queue_data[150]``, whose capture flop is on the same clock leaf
 as the new flop. The leaf buffer now drives 14 clock pins and 9.60 fF, one pin and its wire more
-than before, so it captures that link later. The procedure estimates no hold. The bench, function and scan chain of the change
-are not part of the release.
+than before, so it captures that link later. The procedure estimated no hold.
+
+Hold mended
+-----------
+
+The layout half now reads hold at SS and FF on the patched layout and on the base layout with
+the same timer, against the release's goals, and gives every endpoint that the patch took lower
+and under its goal the nearest free ``HB1xp67`` of a group within reach, in a second wiring
+round with every other wire held. Endpoints under the goal in the base as well (the router's
+timer reads ``u_fitter.div_remainder[7]`` at +22.7 ps at SS, sign-off +24.7 ps) are left as
+released::
+
+   hold_plan: u_binacc.queue_data[150]$_DFFE_PP_/SI: spare_g3_hb1 at 7.2 um; left as in the base: u_fitter.div_remainder[7]$_DFFE_PP_/SI func SS +22.7 ps, as in the base; ...
+   route_held: 2 nets routed, no violations
+   held nets: 46837 nets of the start, 0 changed outside the list, 24 listed and rerouted, 24 added (0 not listed), 0 special nets with other wiring
+
+``make eco-trial`` on db6ed26, in the clean checkout of run R18 after its release run, took the
+link from +10.8 to +31.6 ps of hold at FF and passed every check that its sign-off ran, the
+released testbench on the changed RTL and the patched netlist among them::
+
+   SIGNOFF PARTIAL fluorite_mpe_eco_trial (not signed off): 25 passed; not applicable: antenna; not run: coverage, mutants, power, ir, rebuilt, levels, faults, record
+   signoff setup_slack_func_SS_ps +35.0
+   signoff hold_slack_func_SS_ps +24.7
+   signoff hold_slack_func_FF_ps +11.6
+   eco-trial: pass, the metal-only layout of the change passes its frozen check, equivalence, DRC, LVS and timing
+
+.. list-table:: Timing of the mended layout at the patched pins (ps), setup / hold
+   :header-rows: 1
+
+   * - Pin
+     - Estimate, SS setup
+     - func SS
+     - func FF
+   * - ``u_cmd.command_error`` D
+     - +54.8
+     - +77.7 / +198.7
+     - +505.9 / +83.5
+   * - ``u_cmd.command_error`` SI (new scan link)
+     - 
+     - +696.5 / +111.0
+     - +795.1 / +47.7
+   * - ``u_frontend.sample_bank`` SI (new scan link)
+     - 
+     - +672.8 / +98.6
+     - +783.7 / +39.2
+   * - ``u_cmd.resp_data[7]`` D
+     - +46.4
+     - +58.6 / +202.9
+     - +481.3 / +95.1
+   * - ``u_binacc.queue_data[150]`` SI (mended)
+     - 
+     - +733.0 / +77.0
+     - +807.7 / +31.6
+
+The estimate was 23 and 12 ps below the layout's setup at the two patched endpoints. The trial's
+sign-off left out coverage and mutants, which judge the released testbench against the changed
+RTL, and power and drop, which were not run for the trial. The directed testbench of the change,
+the scan shift and the hold reading are the project's own.

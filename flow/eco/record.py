@@ -33,6 +33,9 @@ for line in connect.splitlines():
         lines.append(line)
 for flop in plan["new_flops"]:
     lines.append(f"new flop clock: {flop['clock_net']}, as {', '.join(flop['clock_registers'][:2])} and the rest of its group")
+hold_plan = os.path.join(layout, "reports", "eco_hold_plan.txt")
+if os.path.exists(hold_plan):
+    lines.append(open(hold_plan).read().strip())
 held = read(os.path.join(layout, "reports", "eco_held.txt")).strip()
 lines.append(held)
 if not held.startswith("held nets:") or not re.search(r"\b0 changed outside the list, .*\(0 not listed\), 0 special", held):
