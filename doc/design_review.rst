@@ -238,11 +238,11 @@ run that must show the fix.
        hundreds of gates) against 11 logic cells in a group, and removing a dead gate's inputs
        leaves inputs floating.
      - high
-     - The new netlist is cut at signals that the base has (registers and ports by name, nets
-       equal by simulation signature and proved by the equivalence check of the patched
-       layout), and only the patch is synthesized onto the spare functions, its count checked
-       against the free spares within reach before the layout is touched. Dead logic is cut at
-       its outputs and any input left undriven is tied low.
+     - The new netlist is cut at signals that the base has (registers and ports by name, and
+       nets found by simulation signatures and proved equal by SAT), and only the patch is
+       synthesized onto the spare functions, its count checked against the free spares within
+       reach and its endpoints proved equal to the changed synthesis before the layout is
+       touched. Dead logic is cut at its outputs and any input left undriven is tied low.
      - ``make eco-trial`` (the patch's cells by function and the spares taken), ``make
        eco-plan-stop``
    * - S4

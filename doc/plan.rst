@@ -946,7 +946,10 @@ least M2 in use. The power rails run on M1 and M2 along every row, so a tie net 
 row on those layers. A group whose cells do not fit within 8.5 um of one row (every group in
 the 6 um rows of a pin channel, and some in busy rows) takes two rows, and its second row gets
 a ``TIELO`` of its own (``tielo2``, net ``spare_gG_lo2``). The scan flop has pins and
-blockages on M2, so it only takes a site where no existing M2 lies within 54 nm.
+blockages on M2, so it only takes a site where no existing M2 lies within 54 nm. The 48 groups, 22 of them in two rows, hold 838
+cells and 90.5 um2, 1.9% of the placed cells and 0.39% of the core, and leak 1.34 uW at SS. The
+utilization bound of 59.2% holds for the design's own cells (58.2%), with the spares shown
+beside it (58.6% with them).
 
 The tie nets are routed on M1 and M2 alone. The router moves neighbouring wires and clock
 trunks to make way even when they are fixed, and release 1.1 keeps only +0.1 ps of hold at SS
