@@ -642,7 +642,7 @@ quad-views-negative:
 		> $(OWN_DIR)/negative/damage.log 2>&1 || { tail -5 $(OWN_DIR)/negative/damage.log; exit 1; }
 	$(call own-check,negative/quad-views,$(call CHECK_QUAD_VIEWS,$(QUAD_VIEWS_DIR)/damaged,$(QUAD_VIEWS_DIR)/damaged/block,negative/quad-views))
 
-QUAD_VIEWS_DAMAGE := LEF: 1 ports missing, such as scan_out\[37\].*shift SS Liberty: scan_en has no setup and hold arcs.*block SS models differ on [0-9]* shared arcs, such as adc_valid/core_clk setup_rising (1.00 ps)
+QUAD_VIEWS_DAMAGE := LEF: 1 ports missing, such as scan_out\[37\].*shift SS Liberty: scan_en has no setup and hold arcs.*block SS models differ on 2 shared arcs, such as core_clk/core_clk minimum_period (inf ps), adc_valid/core_clk setup_rising (1.00 ps)
 quad-views-expect-fail:
 	$(call own-negative,quad-views-negative,$(QUAD_VIEWS_DAMAGE))
 

@@ -81,7 +81,8 @@ if not tile:
     open(os.path.join(damaged, spares_name), "w").writelines(kept)
     print(f"{spares_name} without {lost_spare}")
 
-# block's shift model with the first setup value of one input 1 ps later
+# block's shift model with the first setup value of one input and the least period of core_clk
+# 1 ps later
 if tile:
     block_damaged = os.path.join(damaged, "block")
     os.makedirs(block_damaged)
@@ -97,5 +98,13 @@ if tile:
         raise SystemExit(f"{block_liberty_name}: {moved_pin} has no setup table")
     value = float(found.group(1))
     liberty = liberty[:found.start(1)] + f"{value + 1:g}" + liberty[found.end(1):]
+    period = re.compile(r'related_pin : "core_clk";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*'
+                        r'values\("([\d.]+)')
+    found = period.search(liberty)
+    if not found:
+        raise SystemExit(f"{block_liberty_name}: core_clk has no least period")
+    least = float(found.group(1))
+    liberty = liberty[:found.start(1)] + f"{least + 1:g}" + liberty[found.end(1):]
     open(os.path.join(block_damaged, block_liberty_name), "w").write(liberty)
-    print(f"{block_liberty_name} with the setup of {moved_pin} at {value + 1:g} ps, not {value:g} ps")
+    print(f"{block_liberty_name} with the setup of {moved_pin} at {value + 1:g} ps, not {value:g} ps, "
+          f"and the least period of core_clk at {least + 1:g} ps")

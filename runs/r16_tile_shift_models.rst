@@ -33,7 +33,11 @@ Fix
 
 ``flow/shift_min_period.py`` gives each shift model the least periods of the func model of the
 same corner, after the models are written (block views and the early views of CI), and the
-views check now holds the two equal besides every shared arc. No arc changes.
+views check now holds the two equal besides every shared arc. No arc changes. The tile's views
+check fails as it should on a copy whose block shift model has the least period of ``core_clk``
+1 ps later (``make quad-views-expect-fail``)::
+
+   block SS models differ on 2 shared arcs, such as core_clk/core_clk minimum_period (inf ps), adc_valid/core_clk setup_rising (1.00 ps)
 
 Result
 ------
