@@ -131,6 +131,18 @@ that ended it) and the largest ``s`` within it. The event is emitted when the pu
 ``CTRL.EVENT_EN`` is set at that sample. Invalid samples leave the state unchanged. The
 detector is idle after a core reset.
 
+A pulse that held only one valid sample, the one that started it, is a spike, whatever invalid
+samples came before the sample that ended it. A spike that ends at a sample at which
+``CTRL.SPIKE_REJECT`` is set is not an event. It gives no packet, takes no event number and no
+place in the event queue, and it neither counts in ``EVENT_DROPS`` nor sets
+``STATUS.EVENT_DROP``, while the packet path works and while it is held in reset alike. Pulses
+of two or more valid samples are reported as before, and the bit does not change the states of
+the detector. A write of ``CTRL`` takes effect at one sample (section Configuration applied to
+samples), so a write that sets the bit rejects a spike when its response gives the sequence
+number of the spike's ending sample or of an earlier one. The bit is clear after a core reset.
+Spike rejection was added in release 1.4, and with the bit clear the block behaves as in release
+1.3.
+
 Bins
 ~~~~
 
@@ -491,9 +503,9 @@ Registers are reset by the core reset only, and every register and counter is ze
      - Function
    * - 0x00
      - ``CTRL``
-     - 1:0
+     - 2:0
      - read, write
-     - Bit 0 ``ACC_EN``, bit 1 ``EVENT_EN``
+     - Bit 0 ``ACC_EN``, bit 1 ``EVENT_EN``, bit 2 ``SPIKE_REJECT`` (added in release 1.4)
    * - 0x01
      - ``BASELINE``
      - 11:0
