@@ -27,13 +27,36 @@ A change lives in a folder of its own under ``eco/``:
    * - ``rtl.patch``
      - Unified diff against ``rtl/``. It is applied to a copy of the RTL, never to ``rtl/``.
    * - ``change.json``
-     - The change's name and title, and ``flop_group``, a pattern of the base registers that a new
-       flop joins for its clock net and scan chain.
+     - The change's name and title, and ``flop_groups``, which gives for each new register (by
+       name, without its bit) a pattern of the base registers that it joins. A new flop takes the
+       clock net and scan chain of its group. ``refuse_clocks`` optionally lists clock nets that
+       no new flop may take, each with the reason.
    * - ``*_tb.sv``
      - Optional directed testbench, self-checking, that ends in a line ``NAME: pass``.
 
-Two changes are kept here. ``trial`` is the test change, ``command_error``. ``error_count`` exists
-only to show the procedure stopping, and no release carries either.
+Three changes are kept here. ``spike_reject`` is the change of release 1.4 (see Release 1.4 below).
+``trial`` is the test change, ``command_error``, and ``error_count`` exists only to show the
+procedure stopping. No release carries either of these two.
+
+Each new register joins the registers that do the same work in the base, never those of the
+other clock domain, because hold is not timed between the core and fabric clocks. In
+``spike_reject`` the ``CTRL`` bit joins ``cfg_event_en`` and ``cfg_acc_en``, the three alignment
+stages join those of ``EVENT_EN``, and the pulse's held flag joins ``in_pulse``:
+
+.. code-block:: json
+
+   {
+     "flop_groups": {
+       "u_cmd.cfg_spike_reject": "u_cmd\\.cfg_(event|acc)_en\\$",
+       "u_frontend.pair_spike_reject": "u_frontend\\.pair_event_en\\$",
+       "u_frontend.pulse_held": "u_frontend\\.in_pulse\\$"
+     }
+   }
+
+The cut traces the clock of every new register in the changed synthesis, and of every register
+of its group in the layout, through buffers, inverters and clock gates to a port, and fails when
+the group hangs from another port or another clock gate. A change whose new register is
+named by no entry, or by two, does not run.
 
 Running
 -------
@@ -46,12 +69,18 @@ Running
    make eco-bench ECO_NETLIST=FILE         # the bench on any gate netlist, such as the patched one
    make eco-plan-stop                      # error_count must end in the stop
    make eco-plan ECO_FLAGS="--keep FILE"   # the spares of an earlier plan estimated again
+   make eco-trial                          # the trial carried out and signed off (Layout half)
+   make eco-spike                          # release 1.4's change, in build/eco
+   make eco-layers-expect-fail eco-record-expect-fail ECO_ROOT=build/eco ECO_CHANGE=spike_reject
 
 ``eco-plan`` prints one verdict line and keeps it in ``ECO_WORK/eco-plan.txt``. It exits non-zero,
 and leaves no plan, for a change that is not metal-only, for a plan whose endpoints are not proved
 equal to the changed synthesis, or for a step that cannot run. The timing is
 read from ``build/flow/final.odb`` with an extraction of its own. ``ECO_TIMING_ODB`` names another
-database of the same logic when the final one cannot be extracted.
+database of the same logic when the final one cannot be extracted. ``ECO_ROOT`` is the build folder
+of the layout half and of the timing read from the base (``build/eco_trial`` unless given), and
+``ECO_WORK`` that of the plan (``ECO_ROOT`` unless given). ``make eco-spike`` sets both to
+``build/eco``.
 
 Steps
 -----
@@ -73,7 +102,7 @@ Steps
      - ``synth/``
    * - Setup timing of every cell output in the layout, once for each layout
      - ``flow/eco/timing.tcl``
-     - ``final_outputs.tsv``, kept in ``build/eco_trial`` for every change
+     - ``final_outputs.tsv``, kept in ``ECO_ROOT`` for every change
    * - Changed endpoints, rectification and cut
      - ``flow/eco/cut.py``
      - ``differences.v``, ``patch.v``, ``cut.json``, ``pins.txt``
@@ -130,6 +159,16 @@ which is the load term of ``cfg_scale_shift``, ``(SCALE_SHIFT decoded & register
 because the write strobe is almost never high on the vectors. The proof refutes it, with the
 address set to 0x06 and a write pending, and the tap moves to the reset tree.
 
+A net that no allowed base net matches can still be the AND of a few of them, as a decoded read
+of one register is the layout's address decode ANDed with the read strobe. Such a product is
+looked for only where the first walk of an endpoint had to tap a register output under the guard
+band, and that endpoint is then walked again. The net is opened through the AND-like cells before
+it (AND, NOR, inverted NAND, up to 12 literals), every product of its literals is matched by
+signature among the base nets, because the whole product is too seldom high to be matched itself,
+and the literals are covered by the largest matched products first, of equal ones the allowed one
+with the most side slack. The product of the chosen base nets, at most four, is proved equal to
+the net by SAT as a tap is, and each of its base nets is tapped.
+
 Every cut net that stands for the same base net, or for its complement, reads one input of the
 patch. Synthesis then shares the cells that read the same nets, such as two NAND2 of the same two
 nets.
@@ -183,9 +222,11 @@ Fit
 ~~~
 
 Every free spare within 25 um (Manhattan) of a patch pin is in reach. The patch pins are the
-drivers of the tapped nets and the changed endpoints. A spare is free when its outputs drive
-nothing. Each patch cell first gets the nearest free RVT spare of its own function, then moves and
-swaps between like spares are taken while they shorten the patch's wire. Wire to the driver of a
+drivers of the tapped nets, the changed endpoints and the registers of each new flop's group. A
+new flop takes a spare within 25 um of a register of its own group, and is drawn to the group's
+centre as strongly as to four patch pins. A spare is free when its outputs drive nothing. Each
+patch cell first gets the nearest free RVT spare of its own function, then moves and swaps between
+like spares are taken while they shorten the patch's wire. Wire to the driver of a
 tap with less than twice the guard band of side slack counts four times, so that its reader is
 placed near the driver. Cells left over take a spare of another function with the inputs they do
 not use held at a tie net:
@@ -217,8 +258,9 @@ long wire gives a slow edge that also slows the next stage and raises the flop's
 cells of the worst path, with its new flop, are therefore tried together in each group in reach,
 once with the LVT x2 cells (``NAND2x2``, ``INVx2``) first and once with the RVT cells first. Single
 cells are also tried on every other free spare that can serve them, stand-ins included, and like
-cells are swapped. The trial that raises the worst estimated slack, of the paths and the taps
-together, is kept, and this is repeated until no trial raises it. Of equal trials, the one with
+cells are swapped. A trial that leaves fewer patch nets over a Liberty limit (see Limits of the
+cells) wins, and then the one that raises the worst estimated slack, of the paths and the taps
+together. This is repeated until no trial is better. Of equal trials, the one with
 fewer stand-ins and then less wire wins. A stand-in whose tie level has no net in the layout yet is
 not tried here, because it would take the group's tie cell as well.
 
@@ -240,8 +282,52 @@ The estimated slack of a patched path is the endpoint's required time less its e
 for the worse edge. The setup time at a register endpoint is looked up for each edge at the slew
 that the patch brings, and the required time moves by its difference from the setup time at the
 slew in the layout. A new flop takes the required time, clock arrival and clock slew of its scan
-neighbour, and its own ``SDFHx1`` setup table. A path below the 30 ps setup guard band is not
-metal-only. Hold is not estimated.
+neighbour, the register of its group nearest to its spare, and its own ``SDFHx1`` setup table. It
+launches at the rising edge's arrival at the neighbour's clock pin. The latest arrival that the
+timer gives at a clock pin is the falling edge's, half a period later, which the plan of the trial
+took and which put every path from a new flop about 470 ps too late. A path below the 30 ps setup
+guard band is not metal-only. Hold is not estimated.
+
+Limits of the cells
+~~~~~~~~~~~~~~~~~~~
+
+Setup alone does not keep a long patch net legal. An ``SDFHx1`` output reaches the kit's
+``max_transition`` of 320 ps at SS at about 22 fF, some 105 um of wire at 0.189 fF/um, and on such
+a net setup can still show hundreds of picoseconds of slack. Every patch net is therefore held to
+the Liberty limits at SS: the worst edge's transition at the driver and at each load, with the
+wire's growth above, against the smallest ``max_transition`` of its pins, and the whole load
+against the driver's ``max_capacitance``. A spare's output net counts its wires and pins, and a
+tapped net its extracted load with the patch's wire and pins added, and the driver's transition
+raised as under Taps. ``patch_nets`` in the plan lists every net with both figures and limits.
+
+A net over a limit is split. A free ``BUFx2`` of any group is taken, or a pair of the groups'
+``INVx2_ASAP7_75t_L`` where no buffer is free, and the driver's side of the net ends at it: a tap's
+split sits by the tapped driver, which then carries only the split's pin, and a spare's split
+sits midway along its route (least detour, then the most even halves). The split cells keep their
+spares while the rest of the patch is improved again, for up to four rounds. A driver whose net is
+still over a limit with a split beside it, or a net that no free spare can split, stops the change
+as not metal-only. ``ECO_FLAGS="--tighter-transition PS"`` holds every net to a bound below the
+Liberty's, to show the splits on a change that needs none.
+
+Clock taps
+~~~~~~~~~~
+
+A new flop's clock pin is a tap of a clock net, and it slows every register on that leaf. Its pin
+and a Manhattan wire to the nearest register of the leaf make the leaf's driver later by its drive
+resistance times the added load, and its slower clock edge lengthens each register's clock to
+output delay as the Liberty tables give. Every path launched from the leaf loses both, so the
+worst setup slack at the outputs of the leaf's registers, less both, is the tap's clock side
+slack, and it must keep the 30 ps guard band like a tap's side slack. Paths captured on the leaf
+gain setup and lose hold, which the layout half reads and mends.
+
+Each new flop goes after its neighbour in the scan chain, the register of its group nearest to its
+spare. Its clock net is the neighbour's leaf, or another leaf of its group, where one within 25 um
+keeps the guard band. Otherwise it is another leaf of the same branch, driven from the same net as
+a leaf of the group, which has the same port and clock gates and the latency of the balanced tree.
+Of the allowed leaves the one slowed least is taken. The choice of spares prefers flops on their
+group's own leaves, and a flop with no allowed leaf within 25 um stops the change. The plan lists
+every clock net taken in ``clock_taps`` and every leaf of a group that was refused, with its
+figures, in ``plan.rpt``.
 
 Proof
 ~~~~~
@@ -288,13 +374,28 @@ Plan
    * - ``inputs``
      - Digest of each layout file read. The run fails when one changes while it runs.
    * - ``new_flops``
-     - Each new register: its spare, clock net, the registers of its clock and group, the registers
-       it reads and that read it, and the scan chain, position and neighbour after which it goes
+     - Each new register: its spare, its group, the port and clock gates behind its clock, the
+       clock net and the registers of the group on it, the registers it reads and that read it,
+       the distance to its neighbour, and the scan chain, position and neighbour after which it
+       goes
    * - ``paths``
      - Each patched path: base slack, added delay, estimated slack, slew at the endpoint, and its
        spares with their distances
+   * - ``patch_nets``
+     - Each patch net with its driver, estimated transition and load at SS, and the Liberty
+       limits that hold them, the worst transition first
+   * - ``clock_taps``
+     - Each clock net that new flops take: its driver, the flops and whether the leaf is their
+       group's or another of the branch, added load, delay and slew, and the clock side slack at
+       the worst register output of the leaf
+   * - ``keep_apart``
+     - Base nets whose driver has less than 5 ps above the guard band, whose neighbouring tracks
+       the routing keeps free
+   * - ``splits``
+     - Each net split for a limit, with the figures before the split and the spares that split it
    * - ``limits``
-     - Reach, guard band, corner and wire figures of the estimate, and the side-path rule
+     - Reach, guard band, corner and wire figures of the estimate, the side-path rule and the
+       rule of the cells' limits
 
 New nets are named ``eco_CHANGE_N``. Tie nets are named ``spare_gG_lo`` and ``spare_gG_hi``. Each
 link of a scan chain of ``SDFHx1`` cells inverts, so a spliced flop changes the parity of the
@@ -478,36 +579,192 @@ which has no path timed and builds for area, then put the new flop at the far en
 seven cells to ``resp_data[7]``, estimated at -100.1 ps (-103.3 ps at the flop's D). Keeping the
 difference as a net of its own gives the plan above.
 
-``error_count`` adds ``COMMAND_ERRORS`` at 0x16, an 8-bit saturating count of error responses. With
-the taps proved (64 proved, 61 candidates refuted, 50 of them for the one net ``u_cmd._0550_``),
-its patch of 132 cells needs 52 NAND2 where 25 lie within reach, and
-``make eco-plan-stop`` shows the procedure stopping on it.
+``error_count`` adds ``COMMAND_ERRORS`` at 0x16, an 8-bit saturating count of error responses. Its
+patch of 135 cells outnumbers the spares within reach (see Stops), and ``make eco-plan-stop``
+shows the procedure stopping on it.
+
+With the procedure of release 1.4 the trial's plan takes 22 spares of groups 3, 11, 12, 21 and
+40, and the flop takes ``spare_g12_sdfh0`` on ``clknet_leaf_151_core_clk`` of its group, after
+``u_cmd.status_flags[4]`` in chain 4. The group's leaves 148 and 164 were refused at +26.4 and
++27.1 ps. The estimate gives +42.3 ps at ``command_error`` and +76.7 ps at ``resp_data[7]``, no
+hold cell is needed, and the trial's sign-off passes every check that it runs (setup +35.0 ps at
+SS, hold +24.7 ps at SS and +11.6 ps at FF). The flow's own timer reads ``command_error`` D at
++15.9 ps and ``net2510`` at 329.7 ps, where sign-off reads at least +35.0 ps and 303.9 ps, so the
+trial's ``eco-record`` ends in FAIL (see Limits).
+
+Release 1.4
+-----------
+
+``CTRL`` bit 2 becomes ``SPIKE_REJECT`` (``eco/spike_reject``): a pulse that ends while the bit is
+set and held only its starting valid sample is no event. The cut finds 7 changed endpoints: the
+five new registers, ``event_valid``, which is built again, and ``resp_data[2]``, mended at its old
+net with the product of the layout's ``CTRL`` decode, read strobe and capture. The patch takes 28
+spares of groups 2, 3, 11, 12, 13 and 20 (10 INV, 7 NAND2, 4 NOR2, 2 OAI22 and 5 SDFH, none
+standing in), taps 12 base nets with at least +144.1 ps of side slack estimated, and leaves the
+old ``event_valid`` logic (``u_frontend._1161_`` and ``_1162_``) dead. No net needed a split, and
+no hold cell was taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New register
+     - Spare
+     - Clock net
+     - After, in chain 3
+   * - ``u_cmd.cfg_spike_reject``
+     - ``spare_g12_sdfh1``
+     - ``clknet_leaf_161_core_clk``, of the branch
+     - ``u_cmd.cfg_acc_en``
+   * - ``u_frontend.pair_spike_reject``
+     - ``spare_g3_sdfh0``
+     - ``clknet_leaf_91_core_clk``, of the branch
+     - ``u_frontend.pair_event_en``
+   * - ``u_frontend.base_spike_reject``
+     - ``spare_g3_sdfh1``
+     - ``clknet_leaf_82_core_clk``, of the branch
+     - ``u_frontend.base_event_en``
+   * - ``u_frontend.sample_spike_reject``
+     - ``spare_g12_sdfh0``
+     - ``clknet_leaf_83_core_clk``, the group's
+     - ``u_frontend.sample_event_en``
+   * - ``u_frontend.pulse_held``
+     - ``spare_g11_sdfh0``
+     - ``clknet_leaf_83_core_clk``, the group's
+     - ``u_frontend.in_pulse``
+
+The group's leaves of the first three were refused (see Stops), and the leaves taken hang from
+the same branch buffers. Setup at SS in the patched layout, beside the plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patched endpoint
+     - Estimate (ps)
+     - Layout (ps)
+   * - ``u_cmd.resp_data[2]`` D
+     - +67.4
+     - +76.4
+   * - ``u_frontend.event_valid`` D
+     - +125.8
+     - +129.9
+   * - ``u_cmd.cfg_spike_reject`` D
+     - +183.4
+     - +211.2
+   * - ``u_frontend.pulse_held`` D
+     - +418.1
+     - +390.5
+   * - ``u_frontend.pair_spike_reject`` D
+     - +691.0
+     - +643.4
+
+The estimate runs up to 48 ps optimistic on the paths between new flops, which keep over 380 ps.
+The worst patch net is ``eco_spike_reject_11`` (``NOR2xp33``) at 238.8 ps estimated and 212.4 ps
+measured at SS, against 320 ps, and the most loaded is ``u_cmd._1146_``, estimated at 31% of its
+driver's ``max_capacitance``. The least hold at a patched pin is +28.6 ps at FF, at the scan input of
+``pair_spike_reject``. The new wires use M1 to M3, and the old wire taken off four nets that lost
+a pin (the scan neighbours' outputs and the dead logic's nets) changes V3 and M4 as well. The
+scan shift passes on all 16 chains, 10,324 flops. Sign-off of the patched layout with
+``signoff/fluorite_mpe_spike_reject.toml`` passes every check run except the goals of the bench
+and power figures, which need the bench, with setup at SS +35.0 ps and hold +24.7 ps at SS and
++11.6 ps at FF, as in release 1.3. The record is ``build/eco/flow/reports/eco_record.txt``.
+
+Stops
+-----
+
+A change that the procedure finds not metal-only is recorded here with its cause, and other taps
+or spares are tried. No goal is eased to let a change through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Stop
+     - Cause
+     - Then
+   * - ``spike_reject``, first plan with one flop group (``u_cmd.cfg_event_en``)
+     - The tap of ``u_cmd._0119_`` at ``u_cmd._1173_`` leaves its own paths +16.6 ps at SS
+       (+40.4 ps before, +23.8 ps for 2.59 fF).
+     - The read of ``CTRL`` bit 2 is mended at ``resp_data[2]`` with a difference that
+       synthesis built from the address bits, so the walk reached the address registers, whose
+       inverters feed the address decode at +40 to +55 ps. No spare was lacking.
+     - Products of base nets (see Cut): the difference is the layout's own decode of ``CTRL``,
+       read strobe and capture, tapped at +215 to +454 ps.
+   * - ``spike_reject``, clock of ``pair_`` and ``base_spike_reject`` and of the ``CTRL`` bit
+     - ``clknet_leaf_89_core_clk`` keeps +24.0 ps at SS for one new flop (+31.9 ps before at
+       ``u_cmd.visit_drops[0]``).
+     - The leaf of ``pair_event_en``, ``base_event_en`` and ``cfg_acc_en`` has 2 ps of setup
+       above the guard band. With three new flops on it, the layout made before clock taps were
+       rated lost 9.5 ps there in sign-off (+25.5 ps).
+     - Leaves of the same branch, ``clknet_leaf_91_core_clk`` and ``clknet_leaf_82_core_clk``.
+   * - ``spike_reject``, clock of the ``CTRL`` bit
+     - ``clknet_leaf_147_core_clk`` (``cfg_event_en``) was estimated at +31.0 ps and measured at
+       +28.9 ps (``u_binacc.run_sum[9]`` to ``u_binacc.queue_data[170]``).
+     - The estimate took 2.8 fF and +3.5 ps on the leaf. The patched layout gave 3.3 fF and
+       +4.7 ps.
+     - Refused in ``change.json``. The bit takes ``clknet_leaf_161_core_clk`` of the same branch.
+   * - ``spike_reject``, routing
+     - ``u_fitseq.total[25]`` at +29.7 ps and ``u_cmd.visit_drops[7]`` at +29.8 ps at SS (+31.6
+       and +31.9 ps in the base).
+     - Coupling of new wires beside their nets, about 0.1 to 0.3 fF a net.
+     - Nets within 5 ps of the guard band kept a track apart (Layout half, step 2). Drawing
+       their wires a track wider hid an end-of-line violation on M2 (``_2444_`` and
+       ``u_frontend._0199_``) that sign-off's routing check found, so the tracks beside them are
+       held as boxes of their own.
+   * - ``error_count``
+     - 20 of 135 cells without a spare within 25 um.
+     - 50 NAND2 where 27 are free, 45 NOR2 where 25 are free, 28 INV where 26 are free.
+     - None, as the procedure's case of a change that is not metal-only.
 
 Layout half
 -----------
 
 ``make eco-trial`` runs the plan and then the layout half in ``build/eco_trial/flow``, on a copy of
-the final layout:
+the final layout, and ``make eco-spike`` does the same for release 1.4's change in
+``build/eco/flow``:
 
-1. ``flow/eco/connect.tcl`` moves the plan's spare pins and changed endpoints to their nets. A
-   new flop takes the clock net and the scan enable of the register after which it goes, is
-   spliced into that register's chain, and takes the new register's name, so that equivalence
+1. ``flow/eco/connect.tcl`` moves the plan's spare pins and changed endpoints to their nets. Each
+   new flop takes the clock net and the scan enable of its own neighbour, is spliced into the
+   neighbour's chain right after it, and takes the new register's name, so that equivalence
    pairs them. Every net that lost a pin loses its wire, which would still touch the old pin.
-2. The changed nets alone are routed on M1 to M7 in a scratch session in which every other
-   signal net is taken out and its wire near them stands as obstructions
-   (``flow/route_held.tcl``), and their wires are copied into the layout
-   (``flow/apply_wires.tcl``). A net left with a violation is routed whole in the next round.
-   Every other net's connections and wire are then checked unchanged against the final layout.
+   Dead cells are cut at their outputs, and an input that this leaves undriven goes to the
+   nearest group's low tie net.
+2. The changed nets alone are routed in a scratch session in which every other signal net is
+   taken out and its wire near them stands as obstructions (``flow/eco/route.tcl``), and their
+   wires are copied into the layout (``flow/apply_wires.tcl``). The router gets M1 to M3 first,
+   and one more layer at a time only where three rounds on those leave a violation. A net that
+   only gained pins keeps its wire marked fixed in that session, so that the router adds the
+   branch and does not rip up metal far above the patch. The tracks on either side of the wires
+   of the plan's ``keep_apart`` nets are held as well above M1, because a new wire beside them
+   added enough coupling to take endpoints 2 ps lower. They are held as boxes of their own, since
+   a wire drawn wider hid an end-of-line violation from the router that sign-off found. The
+   second round lets the patch use those tracks within 2 um of the violations that the first
+   left, and the third routes the nets with a violation whole. Every other net's connections and wire are then
+   checked unchanged against the final layout.
 3. Hold at SS and FF is read on the patched layout against the release's goals (+24.6 and
    +11.2 ps) and on the base layout by the same timer. An endpoint that the patch took lower
    and under its goal gets the nearest free ``HB1xp67`` of a group within reach in front of it,
    in a second round of the same wiring. An added clock pin slows its leaf, which can take a
-   scan link on that leaf under the goal.
-4. The change's bench and the scan shift run on the patched netlist, setup and hold are read at
-   the patched pins in both modes at SS and FF, and the trial is signed off with
-   ``signoff/fluorite_mpe_eco.toml`` (base layers frozen against the final layout, equivalence
-   against the changed RTL and its synthesis, the release's goals). ``build/eco_trial/record.txt``
-   collects the results and ends in a pass or a list of misses.
+   scan link on that leaf under the goal, and a new scan link can be short.
+4. The scan shift of all 16 chains runs on the patched netlist, and setup and hold at the
+   patched pins (every data input of a spare taken, each new flop's D and SI, the SI after it and
+   each changed endpoint) and the slew and load of every patch net are read in both modes at SS
+   and FF (``make eco-scan-shift eco-timing``). Every endpoint under the 30 ps setup guard band
+   at SS is listed for the patched and the base layout by the same timer
+   (``make eco-setup-check``), and one that the patch took lower is a miss, as in the guard-band
+   report of the Vt swap.
+5. ``flow/eco/layers.py`` compares every changed net's shapes with the final layout and lists
+   the metal and via layers whose masks change, with the reason for each (``make eco-layers``).
+   ``flow/eco/eco_record.py`` writes the record (``make eco-record``): spares and groups, each new
+   flop's clock net and chain, the changed nets and their layers, the patch nets' transitions
+   beside the estimate, timing at the patched pins beside the estimate, and the hold mended. It
+   is kept as ``reports/eco_record.txt`` and ``reports/eco_record.json``, and its verdict as
+   ``eco-record.txt``, a FAIL on any miss. The two checks are shown failing on route attempts
+   with no clean round and on timing in which the new scan links lost 100 ps of hold at FF.
+
+The trial is then signed off with ``signoff/fluorite_mpe_eco.toml`` (base layers frozen against
+the final layout, equivalence against the changed RTL and its synthesis, the release's goals), and
+``build/eco_trial/record.txt`` collects its results. Release 1.4 is signed off with
+``signoff/fluorite_mpe_spike_reject.toml``.
 
 Limits
 ------
@@ -527,5 +784,20 @@ Limits
   against the changed RTL covers the whole block.
 - A tap on an input port or an SRAM output has no driver model to rate it, so the plan stops on
   it.
+- The clock taps' estimate takes a Manhattan wire to the leaf's nearest register and the
+  driver's Liberty drive. On ``clknet_leaf_147_core_clk`` it took 2.8 fF and +3.5 ps where the
+  layout gave 3.3 fF and +4.7 ps. Coupling to the new wires is not estimated at all. The setup
+  check of the layout half finds both, and a leaf refused for it is kept in ``change.json``.
+- On the trial's patched layout the flow's timer and sign-off disagree by about 20 ps at
+  ``u_cmd.command_error`` D, on a path through ``net2510`` and a ``NOR2xp33`` on 22 um of wire.
+  The flow's extraction gives that net 17.97 fF and sign-off's 16.05 fF, and over all 46,755
+  nets the flow's capacitance is 10% higher at the median. The record keeps the flow's figures,
+  so it is the stricter of the two.
+- The limits of the cells are checked on the estimate, at SS, with the driver's transition on a
+  tapped net taken at its output and not at the base loads far along its old wire. Sign-off's
+  electrical check judges the layout.
+- A net that lost a pin is routed again whole, so its old wire comes off every layer it used. In
+  release 1.4 that alone changes V3 and M4. Taking off only the branch to the old pin and keeping
+  the rest fixed was tried, and its first round left 23 violations on 21 nets on M1 to M3.
 - The bench runs from unknown states in four-state simulation. The netlist runs use the kit's
   typical Liberty functions as cell models.

@@ -57,6 +57,7 @@ proc attach {inst_name pin net_name} {
 
 # spares onto the patch's nets
 set taken {}
+set spare_inputs {}
 foreach spare [dict get $plan spares] {
   set name [dict get $spare instance]
   lappend taken $name
@@ -66,6 +67,10 @@ foreach spare [dict get $plan spares] {
       set net [[[[find_inst $inst_name] findITerm $pin_name] getNet] getName]
     }
     attach $name $pin $net
+    set iterm [[find_inst $name] findITerm $pin]
+    if {[$iterm isInputSignal] && ![regexp {^spare_g\d+_(lo|hi)2?$} $net] && $pin ni {CLK SE SI}} {
+      lappend spare_inputs [list [find_inst $name] $pin]
+    }
   }
 }
 
@@ -79,8 +84,11 @@ foreach endpoint [dict get $plan endpoints] {
 # Dead logic is cut at its outputs. An input left without a driver by that goes to the low tie
 # net of the nearest spare group, so that no input floats.
 set dead {}
-foreach name [dict get $plan dead] {
-  set inst [find_inst $name]
+foreach entry [dict get $plan dead] {
+  set inst [find_inst [dict get $entry instance]]
+  if {[[$inst getMaster] getName] ne [dict get $entry cell]} {
+    error "connect: dead cell [dict get $entry instance] is [[$inst getMaster] getName], not [dict get $entry cell]"
+  }
   lappend dead $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -213,8 +221,8 @@ set listing [open $build/eco_changed.txt w]
 puts -nonewline $listing [join $nets "\n"]
 close $listing
 
-# pins whose timing the trial reports: the new flops' data and scan inputs, the scan input after
-# each of them, and the changed endpoints
+# pins whose timing the record reports: the new flops' data and scan inputs, the scan input after
+# each of them, the changed endpoints and every data input of a spare taken
 set pins {}
 foreach entry $renamed {
   lassign $entry spare register
@@ -230,6 +238,11 @@ foreach endpoint [dict get $plan endpoints] {
     lappend pins [[find_inst $inst] getName]/$pin
   }
 }
+foreach entry $spare_inputs {
+  lassign $entry inst pin
+  lappend pins [$inst getName]/$pin
+}
+set pins [lsort -unique $pins]
 set listing [open $build/eco_pins.txt w]
 puts -nonewline $listing [string map {\\ ""} [join $pins "\n"]]
 close $listing

@@ -67,6 +67,7 @@ def read_cells(paths, wanted=None):
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         text = opener(path, "rt").read()
+        default = re.search(r"^\s*default_max_transition\s*:\s*([\d.]+)", text, re.M)
         for name, start in cell_blocks(text):
             if (wanted is not None and name not in wanted) or name in cells:
                 continue
@@ -74,6 +75,7 @@ def read_cells(paths, wanted=None):
             group = Group("cell", [name])
             parse_group(TOKEN.findall(text[start:end]), 0, group)
             cells[name] = Cell(name, group)
+            cells[name].default_max_transition = float(default.group(1)) if default else None
     return cells
 
 
@@ -98,15 +100,22 @@ class Table:
 
 class Cell:
     def __init__(self, name, group):
+        self.name = name
+        self.default_max_transition = None
         self.inputs = {}
         self.outputs = {}
         self.sequential = bool(group.find("ff") or group.find("latch") or group.find("statetable"))
         self.arcs = {}
         self.senses = {}
         self.setups = {}
+        self.max_capacitance = {}
+        self.max_transition = {}
         for pin in group.find("pin"):
             pin_name = pin.args[0]
             direction = pin.attributes.get("direction")
+            for limit, table in (("max_capacitance", self.max_capacitance), ("max_transition", self.max_transition)):
+                if limit in pin.attributes:
+                    table[pin_name] = float(pin.attributes[limit])
             if direction == "input":
                 self.inputs[pin_name] = float(pin.attributes.get("capacitance", "0") or 0)
                 for timing in pin.find("timing"):
@@ -161,6 +170,13 @@ class Cell:
         if pin not in self.setups:
             raise ValueError(f"no setup arc at {pin}")
         return {edge: max(arc[edge](edges[edge][1], clock_slew) for arc in self.setups[pin]) for edge in ("rise", "fall")}
+
+    # the transition limit at an input pin, the pin's own or the library's default
+    def transition_limit(self, pin):
+        limit = self.max_transition.get(pin, self.default_max_transition)
+        if limit is None:
+            raise ValueError(f"{self.name} gives no max_transition at {pin}")
+        return limit
 
     def worst_delay(self, output, slew, load):
         return max(self.delay(related, pin, slew, load) for related, pin in self.arcs if pin == output)

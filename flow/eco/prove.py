@@ -357,7 +357,7 @@ def main():
             if arguments.cut:
                 cut = json.load(open(arguments.cut))
                 for entry in cut["cuts"]:
-                    if entry.get("tag") != "new" or "base_net" not in entry:
+                    if entry.get("tag") != "new" or "base_net" not in entry or entry.get("product"):
                         continue
                     new_net = changed.resolve(entry["net"])
                     base_net = patched.resolve(entry["base_net"])

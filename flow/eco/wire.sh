@@ -1,32 +1,40 @@
 #!/bin/sh
 # The plan's spares wired into a copy of the final layout, and the changed nets alone routed in
-# a scratch session with every other wire held. A net left with a violation is routed whole in
-# the next round, for up to three rounds.
+# a scratch session with every other wire held. The router first gets the fewest layers, M1 to
+# M3, and one more layer at a time only where the nets cannot be routed clean on those. A net
+# left with a violation may run beside the wires kept apart near it in the next round, and is
+# routed whole in the round after, three rounds to each set of layers.
 set -eu
 build=$BUILD_DIR
 mkdir -p "$build/logs" "$build/reports"
-rm -f "$build/eco_reroute.txt" "$build/eco_wires.txt"
+rm -f "$build/eco_reroute.txt" "$build/eco_close.txt" "$build/eco_wires.txt" "$build/reports/eco_route_layers.txt"
 python3 flow/eco/plan_tcl.py "$PLAN" "$build/plan.tcl"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1])).get("keep_apart", [])))' "$PLAN" > "$build/eco_apart.txt"
 env DATABASE="$BASE_DIR/final.odb" PLAN="$build/plan.tcl" CHAINS="$BASE_DIR/scan_chains.txt" \
   $PNR_RUN flow/eco/connect.tcl > "$build/logs/connect.log" 2>&1 || { tail -5 "$build/logs/connect.log"; exit 1; }
 
-round=1
-while :; do
-  if env DATABASE="$build/eco_connected.odb" NETS="$build/eco_nets.txt" WIRES="$build/eco_wires.txt" ROUTE_TAG=eco \
-      ROUTE_LAYERS=M1-M7 REROUTE="$build/eco_reroute.txt" $PNR_RUN flow/route_held.tcl > "$build/logs/route_$round.log" 2>&1; then
-    break
-  fi
-  grep "route_held:" "$build/logs/route_$round.log" | tail -1
-  test -s "$build/reports/eco_failed.txt" || { tail -5 "$build/logs/route_$round.log"; exit 1; }
-  if [ $round -ge 3 ]; then
-    echo "eco: changed nets still not routed after $round rounds"
-    exit 1
-  fi
-  cat "$build/reports/eco_failed.txt" >> "$build/eco_reroute.txt"
-  echo >> "$build/eco_reroute.txt"
-  round=$((round + 1))
+routed=
+for top in ${ROUTE_TOPS:-M3 M4 M5 M6 M7}; do
+  for round in 1 2 3; do
+    log="$build/logs/route_${top}_$round.log"
+    if env DATABASE="$build/eco_connected.odb" NETS="$build/eco_nets.txt" WIRES="$build/eco_wires.txt" ROUTE_TAG=eco \
+        ROUTE_LAYERS="M1-$top" REROUTE="$build/eco_reroute.txt" APART="$build/eco_apart.txt" CLOSE="$build/eco_close.txt" \
+        $PNR_RUN flow/eco/route.tcl > "$log" 2>&1; then
+      routed=$top
+      echo "M1-$top round $round: $(grep 'route:' "$log" | tail -1 | sed 's/^route: //')" >> "$build/reports/eco_route_layers.txt"
+      break 2
+    fi
+    test -s "$build/reports/eco_failed.txt" || { tail -5 "$log"; exit 1; }
+    echo "M1-$top round $round: $(grep 'route:' "$log" | tail -1 | sed 's/^route: //'): $(tr '\n' ' ' < "$build/reports/eco_failed.txt")" \
+      >> "$build/reports/eco_route_layers.txt"
+    { cat "$build/reports/eco_failed_boxes.txt"; echo; } >> "$build/eco_close.txt"
+    if [ $round -ge 2 ]; then
+      { cat "$build/reports/eco_failed.txt"; echo; } >> "$build/eco_reroute.txt"
+    fi
+  done
 done
-grep "route_held:" "$build/logs/route_$round.log" | tail -2
+cat "$build/reports/eco_route_layers.txt"
+test -n "$routed" || { echo "eco: changed nets still not routed on M1 to M7"; exit 1; }
 
 env DATABASE="$build/eco_connected.odb" WIRES="$build/eco_wires.txt" STAGE=final REPLACE=1 \
   $PNR_RUN flow/apply_wires.tcl > "$build/logs/apply.log" 2>&1 || { tail -5 "$build/logs/apply.log"; exit 1; }
