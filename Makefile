@@ -206,11 +206,11 @@ SIGNOFF_LAYOUT := slack,electrical,clocks,placement,routing,antenna
 signoff-layout: gds
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT)/layout
 
-# The whole sign-off of both levels, each on a fresh GDS and followed by its own checks: the
+# Release 1.3's sign-off of both levels, each on a fresh GDS and followed by its own checks: the
 # block first, whose passing run the tile's takes, then the tile. Each verdict's exit status is
 # kept in a file, so that the own checks still run after a FAIL and the target fails afterwards.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release makes it a release run.
-signoff: quad-gds
+signoff-base: quad-gds
 	@mkdir -p $(SIGNOFF_OUT)/quad
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
 	@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own.status
@@ -811,7 +811,7 @@ quad-early: early-views
 # is, cut against the final layout's netlist and fitted to the spare cells within reach. The plan
 # in ECO_WORK is what the back half reads.
 ECO_CHANGE ?= trial
-ECO_ROOT := build/eco_trial
+ECO_ROOT ?= build/eco_trial
 ECO_WORK ?= $(ECO_ROOT)
 ECO_SPARES ?= $(FLOW_DIR)/spares.txt
 ECO_NETLIST ?=
@@ -932,18 +932,20 @@ ECO_SIGNOFF_OUT := build/signoff_eco
 ECO_SIGNOFF_CHECKS := lock,design,bench,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
 ECO_LINK_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef \
 	PINS=$(ECO_LAYOUT)/eco_pins.txt MODE=$(1) TIMING_CORNERS=$(2) SDC=constraints/fluorite_mpe_$(1).sdc \
-	RESULTS=$(ECO_LAYOUT)/links_$(1)_$(2).tsv timeout 600 $(PNR) -threads $(THREADS) -exit flow/eco/links.tcl \
+	RESULTS=$(ECO_LAYOUT)/links_$(1)_$(2).tsv NETS=$(ECO_LAYOUT)/eco_nets.txt NET_RESULTS=$(ECO_LAYOUT)/nets_$(1)_$(2).tsv \
+	timeout 600 $(PNR) -threads 1 -exit flow/eco/links.tcl \
 	> $(ECO_LAYOUT)/logs/links_$(1)_$(2).log 2>&1
-.PHONY: eco-trial eco-layout eco-layout-checks
+.PHONY: eco-trial eco-layout eco-layout-checks eco-scan-shift eco-timing eco-layers eco-record
 
 eco-trial: eco-plan
 	@$(MAKE) --no-print-directory eco-layout
 	@$(MAKE) --no-print-directory eco-hold
 	@$(MAKE) --no-print-directory eco-layout-checks
+	@$(MAKE) --no-print-directory eco-setup-check eco-layers eco-record
 
 eco-layout:
 	@$(STAGE) eco-layout $(ECO_LAYOUT) $(ECO_WORK)/plan.json $(addprefix $(FLOW_DIR)/,final.odb final.def scan_chains.txt) \
-		$(SETUP) flow/eco/wire.sh flow/eco/plan_tcl.py flow/eco/connect.tcl flow/route_held.tcl flow/apply_wires.tcl \
+		$(SETUP) flow/eco/wire.sh flow/eco/plan_tcl.py flow/eco/connect.tcl flow/eco/route.tcl flow/apply_wires.tcl \
 		flow/held_nets.py flow/final_gds.py @$(ECO_LAYOUT)/final.odb @$(ECO_LAYOUT)/final.def @$(ECO_LAYOUT)/final.v \
 		@$(ECO_LAYOUT)/final.gds -- env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) BASE_DIR=$(FLOW_DIR) PLAN=$(ECO_WORK)/plan.json \
 		PNR_RUN="$(PNR) -threads $(THREADS) -exit" PICTURE_RUN="$(RUN_PICTURE)" sh flow/eco/wire.sh
@@ -955,14 +957,14 @@ eco-layout:
 ECO_HOLD_DIR := $(ECO_ROOT)/hold
 ECO_HOLD_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef \
 	MODE=$(1) TIMING_CORNERS=$(2) GOAL=$(3) SDC=constraints/fluorite_mpe_$(1).sdc RESULTS=$(ECO_LAYOUT)/hold_$(1)_$(2).tsv \
-	timeout 600 $(PNR) -threads $(THREADS) -exit flow/eco/hold_check.tcl > $(ECO_LAYOUT)/logs/hold_$(1)_$(2).log 2>&1
+	timeout 600 $(PNR) -threads 1 -exit flow/eco/hold_check.tcl > $(ECO_LAYOUT)/logs/hold_$(1)_$(2).log 2>&1
 ECO_EXTRACT = env DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef timeout 300 $(PNR) -threads $(THREADS) -exit \
 	flow/extract.tcl > $(ECO_LAYOUT)/logs/extract.log 2>&1 || { tail -5 $(ECO_LAYOUT)/logs/extract.log; exit 1; }
 .PHONY: eco-hold eco-hold-check
 
 ECO_BASE_HOLD_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_ROOT) DATABASE=$(FLOW_DIR)/final.odb SPEF=$(ECO_ROOT)/base.spef \
 	MODE=$(1) TIMING_CORNERS=$(2) GOAL=$(3) SDC=constraints/fluorite_mpe_$(1).sdc RESULTS=$(ECO_ROOT)/base_hold_$(1)_$(2).tsv \
-	timeout 600 $(PNR) -threads $(THREADS) -exit flow/eco/hold_check.tcl > $(ECO_ROOT)/logs/base_hold_$(1)_$(2).log 2>&1
+	timeout 600 $(PNR) -threads 1 -exit flow/eco/hold_check.tcl > $(ECO_ROOT)/logs/base_hold_$(1)_$(2).log 2>&1
 
 # the base layout's endpoints under the same goals, by the same timer
 $(ECO_ROOT)/base_hold.tsv: $(FLOW_DIR)/final.odb flow/eco/hold_check.tcl
@@ -986,6 +988,27 @@ eco-hold-check:
 		done; done
 	@echo "eco-hold: $$(cat $(ECO_LAYOUT)/hold_*.tsv | wc -l) endpoints under the hold goals"; cat $(ECO_LAYOUT)/hold_*.tsv
 
+# Setup at SS in both modes against the guard band on the patched and the base layout, by the
+# same timer, for the paths that the patch slows beside its own, such as those launched from a
+# clock leaf that took a new flop.
+ECO_SETUP_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(4) DATABASE=$(5) SPEF=$(6) DELAY=max \
+	MODE=$(1) TIMING_CORNERS=$(2) GOAL=$(3) SDC=constraints/fluorite_mpe_$(1).sdc RESULTS=$(7)_$(1)_$(2).tsv \
+	timeout 600 $(PNR) -threads 1 -exit flow/eco/hold_check.tcl > $(7)_$(1)_$(2).log 2>&1
+.PHONY: eco-setup-check
+
+eco-setup-check: $(ECO_ROOT)/base_hold.tsv
+	@rm -f $(ECO_LAYOUT)/setup_*.tsv $(ECO_ROOT)/base_setup_*.tsv
+	@{ $(call ECO_SETUP_SESSION,func,ss,30,$(ECO_LAYOUT),$(ECO_LAYOUT)/final.odb,$(ECO_LAYOUT)/final.spef,$(ECO_LAYOUT)/setup) & \
+		$(call ECO_SETUP_SESSION,shift,ss,30,$(ECO_LAYOUT),$(ECO_LAYOUT)/final.odb,$(ECO_LAYOUT)/final.spef,$(ECO_LAYOUT)/setup) & \
+		$(call ECO_SETUP_SESSION,func,ss,30,$(ECO_ROOT),$(FLOW_DIR)/final.odb,$(ECO_ROOT)/base.spef,$(ECO_ROOT)/base_setup) & \
+		$(call ECO_SETUP_SESSION,shift,ss,30,$(ECO_ROOT),$(FLOW_DIR)/final.odb,$(ECO_ROOT)/base.spef,$(ECO_ROOT)/base_setup) & \
+		wait; }
+	@for file in $(ECO_LAYOUT)/setup_func_ss $(ECO_LAYOUT)/setup_shift_ss $(ECO_ROOT)/base_setup_func_ss \
+		$(ECO_ROOT)/base_setup_shift_ss; do test -f $$file.tsv || { echo "eco-setup-check: no report $$file.tsv"; \
+		tail -3 $$file.log; exit 1; }; done
+	@echo "eco-setup-check: $$(cat $(ECO_LAYOUT)/setup_*_ss.tsv | wc -l) endpoints under the guard band at SS," \
+		"$$(cat $(ECO_ROOT)/base_setup_*_ss.tsv | wc -l) on the base"
+
 eco-hold: eco-hold-check $(ECO_ROOT)/base_hold.tsv
 	@rm -rf $(ECO_HOLD_DIR) && mkdir -p $(ECO_HOLD_DIR)
 	@python3 flow/eco/hold_plan.py $(ECO_WORK)/plan.json $(FLOW_DIR)/spares.txt $(ECO_LAYOUT)/final.def \
@@ -1000,6 +1023,7 @@ eco-hold: eco-hold-check $(ECO_ROOT)/base_hold.tsv
 		{ echo; cat $(ECO_HOLD_DIR)/eco_nets.txt; } >> $(ECO_LAYOUT)/eco_nets.txt && \
 		{ echo; cat $(ECO_HOLD_DIR)/eco_changed.txt; } >> $(ECO_LAYOUT)/eco_changed.txt && \
 		cp $(ECO_HOLD_DIR)/reports/eco_connect.txt $(ECO_LAYOUT)/reports/eco_hold_connect.txt && \
+		cp $(ECO_HOLD_DIR)/reports/eco_route_layers.txt $(ECO_LAYOUT)/reports/eco_hold_route_layers.txt && \
 		python3 flow/held_nets.py $(FLOW_DIR)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/eco_changed.txt \
 			> $(ECO_LAYOUT)/reports/eco_held.txt && cat $(ECO_LAYOUT)/reports/eco_held.txt && \
 		$(MAKE) --no-print-directory eco-hold-check; \
@@ -1008,14 +1032,7 @@ eco-hold: eco-hold-check $(ECO_ROOT)/base_hold.tsv
 eco-layout-checks:
 	@mkdir -p $(ECO_LAYOUT)/status
 	@$(MAKE) --no-print-directory eco-bench ECO_NETLIST=$(ECO_LAYOUT)/final.v; echo $$? > $(ECO_LAYOUT)/status/bench
-	@timeout 900 python3 tests/own/scan_shift.py $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/scan_chains.txt $(ECO_LAYOUT)/scan \
-		$(ECO_LAYOUT)/scan_shift.txt $$(python3 -c 'import json, sys; print(",".join(f["spare"] for f in json.load(open(sys.argv[1]))["new_flops"]))' \
-		$(ECO_WORK)/plan.json) > $(ECO_LAYOUT)/logs/scan_shift.log 2>&1; echo $$? > $(ECO_LAYOUT)/status/scan_shift; \
-		cat $(ECO_LAYOUT)/scan_shift.txt
-	@$(ECO_EXTRACT)
-	@rm -f $(ECO_LAYOUT)/links_*.tsv
-	@{ $(call ECO_LINK_SESSION,func,ss) & $(call ECO_LINK_SESSION,func,ff) & $(call ECO_LINK_SESSION,shift,ss) & \
-		$(call ECO_LINK_SESSION,shift,ff) & wait; }
+	@$(MAKE) --no-print-directory eco-scan-shift eco-timing
 	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
 		design["files"] = [sys.argv[1] + name[4:] if name.startswith("rtl/") else name for name in design["files"]]; \
 		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_WORK)/rtl/ $(ECO_ROOT)/design.json
@@ -1023,3 +1040,438 @@ eco-layout-checks:
 		> $(ECO_LAYOUT)/logs/signoff.log 2>&1; echo $$? > $(ECO_LAYOUT)/status/signoff; tail -1 $(ECO_LAYOUT)/logs/signoff.log
 	@python3 flow/eco/record.py $(ECO_WORK)/plan.json $(ECO_LAYOUT) $(ECO_SIGNOFF_OUT)/report.json > $(ECO_ROOT)/record.txt; \
 		status=$$?; cat $(ECO_ROOT)/record.txt; exit $$status
+
+# the scan shift of every chain on the patched netlist
+eco-scan-shift:
+	@mkdir -p $(ECO_LAYOUT)/status
+	@timeout 900 python3 tests/own/scan_shift.py $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/scan_chains.txt $(ECO_LAYOUT)/scan \
+		$(ECO_LAYOUT)/scan_shift.txt $$(python3 -c 'import json, sys; print(",".join(f["spare"] for f in json.load(open(sys.argv[1]))["new_flops"]))' \
+		$(ECO_WORK)/plan.json) > $(ECO_LAYOUT)/logs/scan_shift.log 2>&1; echo $$? > $(ECO_LAYOUT)/status/scan_shift; \
+		cat $(ECO_LAYOUT)/scan_shift.txt
+
+# setup and hold at the patched pins, and the slew and load of the patch nets, in both modes at
+# SS and FF
+eco-timing:
+	@$(ECO_EXTRACT)
+	@rm -f $(ECO_LAYOUT)/links_*.tsv $(ECO_LAYOUT)/nets_*.tsv
+	@{ $(call ECO_LINK_SESSION,func,ss) & $(call ECO_LINK_SESSION,func,ff) & $(call ECO_LINK_SESSION,shift,ss) & \
+		$(call ECO_LINK_SESSION,shift,ff) & wait; }
+
+# the metal and via layers that the patch changes against the final layout, with a reason for each
+ECO_LAYERS = { python3 flow/eco/layers.py $(FLOW_DIR)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/eco_changed.txt $(1) \
+	$(2).json $(ECO_LAYOUT)/$(3).txt > $(2).txt; }
+.PHONY: eco-layers-negative eco-layers-expect-fail eco-record-negative eco-record-expect-fail
+
+eco-layers: OWN_DIR = $(ECO_LAYOUT)
+eco-layers:
+	@cat $(ECO_LAYOUT)/reports/eco_route_layers.txt $$(ls $(ECO_LAYOUT)/reports/eco_hold_route_layers.txt 2>/dev/null) \
+		> $(ECO_LAYOUT)/reports/eco_route_attempts.txt
+	$(call own-check,eco-layers,$(call ECO_LAYERS,$(ECO_LAYOUT)/reports/eco_route_attempts.txt,$(ECO_LAYOUT)/reports/eco_layers,eco-layers))
+
+# route attempts that end in no clean round
+eco-layers-negative: OWN_DIR = $(ECO_LAYOUT)
+eco-layers-negative:
+	@mkdir -p $(ECO_LAYOUT)/negative
+	@grep -v "no violations$$" $(ECO_LAYOUT)/reports/eco_route_layers.txt > $(ECO_LAYOUT)/negative/route_attempts.txt; true
+	$(call own-check,negative/eco-layers,$(call ECO_LAYERS,$(ECO_LAYOUT)/negative/route_attempts.txt,$(ECO_LAYOUT)/negative/layers,negative/eco-layers))
+
+eco-layers-expect-fail: OWN_DIR = $(ECO_LAYOUT)
+eco-layers-expect-fail:
+	@rm -f $(OWN_DIR)/negative/eco-layers.txt
+	$(call own-negative,eco-layers-negative,holds no clean route)
+
+# The ECO's record, as text and json: spares and groups, each new flop's clock and chain, the
+# changed nets and their layers, the patch nets' transitions, timing at the patched pins beside
+# the estimate, setup under the guard band, and the hold mended. A miss anywhere fails it.
+ECO_RECORD = { python3 flow/eco/eco_record.py $(ECO_WORK)/plan.json $(1) $(ECO_ROOT) $(1)/reports/eco_record.json \
+	$(ECO_LAYOUT)/$(2).txt > $(1)/reports/eco_record.txt; }
+
+eco-record: OWN_DIR = $(ECO_LAYOUT)
+eco-record:
+	$(call own-check,eco-record,$(call ECO_RECORD,$(ECO_LAYOUT),eco-record))
+
+# the record read from a copy of the layout's results in which the new flops' scan inputs lost
+# 100 ps of hold at FF
+eco-record-negative: OWN_DIR = $(ECO_LAYOUT)
+eco-record-negative:
+	@rm -rf $(ECO_LAYOUT)/negative/record && mkdir -p $(ECO_LAYOUT)/negative/record
+	@cp -r $(ECO_LAYOUT)/reports $(ECO_LAYOUT)/status $(ECO_LAYOUT)/scan_shift.txt \
+		$(ECO_LAYOUT)/nets_*.tsv $(ECO_LAYOUT)/setup_*.tsv $(ECO_LAYOUT)/negative/record/
+	@for file in $(ECO_LAYOUT)/links_*.tsv; do awk -F'\t' -v OFS='\t' '$$2 == "ff" && $$3 ~ /\/SI$$/ { $$5 -= 100 } 1' \
+		$$file > $(ECO_LAYOUT)/negative/record/$$(basename $$file); done
+	$(call own-check,negative/eco-record,$(call ECO_RECORD,$(ECO_LAYOUT)/negative/record,negative/eco-record))
+
+eco-record-expect-fail: OWN_DIR = $(ECO_LAYOUT)
+eco-record-expect-fail:
+	@rm -f $(OWN_DIR)/negative/eco-record.txt
+	$(call own-negative,eco-record-negative,hold at)
+
+# Release 1.4's change, SPIKE_REJECT (eco/spike_reject), carried out on the released layout in
+# build/eco: the plan, the patched layout and its hold mend, then the scan shift, timing, layers
+# and record. Its sign-off is signoff/fluorite_mpe_spike_reject.toml.
+ECO_SPIKE = $(MAKE) --no-print-directory ECO_ROOT=build/eco ECO_WORK=build/eco ECO_CHANGE=spike_reject
+.PHONY: eco-spike eco-spike-plan
+
+eco-spike-plan:
+	@$(ECO_SPIKE) eco-plan
+
+eco-spike: eco-spike-plan
+	@$(ECO_SPIKE) eco-layout
+	@$(ECO_SPIKE) eco-hold
+	@$(ECO_SPIKE) eco-scan-shift eco-timing eco-setup-check eco-layers
+	@$(ECO_SPIKE) eco-record
+	@$(ECO_SPIKE) eco-layers-expect-fail eco-record-expect-fail
+
+# Release 1.4, SPIKE_REJECT as a metal-only ECO (eco/spike_reject). The model, the case generators
+# and the benches are patched copies under build/eco, and each run of the ECO that tests the new
+# bit plays a released case exactly as locked before its own steps.
+SPIKE_CHANGE := eco/spike_reject
+SPIKE_WORK := build/eco
+.PHONY: eco-design eco-cases eco-prefix eco-prefix-negative eco-prefix-expect-fail
+
+# Runs that play an extended case in place of the released one. A tile run keeps its cases and
+# gives one copy the extended case.
+SPIKE_RUNS := config latency turnaround fab_reset
+SPIKE_QUAD_RUNS := '+test=corners -> +test=corners +case1=quad_corners_1_spike'
+
+# The ECO's design files take the RTL, the model, the cases and the bench's own file from
+# build/eco, and each named run is replaced exactly once.
+define SPIKE_DESIGN_SCRIPT
+import json, sys
+source, target, work = sys.argv[1:4]
+design = json.load(open(source))
+bench = design["bench"]
+ours = ("tests/cases", "tb/%s.sv" % bench["top"])
+
+def moved(name):
+    return work + "/" + name if name.startswith(("rtl/", "model/")) or name in ours else name
+
+design["files"] = [moved(name) for name in design["files"]]
+design["model"] = moved(design["model"])
+bench["files"] = [moved(name) for name in bench["files"]]
+bench["data"] = [moved(name) for name in bench["data"]]
+for pair in sys.argv[4:]:
+    old, new = (run.strip() for run in pair.split("->"))
+    if bench["plusargs"].count(old) != 1:
+        sys.exit("eco-design: %s is not one run of %s" % (old, source))
+    bench["plusargs"][bench["plusargs"].index(old)] = new
+json.dump(design, open(target, "w"), indent=2)
+endef
+export SPIKE_DESIGN_SCRIPT
+
+eco-design:
+	@mkdir -p $(SPIKE_WORK)
+	@python3 -c "$$SPIKE_DESIGN_SCRIPT" design.json $(SPIKE_WORK)/design.json $(SPIKE_WORK) \
+		$(foreach run,$(SPIKE_RUNS),'+test=$(run) -> +test=$(run)_spike')
+	@python3 -c "$$SPIKE_DESIGN_SCRIPT" designs/fluorite_mpe_quad.json $(SPIKE_WORK)/quad_design.json $(SPIKE_WORK) \
+		$(SPIKE_QUAD_RUNS)
+	@echo "eco-design: $(SPIKE_WORK)/design.json and $(SPIKE_WORK)/quad_design.json"
+
+# The patched model and generators write every case into build/eco/tests/cases, and each
+# released case must come out byte for byte as locked.
+SPIKE_COPIES := model/mpe_model.py tests/cases/gen_cases.py tests/cases/gen_quad_cases.py tb/fluorite_mpe_tb.sv \
+	tb/fluorite_mpe_quad_tb.sv
+SPIKE_LOCKED_CASES = $(wildcard $(addprefix tests/cases/*.,stim cmd exp steps))
+
+eco-cases:
+	@rm -rf $(SPIKE_WORK)/model $(SPIKE_WORK)/tests $(SPIKE_WORK)/tb
+	@mkdir -p $(SPIKE_WORK)/model $(SPIKE_WORK)/tests/cases $(SPIKE_WORK)/tb
+	@for file in $(SPIKE_COPIES); do cp $$file $(SPIKE_WORK)/$$file || exit 1; done
+	@for part in model cases tb; do patch -s -p1 -d $(SPIKE_WORK) < $(SPIKE_CHANGE)/$$part.patch || exit 1; done
+	@python3 $(SPIKE_WORK)/tests/cases/gen_cases.py > $(SPIKE_WORK)/tests/cases.log
+	@python3 $(SPIKE_WORK)/tests/cases/gen_quad_cases.py >> $(SPIKE_WORK)/tests/cases.log
+	@test -n "$(SPIKE_LOCKED_CASES)" || { echo "eco-cases: FAIL, no locked cases in tests/cases"; exit 1; }
+	@changed=""; for file in $(SPIKE_LOCKED_CASES); do \
+		cmp -s $$file $(SPIKE_WORK)/$$file || changed="$$changed $$(basename $$file)"; done; \
+		test -z "$$changed" || { echo "eco-cases: FAIL, released cases differ from the locked files:$$changed"; exit 1; }
+	@echo "eco-cases: $(words $(SPIKE_LOCKED_CASES)) released case files regenerated as locked; extended:" \
+		$$(cd $(SPIKE_WORK)/tests/cases && ls *_spike.steps | sed 's/\.steps$$//')
+
+# every extended case starts with its locked case, shown failing on one changed prefix line
+SPIKE_PREFIX = python3 tests/own/case_prefix.py tests/cases $(1) $(OWN_DIR)/$(2).txt
+eco-prefix eco-prefix-negative eco-prefix-expect-fail: OWN_DIR = $(SPIKE_WORK)/tests
+
+eco-prefix:
+	$(call own-check,eco-prefix,$(call SPIKE_PREFIX,$(SPIKE_WORK)/tests/cases,eco-prefix))
+
+eco-prefix-negative:
+	@rm -rf $(OWN_DIR)/negative/cases && mkdir -p $(OWN_DIR)/negative/cases
+	@cp $(SPIKE_WORK)/tests/cases/*_spike.* $(OWN_DIR)/negative/cases/
+	@sed -i '3s/^./f/' $(OWN_DIR)/negative/cases/config_spike.exp
+	@! cmp -s $(OWN_DIR)/negative/cases/config_spike.exp $(SPIKE_WORK)/tests/cases/config_spike.exp \
+		|| { echo "eco-prefix-negative: the prefix line was not changed"; exit 1; }
+	$(call own-check,negative/eco-prefix,$(call SPIKE_PREFIX,$(OWN_DIR)/negative/cases,negative/eco-prefix))
+
+eco-prefix-expect-fail:
+	$(call own-negative,eco-prefix-negative,config_spike.exp line 3 differs from the locked)
+
+# Release 1.4: the block that the spike-reject ECO patched, with its own checks and views, and
+# the tile's 1.3 layout with the patched copies merged in. PATCHED_FLOW is the patched layout and
+# PATCHED_PLANS are the plans whose spares it took. Both are written by the ECO's own targets,
+# and the ECO trial's layout can stand in for them.
+PATCHED_FLOW ?= build/eco/flow
+PATCHED_PLANS ?= build/eco/plan.json build/eco/hold/plan.json
+PATCHED_RTL_FILES ?= build/eco/rtl.f
+PATCHED_SIGNOFF ?= build/signoff/spike_reject
+PATCHED_QUAD_SIGNOFF ?= build/signoff/quad/spike_reject
+PATCHED_OWN := build/eco/own
+PATCHED_VIEWS := build/eco/views
+PATCHED_QUAD := build/eco/quad
+PATCHED_SIGNOFF_CONFIG := signoff/fluorite_mpe_spike_reject.toml
+PATCHED_QUAD_SIGNOFF_CONFIG := signoff/fluorite_mpe_quad_spike_reject.toml
+SPARE_USE = python3 flow/spare_use.py $(1) build/flow/spares.txt $(PATCHED_FLOW)/final.v $(PATCHED_FLOW)/final.def \
+	$(addprefix --plan ,$(PATCHED_PLANS))
+.PHONY: eco-own-checks eco-own-checks-negative eco-free-spares eco-spare-reach eco-spare-reach-negative \
+	eco-spare-reach-expect-fail eco-spare-structure eco-spare-structure-negative eco-spare-structure-expect-fail \
+	eco-views eco-views-run eco-views-marks-negative eco-views-lef eco-views-lef-negative eco-views-lef-expect-fail mask-change \
+	mask-change-negative mask-change-expect-fail quad-mask-change quad-mask-change-negative quad-mask-change-expect-fail \
+	base-identity base-identity-negative base-identity-expect-fail eco-quad-gds eco-quad-views eco-quad-own-checks \
+	eco-quad-own-checks-negative signoff-base
+
+# The release's own checks run on the patched layout through their folder variables. Leakage and
+# the guard band keep the release's start, the hold ECO's layout of release 1.0, so the leakage
+# bar stays half of that layout's 686.0 uW at SS.
+PATCHED_CHECK_ARGS = FLOW_DIR=$(PATCHED_FLOW) OWN_DIR=$(PATCHED_OWN) RTL_FILES=$(PATCHED_RTL_FILES) \
+	START_ODB=build/flow/6_eco.odb FINAL_ODB=$(PATCHED_OWN)/layout/final.odb
+PATCHED_REUSED_CHECKS := scan-shift reset-x interp-slack trace-latency vt-mix utilization clocks leakage guard-band
+PATCHED_OWN_CHECKS := eco-spare-reach eco-spare-structure eco-views-lef
+
+eco-own-checks: eco-free-spares
+	@failed=0; for check in $(PATCHED_REUSED_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(PATCHED_CHECK_ARGS) || failed=1; done; \
+		for check in $(PATCHED_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+		test $$failed = 0 && echo "patched block own checks: all pass" || { echo "patched block own checks: some fail"; exit 1; }
+
+eco-own-checks-negative: eco-free-spares
+	@failed=0; for check in $(PATCHED_REUSED_CHECKS); do \
+		$(MAKE) --no-print-directory $$check-expect-fail $(PATCHED_CHECK_ARGS) || failed=1; done; \
+		for check in $(PATCHED_OWN_CHECKS) mask-change quad-mask-change base-identity; do \
+		$(MAKE) --no-print-directory $$check-expect-fail || failed=1; done; \
+		exit $$failed
+
+# The leakage report reads the spare list beside the final database, and counts the spares of
+# that list apart. A folder of links with the free spares' list stands in for the layout folder.
+eco-free-spares:
+	@mkdir -p $(PATCHED_OWN)/layout
+	@for file in final.odb final.v; do ln -sfn $(abspath $(PATCHED_FLOW))/$$file $(PATCHED_OWN)/layout/$$file; done
+	@$(call SPARE_USE,free) $(PATCHED_OWN)/layout/spares.txt
+
+# reach and structure over the spares left free, the taken ones accepted as wired by the plans
+ECO_SPARE_REACH = $(call SPARE_USE,reach) $(PATCHED_OWN)/$(1).txt --report $(PATCHED_OWN)/$(1).rpt $(2)
+eco-spare-reach:
+	$(call own-check,spare-reach,$(call ECO_SPARE_REACH,spare-reach))
+
+$(foreach check,eco-spare-reach eco-spare-structure eco-views-lef mask-change quad-mask-change base-identity,$(check) \
+	$(check)-negative $(check)-expect-fail): OWN_DIR = $(PATCHED_OWN)
+
+eco-spare-reach-negative:
+	$(call own-check,negative/eco-spare-reach,$(call ECO_SPARE_REACH,negative/eco-spare-reach,--leave-out-worst))
+
+eco-spare-reach-expect-fail:
+	$(call own-negative,eco-spare-reach-negative,um above 25 um with group [0-9]* left out)
+
+ECO_SPARE_STRUCTURE = python3 flow/spare_use.py structure build/flow/spares.txt $(1) $(PATCHED_FLOW)/final.def \
+	$(addprefix --plan ,$(PATCHED_PLANS)) $(2) $(PATCHED_OWN)/$(3).txt
+eco-spare-structure:
+	$(call own-check,spare-structure,$(call ECO_SPARE_STRUCTURE,$(PATCHED_FLOW)/final.v,$(PATCHED_FLOW)/scan_chains.txt,spare-structure))
+
+# the first free spare flop with its D input on the next group's tie net and at the head of chain 0
+eco-spare-structure-negative:
+	@mkdir -p $(PATCHED_OWN)/negative
+	@$(call SPARE_USE,damage) $(PATCHED_FLOW)/scan_chains.txt $(PATCHED_OWN)/negative/spare_structure.v \
+		$(PATCHED_OWN)/negative/spare_chains.txt
+	$(call own-check,negative/eco-spare-structure,$(call ECO_SPARE_STRUCTURE,$(PATCHED_OWN)/negative/spare_structure.v,$(PATCHED_OWN)/negative/spare_chains.txt,negative/eco-spare-structure))
+
+ECO_SPARE_DAMAGE := 1 pins of other cells on the spares' tie nets, such as spare_g[0-9]*_sdfh[01]/D on spare_g[0-9]*_lo;.*1 spare flops on a scan chain, such as spare_g[0-9]*_sdfh[01] on chain 0
+eco-spare-structure-expect-fail:
+	$(call own-negative,eco-spare-structure-negative,$(ECO_SPARE_DAMAGE))
+
+# Views of the patched block, written as block-views writes the release's, with every spare
+# marked taken or free. The abstract must be release 1.3's byte for byte, because the tile's
+# layout stays as 1.3 built it.
+eco-views:
+	@$(STAGE) eco-views $(PATCHED_VIEWS) $(addprefix $(PATCHED_FLOW)/final.,odb def v gds) $(PATCHED_PLANS) \
+		build/flow/spares.txt $(SDC_FILES) flow/settings.tcl flow/corners.tcl flow/views.tcl flow/pin_order.py \
+		flow/supply_pins.py flow/shift_min_period.py flow/spare_use.py flow/spare_reach.py \
+		$(addprefix @$(PATCHED_VIEWS)/,$(VIEW_FILES)) \
+		-- $(MAKE) --no-print-directory eco-views-run FLOW_DIR=$(PATCHED_FLOW) VIEWS_DIR=$(PATCHED_VIEWS)
+	@python3 flow/check_views.py $(PATCHED_VIEWS) $(PATCHED_FLOW)
+	@$(MAKE) --no-print-directory eco-views-lef
+	@$(MAKE) --no-print-directory views-negative FLOW_DIR=$(PATCHED_FLOW) VIEWS_DIR=$(PATCHED_VIEWS)
+	@$(MAKE) --no-print-directory eco-views-marks-negative
+	@$(MAKE) --no-print-directory eco-views-lef-expect-fail
+
+eco-views-run:
+	mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR)/fluorite_mpe* $(VIEWS_DIR)/sdc $(VIEWS_DIR)/damaged
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/fluorite_mpe.gds
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/fluorite_mpe.v
+	python3 flow/pin_order.py $(FLOW_DIR)/final.def $(VIEWS_DIR)/fluorite_mpe_pins.txt
+	$(call SPARE_USE,list) $(VIEWS_DIR)/fluorite_mpe_spares.txt
+	$(call RUN_VIEW,abstract,func,ss)
+	python3 flow/supply_pins.py $(VIEWS_DIR)/fluorite_mpe.lef
+	$(call RUN_VIEW,constraints,func,ss)
+	$(call RUN_VIEW,constraints,shift,ss)
+	$(call RUN_VIEW,model,func,ss)
+	$(call RUN_VIEW,model,shift,ss)
+	$(call RUN_VIEW,model,func,tt)
+	$(call RUN_VIEW,model,shift,tt)
+	$(call RUN_VIEW,model,func,ff)
+	$(call RUN_VIEW,model,shift,ff)
+	for corner in ss tt ff; do python3 flow/shift_min_period.py $(VIEWS_DIR)/fluorite_mpe_$$corner.lib \
+		$(VIEWS_DIR)/fluorite_mpe_shift_$$corner.lib; done
+
+# The views check must fail on a copy of the views whose first taken spare is marked free.
+MARKS_DAMAGED := $(PATCHED_VIEWS)/damaged_marks
+eco-views-marks-negative:
+	@rm -rf $(MARKS_DAMAGED) && mkdir -p $(MARKS_DAMAGED)
+	@for file in $(PATCHED_VIEWS)/fluorite_mpe*; do ln -s $(abspath $(PATCHED_VIEWS))/$$(basename $$file) $(MARKS_DAMAGED)/; done
+	@rm $(MARKS_DAMAGED)/fluorite_mpe_spares.txt
+	@sed '0,/ taken$$/s// free/' $(PATCHED_VIEWS)/fluorite_mpe_spares.txt > $(MARKS_DAMAGED)/fluorite_mpe_spares.txt
+	@if python3 flow/check_views.py $(MARKS_DAMAGED) $(PATCHED_FLOW) > $(MARKS_DAMAGED)/check.log 2>&1; then \
+		echo "check_views passed a spare marked free that the patch took"; exit 1; fi
+	@grep -q "spare list: 1 spares marked otherwise than wired" $(MARKS_DAMAGED)/check.log \
+		|| { echo "check_views failed the marked spare list for the wrong reason"; cat $(MARKS_DAMAGED)/check.log; exit 1; }
+	@echo "check_views fails the spare marked free as it should: $$(grep -o 'spare list: 1 spares marked[^;]*' $(MARKS_DAMAGED)/check.log)"
+
+VIEWS_LEF = if ! test -s $(1) || ! test -s build/views/fluorite_mpe.lef; then \
+		echo "views-lef: FAIL, $(1) or build/views/fluorite_mpe.lef is missing"; \
+	elif difference=$$(cmp $(1) build/views/fluorite_mpe.lef); then \
+		echo "views-lef: pass, $(1) is release 1.3's abstract byte for byte ($$(wc -l < $(1)) lines)"; \
+	else echo "views-lef: FAIL, $(1) differs from release 1.3's abstract: $$difference"; fi > $(PATCHED_OWN)/$(2).txt; \
+	grep -q "^views-lef: pass" $(PATCHED_OWN)/$(2).txt
+eco-views-lef:
+	$(call own-check,views-lef,$(call VIEWS_LEF,$(PATCHED_VIEWS)/fluorite_mpe.lef,views-lef))
+
+# the first pin rectangle 1 nm wider
+eco-views-lef-negative:
+	@mkdir -p $(PATCHED_OWN)/negative
+	@sed '0,/^\( *RECT  [0-9.]* [0-9.]*\) 0.084 /s//\1 0.085 /' $(PATCHED_VIEWS)/fluorite_mpe.lef > $(PATCHED_OWN)/negative/fluorite_mpe.lef
+	$(call own-check,negative/eco-views-lef,$(call VIEWS_LEF,$(PATCHED_OWN)/negative/fluorite_mpe.lef,negative/eco-views-lef))
+
+eco-views-lef-expect-fail:
+	$(call own-negative,eco-views-lef-negative,differs from release 1.3's abstract: .* line 18)
+
+# Mask change: the block's 1.3 and 1.4 layouts compared shape by shape on every layer, which
+# must differ on metal and via layers alone.
+MASK_CHANGE = env PLATFORM=$(FLOW_HOME)/platforms/asap7 BASE_GDS=$(1) CHANGED_GDS=$(2) TOP=$(3) \
+	REPORT=$(PATCHED_OWN)/$(4).rpt VERDICT=$(PATCHED_OWN)/$(4).txt NAME=$(notdir $(4)) $(RUN_PICTURE) flow/mask_change.py
+mask-change:
+	$(call own-check,mask-change,$(call MASK_CHANGE,build/flow/final.gds,$(PATCHED_FLOW)/final.gds,fluorite_mpe,mask-change))
+
+# a copy of the 1.4 layout with one box added on the gate layer
+mask-change-negative:
+	@mkdir -p $(PATCHED_OWN)/negative
+	@env GDS=$(PATCHED_FLOW)/final.gds DAMAGED=$(PATCHED_OWN)/negative/damaged_masks.gds $(RUN_PICTURE) flow/damage_masks.py \
+		> $(PATCHED_OWN)/negative/damage_masks.log 2>&1 || { tail -3 $(PATCHED_OWN)/negative/damage_masks.log; exit 1; }
+	$(call own-check,negative/mask-change,$(call MASK_CHANGE,build/flow/final.gds,$(PATCHED_OWN)/negative/damaged_masks.gds,fluorite_mpe,negative/mask-change))
+
+mask-change-expect-fail:
+	$(call own-negative,mask-change-negative,1 layers off the metal and via masks differ: GATE 7/0 (-0 +1))
+
+# The base flow must rebuild release 1.3's layouts exactly. GDS dates are left out of its digest.
+BASE_IDENTITY = python3 flow/base_identity.py eco/base_1.3.digests $(1) $(PATCHED_OWN)/$(2).txt
+base-identity:
+	$(call own-check,base-identity,$(call BASE_IDENTITY,build,base-identity))
+
+# the patched block standing in for the base block
+base-identity-negative:
+	@mkdir -p $(PATCHED_OWN)/negative/base
+	@ln -sfn $(abspath $(PATCHED_FLOW)) $(PATCHED_OWN)/negative/base/flow
+	@ln -sfn $(abspath build/quad) $(PATCHED_OWN)/negative/base/quad
+	$(call own-check,negative/base-identity,$(call BASE_IDENTITY,$(PATCHED_OWN)/negative/base,negative/base-identity))
+
+base-identity-expect-fail:
+	$(call own-negative,base-identity-negative,3 of 6 files .* differ from release 1.3: flow/final.def, flow/final.v, flow/final.gds)
+
+# The tile keeps its 1.3 layout, never placed or routed again, and takes the patched copies
+# into its GDS. Its database, DEF and netlist are linked from the release's tile.
+PATCHED_QUAD_LINKS := final.odb final.def final.v
+eco-quad-gds:
+	@mkdir -p $(PATCHED_QUAD)
+	@for file in $(PATCHED_QUAD_LINKS); do rm -f $(PATCHED_QUAD)/$$file && ln -s $(abspath $(QUAD_DIR))/$$file $(PATCHED_QUAD)/$$file \
+		|| exit 1; done
+	@$(STAGE) eco-quad-gds $(PATCHED_QUAD) $(QUAD_DIR)/final.def build/views/fluorite_mpe.lef $(PATCHED_FLOW)/final.gds \
+		flow/quad/final_gds.py @$(PATCHED_QUAD)/final.gds \
+		-- env DEF=$(QUAD_DIR)/final.def GDS=$(PATCHED_QUAD)/final.gds BLOCK_LEF=build/views/fluorite_mpe.lef \
+		BLOCK_GDS=$(PATCHED_FLOW)/final.gds PLATFORM=$(FLOW_HOME)/platforms/asap7 $(RUN_PICTURE) flow/quad/final_gds.py
+	@python3 flow/quad/chain_table.py $(QUAD_DIR)/final.v build/flow/scan_chains.txt $(PATCHED_FLOW)/scan_chains.txt \
+		$(PATCHED_QUAD)/chain_table.txt
+
+# the tile's 1.3 and 1.4 layouts, which must differ inside the copies' metal alone
+quad-mask-change:
+	$(call own-check,quad-mask-change,$(call MASK_CHANGE,$(QUAD_DIR)/final.gds,$(PATCHED_QUAD)/final.gds,fluorite_mpe_quad,quad-mask-change))
+
+# a copy of the tile's 1.4 layout with one box added on the gate layer of the tile's own cell
+quad-mask-change-negative:
+	@mkdir -p $(PATCHED_OWN)/negative
+	@env GDS=$(PATCHED_QUAD)/final.gds DAMAGED=$(PATCHED_OWN)/negative/damaged_quad_masks.gds TOP=fluorite_mpe_quad \
+		$(RUN_PICTURE) flow/damage_masks.py > $(PATCHED_OWN)/negative/damage_quad_masks.log 2>&1 \
+		|| { tail -3 $(PATCHED_OWN)/negative/damage_quad_masks.log; exit 1; }
+	$(call own-check,negative/quad-mask-change,$(call MASK_CHANGE,$(QUAD_DIR)/final.gds,$(PATCHED_OWN)/negative/damaged_quad_masks.gds,fluorite_mpe_quad,negative/quad-mask-change))
+
+quad-mask-change-expect-fail:
+	$(call own-negative,quad-mask-change-negative,1 layers off the metal and via masks differ: GATE 7/0 (-0 +1))
+
+# the tile's views, written and checked as quad-views does, from the patched block's views, and
+# the table of its chains for the test program
+PATCHED_QUAD_VIEW_ARGS = QUAD_DIR=$(PATCHED_QUAD) VIEWS_DIR=$(PATCHED_VIEWS) FLOW_DIR=$(PATCHED_FLOW)
+eco-quad-views: eco-quad-gds
+	@$(STAGE) eco-quad-views $(PATCHED_VIEWS)/quad $(addprefix $(PATCHED_QUAD)/final.,odb def v gds) $(PATCHED_FLOW)/final.v \
+		$(PATCHED_VIEWS)/fluorite_mpe.lef $(foreach corner,ss tt ff,$(PATCHED_VIEWS)/fluorite_mpe_$(corner).lib \
+		$(PATCHED_VIEWS)/fluorite_mpe_shift_$(corner).lib) $(QUAD_SDC_FILES) $(QUAD_SETUP) flow/quad/views.tcl \
+		flow/pin_order.py $(addprefix @$(PATCHED_VIEWS)/quad/,$(QUAD_VIEW_FILES)) \
+		-- $(MAKE) --no-print-directory quad-views-run $(PATCHED_QUAD_VIEW_ARGS)
+	@cp $(PATCHED_QUAD)/chain_table.txt $(PATCHED_VIEWS)/quad/fluorite_mpe_quad_chains.txt
+	@$(MAKE) --no-print-directory quad-views-check $(PATCHED_QUAD_VIEW_ARGS)
+	@$(MAKE) --no-print-directory quad-views-expect-fail $(PATCHED_QUAD_VIEW_ARGS)
+
+# The tile's own checks with the patched copies: the flat run and the clock spread read the
+# patched block's and the tile's sign-off runs, and the drop check reads the runs under
+# SIGNOFF_OUT by the release's folder names, which links in PATCHED_OWN/runs give.
+PATCHED_QUAD_CHECK_ARGS = OWN_DIR=$(PATCHED_OWN) FLOW_DIR=$(PATCHED_FLOW) VIEWS_DIR=$(PATCHED_VIEWS) \
+	QUAD_DIR=$(PATCHED_QUAD) QUAD_NETLIST=$(PATCHED_QUAD)/final.v QUAD_FINAL_NETLIST=$(PATCHED_QUAD_SIGNOFF)/layout/final.v \
+	QUAD_SPEF_DIR=$(PATCHED_QUAD_SIGNOFF)/parasitics BLOCK_FINAL_NETLIST=$(PATCHED_SIGNOFF)/layout/final.v \
+	BLOCK_SPEF_DIR=$(PATCHED_SIGNOFF)/parasitics QUAD_FLAT_DIR=$(PATCHED_OWN)/quad_flat QUAD_SCAN_DIR=$(PATCHED_OWN)/quad_scan \
+	SIGNOFF_OUT=$(PATCHED_OWN)/runs SIGNOFF_CONFIG=$(PATCHED_SIGNOFF_CONFIG) QUAD_SIGNOFF_CONFIG=$(PATCHED_QUAD_SIGNOFF_CONFIG)
+PATCHED_RUN_LINKS = mkdir -p $(PATCHED_OWN)/runs/quad && ln -sfn $(abspath $(PATCHED_SIGNOFF)) $(PATCHED_OWN)/runs/full \
+	&& ln -sfn $(abspath $(PATCHED_QUAD_SIGNOFF)) $(PATCHED_OWN)/runs/quad/full
+
+eco-quad-own-checks:
+	@$(PATCHED_RUN_LINKS)
+	@failed=0; for check in $(QUAD_OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(PATCHED_QUAD_CHECK_ARGS) || failed=1; done; \
+		test $$failed = 0 && echo "tile own checks with the patched copies: all pass" \
+		|| { echo "tile own checks with the patched copies: some fail"; exit 1; }
+
+eco-quad-own-checks-negative:
+	@$(PATCHED_RUN_LINKS)
+	@failed=0; for check in $(QUAD_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check-expect-fail $(PATCHED_QUAD_CHECK_ARGS) || failed=1; done; exit $$failed
+
+# Release 1.4's sign-off. The base block and tile are rebuilt by their stages as release 1.3
+# built them, ECO_TARGET patches the block, and the patched block and the tile with the patched
+# copies are signed off, each followed by its own checks. Every step's exit status is kept in
+# SIGNOFF_OUT/status, so that every step runs after a failure and the target fails afterwards.
+ECO_TARGET ?= eco-spike
+ECO_DESIGN_TARGETS ?= eco-cases eco-design
+SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
+SIGNOFF_STEP = $(1); echo $$? > $(SIGNOFF_STATUS)/$(2)
+SIGNOFF_STEPS := eco eco-design views quad-views spike_reject own mask-change quad-mask-change base-identity \
+	quad-spike_reject quad-own
+
+signoff: quad-gds
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS) $(dir $(PATCHED_QUAD_SIGNOFF))
+	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory $(ECO_TARGET),eco)
+	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory $(ECO_DESIGN_TARGETS),eco-design)
+	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory eco-views,views)
+	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory eco-quad-views,quad-views)
+	@$(call SIGNOFF_STEP,signoff run $(PATCHED_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(PATCHED_SIGNOFF),spike_reject)
+	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory eco-own-checks,own)
+	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory mask-change,mask-change)
+	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory quad-mask-change,quad-mask-change)
+	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory base-identity,base-identity)
+	@$(call SIGNOFF_STEP,signoff run $(PATCHED_QUAD_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(PATCHED_QUAD_SIGNOFF),quad-spike_reject)
+	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory eco-quad-own-checks,quad-own)
+	@failed=0; for step in $(SIGNOFF_STEPS); do status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
+		test "$$status" = 0 || { echo "signoff: $$step ended with status $$status"; failed=1; }; done; \
+		test $$failed = 0 && echo "signoff: the patched block, the tile with its copies and their own checks pass"

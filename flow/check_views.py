@@ -4,7 +4,9 @@ import re
 import subprocess
 import sys
 
+from netlist import Netlist
 from spare_reach import Failed, centre, flavor_of, outline, read_def, read_lef, spare_group
+from spare_use import is_free
 
 here = os.path.dirname(os.path.abspath(__file__))
 root = os.path.join(here, os.pardir)
@@ -281,31 +283,36 @@ def check_flat(verilog, top_text, netlist):
     figures.append(f"flat netlist {len(found)} cells")
 
 
-# every spare of the final netlist once, with the layout's cell and place
+# every spare of the final netlist once, with the layout's cell and place, and after an ECO
+# whether it is taken or free
 def check_spares(top_text):
     lines = open(path(f"{design}_spares.txt")).read().splitlines()
-    if not lines or lines[0].split() != ["instance", "cell", "vt", "x_um", "y_um", "group"]:
+    header = ["instance", "cell", "vt", "x_um", "y_um", "group"]
+    if not lines or lines[0].split() not in (header, header + ["state"]):
         problems.append("spare list has no header line")
         return
+    columns = len(lines[0].split())
     listed = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split()
         try:
-            if len(fields) != 6:
+            if len(fields) != columns or (columns == 7 and fields[6] not in ("free", "taken")):
                 raise ValueError
             listed.setdefault(fields[0], []).append((fields[1], fields[2], float(fields[3]), float(fields[4]),
-                                                     int(fields[5])))
+                                                     int(fields[5]), fields[6] if columns == 7 else "free"))
         except ValueError:
             problems.append(f"spare list line {number} does not parse: {line.strip()}")
     twice = sorted(name for name, entries in listed.items() if len(entries) > 1)
     if twice:
         problems.append(f"spare list names {len(twice)} spares more than once, such as {', '.join(twice[:3])}")
 
+    # A taken spare flop carries its new register's name, which the list then gives.
     spares = {instance: cell for cell, instance in instances(top_text) if spare_group(instance) is not None}
     if not spares:
         problems.append("the final netlist has no spares")
         return
-    missing, extra = sorted(set(spares) - set(listed)), sorted(set(listed) - set(spares))
+    renamed = {name for name, entries in listed.items() if spare_group(name) is None and entries[0][5] == "taken"}
+    missing, extra = sorted(set(spares) - set(listed)), sorted(set(listed) - set(spares) - renamed)
     for label, names in (("missing", missing), ("not in the final netlist", extra)):
         if names:
             problems.append(f"spare list: {len(names)} spares {label}, such as {', '.join(names[:3])}")
@@ -313,19 +320,38 @@ def check_spares(top_text):
     layout = read_def(os.path.join(flow, "final.def"))
     macros = read_lef()
     wrong = []
-    for name in sorted(set(spares) & set(listed)):
-        cell, vt, x, y, group = listed[name][0]
+    cells = dict(spares)
+    if renamed:
+        cells.update({instance: cell for cell, instance in instances(top_text) if instance in renamed})
+    for name in sorted((set(spares) | renamed) & set(listed)):
+        cell, vt, x, y, group, _ = listed[name][0]
         try:
             place = centre(outline(layout, macros, name)) if name in layout["components"] else None
         except Failed:
             place = None
-        if place is None or cell != spares[name] or cell != layout["components"][name][0] or vt != flavor_of(cell) \
-                or group != spare_group(name) or max(abs(x - place[0]), abs(y - place[1])) > 0.0006:
+        if place is None or cell != cells.get(name) or cell != layout["components"][name][0] or vt != flavor_of(cell) \
+                or (name not in renamed and group != spare_group(name)) \
+                or max(abs(x - place[0]), abs(y - place[1])) > 0.0006:
             wrong.append(name)
     if wrong:
         problems.append(f"spare list: {len(wrong)} spares with another cell, Vt, group or place than the layout's, "
                         f"such as {', '.join(wrong[:3])}")
-    figures.append(f"spare list {len(listed)} spares in {len({spare_group(name) for name in listed})} groups")
+
+    # free exactly while wired as released: inputs on the group's low tie nets, outputs open
+    if columns == 7:
+        pins = Netlist(path(f"{design}.v")).instances
+        marked = []
+        for name in sorted(set(spares) & set(listed)):
+            cell, _, _, _, group, state = listed[name][0]
+            if cell in macros and (state == "free") != is_free(name, group, cell, pins[name][1], macros):
+                marked.append(f"{name} {state}")
+        if marked:
+            problems.append(f"spare list: {len(marked)} spares marked otherwise than wired, such as {', '.join(marked[:3])}")
+        taken = sum(1 for entries in listed.values() if entries[0][5] == "taken")
+        figures.append(f"spare list {len(listed)} spares in {len({entries[0][4] for entries in listed.values()})} groups, "
+                       f"{taken} taken and {len(listed) - taken} free")
+    else:
+        figures.append(f"spare list {len(listed)} spares in {len({spare_group(name) for name in listed})} groups")
 
 
 def check_liberty(mode, corner, netlist, scans):
