@@ -3,10 +3,11 @@ Fluorite-MPE design review
 
 The plan was reviewed twice, each time by reviewers who had no part in it and who worked
 concrete cases through it, its four-instance tile once more when the tile was added
-(findings T1 to T4), and its spare cells once more when they were added (findings S1 to S5). Every finding below was shown with a failing case, and
-its fix, or the reason for none, now stands in "Fluorite-MPE plan", "Fluorite-MPE interface"
-or "Fluorite-MPE units". The last column names the testbench run (``test=NAME``) or the flow
-run that must show the fix.
+(findings T1 to T4), its spare cells once more when they were added (findings S1 to S5), and
+the metal-only change of release 1.4 once more before any work on it (findings E1 to E4).
+Every finding below was shown with a failing case, and its fix, or the reason for none, now
+stands in "Fluorite-MPE plan", "Fluorite-MPE interface" or "Fluorite-MPE units". The last
+column names the testbench run (``test=NAME``) or the flow run that must show the fix.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +265,49 @@ run that must show the fix.
        estimate falls under the 30 ps guard band. "Fluorite-MPE integration" names the paths
        that a metal change cannot reach.
      - ``make eco-trial`` (the estimate beside the patched layout's sign-off slack)
+   * - E1
+     - The block's bench already has twelve runs, the most that sign-off takes, and the locked
+       bench plays one case a run. A thirteenth run fails the design check, and an extra bench
+       counts at no release and never runs on netlists, so nothing on a netlist would set
+       ``SPIKE_REJECT`` and mutants in the flag, its reset gate and the valid gate would go
+       uncaught.
+     - high
+     - The change's runs extend released cases: each plays a locked case exactly and then the
+       new bit's steps, written by the patched reference model, so twelve runs still cover every
+       released case and the new bit on the RTL and on every netlist. A script holds every
+       extended case's prefix equal to the locked files.
+     - The change's sign-off (bench, gate simulation, coverage and mutants), ``make eco-prefix``
+       and ``make eco-prefix-expect-fail``
+   * - E2
+     - The tile's GDS merges the block's final GDS, and its netlists and models are written
+       from the block's final netlist, so a tile built from the base block's views hands the
+       chip four 1.3 copies. Each chain that takes a new flop also grows past 653 flops, and the
+       chip's load of 653 cycles then shifts those chains wrongly in all four copies.
+     - high
+     - The tile's layout is kept, and its GDS, netlists and models are written again from the
+       changed block. A table of the 64 chains gives their new lengths and end parity, and the
+       integration notes give them to the test program.
+     - The tile's sign-off with the changed copies, its flat timing run and its scan shift of
+       all 64 chains on the new netlists
+   * - E3
+     - The procedure of release 1.3 takes one flop group for a whole change, so the three
+       front-end stages and the pulse flag would be clocked from the register file's leaf,
+       spliced into the chain of ``CTRL`` and timed against that neighbour's required times.
+     - medium
+     - A flop group for each new register, each with its own clock net, chain neighbour and
+       estimate: the bit joins ``CTRL``, the stages join the ``EVENT_EN`` stages and the flag
+       joins the pulse detector's state. The trial and the stopping change are run again on the
+       extended procedure.
+     - The change's plan report and record, the scan shift of the patched netlist, ``make
+       eco-trial`` and ``make eco-plan-stop``
+   * - E4
+     - An ``SDFHx1`` output at SS reaches the kit's 320 ps transition limit at about 22 fF, some
+       105 um of wire, and the register file and the pairing stage can stand 105 to 150 um
+       apart. At 130 um the far end sees about 416 ps, and sign-off's electrical check fails
+       while setup keeps about 490 ps of slack.
+     - medium
+     - The procedure checks every patch net against the Liberty transition and capacitance
+       limits at SS as well as setup, and splits a long net with a group's buffer or LVT x2
+       inverters.
+     - The change's plan report (transition and load on every patch net) and sign-off's
+       electrical check

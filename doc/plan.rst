@@ -969,6 +969,52 @@ cells stays as derived, with the spares' area shown beside it. The reach check (
 spare-reach``) measures the distance from every placed cell, taps included, to the centre of
 its nearest group's cells and fails above 25 um.
 
+Spike rejection (release 1.4)
+-----------------------------
+
+Release 1.4 adds ``CTRL.SPIKE_REJECT`` ("Fluorite-MPE interface", section Pulse events), which
+drops a pulse that held only its starting valid sample. Such noise spikes took an event-queue
+entry and two result words each, and at the spike rates of the sensor head real events were
+dropped behind them. The change is made in metal alone on the base layers of release 1.3: the
+transistor masks of the block and the whole layout of the tile stay as they are.
+
+The logic is five core-clock flops and a few gates. The bit is a register in ``u_cmd`` beside
+``EVENT_EN``, with its reset as a gate, since the spare flops have none. Three stages in
+``u_frontend`` carry it beside the ``EVENT_EN`` stages, so that a write is seen from the sample
+whose sequence number its response gives. A flag (``pulse_held``) is set by a held sample of a
+pulse and cleared at its start, and the event's valid is gated where it is formed, so the event
+number, the queue, the drop count and the status flag all see one signal.
+
+``rtl/`` and the flow stay those of release 1.3, so ``make`` rebuilds the 1.3 layout byte for
+byte, and an own check compares its digests with those of release 1.3. The change lives in
+``eco/spike_reject/`` as patches of the RTL, the reference model, the case generators and the
+bench, which make applies to copies under ``build/eco``. The ECO procedure (``eco/README.rst``)
+then patches a copy of the 1.3 layout, and ``signoff/fluorite_mpe_spike_reject.toml`` signs it
+off in full with the locked limits of the block, base layers frozen against the 1.3 layout of
+the same run, equivalence with the changed RTL, and the release's goals.
+
+The bench may have twelve runs and has twelve, so the change's runs extend released cases. A
+run plays a locked case exactly and then the new bit's steps, written by the patched model, and
+``make eco-prefix`` holds every such prefix equal to the locked files. Four block runs
+(``config``, ``latency``, ``turnaround``, ``fab_reset``) and one tile run carry the new steps,
+so the bit reaches the synthesized, final and patched netlists, coverage and mutants. The
+workload run is not extended, so the power figure comes from the same activity.
+
+Each new flop takes a spare flop of its own group, the clock net and chain of the registers that
+it joins (the bit those of ``CTRL``, the stages those of the ``EVENT_EN`` stages, the flag those
+of ``in_pulse``), and its own setup estimate. Every patch net is held to the Liberty transition
+and capacitance limits at SS as well as to setup: an ``SDFHx1`` output reaches the kit's 320 ps
+at about 22 fF, some 105 um of wire, so a longer net is split by a group's buffer or LVT x2
+inverters. The changed nets alone are routed, on as few layers as the routes allow, with every
+other wire held.
+
+The tile's layout is that of release 1.3, built in the same run from the base block's views. It
+is not placed or routed again, and a frozen table holds its placement, clock trees and every
+layer against that layout. Its GDS, netlists and models are written again from the changed
+block, and ``signoff/fluorite_mpe_quad_spike_reject.toml`` signs it off with the changed copies.
+The block's pins, abstract and supply pins are unchanged and no port arc moves, so the tile's
+port budgets stand.
+
 RTL freeze
 ----------
 
