@@ -281,7 +281,8 @@ equiv-placed-run:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
 
-ci: cases bench bench-negative lanes check-place equiv equiv-place early picture quad-design quad-bench-short quad-bench-negative quad-early
+ci: cases bench bench-negative lanes check-place equiv equiv-place early picture quad-design quad-bench-short quad-bench-negative quad-early \
+	eco-cases eco-prefix eco-prefix-expect-fail
 
 # own checks of the final layout, netlist and RTL, a verdict line each in build/own
 OWN_DIR := build/own

@@ -1033,6 +1033,43 @@ costs some 70 to 85 ps, so a fix on a path with less than about 115 ps of slack,
 net of such a path, is not metal-only. A change that needs new registers beyond the two flops
 of each group within reach needs new base layers.
 
+Release 1.4
+-----------
+
+Release 1.4 is the layout of release 1.3 with one metal-only change, ``CTRL.SPIKE_REJECT``
+("Fluorite-MPE interface", section Pulse events). The transistor masks of the block are those
+of release 1.3, and so is the whole layout of the tile: its cells, clock trees and wires do not
+move. Only the copies inside the tile change, in their metal and via layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - For the chip
+     - Change
+   * - Register
+     - ``CTRL`` bit 2, ``SPIKE_REJECT``, read and write, zero after the core reset. With the bit
+       clear the block behaves as release 1.3.
+   * - Masks of the block to make again
+     - Seven: M1, V1, M2, V2 and M3, on which the changed nets are routed (new wire stays
+       on M3 and below), and V3 and M4, where four nets lose old wire: three that lost a pin to
+       the change and are routed again on M3 and below, and one whose driver the change left
+       dead. No base layer changes (the mask-change report, ``make mask-change``).
+   * - Scan chains
+     - Chain 3 of every copy (tile chains 3, 19, 35 and 51) holds the five new flops and grows
+       from 653 to 658 flops. Its ``scan_out`` now shows the value loaded at ``scan_in`` true,
+       where it was inverted, since every ``SDFHx1`` link inverts. A full load takes 658 shift
+       cycles, 6.58 us at 100 MHz. Every other chain keeps its length and parity.
+   * - Views
+     - The LEF is release 1.3's byte for byte, and the pins, supply pins and port arcs do not
+       move, so the tile's floorplan and port budgets stand. The GDS, netlists, models and SPEF
+       are written again from the changed block, and the spare list marks each spare taken or
+       free.
+
+The change took 28 spares from groups 2, 3, 11, 12, 13 and 20 (five scan flops, 10 inverters,
+7 NAND2, 4 NOR2 and 2 OAI22). 810 spares are left free for a later fix, and every placed
+cell is still within 24.7 um of a group with free spares. ``fluorite_mpe_quad_chains.txt``
+among the tile's views gives all 64 chains with their lengths and end parity.
+
 Limits of the views
 -------------------
 

@@ -30,3 +30,18 @@ fluorite_mpe_quad,setup_slack_ns,0.063293
 fluorite_mpe_quad,synth_cells,0
 fluorite_mpe_quad,timed_endpoints,4386
 fluorite_mpe_quad,wire_length_um,42658.1
+fluorite_mpe_spike_reject,bench_fit_cycles,7222
+fluorite_mpe_spike_reject,bench_samples_per_kcycle,1000
+fluorite_mpe_spike_reject,cell_area_um2,7207.3
+fluorite_mpe_spike_reject,core_area_um2,23093
+fluorite_mpe_spike_reject,die_area_um2,24509
+fluorite_mpe_spike_reject,excepted_endpoints,464
+fluorite_mpe_spike_reject,exceptions,8
+fluorite_mpe_spike_reject,hold_slack_ns,0.011556
+fluorite_mpe_spike_reject,max_delays_ns,0.909
+fluorite_mpe_spike_reject,period_ns,0.909
+fluorite_mpe_spike_reject,power_mw,59.2769
+fluorite_mpe_spike_reject,setup_slack_ns,0.035023
+fluorite_mpe_spike_reject,synth_cells,37966
+fluorite_mpe_spike_reject,timed_endpoints,43571
+fluorite_mpe_spike_reject,wire_length_um,321316
