@@ -140,6 +140,14 @@ gds final: spares
 		PLATFORM=$(FLOW_HOME)/platforms/asap7 $(RUN_PICTURE) flow/final_gds.py'
 	@ls -l $(FLOW_DIR)/final.gds
 
+# the changed block by unit, with the spares that the ECO took drawn in red
+.PHONY: eco-picture
+eco-picture:
+	@mkdir -p build/eco/picture
+	@DEF=$(PATCHED_FLOW)/final.def TAKEN=$(PATCHED_VIEWS)/fluorite_mpe_spares.txt PICTURE=$(abspath build/eco/picture)/final.png \
+		$(RUN_PICTURE) flow/picture.py > build/eco/picture/picture.log 2>&1 || { tail -5 build/eco/picture/picture.log; exit 1; }
+	@echo "picture in build/eco/picture/final.png"
+
 # picture of the routed layout by unit
 picture-final: gds
 	@rm -f $(FLOW_DIR)/final.png

@@ -26,6 +26,18 @@ units = [
 ]
 other_colour = 0x9e9e9e
 macro_colour = 0x90a4ae
+taken_colour = 0xff1744
+
+# spares that an ECO took, from a spare list with a state column
+taken = set()
+if os.environ.get("TAKEN"):
+    for line in open(os.environ["TAKEN"]).readlines()[1:]:
+        words = line.split()
+        if words and words[-1] == "taken":
+            taken.add(words[0])
+    if not taken:
+        print("picture: no taken spare in " + os.environ["TAKEN"])
+        sys.exit(1)
 
 # cell sizes from the LEF views
 sizes = {}
@@ -76,6 +88,8 @@ for instance, master, x, y, orientation in placed:
     bottom = float(y) / scale
     if master.startswith("fakeram"):
         key = "macro"
+    elif instance.replace("\\", "") in taken:
+        key = "taken spares"
     else:
         key = "other"
         for unit, pattern, colour in units:
@@ -92,6 +106,11 @@ for instance, master, x, y, orientation in placed:
 for box in groups.values():
     top.shapes(layer_for("spare groups")).insert(box.enlarged(1.0, 1.0))
 
+# taken spares drawn three microns wider, so that single cells show
+if taken:
+    for shape in top.shapes(layer_for("taken spares")).each():
+        top.shapes(layer_for("taken frames")).insert(shape.dbox.enlarged(1.5, 1.5))
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -101,6 +120,7 @@ view.select_cell(view.cellview(index).layout().cell("fluorite_mpe").cell_index()
 colours = {unit: colour for unit, pattern, colour in units}
 colours["other"] = other_colour
 colours["macro"] = macro_colour
+colours["taken spares"] = taken_colour
 for key, layer in layers.items():
     node = pya.LayerPropertiesNode()
     node.source = "%d/0@%d" % (layout.get_info(layer).layer, index + 1)
@@ -108,6 +128,10 @@ for key, layer in layers.items():
         node.frame_color = 0x000000
         node.fill_color = 0xffffff
         node.dither_pattern = 1
+    elif key == "taken frames":
+        node.frame_color = taken_colour
+        node.fill_color = taken_colour
+        node.dither_pattern = 0
     elif key == "spare groups":
         node.frame_color = 0x000000
         node.fill_color = 0x000000

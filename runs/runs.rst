@@ -184,6 +184,15 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 at both levels
      - the layouts of R15 and R16, byte for byte
+   * - R19 release 1.4 change, spike rejection by metal-only ECO, block
+     - d537863
+     - ECO stage and the changed block's sign-off in full, SIGNOFF PASS; own checks pass
+     - +35.0 (patched endpoints +76.4 to +211.2)
+     - 0
+     - +24.7 SS, +11.6 FF
+     - 0
+     - 0 in the sample; one marker found by R20
+     - 28 spares wired; no cell added or moved; seven metal and via layers changed
 
 Records
 -------
@@ -208,3 +217,4 @@ Records
    r16_tile_shift_models
    r17_eco_trial
    r18_release
+   r19_spike_reject_eco
