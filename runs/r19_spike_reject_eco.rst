@@ -94,9 +94,8 @@ register that it joins, on a leaf of that register's clock branch:
    :width: 700
 
 The changed block by unit (``make eco-picture``): the 28 spares taken drawn in red, each three
-microns wider than it is, in groups 11, 12 and 20 beside the register file and the front end,
-group 3 and group 13 above the accumulator, and group 2 in the west; the groups' frames in
-black.
+microns wider than it is, from groups 2, 3, 11, 12, 13 and 20 in the west half, around the
+packet path (magenta) and the front end (purple); the groups' frames in black.
 
 The changed nets were routed clean on M1 to M3 in the second round (``net833`` kept one
 violation in the first). Every other net of the 1.3 layout keeps its connections and wire::
