@@ -954,7 +954,7 @@ eco-trial: eco-plan
 
 eco-layout:
 	@$(STAGE) eco-layout $(ECO_LAYOUT) $(ECO_WORK)/plan.json $(addprefix $(FLOW_DIR)/,final.odb final.def scan_chains.txt) \
-		$(SETUP) flow/eco/wire.sh flow/eco/plan_tcl.py flow/eco/connect.tcl flow/eco/route.tcl flow/apply_wires.tcl \
+		$(SETUP) flow/eco/wire.sh flow/eco/plan_tcl.py flow/eco/connect.tcl flow/eco/route.tcl flow/apply_wires.tcl flow/eco/drc_check.py \
 		flow/held_nets.py flow/final_gds.py @$(ECO_LAYOUT)/final.odb @$(ECO_LAYOUT)/final.def @$(ECO_LAYOUT)/final.v \
 		@$(ECO_LAYOUT)/final.gds -- env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) BASE_DIR=$(FLOW_DIR) PLAN=$(ECO_WORK)/plan.json \
 		PNR_RUN="$(PNR) -threads $(THREADS) -exit" PICTURE_RUN="$(RUN_PICTURE)" sh flow/eco/wire.sh

@@ -740,6 +740,17 @@ the final layout, and ``make eco-spike`` does the same for release 1.4's change 
    second round lets the patch use those tracks within 2 um of the violations that the first
    left, and the third routes the nets with a violation whole. Every other net's connections and wire are then
    checked unchanged against the final layout.
+   The router's own check does not know every rule of the platform's KLayout deck. In release
+   1.4 the tie net ``spare_g13_lo`` reached the pin of a spare from the M2 tracks on both sides,
+   so M1 ran past the cell's V0 on all four sides and broke ``V0.M1.AUX.3``, which sign-off found
+   in the tile. ``flow/eco/drc_check.py`` therefore runs the platform deck on windows 0.3 um
+   around every new M1 shape and V1 via, in the patched layout and in the final one, and a marker
+   that the final layout lacks in the same window, more than 0.2 um inside the windows, counts
+   as a violation of every changed net whose wire reaches it (``reports/eco_drc.txt``). The nets
+   are routed whole again with the rule's metal layers held around the marker, except a spacing
+   away from the final layout's own metal there, and the layout fails after three checks that
+   leave a new marker. Windows on M2 and above are left to the router, because the deck takes
+   about a minute on 50 um2 of window.
 3. Hold at SS and FF is read on the patched layout against the release's goals (+24.6 and
    +11.2 ps) and on the base layout by the same timer. An endpoint that the patch took lower
    and under its goal gets the nearest free ``HB1xp67`` of a group within reach in front of it,

@@ -246,6 +246,18 @@ foreach net [$block getNets] {
     }
   }
 }
+# Spots where the platform deck found new markers in an earlier round are held on the layers of
+# the rule (DRC_HOLDS, a layer and a box in microns a line), because the router does not check those
+# rules itself.
+if {[info exists ::env(DRC_HOLDS)] && [file exists $::env(DRC_HOLDS)]} {
+  foreach line [split [string trim [read [open $::env(DRC_HOLDS)]]] "\n"] {
+    if {[llength $line] != 5 || [lindex $line 0] ni $held_layers} continue
+    lassign [lmap value [lrange $line 1 4] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbObstruction_create $block [$tech findLayer [lindex $line 0]] $x0 $y0 $x1 $y1
+    incr obstructions
+  }
+}
+
 # dont_touch would stop the nets' removal here, and this session is never saved
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
