@@ -193,6 +193,16 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 in the sample; one marker found by R20
      - 28 spares wired; no cell added or moved; seven metal and via layers changed
+   * - R20 release 1.4 change, tile with the changed copies; the block again after the DRC pass
+     - 87b90e8
+     - tile sign-off OPEN on one DRC marker in the copies; after the ECO's DRC pass both levels
+       SIGNOFF PASS; own checks of both levels pass
+     - block +35.0; tile +46.5 (shift models), +12.6 (flat)
+     - 0
+     - block +24.7 SS, +11.6 FF; tile +84.5 SS, +31.0 FF
+     - 0
+     - 1 (V0.M1.AUX.3), then 0 at both levels
+     - 13 metal and via layers changed, six of them by one net routed again whole
 
 Records
 -------
@@ -218,3 +228,4 @@ Records
    r17_eco_trial
    r18_release
    r19_spike_reject_eco
+   r20_tile_changed_copies

@@ -60,4 +60,4 @@ fluorite_mpe_spike_reject,power_mw,59.2769
 fluorite_mpe_spike_reject,setup_slack_ns,0.035023
 fluorite_mpe_spike_reject,synth_cells,37966
 fluorite_mpe_spike_reject,timed_endpoints,43571
-fluorite_mpe_spike_reject,wire_length_um,321316
+fluorite_mpe_spike_reject,wire_length_um,321294

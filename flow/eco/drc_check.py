@@ -106,13 +106,27 @@ for line in open(os.environ["WIRES"]):
             boxes_of_net.append(pya.DBox(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)) * 0.001)
     segments[name.strip("{}")] = boxes_of_net
 
+# nets of the start layout, whose old wire a whole new route would take off its layers
+start_nets = set()
+in_nets = False
+for line in open(os.environ["BASE_DEF"]):
+    if line.startswith("NETS "):
+        in_nets = True
+    elif line.startswith("END NETS"):
+        break
+    elif in_nets and line.lstrip().startswith("- "):
+        start_nets.add(line.split()[1].replace("\\", ""))
+
+# A marker between a new net and a net of the start layout is charged to the new net alone, so
+# that the old net keeps its wire on the layers above.
 new = []
 for key, box in sorted(found.items()):
     if key in start or pya.Region(box.to_itype(dbu)).inside(inner).is_empty():
         continue
     near = box.enlarged(0.05, 0.05)
     nets = sorted(name for name, parts in segments.items() if any(part.overlaps(near) for part in parts))
-    new.append((key[0], box, nets))
+    added = [name for name in nets if name.replace("\\", "") not in start_nets]
+    new.append((key[0], box, added or nets))
 
 # Every layer of the rule is held around the marker in the next route, except a spacing away from
 # the start layout's own metal there, so that the access of the start layout stays open and an

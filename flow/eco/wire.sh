@@ -51,7 +51,7 @@ for check in 1 2 3; do
     $PICTURE_RUN flow/final_gds.py > "$build/logs/gds.log" 2>&1 || { tail -5 "$build/logs/gds.log"; exit 1; }
 
   status=0
-  env GDS="$build/final.gds" BASE_GDS="$BASE_DIR/final.gds" DECK="$FLOW_HOME/platforms/asap7/drc/asap7.lydrc" \
+  env GDS="$build/final.gds" BASE_GDS="$BASE_DIR/final.gds" BASE_DEF="$BASE_DIR/final.def" DECK="$FLOW_HOME/platforms/asap7/drc/asap7.lydrc" \
     WORK="$build/drc" WIRES="$build/eco_wires.txt" REPORT="$build/reports/eco_drc.txt" FAILED="$build/reports/eco_drc_failed.txt" \
     FAILED_BOXES="$build/reports/eco_drc_boxes.txt" HOLDS="$build/reports/eco_drc_holds.txt" \
     $PICTURE_RUN flow/eco/drc_check.py > "$build/logs/drc_$check.log" 2>&1 || status=$?
