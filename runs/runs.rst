@@ -203,6 +203,15 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 1 (V0.M1.AUX.3), then 0 at both levels
      - 13 metal and via layers changed, six of them by one net routed again whole
+   * - R21 release 1.4 change with seven changed layers, both levels, working checkout
+     - 3edc6ec
+     - ECO stage and both levels' sign-off, SIGNOFF PASS; own checks of both levels pass
+     - block +35.0; tile +46.5 (shift models), +16.8 (flat)
+     - 0
+     - block +24.7 SS, +11.6 FF; tile +84.5 SS, +31.0 FF
+     - 0
+     - 0 at both levels
+     - 28 spares wired; seven metal and via layers changed (M1 to M4, V1 to V3)
 
 Records
 -------
@@ -229,3 +238,4 @@ Records
    r18_release
    r19_spike_reject_eco
    r20_tile_changed_copies
+   r21_seven_layers
