@@ -98,7 +98,7 @@ The DRC pass charged the marker between the new net ``eco_spike_reject_4`` and t
 ``net833`` to both, so ``net833`` was routed again whole, on M1 to M3, and its old wire left M4
 to M7. The layout signed off here therefore changes 13 metal and via layers, six more than the
 seven of run R19. The pass now charges such a marker to the new net alone, which leaves
-``net833`` its wire, and that layout is signed off at the release run.
+``net833`` its wire, and run R21 signs that layout off.
 
 The tile's configuration has no ``[frozen]`` table. Its DEF is the 1.3 layout itself, and
 sign-off refuses a start that is the final layout itself, so the digest check and the tile's
