@@ -38,9 +38,17 @@ gds = "$block/final.gds"
 lib = { slow = "$eco/views/fluorite_mpe_shift_ss.lib", typical = "$eco/views/fluorite_mpe_shift_tt.lib", fast = "$eco/views/fluorite_mpe_shift_ff.lib" }
 report = "$block_run/report.json"
 
-# There is no [frozen] table: the tile's DEF is the final layout itself, which the frozen check
-# refuses as its own start. make base-identity holds that DEF to release 1.3's digest, and make
-# quad-mask-change finds the tile's GDS changed on metal and via layers alone.
+# The tile is kept as release 1.3 laid it out. Its frozen table starts from the tile netlist
+# that the 1.3 layout of the same run wrote, and keeps ports, netlist, clock tree and logic.
+# Placement, layers, pins, pin order and outline are not in it: the frozen check refuses a
+# layout start whose content is the final layout's own, which the unchanged tile DEF is
+# (signoff 1.6d: "frozen.start is the final layout itself"). make base-identity holds that DEF
+# to release 1.3's digest, and make quad-mask-change finds the tile's GDS changed on metal and
+# via layers alone, inside the copies.
+[frozen]
+start = "build/quad/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the tile's own layout of release 1.3 is kept; only the copies inside it change, in metal alone"
 
 # reset pins
 [[crossing]]
