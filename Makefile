@@ -950,7 +950,39 @@ eco-trial: eco-plan
 	@$(MAKE) --no-print-directory eco-layout
 	@$(MAKE) --no-print-directory eco-hold
 	@$(MAKE) --no-print-directory eco-layout-checks
-	@$(MAKE) --no-print-directory eco-setup-check eco-layers eco-record
+	@$(MAKE) --no-print-directory eco-setup-check eco-layers eco-signoff-timing
+	@$(MAKE) --no-print-directory eco-record eco-record-expect-fail ECO_RECORD_TIMED=$(ECO_TIMED)
+
+# The trial's record judges its goals with the parasitics of sign-off runs, since the router's
+# extraction reads about 10% more capacitance: those of the patched layout's run above, and of a
+# run of the base for its parasitics alone. Each run must have read the layout timed with them.
+# The router's readings stay in the record beside them.
+ECO_TIMED := $(ECO_LAYOUT)/signoff_timing
+ECO_BASE_PARASITICS := build/signoff/base_parasitics
+ECO_TIMED_LINK_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(ECO_LAYOUT)/final.odb \
+	SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$(3).spef PINS=$(ECO_LAYOUT)/eco_pins.txt MODE=$(1) TIMING_CORNERS=$(2) \
+	SDC=constraints/fluorite_mpe_$(1).sdc RESULTS=$(ECO_TIMED)/links_$(1)_$(2).tsv NETS=$(ECO_LAYOUT)/eco_nets.txt \
+	NET_RESULTS=$(ECO_TIMED)/nets_$(1)_$(2).tsv timeout 600 $(PNR) -threads 1 -exit flow/eco/links.tcl \
+	> $(ECO_TIMED)/logs/links_$(1)_$(2).log 2>&1
+.PHONY: eco-signoff-timing
+
+eco-signoff-timing:
+	@rm -rf $(ECO_TIMED) && mkdir -p $(ECO_TIMED)/logs
+	@signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(ECO_BASE_PARASITICS) > $(ECO_TIMED)/logs/base_parasitics.log 2>&1 \
+		|| { tail -3 $(ECO_TIMED)/logs/base_parasitics.log; exit 1; }
+	@python3 flow/eco/same_layout.py $(ECO_BASE_PARASITICS)/report.json $(FLOW_DIR)/final.def \
+		$(ECO_SIGNOFF_OUT)/report.json $(ECO_LAYOUT)/final.def
+	@{ $(call ECO_TIMED_LINK_SESSION,func,ss,SS) & $(call ECO_TIMED_LINK_SESSION,func,ff,FF) & \
+		$(call ECO_TIMED_LINK_SESSION,shift,ss,SS) & $(call ECO_TIMED_LINK_SESSION,shift,ff,FF) & \
+		$(call ECO_SETUP_SESSION,func,ss,30,$(ECO_LAYOUT),$(ECO_LAYOUT)/final.odb,$(ECO_SIGNOFF_OUT)/parasitics/SS.spef,$(ECO_TIMED)/setup) & \
+		$(call ECO_SETUP_SESSION,shift,ss,30,$(ECO_LAYOUT),$(ECO_LAYOUT)/final.odb,$(ECO_SIGNOFF_OUT)/parasitics/SS.spef,$(ECO_TIMED)/setup) & \
+		$(call ECO_SETUP_SESSION,func,ss,30,$(ECO_ROOT),$(FLOW_DIR)/final.odb,$(ECO_BASE_PARASITICS)/parasitics/SS.spef,$(ECO_TIMED)/base_setup) & \
+		$(call ECO_SETUP_SESSION,shift,ss,30,$(ECO_ROOT),$(FLOW_DIR)/final.odb,$(ECO_BASE_PARASITICS)/parasitics/SS.spef,$(ECO_TIMED)/base_setup) & \
+		wait; }
+	@for file in links_func_ss links_func_ff links_shift_ss links_shift_ff nets_func_ss nets_func_ff nets_shift_ss \
+		nets_shift_ff setup_func_ss setup_shift_ss base_setup_func_ss base_setup_shift_ss; do \
+		test -f $(ECO_TIMED)/$$file.tsv || { echo "eco-signoff-timing: no $(ECO_TIMED)/$$file.tsv"; exit 1; }; done
+	@echo "eco-signoff-timing: the patched pins and nets and the setup under the guard band timed with sign-off's parasitics"
 
 eco-layout:
 	@$(STAGE) eco-layout $(ECO_LAYOUT) $(ECO_WORK)/plan.json $(addprefix $(FLOW_DIR)/,final.odb final.def scan_chains.txt) \
@@ -1093,11 +1125,13 @@ eco-layers-expect-fail:
 # changed nets and their layers, the patch nets' transitions, timing at the patched pins beside
 # the estimate, setup under the guard band, and the hold mended. A miss anywhere fails it.
 ECO_RECORD = { python3 flow/eco/eco_record.py $(ECO_WORK)/plan.json $(1) $(ECO_ROOT) $(1)/reports/eco_record.json \
-	$(ECO_LAYOUT)/$(2).txt > $(1)/reports/eco_record.txt; }
+	$(ECO_LAYOUT)/$(2).txt $(3) > $(1)/reports/eco_record.txt; }
+# a folder of the same tables timed with sign-off's parasitics, which the record then judges
+ECO_RECORD_TIMED ?=
 
 eco-record: OWN_DIR = $(ECO_LAYOUT)
 eco-record:
-	$(call own-check,eco-record,$(call ECO_RECORD,$(ECO_LAYOUT),eco-record))
+	$(call own-check,eco-record,$(call ECO_RECORD,$(ECO_LAYOUT),eco-record,$(ECO_RECORD_TIMED)))
 
 # the record read from a copy of the layout's results in which the new flops' scan inputs lost
 # 100 ps of hold at FF
@@ -1108,7 +1142,11 @@ eco-record-negative:
 		$(ECO_LAYOUT)/nets_*.tsv $(ECO_LAYOUT)/setup_*.tsv $(ECO_LAYOUT)/negative/record/
 	@for file in $(ECO_LAYOUT)/links_*.tsv; do awk -F'\t' -v OFS='\t' '$$2 == "ff" && $$3 ~ /\/SI$$/ { $$5 -= 100 } 1' \
 		$$file > $(ECO_LAYOUT)/negative/record/$$(basename $$file); done
-	$(call own-check,negative/eco-record,$(call ECO_RECORD,$(ECO_LAYOUT)/negative/record,negative/eco-record))
+	@if test -n "$(ECO_RECORD_TIMED)"; then mkdir -p $(ECO_LAYOUT)/negative/record/timed && \
+		cp $(ECO_RECORD_TIMED)/*.tsv $(ECO_LAYOUT)/negative/record/timed/ && \
+		for file in $(ECO_RECORD_TIMED)/links_*.tsv; do awk -F'\t' -v OFS='\t' '$$2 == "ff" && $$3 ~ /\/SI$$/ { $$5 -= 100 } 1' \
+			$$file > $(ECO_LAYOUT)/negative/record/timed/$$(basename $$file); done; fi
+	$(call own-check,negative/eco-record,$(call ECO_RECORD,$(ECO_LAYOUT)/negative/record,negative/eco-record,$(if $(ECO_RECORD_TIMED),$(ECO_LAYOUT)/negative/record/timed)))
 
 eco-record-expect-fail: OWN_DIR = $(ECO_LAYOUT)
 eco-record-expect-fail:

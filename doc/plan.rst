@@ -1009,8 +1009,11 @@ inverters. The changed nets alone are routed, on as few layers as the routes all
 other wire held.
 
 The tile's layout is that of release 1.3, built in the same run from the base block's views. It
-is not placed or routed again, and a frozen table holds its placement, clock trees and every
-layer against that layout. Its GDS, netlists and models are written again from the changed
+is not placed or routed again. Its sign-off's frozen table holds its ports, netlist, clock tree
+and logic against the tile netlist that the 1.3 layout of the same run wrote. Its placement,
+layers, pins and outline are held by an own digest check against release 1.3 and by the tile's
+mask-change report, since sign-off refuses the unchanged tile DEF as its own start (README,
+open items). Its GDS, netlists and models are written again from the changed
 block, and ``signoff/fluorite_mpe_quad_spike_reject.toml`` signs it off with the changed copies.
 The block's pins, abstract and supply pins are unchanged and no port arc moves, so the tile's
 port budgets stand.

@@ -777,6 +777,18 @@ the final layout, equivalence against the changed RTL and its synthesis, the rel
 ``build/eco_trial/record.txt`` collects its results. Release 1.4 is signed off with
 ``signoff/fluorite_mpe_spike_reject.toml``.
 
+The router's extraction reads about 10% more capacitance than sign-off's. On the trial's layout
+it put ``command_error``'s D input at +16.5 ps at SS (run R22), under the 30 ps guard band, and the patch net
+``net2510`` at 329.7 ps, over the kit's 320 ps, where the same tables with sign-off's parasitics
+give +43.6 ps (estimate +42.3 ps) and 303.9 ps. After the trial's sign-off, ``make
+eco-signoff-timing`` therefore reads the patched pins, the patch nets and the endpoints under
+the guard band again with the parasitics of that run, and of a run of the base for its
+parasitics alone, once each has been seen to read the layout that is timed (its report's digest
+of the DEF). The trial's record judges its goals on those tables and shows the router's readings
+beside them (``build/eco_trial/flow/signoff_timing``), and ``make eco-record-expect-fail`` is
+shown failing on them too. Release 1.4's own record, made before its sign-off, judges with the
+router's extraction, the more pessimistic of the two.
+
 Limits
 ------
 
@@ -788,6 +800,11 @@ Limits
   The side estimate takes an input slew of 30 ps at the tapped driver, stops at the next stage and
   leaves out register and SRAM inputs, the resistance of the new wire as seen by the old loads,
   and the loads that a patch takes off a net. It orders changes, and sign-off times the result.
+- The transition estimate can be far under the layout: on the trial's ``net2510`` it gave
+  213.9 ps and 14.0 fF, where the layout read 303.9 ps and 19.8 fF with sign-off's parasitics
+  (329.7 ps with the router's), 16 ps under the kit's 320 ps. The procedure splits a net only
+  where the estimate itself breaks the limit, with no margin, so the measurement in the record is
+  what holds a net such as this one.
 - The proofs of the taps and of the changed endpoints are combinational. They take a register,
   port or SRAM output of the same name as the same variable in both netlists, and a new register
   as a free one, so they hold only as far as that correspondence of state does. The cell

@@ -9,9 +9,19 @@ import sys
 # their groups, each new flop's clock and chain, the changed nets with their layers, the patch
 # nets' transitions estimated and measured, setup and hold at every patched pin beside the
 # estimate, and the hold mended. Every part must be there and within its goal.
+#
+# An optional sixth argument names a folder with the same timing tables written from the
+# parasitics of the patched layout's sign-off run, and the base's setup from the base's run.
+# The goals are then judged on those, and the router's readings are shown beside them: the
+# router's extraction reads about 10% more capacitance than sign-off's.
 SETUP_GUARD_PS = 30.0
 HOLD_GOAL_PS = {"ss": 24.6, "ff": 11.2}
 plan_path, layout, root, output, verdict = sys.argv[1:6]
+timed = sys.argv[6] if len(sys.argv) > 6 else None
+if timed is not None and not os.path.isdir(timed):
+    print(f"eco-record: no folder {timed} of timing with sign-off's parasitics")
+    sys.exit(1)
+judged = timed or layout
 plan = json.load(open(plan_path))
 hold_plan_path = os.path.join(root, "hold", "plan.json")
 lines, misses = [], []
@@ -24,9 +34,9 @@ def read(path):
     return open(path).read()
 
 
-def rows(pattern, width):
+def rows(pattern, width, folder=None):
     found = []
-    for path in sorted(glob.glob(os.path.join(layout, pattern))):
+    for path in sorted(glob.glob(os.path.join(folder or layout, pattern))):
         for row in csv.reader(open(path), delimiter="\t"):
             if len(row) != width:
                 misses.append(f"unparsed line in {os.path.relpath(path)}: {' '.join(row)}")
@@ -35,7 +45,8 @@ def rows(pattern, width):
     return found
 
 
-record = {"change": plan["change"], "title": plan["title"]}
+record = {"change": plan["change"], "title": plan["title"],
+          "judged_with": "sign-off parasitics" if timed else "router extraction"}
 lines.append(f"change: {plan['change']}, {plan['title']}")
 
 # spares
@@ -101,12 +112,19 @@ if not record["layers"]:
     misses.append("no layers of the changed nets")
 
 # transitions of the patch nets, estimated at SS and measured in every mode and corner
-measured = {}
-for mode, corner, net, slew, pin, load in rows("nets_*.tsv", 6):
-    measured.setdefault(net, {})[f"{mode}_{corner}"] = {"slew_ps": round(float(slew), 1), "pin": pin,
-                                                        "load_ff": round(float(load), 2)}
+def net_table(folder):
+    table = {}
+    for mode, corner, net, slew, pin, load in rows("nets_*.tsv", 6, folder):
+        table.setdefault(net, {})[f"{mode}_{corner}"] = {"slew_ps": round(float(slew), 1), "pin": pin,
+                                                         "load_ff": round(float(load), 2)}
+    return table
+
+
+measured = net_table(judged)
+router_nets = net_table(layout) if timed else {}
 record["patch_nets"] = []
-lines.append("patch nets: estimate at SS, then measured slew (ps) and load (fF) in func SS")
+lines.append("patch nets: estimate at SS, then measured slew (ps) and load (fF) in func SS"
+             + (" with sign-off's parasitics, and the router's slew" if timed else ""))
 for entry in plan["patch_nets"]:
     found = measured.get(entry["net"], {})
     limit = entry["max_transition_ps"]
@@ -115,6 +133,8 @@ for entry in plan["patch_nets"]:
     ss = found.get("func_ss")
     lines.append(f"  {entry['net']:28} {entry['transition_ps']:6.1f} ps {entry['load_ff']:6.2f} fF est, "
                  + (f"{ss['slew_ps']:6.1f} ps {ss['load_ff']:6.2f} fF" if ss else "not measured")
+                 + (f", router {router_nets[entry['net']]['func_ss']['slew_ps']:6.1f} ps"
+                    if timed and "func_ss" in router_nets.get(entry["net"], {}) else "")
                  + f" (limits {limit:g} ps, {entry['max_capacitance_ff']:g} fF)")
     if worst is None:
         misses.append(f"no measured slew on {entry['net']}")
@@ -127,14 +147,23 @@ renamed = {flop["spare"]: flop["register"] for flop in plan["new_flops"]}
 for path in plan["paths"]:
     instance, pin = path["endpoint"].rsplit("/", 1)
     estimates[f"{renamed.get(instance, instance)}/{pin}"] = path["estimated_slack_ps"]
-timing = {}
-for mode, corner, pin, setup, hold_slack in rows("links_*.tsv", 5):
-    timing.setdefault(pin, {})[f"{mode}_{corner}"] = {"setup_ps": round(float(setup), 1), "hold_ps": round(float(hold_slack), 1)}
+def pin_table(folder):
+    table = {}
+    for mode, corner, pin, setup, hold_slack in rows("links_*.tsv", 5, folder):
+        table.setdefault(pin, {})[f"{mode}_{corner}"] = {"setup_ps": round(float(setup), 1),
+                                                         "hold_ps": round(float(hold_slack), 1)}
+    return table
+
+
+timing = pin_table(judged)
+router_timing = pin_table(layout) if timed else {}
 record["pins"] = [{"pin": pin, "estimated_setup_ss_ps": estimates.get(pin), "timing": figures}
+                  | ({"router_timing": router_timing.get(pin, {})} if timed else {})
                   for pin, figures in sorted(timing.items())]
 if not timing:
     misses.append("no timing at the patched pins")
-lines.append("timing at the patched pins (ps): setup and hold, func SS, func FF, shift SS, shift FF, estimate")
+lines.append("timing at the patched pins (ps): setup and hold, func SS, func FF, shift SS, shift FF, estimate"
+             + (", with sign-off's parasitics, and func SS setup with the router's" if timed else ""))
 for pin, figures in sorted(timing.items()):
     cells = []
     for key in ("func_ss", "func_ff", "shift_ss", "shift_ff"):
@@ -150,18 +179,20 @@ for pin, figures in sorted(timing.items()):
         if hold_slack < HOLD_GOAL_PS[corner]:
             misses.append(f"hold at {pin} in {key} {hold_slack:+.1f} ps")
     estimate = estimates.get(pin)
-    lines.append(f"  {pin:44} " + "  ".join(cells) + (f"  est {estimate:+.1f}" if estimate is not None else ""))
+    router = router_timing.get(pin, {}).get("func_ss")
+    lines.append(f"  {pin:44} " + "  ".join(cells) + (f"  est {estimate:+.1f}" if estimate is not None else "")
+                 + (f"  router {router['setup_ps']:+.1f}" if router else ""))
 
 # every endpoint under the setup guard band at SS, on the patched layout and on the base by the
 # same timer: one that the patch took lower is a miss wherever it lies
 base_setup = {}
-for path in sorted(glob.glob(os.path.join(root, "base_setup_*_ss.tsv"))):
-    for mode, corner, pin, slack in csv.reader(open(path), delimiter="\t"):
-        base_setup[(mode, pin)] = float(slack)
-if not glob.glob(os.path.join(root, "base_setup_*_ss.tsv")):
+base_folder = timed or root
+for mode, corner, pin, slack in rows("base_setup_*_ss.tsv", 4, base_folder):
+    base_setup[(mode, pin)] = float(slack)
+if not glob.glob(os.path.join(base_folder, "base_setup_*_ss.tsv")):
     misses.append("no base setup report")
-under = rows("setup_*_ss.tsv", 4)
-if not glob.glob(os.path.join(layout, "setup_*_ss.tsv")):
+under = rows("setup_*_ss.tsv", 4, judged)
+if not glob.glob(os.path.join(judged, "setup_*_ss.tsv")):
     misses.append("no setup report of the patched layout")
 record["setup_under_guard"] = []
 for mode, corner, pin, slack in under:
