@@ -299,7 +299,7 @@ column names the testbench run (``test=NAME``) or the flow run that must show th
        joins the pulse detector's state. The trial and the stopping change are run again on the
        extended procedure.
      - The change's plan report and record, the scan shift of the patched netlist, ``make
-       eco-trial`` and ``make eco-plan-stop``
+       eco-trial`` and ``make eco-plan-stop`` (run R22)
    * - E4
      - An ``SDFHx1`` output at SS reaches the kit's 320 ps transition limit at about 22 fF, some
        105 um of wire, and the register file and the pairing stage can stand 105 to 150 um
@@ -309,5 +309,6 @@ column names the testbench run (``test=NAME``) or the flow run that must show th
      - The procedure checks every patch net against the Liberty transition and capacitance
        limits at SS as well as setup, and splits a long net with a group's buffer or LVT x2
        inverters.
-     - The change's plan report (transition and load on every patch net) and sign-off's
-       electrical check
+     - The change's plan report (transition and load on every patch net), the ECO record's
+       measured transition on every patch net and sign-off's electrical check. Run R22 found an
+       estimate 90 ps under the layout on one net of the trial, which kept 16 ps under the limit

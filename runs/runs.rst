@@ -212,6 +212,16 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 at both levels
      - 28 spares wired; seven metal and via layers changed (M1 to M4, V1 to V3)
+   * - R22 ECO trial and stop on the extended procedure, working checkout
+     - c903c9a
+     - trial's sign-off (all but coverage, mutants, power, drop, record) and its record pass with
+       sign-off's parasitics; the stop stops
+     - +35.0 (``command_error`` D +43.6 with sign-off's parasitics, +16.5 with the router's)
+     - 0
+     - +24.7 SS, +11.6 FF
+     - 0
+     - 0
+     - 22 spares wired; seven metal and via layers changed
 
 Records
 -------
@@ -239,3 +249,4 @@ Records
    r19_spike_reject_eco
    r20_tile_changed_copies
    r21_seven_layers
+   r22_eco_trial_regression
