@@ -44,4 +44,5 @@ The tile's sign-off with these copies passes as well, and so do its own checks::
    quad-mask-change: pass, 7 layers differ, all metal or via: ...
 
 This is not the release run: that is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout, which rebuilds every level from synthesis, and it is still to be made.
+checkout, which rebuilds every level from synthesis: run R23, which built this layout again byte
+for byte.

@@ -2,8 +2,9 @@ Runs
 ====
 
 Release 1.0 is commit fa52c67 (tag v1.0), release 1.1 commit 74bc10c (tag v1.1), release 1.2
-commit 40ab1d8 (tag v1.2), which records run R13, and release 1.3 commit e7db21d (tag v1.3),
-which records run R18. Each stays buildable from its commit.
+commit 40ab1d8 (tag v1.2), which records run R13, release 1.3 commit e7db21d (tag v1.3),
+which records run R18, and release 1.4 commit 3189ebd (tag v1.4), whose release run is R23.
+Each stays buildable from its commit.
 
 One row per run that reached a stage. Slack is at SS in the functional mode, with the
 constraints' 5% derates and 27 ps setup uncertainty; for the tile, by the copies' timing models
@@ -222,6 +223,16 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0
      - 22 spares wired; seven metal and via layers changed
+   * - R23 release 1.4: ``make signoff`` and its release run, clean checkouts
+     - e23a315, 3189ebd
+     - base block and tile rebuilt, ECO, changed block and tile with the changed copies SIGNOFF
+       PASS (release run), own checks of both levels pass
+     - block +35.0; tile +46.5 (shift models), +16.8 (flat)
+     - 0
+     - block +24.7 SS, +11.6 FF; tile +84.5 SS, +31.0 FF
+     - 0
+     - 0 at both levels
+     - 28 spares wired; seven metal and via layers changed (M1 to M4, V1 to V3)
 
 Records
 -------
@@ -250,3 +261,4 @@ Records
    r20_tile_changed_copies
    r21_seven_layers
    r22_eco_trial_regression
+   r23_release
