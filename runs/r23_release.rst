@@ -53,6 +53,10 @@ base block's final DEF 4051d503... and the tile's b113494f... are release 1.3's 
 base-identity``), and the changed block's final DEF is f254424f.... The GDS files carry the
 date of their writing, which the digest check and the mask-change reports leave out.
 
+The earlier releases stay buildable: in the same session, clean clones of tag v1.3 (e7db21d)
+and tag v1.2 (40ab1d8) ran ``make quad-gds`` and rebuilt their block and tile DEFs byte for byte
+(4051d503... and b113494f...; 96302999... and cbdb3800..., as recorded in runs R18 and R13).
+
 Frozen checks
 -------------
 
