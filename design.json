@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "fab_clk",
@@ -58,16 +58,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=turnaround",
+      "+test=turnaround_spike",
       "+test=overspeed",
       "+test=swaps",
       "+test=template",
       "+test=fit_edges",
       "+test=core_reset",
-      "+test=fab_reset",
+      "+test=fab_reset_spike",
       "+test=both_resets",
-      "+test=latency",
-      "+test=config",
+      "+test=latency_spike",
+      "+test=config_spike",
       "+test=random +seed=1"
     ]
   },

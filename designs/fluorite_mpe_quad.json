@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "fab_clk",
@@ -67,7 +67,7 @@
       "+test=cases +round=5",
       "+test=cases +round=6",
       "+test=resets",
-      "+test=corners"
+      "+test=corners +case1=quad_corners_1_spike"
     ]
   },
   "spec": "doc/interface.rst",

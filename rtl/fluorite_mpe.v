@@ -86,6 +86,7 @@ module fluorite_mpe #(
     // configuration
     wire        cfg_acc_en;
     wire        cfg_event_en;
+    wire        cfg_spike_reject;
     wire [11:0] cfg_baseline;
     wire [12:0] cfg_pulse_hi;
     wire [12:0] cfg_pulse_lo;
@@ -139,6 +140,7 @@ module fluorite_mpe #(
         .position_reload (position_reload),
         .cfg_acc_en      (cfg_acc_en),
         .cfg_event_en    (cfg_event_en),
+        .cfg_spike_reject(cfg_spike_reject),
         .cfg_baseline    (cfg_baseline),
         .cfg_pulse_hi    (cfg_pulse_hi),
         .cfg_pulse_lo    (cfg_pulse_lo),
@@ -412,6 +414,7 @@ module fluorite_mpe #(
         .st_event_drop   (st_event_drop),
         .cfg_acc_en      (cfg_acc_en),
         .cfg_event_en    (cfg_event_en),
+        .cfg_spike_reject(cfg_spike_reject),
         .cfg_baseline    (cfg_baseline),
         .cfg_pulse_hi    (cfg_pulse_hi),
         .cfg_pulse_lo    (cfg_pulse_lo),

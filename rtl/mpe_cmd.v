@@ -19,6 +19,7 @@ module mpe_cmd (
 
     output reg         cfg_acc_en,
     output reg         cfg_event_en,
+    output reg         cfg_spike_reject,
     output reg  [11:0] cfg_baseline,
     output reg  [12:0] cfg_pulse_hi,
     output reg  [12:0] cfg_pulse_lo,
@@ -190,6 +191,7 @@ module mpe_cmd (
         if (rst) begin
             cfg_acc_en <= 1'b0;
             cfg_event_en <= 1'b0;
+            cfg_spike_reject <= 1'b0;
             cfg_baseline <= 12'd0;
             cfg_pulse_hi <= 13'd0;
             cfg_pulse_lo <= 13'd0;
@@ -202,6 +204,7 @@ module mpe_cmd (
             if (address == ADDR_CTRL) begin
                 cfg_acc_en <= write_value[0];
                 cfg_event_en <= write_value[1];
+                cfg_spike_reject <= write_value[2];
             end
             if (address == ADDR_BASELINE)
                 cfg_baseline <= write_value[11:0];
@@ -297,7 +300,7 @@ module mpe_cmd (
     always @(*) begin
         read_value = 48'd0;
         case (address)
-            ADDR_CTRL: read_value[1:0] = {cfg_event_en, cfg_acc_en};
+            ADDR_CTRL: read_value[2:0] = {cfg_spike_reject, cfg_event_en, cfg_acc_en};
             ADDR_BASELINE: read_value[11:0] = cfg_baseline;
             ADDR_PULSE_HI: read_value[12:0] = cfg_pulse_hi;
             ADDR_PULSE_LO: read_value[12:0] = cfg_pulse_lo;

@@ -218,6 +218,23 @@ QUAD_CASES.update({"quad_resets_%d" % copy: functools.partial(case_quad_resets, 
 QUAD_CASES.update({"quad_corners_%d" % copy: functools.partial(case_quad_corners, copy) for copy in range(QUAD_COPIES)})
 
 
+def case_quad_corners_spike(copy):
+    """A copy's corner case, then spikes with SPIKE_REJECT set and clear."""
+    case = extended(functools.partial(case_quad_corners, copy), "quad_corners_%d_spike" % copy)
+    origin = fixed(-7.0)
+    spike_setup(case, origin, 2 | SPIKE_REJECT, baseline=2048)
+    case.read("CTRL")
+    case.stream(train(origin, SHAPES, baseline=2048))
+    case.write("CTRL", 2)
+    case.stream(train(origin, SHAPES, baseline=2048))
+    case.read("EVENT_DROPS")
+    case.end()
+    return case
+
+
+QUAD_CASES["quad_corners_1_spike"] = functools.partial(case_quad_corners_spike, 1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", default=sorted(QUAD_CASES))

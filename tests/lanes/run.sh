@@ -16,7 +16,7 @@ verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style 
     rtl/*.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v "$out/fluorite_mpe_lanes_tb.sv" \
     > "$out/build.log" 2>&1
 
-"$out/obj/lanes_tb" +test=lanes +period_ns=0.909 | tee "$out/run.log"
+"$out/obj/lanes_tb" +test=lanes +period_ns=0.833 | tee "$out/run.log"
 if grep -q 'BENCH FAIL' "$out/run.log"; then
     exit 1
 fi

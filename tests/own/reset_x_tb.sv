@@ -1,7 +1,7 @@
 `timescale 1ps/1ps
 
 module reset_x_tb;
-    localparam int CORE_PS = 909;
+    localparam int CORE_PS = 833;
     localparam int FAB_PS = 2500;
     localparam int RESET_PS = 24 * FAB_PS;
     parameter int SETTLE_CORE = 20;
