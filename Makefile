@@ -229,8 +229,8 @@ signoff-base: quad-gds
 		test $$failed = 0 && echo "signoff: both levels and their own checks pass"
 
 # testbench runs in sign-off, with mutants
-SIGNOFF_CONFIG := signoff/fluorite_mpe.toml
-QUAD_SIGNOFF_CONFIG := signoff/fluorite_mpe_quad.toml
+SIGNOFF_CONFIG := signoff/fluorite_mpe_1g2.toml
+QUAD_SIGNOFF_CONFIG := signoff/fluorite_mpe_quad_1g2.toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
@@ -264,7 +264,7 @@ bench-negative:
 	@echo "bench-negative: the bench fails as it should: $$(grep -m1 'edges of gated clocks' $(BENCH_NEGATIVE_DIR)/stuck.log)"
 
 bench-negative-rtl bench-negative-stuck: SIM_TOP = fluorite_mpe_tb
-bench-negative-rtl bench-negative-stuck: SIM_FILES = $(BENCH_FILES) +test=latency +period_ns=0.909
+bench-negative-rtl bench-negative-stuck: SIM_FILES = $(BENCH_FILES) +test=latency +period_ns=0.833
 bench-negative-rtl: SIM_LOG = $(BENCH_NEGATIVE_DIR)/rtl.log
 bench-negative-stuck: SIM_LOG = $(BENCH_NEGATIVE_DIR)/stuck.log
 bench-negative-stuck: RTL_FILES = $(BENCH_NEGATIVE_DIR)/rtl.f
@@ -544,7 +544,7 @@ spare-structure-expect-fail:
 QUAD_DIR ?= build/quad
 # the block's views that the tile's stages read: the routed block's, or in CI the placed block's
 QUAD_VIEWS_TARGET ?= block-views
-QUAD_SDC_FILES := $(wildcard constraints/quad/*.sdc)
+QUAD_SDC_FILES := $(wildcard constraints/quad/*.sdc) constraints/fluorite_mpe_periods.sdc
 QUAD_SETUP := flow/quad/settings.tcl flow/quad/setup.tcl
 QUAD_BLOCK_VIEWS := $(addprefix $(VIEWS_DIR)/,fluorite_mpe.lef fluorite_mpe_ss.lib fluorite_mpe_ff.lib fluorite_mpe_shift_ss.lib \
 	fluorite_mpe_shift_ff.lib)
@@ -777,7 +777,7 @@ quad-design:
 
 QUAD_BENCH_FILES := rtl/fluorite_mpe_quad.v $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fluorite_mpe_quad.json"))["bench"]["files"]))')
 quad-bench-short: SIM_TOP = fluorite_mpe_quad_tb
-quad-bench-short: SIM_FILES = $(QUAD_BENCH_FILES) +test=resets +period_ns=0.909
+quad-bench-short: SIM_FILES = $(QUAD_BENCH_FILES) +test=resets +period_ns=0.833
 quad-bench-short: SIM_LOG = $(QUAD_DIR)/bench_short.log
 quad-bench-short:
 	@mkdir -p $(QUAD_DIR)
@@ -805,7 +805,7 @@ quad-bench-negative:
 	@echo "quad-bench-negative: the bench fails as it should: $$(grep -m1 'SRAM edges with the chip enable' $(QUAD_BENCH_NEGATIVE_DIR)/ungated.log)"
 
 quad-bench-negative-run: SIM_TOP = fluorite_mpe_quad_tb
-quad-bench-negative-run: SIM_FILES = $(QUAD_BENCH_FILES) +test=resets +period_ns=0.909
+quad-bench-negative-run: SIM_FILES = $(QUAD_BENCH_FILES) +test=resets +period_ns=0.833
 quad-bench-negative-run: SIM_LOG = $(QUAD_BENCH_NEGATIVE_DIR)/ungated.log
 quad-bench-negative-run: RTL_FILES = $(QUAD_BENCH_NEGATIVE_DIR)/rtl.f
 quad-bench-negative-run:

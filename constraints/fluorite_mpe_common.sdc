@@ -28,12 +28,13 @@ source /opt/signoff/sdc.tcl
 # packet FIFO crossings
 set core_registers [all_registers -clock core_clk]
 set fabric_registers [all_registers -clock fab_clk]
-set crossing_bound 909
+set crossing_bound $core_period
 
 # The command FIFO sends its Gray write pointer and its words (read through the
 # read mux) from the fabric clock to the core, and the result FIFO sends its
-# Gray read pointer back. One core period bounds the pointer skew and keeps the
-# words ahead of the synchronized pointer; hold is meaningless between the clocks.
+# Gray read pointer back. One functional core period, in every mode, bounds
+# the pointer skew and keeps the words ahead of the synchronized pointer; hold
+# is meaningless between the clocks.
 set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_registers -to $core_registers
 set_false_path -hold -from $fabric_registers -to $core_registers
 
@@ -73,8 +74,12 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
         }
     }
     set outside [dict get $scan_outside $clock]
+    set direction [get_property $port direction]
     set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-    if {[get_property $port direction] eq "input"} {
+    if {$clock eq "core_clk"} {
+        set budget [expr {$budget + [dict get $scan_penalty $direction]}]
+    }
+    if {$direction eq "input"} {
         set_input_delay {*}$outside -max $budget $port
         set_input_delay {*}$outside -min 0 $port
     } else {

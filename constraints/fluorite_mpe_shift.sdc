@@ -1,9 +1,14 @@
+source [file join [file dirname [info script]] fluorite_mpe_periods.sdc]
+
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 
 # Shift mode holds the scan enable high, so every scan flop takes its scan
 # input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+
+# scan ports at their budget alone in this mode
+set scan_penalty [dict create input 0 output 0]
 
 source [file join [file dirname [info script]] fluorite_mpe_common.sdc]
 

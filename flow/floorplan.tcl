@@ -29,11 +29,12 @@ if {[llength $srams] != 9} {
 set core_area [expr {($cell_area + $sram_area) / $utilization}]
 
 # die of aspect 2:1 around a core of that area, rows in pairs
+# The rows are rounded up, so that the netlist starts at the target utilization or below it.
 set site_width 0.054
 set row_height 0.27
 set m $core_margin
 set die_height [expr {(6.0 * $m + sqrt(36.0 * $m * $m - 8.0 * (4.0 * $m * $m - $core_area))) / 4.0}]
-set rows [expr {2 * round(($die_height - 2 * $m) / $row_height / 2)}]
+set rows [expr {2 * int(ceil(($die_height - 2 * $m) / $row_height / 2))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $m}]
 set die_width [expr {$aspect_ratio * $die_height}]
@@ -41,8 +42,13 @@ set sites [expr {int(($die_width - 2 * $m) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set core_x [expr {round(($die_width - $core_width) / 2.0 * $dbu) / double($dbu)}]
 set core_y $m
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $sram_area $core_width $core_height $die_width $die_height]
+set start_utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, start %.2f%%" \
+  $cell_area $sram_area $core_width $core_height $die_width $die_height [expr {100.0 * $start_utilization}]]
+if {$start_utilization > $utilization} {
+  error [format "the netlist starts at %.2f%%, above the target %.1f%%" [expr {100.0 * $start_utilization}] \
+    [expr {100.0 * $utilization}]]
+}
 
 set sizing [open $build/floorplan_size.txt w]
 puts $sizing [format "cell_area %.3f\nsram_area %.3f\ncore_area %.3f" $cell_area $sram_area \

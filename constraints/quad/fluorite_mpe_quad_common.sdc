@@ -79,8 +79,9 @@ proc port_budget {clock copy direction budget ports} {
 set reset_ports [get_ports {core_rst_n fab_rst_n}]
 
 # Each reset pin is asynchronous and enters only the first stage of a reset synchronizer in
-# each domain of every copy, so it keeps the block's one-period bound and no hold check.
-set_max_delay 909 -ignore_clock_latency -from $reset_ports
+# each domain of every copy, so it keeps the block's bound of one functional core period
+# and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # scan ports
@@ -103,9 +104,9 @@ if {$flat} {
 
     # The packet FIFOs inside every copy cross between the clocks under a one-period bound
     # without hold, as the block constrains them.
-    set_max_delay 909 -ignore_clock_latency -from $fabric_registers -to $core_registers
+    set_max_delay $core_period -ignore_clock_latency -from $fabric_registers -to $core_registers
     set_false_path -hold -from $fabric_registers -to $core_registers
-    set_max_delay 909 -ignore_clock_latency -from $core_registers -to $fabric_registers
+    set_max_delay $core_period -ignore_clock_latency -from $core_registers -to $fabric_registers
     set_false_path -hold -from $core_registers -to $fabric_registers
 
     # The SRAM Liberty is one typical view for every corner, so its delays carry 10% each way.

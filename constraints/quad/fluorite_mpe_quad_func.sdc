@@ -1,5 +1,7 @@
-create_clock -name core_clk -period 909 [get_ports core_clk]
-create_clock -name fab_clk -period 2500 [get_ports fab_clk]
+source [file join [file dirname [info script]] .. fluorite_mpe_periods.sdc]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name fab_clk -period $fabric_period [get_ports fab_clk]
 
 # Functional mode holds the scan enable low, so shift paths are timed only in the shift mode.
 set_case_analysis 0 [get_ports scan_en]
@@ -24,4 +26,4 @@ port_budget core_clk 0 input 410 [get_ports trace_in[*]]
 port_budget core_clk 3 output 410 [get_ports trace_out[*]]
 
 # scan enable
-port_budget core_clk 0 input 364 [get_ports scan_en]
+port_budget core_clk 0 input [expr {0.4 * $core_period}] [get_ports scan_en]

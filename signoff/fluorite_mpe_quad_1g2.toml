@@ -1,20 +1,15 @@
-# Release 1.4: the tile's 1.3 layout with the copies patched by the spike-reject ECO
-# (eco/spike_reject). The tile is not placed or routed again, so its DEF is release 1.3's and
-# only its GDS, which merges the patched block, and the copies' models are new. The levels check
-# takes the patched block's own run.
-include = "signoff/fluorite_mpe_quad.limits.toml"
-name = "fluorite_mpe_quad_spike_reject"
-design = "$eco/quad_design.json"
+include = "signoff/fluorite_mpe_quad_1g2.limits.toml"
+design = "designs/fluorite_mpe_quad.json"
 
+# the block's views; CI points them at views of the placed block for the early run
 [vars]
-eco = "build/eco"
-block = "build/eco/flow"
-block_run = "build/signoff/spike_reject"
+views = "build/views"
+quad = "build/quad"
 
 [files]
-synth = "build/quad/synth.v"
-def = "build/quad/final.def"
-gds = "$eco/quad/final.gds"
+synth = "$quad/synth.v"
+def = "$quad/final.def"
+gds = "$quad/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,27 +23,15 @@ sdc = ["constraints/quad/fluorite_mpe_quad_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/quad_models/fakeram_256x64.v"]
 
-# The patched block's abstract is release 1.3's byte for byte (make eco-views checks it), so the
-# tile's own LEF is kept. Both modes are timed with the patched block's shift models, as in
-# the release.
+# The shift models carry every arc of the func models (the views check holds them within
+# 0.43 ps) and the setup and hold arcs of scan_en besides, so both modes are timed with them
+# and scan_en is timed at the tile's port in the shift mode.
 [[macro]]
 name = "fluorite_mpe"
-lef = "build/views/fluorite_mpe.lef"
-gds = "$block/final.gds"
-lib = { slow = "$eco/views/fluorite_mpe_shift_ss.lib", typical = "$eco/views/fluorite_mpe_shift_tt.lib", fast = "$eco/views/fluorite_mpe_shift_ff.lib" }
-report = "$block_run/report.json"
-
-# The tile is kept as release 1.3 laid it out. Its frozen table starts from the tile netlist
-# that the 1.3 layout of the same run wrote, and keeps ports, netlist, clock tree and logic.
-# Placement, layers, pins, pin order and outline are not in it: the frozen check refuses a
-# layout start whose content is the final layout's own, which the unchanged tile DEF is
-# (signoff 1.6d: "frozen.start is the final layout itself"). make base-identity holds that DEF
-# to release 1.3's digest, and make quad-mask-change finds the tile's GDS changed on metal and
-# via layers alone, inside the copies.
-[frozen]
-start = "build/quad/final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the tile's own layout of release 1.3 is kept; only the copies inside it change, in metal alone"
+lef = "$views/fluorite_mpe.lef"
+gds = "build/flow/final.gds"
+lib = { slow = "$views/fluorite_mpe_shift_ss.lib", typical = "$views/fluorite_mpe_shift_tt.lib", fast = "$views/fluorite_mpe_shift_ff.lib" }
+report = "build/signoff/full/report.json"
 
 # reset pins
 [[crossing]]

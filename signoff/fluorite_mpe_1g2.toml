@@ -1,4 +1,4 @@
-include = "signoff/fluorite_mpe.limits.toml"
+include = "signoff/fluorite_mpe_1g2.limits.toml"
 design = "design.json"
 
 [files]
@@ -34,9 +34,9 @@ top = "fluorite_mpe_tb"
 files = ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_L.v", "tb/fluorite_mpe_tb.sv"]
 plusargs = ["+test=long_run +watchdog_us=1500"]
 
-# Release 1.3 adds spare-cell groups to the routed layout of release 1.1, which the flow
-# rebuilds as the Vt swap's DEF. The spares take free sites and only their tie nets are routed,
-# on M1 and M2, so every other layer keeps its wires.
+# The spare-cell groups go onto the routed layout after the Vt swap, whose DEF the same run
+# builds. The spares take free sites and only their tie nets are routed, on M1 and M2, so every
+# other layer keeps its wires.
 [frozen]
 start = "build/flow/7_vt.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
@@ -44,36 +44,6 @@ layers = ["M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
           "V0", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 except = ["spare_g*"]
 reason = "spare groups take free sites and their tie nets run on M1 and M2 alone, so no cell moves or changes and no other wire moves; the spare flops count as new clock-tree sinks although their clock pins are tied low"
-
-# guard band of the Vt swap: setup at SS in both modes, and hold no lower than release 1.0's
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.030
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min = 0.030
-
-[[goal]]
-figure = "hold_slack_func_SS_ns"
-min = 0.0246
-
-[[goal]]
-figure = "hold_slack_shift_SS_ns"
-min = 0.0246
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min = 0.0112
-
-[[goal]]
-figure = "hold_slack_shift_FF_ns"
-min = 0.0112
-
-# workload power at TT no higher than release 1.0's
-[[goal]]
-figure = "power_mw"
-max = 59.594
 
 # unread command bits
 [[allow]]
