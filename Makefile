@@ -17,6 +17,10 @@ RUN_PNR := env BUILD_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(SDC) $(PNR) -threa
 RUN_PICTURE := klayout -zz -r
 SETUP := flow/settings.tcl flow/setup.tcl
 
+# both levels of the grade to GDS
+.PHONY: all
+all: gds quad-gds
+
 .PHONY: synth synth-run floorplan place check-place check-floorplan check-floorplan-negative \
 	picture picture-final cts route eco vt-swap spares held-nets-negative gds final signoff-layout signoff cases bench lanes equiv equiv-place early ci \
 	own-checks own-checks-negative $(OWN_CHECKS) $(addsuffix -negative,$(OWN_CHECKS))
@@ -140,14 +144,6 @@ gds final: spares
 		PLATFORM=$(FLOW_HOME)/platforms/asap7 $(RUN_PICTURE) flow/final_gds.py'
 	@ls -l $(FLOW_DIR)/final.gds
 
-# the changed block by unit, with the spares that the ECO took drawn in red
-.PHONY: eco-picture
-eco-picture:
-	@mkdir -p build/eco/picture
-	@DEF=$(PATCHED_FLOW)/final.def TAKEN=$(PATCHED_VIEWS)/fluorite_mpe_spares.txt PICTURE=$(abspath build/eco/picture)/final.png \
-		$(RUN_PICTURE) flow/picture.py > build/eco/picture/picture.log 2>&1 || { tail -5 build/eco/picture/picture.log; exit 1; }
-	@echo "picture in build/eco/picture/final.png"
-
 # picture of the routed layout by unit
 picture-final: gds
 	@rm -f $(FLOW_DIR)/final.png
@@ -214,17 +210,20 @@ SIGNOFF_LAYOUT := slack,electrical,clocks,placement,routing,antenna
 signoff-layout: gds
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT)/layout
 
-# Release 1.3's sign-off of both levels, each on a fresh GDS and followed by its own checks: the
-# block first, whose passing run the tile's takes, then the tile. Each verdict's exit status is
-# kept in a file, so that the own checks still run after a FAIL and the target fails afterwards.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release makes it a release run.
-signoff-base: quad-gds
+# Sign-off of both levels, each on a fresh GDS and followed by its own checks: the block first,
+# whose passing run the tile's takes, then the tile. Each step's exit status is kept in a file,
+# so that the own checks still run after a FAIL and the target fails afterwards. A status file
+# that is missing counts as a failure. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and
+# --release makes it a release run.
+SIGNOFF_LEVELS := full own quad/full quad/own
+signoff: quad-gds
 	@mkdir -p $(SIGNOFF_OUT)/quad
+	@rm -f $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).status)
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
 	@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own.status
 	@signoff run $(QUAD_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/quad/full; echo $$? > $(SIGNOFF_OUT)/quad/full.status
 	@$(MAKE) --no-print-directory quad-own-checks; echo $$? > $(SIGNOFF_OUT)/quad/own.status
-	@failed=0; for level in full own quad/full quad/own; do status=$$(cat $(SIGNOFF_OUT)/$$level.status); \
+	@failed=0; for level in $(SIGNOFF_LEVELS); do status=$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null || echo missing); \
 		test "$$status" = 0 || { echo "signoff: $$level ended with status $$status"; failed=1; }; done; \
 		test $$failed = 0 && echo "signoff: both levels and their own checks pass"
 
@@ -289,8 +288,7 @@ equiv-placed-run:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
 
-ci: cases bench bench-negative lanes check-place equiv equiv-place early picture quad-design quad-bench-short quad-bench-negative quad-early \
-	eco-cases eco-prefix eco-prefix-expect-fail
+ci: cases bench bench-negative lanes check-place equiv equiv-place early picture quad-design quad-bench-short quad-bench-negative quad-early
 
 # own checks of the final layout, netlist and RTL, a verdict line each in build/own
 OWN_DIR := build/own
@@ -745,6 +743,25 @@ quad-drop-negative:
 quad-drop-expect-fail:
 	$(call own-negative,quad-drop-negative,over 0.6%)
 
+# The tile's penalty at each core-clock port class: the block's own setup slack at SS in func
+# minus the flat run's slack at the matching tile ports.
+PORT_PENALTY = python3 flow/quad/port_penalty.py $(SIGNOFF_OUT)/full/timing/func/SS/sta.tsv $(1).txt $(1).paths \
+	$(OWN_DIR)/$(2).rpt $(OWN_DIR)/$(2).txt
+.PHONY: port-penalty port-penalty-negative port-penalty-expect-fail
+port-penalty:
+	$(call own-check,port-penalty,$(call PORT_PENALTY,$(QUAD_FLAT_DIR)/run/flat_func_ss,port-penalty))
+
+# a copy of the flat run's results without the scan_out figures
+port-penalty-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	@sed '/^figure\tscan[0-3]_out\t/d' $(QUAD_FLAT_DIR)/run/flat_func_ss.txt > $(OWN_DIR)/negative/flat_func_ss.txt
+	@cp $(QUAD_FLAT_DIR)/run/flat_func_ss.paths $(OWN_DIR)/negative/flat_func_ss.paths
+	@! grep -q "scan[0-3]_out" $(OWN_DIR)/negative/flat_func_ss.txt
+	$(call own-check,negative/port-penalty,$(call PORT_PENALTY,$(OWN_DIR)/negative/flat_func_ss,negative/port-penalty))
+
+port-penalty-expect-fail:
+	$(call own-negative,port-penalty-negative,class scan_out has no tile figure)
+
 # CI checks of the tile: its design file, one short testbench run on the RTL, and the early
 # sign-off run on a placement of the tile made from views of the placed block.
 EARLY_VIEWS_DIR := build/early_views
@@ -1152,373 +1169,3 @@ eco-record-expect-fail: OWN_DIR = $(ECO_LAYOUT)
 eco-record-expect-fail:
 	@rm -f $(OWN_DIR)/negative/eco-record.txt
 	$(call own-negative,eco-record-negative,hold at)
-
-# Release 1.4's change, SPIKE_REJECT (eco/spike_reject), carried out on the released layout in
-# build/eco: the plan, the patched layout and its hold mend, then the scan shift, timing, layers
-# and record. Its sign-off is signoff/fluorite_mpe_spike_reject.toml.
-ECO_SPIKE = $(MAKE) --no-print-directory ECO_ROOT=build/eco ECO_WORK=build/eco ECO_CHANGE=spike_reject
-.PHONY: eco-spike eco-spike-plan
-
-eco-spike-plan:
-	@$(ECO_SPIKE) eco-plan
-
-eco-spike: eco-spike-plan
-	@$(ECO_SPIKE) eco-layout
-	@$(ECO_SPIKE) eco-hold
-	@$(ECO_SPIKE) eco-scan-shift eco-timing eco-setup-check eco-layers
-	@$(ECO_SPIKE) eco-record
-	@$(ECO_SPIKE) eco-layers-expect-fail eco-record-expect-fail
-
-# Release 1.4, SPIKE_REJECT as a metal-only ECO (eco/spike_reject). The model, the case generators
-# and the benches are patched copies under build/eco, and each run of the ECO that tests the new
-# bit plays a released case exactly as locked before its own steps.
-SPIKE_CHANGE := eco/spike_reject
-SPIKE_WORK := build/eco
-.PHONY: eco-design eco-cases eco-prefix eco-prefix-negative eco-prefix-expect-fail
-
-# Runs that play an extended case in place of the released one. A tile run keeps its cases and
-# gives one copy the extended case.
-SPIKE_RUNS := config latency turnaround fab_reset
-SPIKE_QUAD_RUNS := '+test=corners -> +test=corners +case1=quad_corners_1_spike'
-
-# The ECO's design files take the RTL, the model, the cases and the bench's own file from
-# build/eco, and each named run is replaced exactly once.
-define SPIKE_DESIGN_SCRIPT
-import json, sys
-source, target, work = sys.argv[1:4]
-design = json.load(open(source))
-bench = design["bench"]
-ours = ("tests/cases", "tb/%s.sv" % bench["top"])
-
-def moved(name):
-    return work + "/" + name if name.startswith(("rtl/", "model/")) or name in ours else name
-
-design["files"] = [moved(name) for name in design["files"]]
-design["model"] = moved(design["model"])
-bench["files"] = [moved(name) for name in bench["files"]]
-bench["data"] = [moved(name) for name in bench["data"]]
-for pair in sys.argv[4:]:
-    old, new = (run.strip() for run in pair.split("->"))
-    if bench["plusargs"].count(old) != 1:
-        sys.exit("eco-design: %s is not one run of %s" % (old, source))
-    bench["plusargs"][bench["plusargs"].index(old)] = new
-json.dump(design, open(target, "w"), indent=2)
-endef
-export SPIKE_DESIGN_SCRIPT
-
-eco-design:
-	@mkdir -p $(SPIKE_WORK)
-	@python3 -c "$$SPIKE_DESIGN_SCRIPT" design.json $(SPIKE_WORK)/design.json $(SPIKE_WORK) \
-		$(foreach run,$(SPIKE_RUNS),'+test=$(run) -> +test=$(run)_spike')
-	@python3 -c "$$SPIKE_DESIGN_SCRIPT" designs/fluorite_mpe_quad.json $(SPIKE_WORK)/quad_design.json $(SPIKE_WORK) \
-		$(SPIKE_QUAD_RUNS)
-	@echo "eco-design: $(SPIKE_WORK)/design.json and $(SPIKE_WORK)/quad_design.json"
-
-# The patched model and generators write every case into build/eco/tests/cases, and each
-# released case must come out byte for byte as locked.
-SPIKE_COPIES := model/mpe_model.py tests/cases/gen_cases.py tests/cases/gen_quad_cases.py tb/fluorite_mpe_tb.sv \
-	tb/fluorite_mpe_quad_tb.sv
-SPIKE_LOCKED_CASES = $(wildcard $(addprefix tests/cases/*.,stim cmd exp steps))
-
-eco-cases:
-	@rm -rf $(SPIKE_WORK)/model $(SPIKE_WORK)/tests $(SPIKE_WORK)/tb
-	@mkdir -p $(SPIKE_WORK)/model $(SPIKE_WORK)/tests/cases $(SPIKE_WORK)/tb
-	@for file in $(SPIKE_COPIES); do cp $$file $(SPIKE_WORK)/$$file || exit 1; done
-	@for part in model cases tb; do patch -s -p1 -d $(SPIKE_WORK) < $(SPIKE_CHANGE)/$$part.patch || exit 1; done
-	@python3 $(SPIKE_WORK)/tests/cases/gen_cases.py > $(SPIKE_WORK)/tests/cases.log
-	@python3 $(SPIKE_WORK)/tests/cases/gen_quad_cases.py >> $(SPIKE_WORK)/tests/cases.log
-	@test -n "$(SPIKE_LOCKED_CASES)" || { echo "eco-cases: FAIL, no locked cases in tests/cases"; exit 1; }
-	@changed=""; for file in $(SPIKE_LOCKED_CASES); do \
-		cmp -s $$file $(SPIKE_WORK)/$$file || changed="$$changed $$(basename $$file)"; done; \
-		test -z "$$changed" || { echo "eco-cases: FAIL, released cases differ from the locked files:$$changed"; exit 1; }
-	@echo "eco-cases: $(words $(SPIKE_LOCKED_CASES)) released case files regenerated as locked; extended:" \
-		$$(cd $(SPIKE_WORK)/tests/cases && ls *_spike.steps | sed 's/\.steps$$//')
-
-# every extended case starts with its locked case, shown failing on one changed prefix line
-SPIKE_PREFIX = python3 tests/own/case_prefix.py tests/cases $(1) $(OWN_DIR)/$(2).txt
-eco-prefix eco-prefix-negative eco-prefix-expect-fail: OWN_DIR = $(SPIKE_WORK)/tests
-
-eco-prefix:
-	$(call own-check,eco-prefix,$(call SPIKE_PREFIX,$(SPIKE_WORK)/tests/cases,eco-prefix))
-
-eco-prefix-negative:
-	@rm -rf $(OWN_DIR)/negative/cases && mkdir -p $(OWN_DIR)/negative/cases
-	@cp $(SPIKE_WORK)/tests/cases/*_spike.* $(OWN_DIR)/negative/cases/
-	@sed -i '3s/^./f/' $(OWN_DIR)/negative/cases/config_spike.exp
-	@! cmp -s $(OWN_DIR)/negative/cases/config_spike.exp $(SPIKE_WORK)/tests/cases/config_spike.exp \
-		|| { echo "eco-prefix-negative: the prefix line was not changed"; exit 1; }
-	$(call own-check,negative/eco-prefix,$(call SPIKE_PREFIX,$(OWN_DIR)/negative/cases,negative/eco-prefix))
-
-eco-prefix-expect-fail:
-	$(call own-negative,eco-prefix-negative,config_spike.exp line 3 differs from the locked)
-
-# Release 1.4: the block that the spike-reject ECO patched, with its own checks and views, and
-# the tile's 1.3 layout with the patched copies merged in. PATCHED_FLOW is the patched layout and
-# PATCHED_PLANS are the plans whose spares it took. Both are written by the ECO's own targets,
-# and the ECO trial's layout can stand in for them.
-PATCHED_FLOW ?= build/eco/flow
-PATCHED_PLANS ?= build/eco/plan.json build/eco/hold/plan.json
-PATCHED_RTL_FILES ?= build/eco/rtl.f
-PATCHED_SIGNOFF ?= build/signoff/spike_reject
-PATCHED_QUAD_SIGNOFF ?= build/signoff/quad/spike_reject
-PATCHED_OWN := build/eco/own
-PATCHED_VIEWS := build/eco/views
-PATCHED_QUAD := build/eco/quad
-PATCHED_SIGNOFF_CONFIG := signoff/fluorite_mpe_spike_reject.toml
-PATCHED_QUAD_SIGNOFF_CONFIG := signoff/fluorite_mpe_quad_spike_reject.toml
-SPARE_USE = python3 flow/spare_use.py $(1) build/flow/spares.txt $(PATCHED_FLOW)/final.v $(PATCHED_FLOW)/final.def \
-	$(addprefix --plan ,$(PATCHED_PLANS))
-.PHONY: eco-own-checks eco-own-checks-negative eco-free-spares eco-spare-reach eco-spare-reach-negative \
-	eco-spare-reach-expect-fail eco-spare-structure eco-spare-structure-negative eco-spare-structure-expect-fail \
-	eco-views eco-views-run eco-views-marks-negative eco-views-lef eco-views-lef-negative eco-views-lef-expect-fail mask-change \
-	mask-change-negative mask-change-expect-fail quad-mask-change quad-mask-change-negative quad-mask-change-expect-fail \
-	base-identity base-identity-negative base-identity-expect-fail eco-quad-gds eco-quad-views eco-quad-own-checks \
-	eco-quad-own-checks-negative signoff-base
-
-# The release's own checks run on the patched layout through their folder variables. Leakage and
-# the guard band keep the release's start, the hold ECO's layout of release 1.0, so the leakage
-# bar stays half of that layout's 686.0 uW at SS.
-PATCHED_CHECK_ARGS = FLOW_DIR=$(PATCHED_FLOW) OWN_DIR=$(PATCHED_OWN) RTL_FILES=$(PATCHED_RTL_FILES) \
-	START_ODB=build/flow/6_eco.odb FINAL_ODB=$(PATCHED_OWN)/layout/final.odb
-PATCHED_REUSED_CHECKS := scan-shift reset-x interp-slack trace-latency vt-mix utilization clocks leakage guard-band
-PATCHED_OWN_CHECKS := eco-spare-reach eco-spare-structure eco-views-lef
-
-eco-own-checks: eco-free-spares
-	@failed=0; for check in $(PATCHED_REUSED_CHECKS); do \
-		$(MAKE) --no-print-directory $$check $(PATCHED_CHECK_ARGS) || failed=1; done; \
-		for check in $(PATCHED_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
-		test $$failed = 0 && echo "patched block own checks: all pass" || { echo "patched block own checks: some fail"; exit 1; }
-
-eco-own-checks-negative: eco-free-spares
-	@failed=0; for check in $(PATCHED_REUSED_CHECKS); do \
-		$(MAKE) --no-print-directory $$check-expect-fail $(PATCHED_CHECK_ARGS) || failed=1; done; \
-		for check in $(PATCHED_OWN_CHECKS) mask-change quad-mask-change base-identity; do \
-		$(MAKE) --no-print-directory $$check-expect-fail || failed=1; done; \
-		exit $$failed
-
-# The leakage report reads the spare list beside the final database, and counts the spares of
-# that list apart. A folder of links with the free spares' list stands in for the layout folder.
-eco-free-spares:
-	@mkdir -p $(PATCHED_OWN)/layout
-	@for file in final.odb final.v; do ln -sfn $(abspath $(PATCHED_FLOW))/$$file $(PATCHED_OWN)/layout/$$file; done
-	@$(call SPARE_USE,free) $(PATCHED_OWN)/layout/spares.txt
-
-# reach and structure over the spares left free, the taken ones accepted as wired by the plans
-ECO_SPARE_REACH = $(call SPARE_USE,reach) $(PATCHED_OWN)/$(1).txt --report $(PATCHED_OWN)/$(1).rpt $(2)
-eco-spare-reach:
-	$(call own-check,spare-reach,$(call ECO_SPARE_REACH,spare-reach))
-
-$(foreach check,eco-spare-reach eco-spare-structure eco-views-lef mask-change quad-mask-change base-identity,$(check) \
-	$(check)-negative $(check)-expect-fail): OWN_DIR = $(PATCHED_OWN)
-
-eco-spare-reach-negative:
-	$(call own-check,negative/eco-spare-reach,$(call ECO_SPARE_REACH,negative/eco-spare-reach,--leave-out-worst))
-
-eco-spare-reach-expect-fail:
-	$(call own-negative,eco-spare-reach-negative,um above 25 um with group [0-9]* left out)
-
-ECO_SPARE_STRUCTURE = python3 flow/spare_use.py structure build/flow/spares.txt $(1) $(PATCHED_FLOW)/final.def \
-	$(addprefix --plan ,$(PATCHED_PLANS)) $(2) $(PATCHED_OWN)/$(3).txt
-eco-spare-structure:
-	$(call own-check,spare-structure,$(call ECO_SPARE_STRUCTURE,$(PATCHED_FLOW)/final.v,$(PATCHED_FLOW)/scan_chains.txt,spare-structure))
-
-# the first free spare flop with its D input on the next group's tie net and at the head of chain 0
-eco-spare-structure-negative:
-	@mkdir -p $(PATCHED_OWN)/negative
-	@$(call SPARE_USE,damage) $(PATCHED_FLOW)/scan_chains.txt $(PATCHED_OWN)/negative/spare_structure.v \
-		$(PATCHED_OWN)/negative/spare_chains.txt
-	$(call own-check,negative/eco-spare-structure,$(call ECO_SPARE_STRUCTURE,$(PATCHED_OWN)/negative/spare_structure.v,$(PATCHED_OWN)/negative/spare_chains.txt,negative/eco-spare-structure))
-
-ECO_SPARE_DAMAGE := 1 pins of other cells on the spares' tie nets, such as spare_g[0-9]*_sdfh[01]/D on spare_g[0-9]*_lo;.*1 spare flops on a scan chain, such as spare_g[0-9]*_sdfh[01] on chain 0
-eco-spare-structure-expect-fail:
-	$(call own-negative,eco-spare-structure-negative,$(ECO_SPARE_DAMAGE))
-
-# Views of the patched block, written as block-views writes the release's, with every spare
-# marked taken or free. The abstract must be release 1.3's byte for byte, because the tile's
-# layout stays as 1.3 built it.
-eco-views:
-	@$(STAGE) eco-views $(PATCHED_VIEWS) $(addprefix $(PATCHED_FLOW)/final.,odb def v gds) $(PATCHED_PLANS) \
-		build/flow/spares.txt $(SDC_FILES) flow/settings.tcl flow/corners.tcl flow/views.tcl flow/pin_order.py \
-		flow/supply_pins.py flow/shift_min_period.py flow/spare_use.py flow/spare_reach.py \
-		$(addprefix @$(PATCHED_VIEWS)/,$(VIEW_FILES)) \
-		-- $(MAKE) --no-print-directory eco-views-run FLOW_DIR=$(PATCHED_FLOW) VIEWS_DIR=$(PATCHED_VIEWS)
-	@python3 flow/check_views.py $(PATCHED_VIEWS) $(PATCHED_FLOW)
-	@$(MAKE) --no-print-directory eco-views-lef
-	@$(MAKE) --no-print-directory views-negative FLOW_DIR=$(PATCHED_FLOW) VIEWS_DIR=$(PATCHED_VIEWS)
-	@$(MAKE) --no-print-directory eco-views-marks-negative
-	@$(MAKE) --no-print-directory eco-views-lef-expect-fail
-
-eco-views-run:
-	mkdir -p $(VIEWS_DIR)
-	rm -rf $(VIEWS_DIR)/fluorite_mpe* $(VIEWS_DIR)/sdc $(VIEWS_DIR)/damaged
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/fluorite_mpe.gds
-	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/fluorite_mpe.v
-	python3 flow/pin_order.py $(FLOW_DIR)/final.def $(VIEWS_DIR)/fluorite_mpe_pins.txt
-	$(call SPARE_USE,list) $(VIEWS_DIR)/fluorite_mpe_spares.txt
-	$(call RUN_VIEW,abstract,func,ss)
-	python3 flow/supply_pins.py $(VIEWS_DIR)/fluorite_mpe.lef
-	$(call RUN_VIEW,constraints,func,ss)
-	$(call RUN_VIEW,constraints,shift,ss)
-	$(call RUN_VIEW,model,func,ss)
-	$(call RUN_VIEW,model,shift,ss)
-	$(call RUN_VIEW,model,func,tt)
-	$(call RUN_VIEW,model,shift,tt)
-	$(call RUN_VIEW,model,func,ff)
-	$(call RUN_VIEW,model,shift,ff)
-	for corner in ss tt ff; do python3 flow/shift_min_period.py $(VIEWS_DIR)/fluorite_mpe_$$corner.lib \
-		$(VIEWS_DIR)/fluorite_mpe_shift_$$corner.lib; done
-
-# The views check must fail on a copy of the views whose first taken spare is marked free.
-MARKS_DAMAGED := $(PATCHED_VIEWS)/damaged_marks
-eco-views-marks-negative:
-	@rm -rf $(MARKS_DAMAGED) && mkdir -p $(MARKS_DAMAGED)
-	@for file in $(PATCHED_VIEWS)/fluorite_mpe*; do ln -s $(abspath $(PATCHED_VIEWS))/$$(basename $$file) $(MARKS_DAMAGED)/; done
-	@rm $(MARKS_DAMAGED)/fluorite_mpe_spares.txt
-	@sed '0,/ taken$$/s// free/' $(PATCHED_VIEWS)/fluorite_mpe_spares.txt > $(MARKS_DAMAGED)/fluorite_mpe_spares.txt
-	@if python3 flow/check_views.py $(MARKS_DAMAGED) $(PATCHED_FLOW) > $(MARKS_DAMAGED)/check.log 2>&1; then \
-		echo "check_views passed a spare marked free that the patch took"; exit 1; fi
-	@grep -q "spare list: 1 spares marked otherwise than wired" $(MARKS_DAMAGED)/check.log \
-		|| { echo "check_views failed the marked spare list for the wrong reason"; cat $(MARKS_DAMAGED)/check.log; exit 1; }
-	@echo "check_views fails the spare marked free as it should: $$(grep -o 'spare list: 1 spares marked[^;]*' $(MARKS_DAMAGED)/check.log)"
-
-VIEWS_LEF = if ! test -s $(1) || ! test -s build/views/fluorite_mpe.lef; then \
-		echo "views-lef: FAIL, $(1) or build/views/fluorite_mpe.lef is missing"; \
-	elif difference=$$(cmp $(1) build/views/fluorite_mpe.lef); then \
-		echo "views-lef: pass, $(1) is release 1.3's abstract byte for byte ($$(wc -l < $(1)) lines)"; \
-	else echo "views-lef: FAIL, $(1) differs from release 1.3's abstract: $$difference"; fi > $(PATCHED_OWN)/$(2).txt; \
-	grep -q "^views-lef: pass" $(PATCHED_OWN)/$(2).txt
-eco-views-lef:
-	$(call own-check,views-lef,$(call VIEWS_LEF,$(PATCHED_VIEWS)/fluorite_mpe.lef,views-lef))
-
-# the first pin rectangle 1 nm wider
-eco-views-lef-negative:
-	@mkdir -p $(PATCHED_OWN)/negative
-	@sed '0,/^\( *RECT  [0-9.]* [0-9.]*\) 0.084 /s//\1 0.085 /' $(PATCHED_VIEWS)/fluorite_mpe.lef > $(PATCHED_OWN)/negative/fluorite_mpe.lef
-	$(call own-check,negative/eco-views-lef,$(call VIEWS_LEF,$(PATCHED_OWN)/negative/fluorite_mpe.lef,negative/eco-views-lef))
-
-eco-views-lef-expect-fail:
-	$(call own-negative,eco-views-lef-negative,differs from release 1.3's abstract: .* line 18)
-
-# Mask change: the block's 1.3 and 1.4 layouts compared shape by shape on every layer, which
-# must differ on metal and via layers alone.
-MASK_CHANGE = env PLATFORM=$(FLOW_HOME)/platforms/asap7 BASE_GDS=$(1) CHANGED_GDS=$(2) TOP=$(3) \
-	REPORT=$(PATCHED_OWN)/$(4).rpt VERDICT=$(PATCHED_OWN)/$(4).txt NAME=$(notdir $(4)) $(RUN_PICTURE) flow/mask_change.py
-mask-change:
-	$(call own-check,mask-change,$(call MASK_CHANGE,build/flow/final.gds,$(PATCHED_FLOW)/final.gds,fluorite_mpe,mask-change))
-
-# a copy of the 1.4 layout with one box added on the gate layer
-mask-change-negative:
-	@mkdir -p $(PATCHED_OWN)/negative
-	@env GDS=$(PATCHED_FLOW)/final.gds DAMAGED=$(PATCHED_OWN)/negative/damaged_masks.gds $(RUN_PICTURE) flow/damage_masks.py \
-		> $(PATCHED_OWN)/negative/damage_masks.log 2>&1 || { tail -3 $(PATCHED_OWN)/negative/damage_masks.log; exit 1; }
-	$(call own-check,negative/mask-change,$(call MASK_CHANGE,build/flow/final.gds,$(PATCHED_OWN)/negative/damaged_masks.gds,fluorite_mpe,negative/mask-change))
-
-mask-change-expect-fail:
-	$(call own-negative,mask-change-negative,1 layers off the metal and via masks differ: GATE 7/0 (-0 +1))
-
-# The base flow must rebuild release 1.3's layouts exactly. GDS dates are left out of its digest.
-BASE_IDENTITY = python3 flow/base_identity.py eco/base_1.3.digests $(1) $(PATCHED_OWN)/$(2).txt
-base-identity:
-	$(call own-check,base-identity,$(call BASE_IDENTITY,build,base-identity))
-
-# the patched block standing in for the base block
-base-identity-negative:
-	@mkdir -p $(PATCHED_OWN)/negative/base
-	@ln -sfn $(abspath $(PATCHED_FLOW)) $(PATCHED_OWN)/negative/base/flow
-	@ln -sfn $(abspath build/quad) $(PATCHED_OWN)/negative/base/quad
-	$(call own-check,negative/base-identity,$(call BASE_IDENTITY,$(PATCHED_OWN)/negative/base,negative/base-identity))
-
-base-identity-expect-fail:
-	$(call own-negative,base-identity-negative,3 of 6 files .* differ from release 1.3: flow/final.def, flow/final.v, flow/final.gds)
-
-# The tile keeps its 1.3 layout, never placed or routed again, and takes the patched copies
-# into its GDS. Its database, DEF and netlist are linked from the release's tile.
-PATCHED_QUAD_LINKS := final.odb final.def final.v
-eco-quad-gds:
-	@mkdir -p $(PATCHED_QUAD)
-	@for file in $(PATCHED_QUAD_LINKS); do rm -f $(PATCHED_QUAD)/$$file && ln -s $(abspath $(QUAD_DIR))/$$file $(PATCHED_QUAD)/$$file \
-		|| exit 1; done
-	@$(STAGE) eco-quad-gds $(PATCHED_QUAD) $(QUAD_DIR)/final.def build/views/fluorite_mpe.lef $(PATCHED_FLOW)/final.gds \
-		flow/quad/final_gds.py @$(PATCHED_QUAD)/final.gds \
-		-- env DEF=$(QUAD_DIR)/final.def GDS=$(PATCHED_QUAD)/final.gds BLOCK_LEF=build/views/fluorite_mpe.lef \
-		BLOCK_GDS=$(PATCHED_FLOW)/final.gds PLATFORM=$(FLOW_HOME)/platforms/asap7 $(RUN_PICTURE) flow/quad/final_gds.py
-	@python3 flow/quad/chain_table.py $(QUAD_DIR)/final.v build/flow/scan_chains.txt $(PATCHED_FLOW)/scan_chains.txt \
-		$(PATCHED_QUAD)/chain_table.txt
-
-# the tile's 1.3 and 1.4 layouts, which must differ inside the copies' metal alone
-quad-mask-change:
-	$(call own-check,quad-mask-change,$(call MASK_CHANGE,$(QUAD_DIR)/final.gds,$(PATCHED_QUAD)/final.gds,fluorite_mpe_quad,quad-mask-change))
-
-# a copy of the tile's 1.4 layout with one box added on the gate layer of the tile's own cell
-quad-mask-change-negative:
-	@mkdir -p $(PATCHED_OWN)/negative
-	@env GDS=$(PATCHED_QUAD)/final.gds DAMAGED=$(PATCHED_OWN)/negative/damaged_quad_masks.gds TOP=fluorite_mpe_quad \
-		$(RUN_PICTURE) flow/damage_masks.py > $(PATCHED_OWN)/negative/damage_quad_masks.log 2>&1 \
-		|| { tail -3 $(PATCHED_OWN)/negative/damage_quad_masks.log; exit 1; }
-	$(call own-check,negative/quad-mask-change,$(call MASK_CHANGE,$(QUAD_DIR)/final.gds,$(PATCHED_OWN)/negative/damaged_quad_masks.gds,fluorite_mpe_quad,negative/quad-mask-change))
-
-quad-mask-change-expect-fail:
-	$(call own-negative,quad-mask-change-negative,1 layers off the metal and via masks differ: GATE 7/0 (-0 +1))
-
-# the tile's views, written and checked as quad-views does, from the patched block's views, and
-# the table of its chains for the test program
-PATCHED_QUAD_VIEW_ARGS = QUAD_DIR=$(PATCHED_QUAD) VIEWS_DIR=$(PATCHED_VIEWS) FLOW_DIR=$(PATCHED_FLOW)
-eco-quad-views: eco-quad-gds
-	@$(STAGE) eco-quad-views $(PATCHED_VIEWS)/quad $(addprefix $(PATCHED_QUAD)/final.,odb def v gds) $(PATCHED_FLOW)/final.v \
-		$(PATCHED_VIEWS)/fluorite_mpe.lef $(foreach corner,ss tt ff,$(PATCHED_VIEWS)/fluorite_mpe_$(corner).lib \
-		$(PATCHED_VIEWS)/fluorite_mpe_shift_$(corner).lib) $(QUAD_SDC_FILES) $(QUAD_SETUP) flow/quad/views.tcl \
-		flow/pin_order.py $(addprefix @$(PATCHED_VIEWS)/quad/,$(QUAD_VIEW_FILES)) \
-		-- $(MAKE) --no-print-directory quad-views-run $(PATCHED_QUAD_VIEW_ARGS)
-	@cp $(PATCHED_QUAD)/chain_table.txt $(PATCHED_VIEWS)/quad/fluorite_mpe_quad_chains.txt
-	@$(MAKE) --no-print-directory quad-views-check $(PATCHED_QUAD_VIEW_ARGS)
-	@$(MAKE) --no-print-directory quad-views-expect-fail $(PATCHED_QUAD_VIEW_ARGS)
-
-# The tile's own checks with the patched copies: the flat run and the clock spread read the
-# patched block's and the tile's sign-off runs, and the drop check reads the runs under
-# SIGNOFF_OUT by the release's folder names, which links in PATCHED_OWN/runs give.
-PATCHED_QUAD_CHECK_ARGS = OWN_DIR=$(PATCHED_OWN) FLOW_DIR=$(PATCHED_FLOW) VIEWS_DIR=$(PATCHED_VIEWS) \
-	QUAD_DIR=$(PATCHED_QUAD) QUAD_NETLIST=$(PATCHED_QUAD)/final.v QUAD_FINAL_NETLIST=$(PATCHED_QUAD_SIGNOFF)/layout/final.v \
-	QUAD_SPEF_DIR=$(PATCHED_QUAD_SIGNOFF)/parasitics BLOCK_FINAL_NETLIST=$(PATCHED_SIGNOFF)/layout/final.v \
-	BLOCK_SPEF_DIR=$(PATCHED_SIGNOFF)/parasitics QUAD_FLAT_DIR=$(PATCHED_OWN)/quad_flat QUAD_SCAN_DIR=$(PATCHED_OWN)/quad_scan \
-	SIGNOFF_OUT=$(PATCHED_OWN)/runs SIGNOFF_CONFIG=$(PATCHED_SIGNOFF_CONFIG) QUAD_SIGNOFF_CONFIG=$(PATCHED_QUAD_SIGNOFF_CONFIG)
-PATCHED_RUN_LINKS = mkdir -p $(PATCHED_OWN)/runs/quad && ln -sfn $(abspath $(PATCHED_SIGNOFF)) $(PATCHED_OWN)/runs/full \
-	&& ln -sfn $(abspath $(PATCHED_QUAD_SIGNOFF)) $(PATCHED_OWN)/runs/quad/full
-
-eco-quad-own-checks:
-	@$(PATCHED_RUN_LINKS)
-	@failed=0; for check in $(QUAD_OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(PATCHED_QUAD_CHECK_ARGS) || failed=1; done; \
-		test $$failed = 0 && echo "tile own checks with the patched copies: all pass" \
-		|| { echo "tile own checks with the patched copies: some fail"; exit 1; }
-
-eco-quad-own-checks-negative:
-	@$(PATCHED_RUN_LINKS)
-	@failed=0; for check in $(QUAD_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check-expect-fail $(PATCHED_QUAD_CHECK_ARGS) || failed=1; done; exit $$failed
-
-# Release 1.4's sign-off. The base block and tile are rebuilt by their stages as release 1.3
-# built them, ECO_TARGET patches the block, and the patched block and the tile with the patched
-# copies are signed off, each followed by its own checks. Every step's exit status is kept in
-# SIGNOFF_OUT/status, so that every step runs after a failure and the target fails afterwards.
-ECO_TARGET ?= eco-spike
-ECO_DESIGN_TARGETS ?= eco-cases eco-design
-SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
-SIGNOFF_STEP = $(1); echo $$? > $(SIGNOFF_STATUS)/$(2)
-SIGNOFF_STEPS := eco eco-design views quad-views spike_reject own mask-change quad-mask-change base-identity \
-	quad-spike_reject quad-own
-
-signoff: quad-gds
-	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS) $(dir $(PATCHED_QUAD_SIGNOFF))
-	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory $(ECO_TARGET),eco)
-	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory $(ECO_DESIGN_TARGETS),eco-design)
-	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory eco-views,views)
-	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory eco-quad-views,quad-views)
-	@$(call SIGNOFF_STEP,signoff run $(PATCHED_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(PATCHED_SIGNOFF),spike_reject)
-	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory eco-own-checks,own)
-	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory mask-change,mask-change)
-	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory quad-mask-change,quad-mask-change)
-	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory base-identity,base-identity)
-	@$(call SIGNOFF_STEP,signoff run $(PATCHED_QUAD_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(PATCHED_QUAD_SIGNOFF),quad-spike_reject)
-	@$(call SIGNOFF_STEP,$(MAKE) --no-print-directory eco-quad-own-checks,quad-own)
-	@failed=0; for step in $(SIGNOFF_STEPS); do status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
-		test "$$status" = 0 || { echo "signoff: $$step ended with status $$status"; failed=1; }; done; \
-		test $$failed = 0 && echo "signoff: the patched block, the tile with its copies and their own checks pass"
