@@ -29,7 +29,8 @@ estimate_parasitics -placement
 # SRAMs onto the register tree
 # Each SRAM gets a clock buffer of its own beside its pin, fed from the ungated tree net
 # whose arrival suits the target best, with distance to the pin priced in. The buffer
-# keeps the 25 fF pin off the tree, and gated nets are never taken.
+# keeps the 25 fF pin off the tree, and gated nets and leaf nets are never taken. A tree net
+# feeds three SRAMs at most, since the arrivals are read before any buffer loads them.
 set core_flop_pins [get_pins -filter "is_register_clock==true" -of_objects [all_registers -clock core_clk -cells]]
 set arrivals {}
 foreach pin $core_flop_pins {
@@ -49,18 +50,30 @@ while {[llength $frontier] > 0} {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
     set arrival [get_property [get_pins [$output getName "/"]] arrival_max_rise]
-    lappend tree_drivers [$output getNet] $output $arrival
     lappend frontier [$output getNet]
+
+    # leaf nets carry registers, which an added load would make late
+    set trunk 0
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set trunk 1
+      }
+    }
+    if {$trunk} {
+      lappend tree_drivers [$output getNet] $output $arrival
+    }
   }
 }
 
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
+set taken [dict create]
 foreach {iterm root} $sram_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best $root
   set best_cost 1e30
   foreach {net driver arrival} $tree_drivers {
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $sram_clock_per_net} continue
     lassign [$driver getAvgXY] found x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set cost [expr {abs($arrival - $target) + $sram_clock_cost_per_um * $distance}]
@@ -69,6 +82,7 @@ foreach {iterm root} $sram_clock_pins {
       set best_cost $cost
     }
   }
+  dict incr taken [$best getName]
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
@@ -90,7 +104,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # repair with propagated clocks
-repair_timing -setup -setup_margin $cts_setup_margin
+# The last step of setup repair may change the tree itself, which moves the SRAMs' early clock
+# and the port registers' arrival, so it is left out here and after routing.
+repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

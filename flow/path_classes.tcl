@@ -6,6 +6,7 @@ set ::clock_tree_built [expr {$stage ni {2_floorplan 3_place}}]
 read_db $::env(DATABASE)
 read_sdc $::env(SDC)
 if {!$::clock_tree_built} {
+  source $platform/setRC.tcl
   estimate_parasitics -placement
 } elseif {[info exists ::env(SPEF)]} {
   foreach timing_corner $timing_corners {

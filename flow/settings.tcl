@@ -76,6 +76,7 @@ set clock_max_skew 30
 set sram_clock_cost_per_um 0.3
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set sram_clock_buffer_delay 60
+set sram_clock_per_net 3
 set cts_setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 10
@@ -103,6 +104,7 @@ set eco_rounds 3
 set swap_flavors {LVT SLVT RVT}
 set swap_steps {SL L L R}
 set swap_setup_guard 31
+set swap_keep {u_trace.* u_core_rst_core.* input* output*}
 set swap_hold_window 6
 set swap_hold_loss 3
 set swap_thresholds {400 300 250 200 170 150 130 115 100 90 80 70 60 50 45 40 35}

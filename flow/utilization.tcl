@@ -37,9 +37,9 @@ puts [format "core %.2f x %.2f um, cells %.1f um2, SRAMs %.1f um2, %d spares %.1
   [um [$core dx]] [um [$core dy]] $cell_area $sram_area $spares $spare_area]
 
 # The spare groups stand outside the bound, which was derived for the design's own cells.
-# The plan gives 58.0% placed at 39,705 cells and corrects the size to 42,000 cells for the
-# clock trees and hold buffers, which grows the cell area to about 59.2% of this core.
-set limit [expr {[info exists ::env(UTILIZATION_MAX)] ? $::env(UTILIZATION_MAX) : 59.2}]
+# The grade's first placement put 6,953.7 um2 of cells in 41,215 cells beside the SRAMs'
+# 6,320.2 um2, and the planned 45,000 cells grow the cell area to 59.6% of this core.
+set limit [expr {[info exists ::env(UTILIZATION_MAX)] ? $::env(UTILIZATION_MAX) : 59.6}]
 set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
   [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
 set problems {}

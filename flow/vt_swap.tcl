@@ -68,6 +68,16 @@ foreach net [$block getNets] {
   }
 }
 
+# The port paths that the tile's flat run binds keep their cells as built: the trace stages,
+# the reset synchronizer that drives ifm_ready, and the port buffers.
+foreach inst [$block getInsts] {
+  foreach pattern $swap_keep {
+    if {[string match $pattern [$inst getName]]} {
+      dict set fixed [$inst getName] 1
+    }
+  }
+}
+
 # Instances are kept by their database names, since the timer's objects go stale on a swap.
 proc sta_inst {name} {
   return [sta::db_to_sta_inst [[ord::get_db_block] findInst $name]]
@@ -322,8 +332,9 @@ proc revert {name} {
 # is costed at 20 ps. With no swap on the path, the swapped drivers of its side inputs and
 # registers on its capture clock net are taken back.
 proc mend_setup {misses} {
-  global batch saving
+  global batch saving original
   set choices {}
+  set restores {}
   foreach miss $misses {
     lassign $miss endpoint register stages
     set choice ""
@@ -339,10 +350,21 @@ proc mend_setup {misses} {
     }
     if {$choice ne ""} {
       lappend choices $choice
-    } else {
-      foreach name [lindex $miss 6] {
-        if {[dict exists $batch $name]} {
-          lappend choices $name
+      continue
+    }
+    set found 0
+    foreach name [lindex $miss 6] {
+      if {[dict exists $batch $name]} {
+        lappend choices $name
+        set found 1
+      }
+    }
+    # A miss that no swap of this step explains comes from the swaps of earlier steps on its
+    # path, which go back to their first master.
+    if {!$found} {
+      foreach {name delay} $stages {
+        if {[dict exists $original $name] && ![dict exists $batch $name]} {
+          lappend restores $name
         }
       }
     }
@@ -351,6 +373,14 @@ proc mend_setup {misses} {
   foreach name [lsort -unique $choices] {
     revert $name
     incr taken
+  }
+  foreach name [lsort -unique $restores] {
+    set first [dict get $original $name]
+    if {[get_property [sta_inst $name] ref_name] ne $first} {
+      replace_cell [sta_inst $name] $first
+      dict set ::frozen $name 1
+      incr taken
+    }
   }
   return $taken
 }

@@ -9,11 +9,11 @@ set tap_master TAPCELL_ASAP7_75t_L
 set copies {u_mpe0 u_mpe1 u_mpe2 u_mpe3}
 
 # floorplan, derived in the plan's tile section
-set block_width 221.4
-set block_height 110.7
-set channel_width 10.056
-# The copies' width is an odd multiple of half the M5 pitch, so the channels between copies
-# are too, and the west margin is 24 nm narrower to put the first copy on the track grid.
+set block_width 222.48
+set block_height 111.24
+# The copies' width is a multiple of the M5 pitch, so a channel of the least width that its
+# tracks need keeps every copy on the track grid, and the west margin takes the same width.
+set channel_width 10.032
 set west_margin 10.032
 set east_margin 6.21
 set south_margin 2.304
