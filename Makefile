@@ -7,7 +7,7 @@ $(shell mkdir -p build && python3 -c 'import json; print("\n".join(json.load(ope
 	&& { cmp -s build/rtl.f.new build/rtl.f || mv build/rtl.f.new build/rtl.f; })
 
 FLOW_DIR ?= build/flow
-THREADS ?= 4
+THREADS ?= 8
 NETLIST ?= $(SYNTH_DIR)/fluorite_mpe.v
 SDC ?= constraints/fluorite_mpe_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -473,18 +473,18 @@ SWAP_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) DATABASE=$(2) SPEF=$(ca
 SWAP_SESSIONS = rm -rf $(3) && mkdir -p $(3) && { $(foreach run,$(1),$(call SWAP_SESSION,start_$(run),$(START_ODB),$(3)) \
 	$(call SWAP_SESSION,final_$(run),$(2),$(3))) wait; }
 
-LEAKAGE_LIMIT_PCT ?= 50
+LEAKAGE_LIMIT_UW ?= 686.0
 LEAKAGE = { $(call SWAP_SESSIONS,ss_func tt_func ff_func ss_shift,$(FINAL_ODB),$(OWN_DIR)/$(1)) && \
 	python3 flow/leakage.py $(OWN_DIR)/$(1) $(OWN_DIR)/$(1).rpt $(OWN_DIR)/$(1).txt $(2); }
 leakage: $(call SPEF_OF,$(START_ODB)) $(call SPEF_OF,$(FINAL_ODB))
-	$(call own-check,leakage,$(call LEAKAGE,leakage,$(LEAKAGE_LIMIT_PCT)))
+	$(call own-check,leakage,$(call LEAKAGE,leakage,$(LEAKAGE_LIMIT_UW)))
 
-# at most 10% of the start's leakage
+# at most 100 uW at SS
 leakage-negative: $(call SPEF_OF,$(START_ODB)) $(call SPEF_OF,$(FINAL_ODB))
-	$(call own-check,negative/leakage,$(call LEAKAGE,negative/leakage,10))
+	$(call own-check,negative/leakage,$(call LEAKAGE,negative/leakage,100))
 
 leakage-expect-fail:
-	$(call own-negative,leakage-negative,above 10%)
+	$(call own-negative,leakage-negative,above 100 uW)
 
 GUARD_BAND = { $(call SWAP_SESSIONS,ss_func ss_shift ff_func ff_shift,$(2),$(OWN_DIR)/$(1)) && \
 	python3 flow/guard_band.py $(OWN_DIR)/$(1) $(OWN_DIR)/$(1).rpt $(OWN_DIR)/$(1).txt; }

@@ -85,7 +85,15 @@ def compare(what, found, expected):
             problems.append(f"{what}: {len(names)} ports {label}, such as {', '.join(names[:3])}")
 
 
+# The source constraints take their periods from variables that the periods file sets.
+def resolved(text):
+    periods = open(os.path.join(root, "constraints", "fluorite_mpe_periods.sdc")).read()
+    values = dict(re.findall(r"^\s*set\s+(\w+)\s+([\d.]+)\s*$", periods + "\n" + text, re.M))
+    return re.sub(r"\$(\w+)", lambda found: values.get(found.group(1), found.group(0)), text)
+
+
 def mode_settings(text):
+    text = resolved(text)
     clocks = {clock: float(period) for clock, period in
               re.findall(r"^\s*create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", text, re.M)}
     cases = dict((port, value) for value, port in

@@ -106,6 +106,7 @@ foreach {left right} $bank_a {
 }
 set bank_a_right [expr {$x - $pair_gap}]
 set x [snap [expr {$bank_a_right + $accumulator_gap}] $macro_grid]
+set bank_b_left $x
 foreach {left right} $bank_b {
   place_sram $left $x MY
   place_sram $right [expr {$x + $sram_width + $channel}] R0
@@ -122,6 +123,18 @@ foreach left $pin_channels {
   set blockage [odb::dbBlockage_create $block [to_dbu $left] [to_dbu $core_y] \
     [to_dbu [expr {$left + $channel}]] [to_dbu $sram_top]]
   $blockage setSoft
+}
+
+# room for the spare groups of the accumulator's gap
+# The placed and routed gap leaves no row with 8.5 um free, so a group put in after routing
+# landed 5 um from its place and out of reach of the gap's corners. Two rows are kept empty at
+# each place, and the spare stage takes the keep-out back.
+set gap_centre [expr {($bank_a_right + $bank_b_left) / 2.0}]
+lassign $spare_gap_room room_width room_height
+foreach share $spare_gap_shares {
+  set room_y [expr {$core_y + round($share * $sram_height / $row_height / 2) * 2 * $row_height}]
+  odb::dbBlockage_create $block [to_dbu [expr {$gap_centre - $room_width / 2}]] [to_dbu $room_y] \
+    [to_dbu [expr {$gap_centre + $room_width / 2}]] [to_dbu [expr {$room_y + $room_height}]]
 }
 
 # scan flops

@@ -12,6 +12,11 @@ FLAVORS = ("LVT", "SLVT", "RVT")
 CLASSES = {"flop": "flip-flops", "clock": "clock tree", "logic": "other logic"}
 CORNERS = ("ss", "tt", "ff")
 LAYOUTS = ("start", "final")
+
+# Release 1.0 met the sensor head's leakage budget with the specification's Vt mix, and the
+# grade is held to its figure at SS. Release 1.4 is the last of the 1.1 GHz grade.
+RELEASE_1_0_UW = 686.0
+RELEASE_1_4_UW = 329.5
 WINDOW = 50.0
 
 # the SS libraries that the timing sessions read
@@ -323,20 +328,21 @@ def judge(folder, report_path, limit):
               if flavor == "RVT")
     cells = sum(count for count, watts in standard_cells(sessions["final", "ss", "func"]).values())
     setup = {mode: setup_figures(sessions["final", "ss", mode]) for mode in ("func", "shift")}
-    figure = (f"SS standard-cell leakage {totals['final', 'ss'] * 1e6:.1f} uW, {share['ss']:.1f}% of the start layout's "
-              f"{totals['start', 'ss'] * 1e6:.1f} uW (limit {limit:g}%), TT {share['tt']:.1f}%, FF {share['ff']:.1f}%, "
+    figure = (f"SS standard-cell leakage {totals['final', 'ss'] * 1e6:.1f} uW (limit {limit:g} uW), beside "
+              f"{RELEASE_1_0_UW} uW of release 1.0 and {RELEASE_1_4_UW} uW of release 1.4, {share['ss']:.1f}% of the "
+              f"start layout's {totals['start', 'ss'] * 1e6:.1f} uW, TT {share['tt']:.1f}%, FF {share['ff']:.1f}%, "
               f"RVT {100.0 * rvt / cells:.1f}% of {cells} cells, "
               f"{spares[0]} of them spares with {spares[1] * 1e6:.2f} uW at SS, "
               f"func SS setup {setup['func'][0]:+.1f} ps ({setup['func'][1]} within {WINDOW:.0f} ps), "
               f"shift SS setup {setup['shift'][0]:+.1f} ps ({setup['shift'][1]} within {WINDOW:.0f} ps)")
-    if share["ss"] > limit:
-        return f"leakage: FAIL, {figure}: above {limit:g}%"
+    if totals["final", "ss"] * 1e6 > limit:
+        return f"leakage: FAIL, {figure}: above {limit:g} uW"
     return f"leakage: pass, {figure}"
 
 
 def main():
     folder, report_path, verdict_path = sys.argv[1:4]
-    limit = float(sys.argv[4]) if len(sys.argv) > 4 else 50.0
+    limit = float(sys.argv[4]) if len(sys.argv) > 4 else RELEASE_1_0_UW
     try:
         line = judge(folder, report_path, limit)
     except SessionError as error:

@@ -31,7 +31,9 @@ set trace_pin_layer M6
 set trace_pin_pitch 0.128
 set trace_band_gap 2.16
 set trace_region_width 6.48
-set trace_region_centers {0.333 0.667}
+# Each stage stands about 26 um from its pins, halfway between two columns of spare groups,
+# and the middle hop crosses the block: at 1.2 GHz the port paths bind, not that hop.
+set trace_region_centers {0.111 0.889}
 
 # pins
 set pin_layer_horizontal M4
@@ -99,6 +101,11 @@ set eco_hold_target 12
 set eco_setup_floor 100
 set eco_hold_cell HB1xp67_ASAP7_75t_L
 set eco_rounds 3
+
+# spare groups in the bin accumulator's gap: heights as shares of the SRAM row, and the room
+# kept for each from the floorplan on
+set spare_gap_shares {0.19 0.64}
+set spare_gap_room {9.72 0.54}
 
 # leakage recovery on the signed-off layout
 set swap_flavors {LVT SLVT RVT}

@@ -36,6 +36,13 @@ proc is_fill {inst} {
   return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
 }
 
+# The room kept for the accumulator's groups since the floorplan is given back here.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # free sites
 # Every row keeps a list of the spans that cells other than fill occupy. Fences stay out, since
 # a spare inside one would not belong to its group.
@@ -96,8 +103,10 @@ proc free_spans {y} {
 # A grid of 9 columns by 4 rows over the standard-cell area above the SRAM row keeps every cell
 # there within 12.1 + 7.9 um of a group's place, which leaves 5 um for a group to move to free
 # sites and still reach 25 um. In the SRAM row, every gap between SRAMs that holds
-# rows of cells (the pin channels and the bin accumulator's gap) gets two groups, a quarter of
-# the row's height from its ends.
+# rows of cells gets two groups: a pin channel a quarter of the row's height from its ends, and
+# the bin accumulator's gap, 22.6 um wide, in the room that the floorplan kept at 0.19 and 0.64
+# of the height, which puts the upper group in reach of the gap's top, whose cells the grid
+# above also reaches.
 set sram_top 0
 foreach box $srams {
   set sram_top [expr {max($sram_top, [$box yMax])}]
@@ -129,6 +138,11 @@ foreach span [concat $sram_spans [list [list [$core xMax] [$core xMax]]]] {
     set name [expr {$a - $previous >= 14000 ? "accumulator" : "channel$channel"}]
     foreach share {0.25 0.75} {
       set y [expr {round([$core yMin] + $share * ($sram_top - [$core yMin]))}]
+      if {$name eq "accumulator"} {
+        set share [lindex $spare_gap_shares [expr {$share > 0.5}]]
+        set rows_up [expr {round($share * ($sram_top - [$core yMin]) / $row_height / 2) * 2}]
+        set y [expr {[$core yMin] + ($rows_up + 1) * $row_height}]
+      }
       lappend targets [list $x $y $name]
     }
   }

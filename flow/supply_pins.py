@@ -2,15 +2,36 @@ import re
 import sys
 
 # The supply pins of the abstract are the parts of the M7 straps that the chip grid's M8
-# straps cross: one strap per rail every 20 um, VDD at 5.35 um and VSS at 15.35 um, as the
-# drop check fed the block. Each window is as tall as the widest M8 strap. The rest of every
-# strap stays under the obstruction.
-FIRST = {"VDD": 5.35, "VSS": 15.35}
+# straps cross: one strap per rail every 20 um, VDD and VSS 10 um apart, spread evenly over
+# the straps' common span as the drop check fed the block (signoff/power_sources.py). Each
+# window is as tall as the widest M8 strap. The rest of every strap stays under the
+# obstruction.
 PITCH = 20.0
+RAIL_OFFSET = 10.0
 HALF_HEIGHT = 1.0
 
 lef_path = sys.argv[1]
 text = open(lef_path).read()
+
+
+def first_crossings():
+    spans = []
+    for name in ("VDD", "VSS"):
+        body = re.search(r"  PIN %s\n(.*?)  END %s\n" % (name, name), text, flags=re.S)
+        if not body:
+            sys.exit(f"no supply pin {name} in {lef_path}")
+        rects = re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body.group(1))
+        if not rects:
+            sys.exit(f"supply pin {name} has no shapes")
+        spans.append((max(float(r[1]) for r in rects), min(float(r[3]) for r in rects)))
+    bottom = max(low for low, _ in spans)
+    top = min(high for _, high in spans)
+    count = int((top - bottom) // RAIL_OFFSET) + 1
+    first = bottom + (top - bottom - RAIL_OFFSET * (count - 1)) / 2
+    return {"VDD": round(first, 3), "VSS": round(first + RAIL_OFFSET, 3)}
+
+
+FIRST = first_crossings()
 
 
 def windows(match):

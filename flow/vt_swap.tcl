@@ -291,14 +291,16 @@ proc hold_misses {} {
                     -group_path_count 10000000 -endpoint_path_count 1] {
       set name [get_full_name [get_property $path endpoint]]
       set required [expr {$worst + 40}]
+      # Incremental timing moves an untouched path by a few hundredths of a picosecond, so
+      # each bound is held to within 0.05 ps.
       if {[dict exists $start_hold $scene $name]} {
         set start [dict get $start_hold $scene $name]
         if {$start < $worst + 2} {
-          set required [expr {$start - 0.01}]
+          set required [expr {$start - 0.05}]
         } elseif {$start < $window} {
           set required [expr {$start - 0.1}]
         } else {
-          set required [expr {max($window, min($start - $swap_hold_loss, $worst + 20))}]
+          set required [expr {max($window, min($start - $swap_hold_loss, $worst + 20)) - 0.05}]
         }
       }
       if {[get_property $path slack] < $required} {
@@ -391,8 +393,9 @@ proc mend_setup {misses} {
 # registers on the launch clock net one a round, the least saving first, and all at once when
 # four rounds have not mended the path.
 proc mend_hold {misses} {
-  global batch saving hold_tries
+  global batch saving hold_tries original
   set names {}
+  set restores {}
   foreach miss $misses {
     lassign $miss endpoint register side_loads scene slack required launch_net
     set key "$scene $endpoint"
@@ -414,6 +417,21 @@ proc mend_hold {misses} {
     if {$found} continue
     if {$tries > 6} {
       lappend names {*}$launch_net {*}$side_loads
+      # A miss that no swap of this step explains comes from earlier steps, whose swaps on the
+      # capture register, the launch clock net and the side loads go back to their first master.
+      set explained 0
+      foreach name [concat $register $launch_net $side_loads] {
+        if {[dict exists $batch $name]} {
+          set explained 1
+        }
+      }
+      if {!$explained} {
+        foreach name [concat $register $launch_net $side_loads] {
+          if {[dict exists $original $name]} {
+            lappend restores $name
+          }
+        }
+      }
       continue
     }
     set choice ""
@@ -432,6 +450,14 @@ proc mend_hold {misses} {
   foreach name [lsort -unique $names] {
     if {[dict exists $batch $name]} {
       revert $name
+      incr taken
+    }
+  }
+  foreach name [lsort -unique $restores] {
+    set first [dict get $original $name]
+    if {[get_property [sta_inst $name] ref_name] ne $first} {
+      replace_cell [sta_inst $name] $first
+      dict set ::frozen $name 1
       incr taken
     }
   }

@@ -45,6 +45,11 @@ layers = ["M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
 except = ["spare_g*"]
 reason = "spare groups take free sites and their tie nets run on M1 and M2 alone, so no cell moves or changes and no other wire moves; the spare flops count as new clock-tree sinks although their clock pins are tied low"
 
+# outline of the grade at its RTL freeze: 222.48 x 111.24 um, 2:1, the netlist at 52.65% to start
+[[goal]]
+figure = "die_area_um2"
+max = 24749
+
 # unread command bits
 [[allow]]
 what = "unread_input"
@@ -92,226 +97,231 @@ reason = "result words are read through the read-side mux and loaded only on a p
 mode = "func"
 corner = "TT"
 sources.VDD = [
-    ["M7", 4.800, 5.350],
-    ["M7", 4.800, 25.350],
-    ["M7", 4.800, 45.350],
-    ["M7", 4.800, 65.350],
-    ["M7", 4.800, 85.350],
-    ["M7", 4.800, 105.350],
-    ["M7", 15.600, 5.350],
-    ["M7", 15.600, 25.350],
-    ["M7", 15.600, 45.350],
-    ["M7", 15.600, 65.350],
-    ["M7", 15.600, 85.350],
-    ["M7", 15.600, 105.350],
-    ["M7", 26.400, 5.350],
-    ["M7", 26.400, 25.350],
-    ["M7", 26.400, 45.350],
-    ["M7", 26.400, 65.350],
-    ["M7", 26.400, 85.350],
-    ["M7", 26.400, 105.350],
-    ["M7", 37.200, 5.350],
-    ["M7", 37.200, 25.350],
-    ["M7", 37.200, 45.350],
-    ["M7", 37.200, 65.350],
-    ["M7", 37.200, 85.350],
-    ["M7", 37.200, 105.350],
-    ["M7", 48.000, 5.350],
-    ["M7", 48.000, 25.350],
-    ["M7", 48.000, 45.350],
-    ["M7", 48.000, 65.350],
-    ["M7", 48.000, 85.350],
-    ["M7", 48.000, 105.350],
-    ["M7", 58.800, 5.350],
-    ["M7", 58.800, 25.350],
-    ["M7", 58.800, 45.350],
-    ["M7", 58.800, 65.350],
-    ["M7", 58.800, 85.350],
-    ["M7", 58.800, 105.350],
-    ["M7", 69.600, 5.350],
-    ["M7", 69.600, 25.350],
-    ["M7", 69.600, 45.350],
-    ["M7", 69.600, 65.350],
-    ["M7", 69.600, 85.350],
-    ["M7", 69.600, 105.350],
-    ["M7", 80.400, 5.350],
-    ["M7", 80.400, 25.350],
-    ["M7", 80.400, 45.350],
-    ["M7", 80.400, 65.350],
-    ["M7", 80.400, 85.350],
-    ["M7", 80.400, 105.350],
-    ["M7", 91.200, 5.350],
-    ["M7", 91.200, 25.350],
-    ["M7", 91.200, 45.350],
-    ["M7", 91.200, 65.350],
-    ["M7", 91.200, 85.350],
-    ["M7", 91.200, 105.350],
-    ["M7", 102.000, 5.350],
-    ["M7", 102.000, 25.350],
-    ["M7", 102.000, 45.350],
-    ["M7", 102.000, 65.350],
-    ["M7", 102.000, 85.350],
-    ["M7", 102.000, 105.350],
-    ["M7", 112.800, 5.350],
-    ["M7", 112.800, 25.350],
-    ["M7", 112.800, 45.350],
-    ["M7", 112.800, 65.350],
-    ["M7", 112.800, 85.350],
-    ["M7", 112.800, 105.350],
-    ["M7", 123.600, 5.350],
-    ["M7", 123.600, 25.350],
-    ["M7", 123.600, 45.350],
-    ["M7", 123.600, 65.350],
-    ["M7", 123.600, 85.350],
-    ["M7", 123.600, 105.350],
-    ["M7", 134.400, 5.350],
-    ["M7", 134.400, 25.350],
-    ["M7", 134.400, 45.350],
-    ["M7", 134.400, 65.350],
-    ["M7", 134.400, 85.350],
-    ["M7", 134.400, 105.350],
-    ["M7", 145.200, 5.350],
-    ["M7", 145.200, 25.350],
-    ["M7", 145.200, 45.350],
-    ["M7", 145.200, 65.350],
-    ["M7", 145.200, 85.350],
-    ["M7", 145.200, 105.350],
-    ["M7", 156.000, 5.350],
-    ["M7", 156.000, 25.350],
-    ["M7", 156.000, 45.350],
-    ["M7", 156.000, 65.350],
-    ["M7", 156.000, 85.350],
-    ["M7", 156.000, 105.350],
-    ["M7", 166.800, 5.350],
-    ["M7", 166.800, 25.350],
-    ["M7", 166.800, 45.350],
-    ["M7", 166.800, 65.350],
-    ["M7", 166.800, 85.350],
-    ["M7", 166.800, 105.350],
-    ["M7", 177.600, 5.350],
-    ["M7", 177.600, 25.350],
-    ["M7", 177.600, 45.350],
-    ["M7", 177.600, 65.350],
-    ["M7", 177.600, 85.350],
-    ["M7", 177.600, 105.350],
-    ["M7", 188.400, 5.350],
-    ["M7", 188.400, 25.350],
-    ["M7", 188.400, 45.350],
-    ["M7", 188.400, 65.350],
-    ["M7", 188.400, 85.350],
-    ["M7", 188.400, 105.350],
-    ["M7", 199.200, 5.350],
-    ["M7", 199.200, 25.350],
-    ["M7", 199.200, 45.350],
-    ["M7", 199.200, 65.350],
-    ["M7", 199.200, 85.350],
-    ["M7", 199.200, 105.350],
-    ["M7", 210.000, 5.350],
-    ["M7", 210.000, 25.350],
-    ["M7", 210.000, 45.350],
-    ["M7", 210.000, 65.350],
-    ["M7", 210.000, 85.350],
-    ["M7", 210.000, 105.350],
+    ["M7", 4.800, 5.620],
+    ["M7", 4.800, 25.620],
+    ["M7", 4.800, 45.620],
+    ["M7", 4.800, 65.620],
+    ["M7", 4.800, 85.620],
+    ["M7", 4.800, 105.620],
+    ["M7", 15.600, 5.620],
+    ["M7", 15.600, 25.620],
+    ["M7", 15.600, 45.620],
+    ["M7", 15.600, 65.620],
+    ["M7", 15.600, 85.620],
+    ["M7", 15.600, 105.620],
+    ["M7", 26.400, 5.620],
+    ["M7", 26.400, 25.620],
+    ["M7", 26.400, 45.620],
+    ["M7", 26.400, 65.620],
+    ["M7", 26.400, 85.620],
+    ["M7", 26.400, 105.620],
+    ["M7", 37.200, 5.620],
+    ["M7", 37.200, 25.620],
+    ["M7", 37.200, 45.620],
+    ["M7", 37.200, 65.620],
+    ["M7", 37.200, 85.620],
+    ["M7", 37.200, 105.620],
+    ["M7", 48.000, 5.620],
+    ["M7", 48.000, 25.620],
+    ["M7", 48.000, 45.620],
+    ["M7", 48.000, 65.620],
+    ["M7", 48.000, 85.620],
+    ["M7", 48.000, 105.620],
+    ["M7", 58.800, 5.620],
+    ["M7", 58.800, 25.620],
+    ["M7", 58.800, 45.620],
+    ["M7", 58.800, 65.620],
+    ["M7", 58.800, 85.620],
+    ["M7", 58.800, 105.620],
+    ["M7", 69.600, 5.620],
+    ["M7", 69.600, 25.620],
+    ["M7", 69.600, 45.620],
+    ["M7", 69.600, 65.620],
+    ["M7", 69.600, 85.620],
+    ["M7", 69.600, 105.620],
+    ["M7", 80.400, 5.620],
+    ["M7", 80.400, 25.620],
+    ["M7", 80.400, 45.620],
+    ["M7", 80.400, 65.620],
+    ["M7", 80.400, 85.620],
+    ["M7", 80.400, 105.620],
+    ["M7", 91.200, 5.620],
+    ["M7", 91.200, 25.620],
+    ["M7", 91.200, 45.620],
+    ["M7", 91.200, 65.620],
+    ["M7", 91.200, 85.620],
+    ["M7", 91.200, 105.620],
+    ["M7", 102.000, 5.620],
+    ["M7", 102.000, 25.620],
+    ["M7", 102.000, 45.620],
+    ["M7", 102.000, 65.620],
+    ["M7", 102.000, 85.620],
+    ["M7", 102.000, 105.620],
+    ["M7", 112.800, 5.620],
+    ["M7", 112.800, 25.620],
+    ["M7", 112.800, 45.620],
+    ["M7", 112.800, 65.620],
+    ["M7", 112.800, 85.620],
+    ["M7", 112.800, 105.620],
+    ["M7", 123.600, 5.620],
+    ["M7", 123.600, 25.620],
+    ["M7", 123.600, 45.620],
+    ["M7", 123.600, 65.620],
+    ["M7", 123.600, 85.620],
+    ["M7", 123.600, 105.620],
+    ["M7", 134.400, 5.620],
+    ["M7", 134.400, 25.620],
+    ["M7", 134.400, 45.620],
+    ["M7", 134.400, 65.620],
+    ["M7", 134.400, 85.620],
+    ["M7", 134.400, 105.620],
+    ["M7", 145.200, 5.620],
+    ["M7", 145.200, 25.620],
+    ["M7", 145.200, 45.620],
+    ["M7", 145.200, 65.620],
+    ["M7", 145.200, 85.620],
+    ["M7", 145.200, 105.620],
+    ["M7", 156.000, 5.620],
+    ["M7", 156.000, 25.620],
+    ["M7", 156.000, 45.620],
+    ["M7", 156.000, 65.620],
+    ["M7", 156.000, 85.620],
+    ["M7", 156.000, 105.620],
+    ["M7", 166.800, 5.620],
+    ["M7", 166.800, 25.620],
+    ["M7", 166.800, 45.620],
+    ["M7", 166.800, 65.620],
+    ["M7", 166.800, 85.620],
+    ["M7", 166.800, 105.620],
+    ["M7", 177.600, 5.620],
+    ["M7", 177.600, 25.620],
+    ["M7", 177.600, 45.620],
+    ["M7", 177.600, 65.620],
+    ["M7", 177.600, 85.620],
+    ["M7", 177.600, 105.620],
+    ["M7", 188.400, 5.620],
+    ["M7", 188.400, 25.620],
+    ["M7", 188.400, 45.620],
+    ["M7", 188.400, 65.620],
+    ["M7", 188.400, 85.620],
+    ["M7", 188.400, 105.620],
+    ["M7", 199.200, 5.620],
+    ["M7", 199.200, 25.620],
+    ["M7", 199.200, 45.620],
+    ["M7", 199.200, 65.620],
+    ["M7", 199.200, 85.620],
+    ["M7", 199.200, 105.620],
+    ["M7", 210.000, 5.620],
+    ["M7", 210.000, 25.620],
+    ["M7", 210.000, 45.620],
+    ["M7", 210.000, 65.620],
+    ["M7", 210.000, 85.620],
+    ["M7", 210.000, 105.620],
 ]
 sources.VSS = [
-    ["M7", 4.160, 15.350],
-    ["M7", 4.160, 35.350],
-    ["M7", 4.160, 55.350],
-    ["M7", 4.160, 75.350],
-    ["M7", 4.160, 95.350],
-    ["M7", 14.960, 15.350],
-    ["M7", 14.960, 35.350],
-    ["M7", 14.960, 55.350],
-    ["M7", 14.960, 75.350],
-    ["M7", 14.960, 95.350],
-    ["M7", 25.760, 15.350],
-    ["M7", 25.760, 35.350],
-    ["M7", 25.760, 55.350],
-    ["M7", 25.760, 75.350],
-    ["M7", 25.760, 95.350],
-    ["M7", 36.560, 15.350],
-    ["M7", 36.560, 35.350],
-    ["M7", 36.560, 55.350],
-    ["M7", 36.560, 75.350],
-    ["M7", 36.560, 95.350],
-    ["M7", 47.360, 15.350],
-    ["M7", 47.360, 35.350],
-    ["M7", 47.360, 55.350],
-    ["M7", 47.360, 75.350],
-    ["M7", 47.360, 95.350],
-    ["M7", 58.160, 15.350],
-    ["M7", 58.160, 35.350],
-    ["M7", 58.160, 55.350],
-    ["M7", 58.160, 75.350],
-    ["M7", 58.160, 95.350],
-    ["M7", 68.960, 15.350],
-    ["M7", 68.960, 35.350],
-    ["M7", 68.960, 55.350],
-    ["M7", 68.960, 75.350],
-    ["M7", 68.960, 95.350],
-    ["M7", 79.760, 15.350],
-    ["M7", 79.760, 35.350],
-    ["M7", 79.760, 55.350],
-    ["M7", 79.760, 75.350],
-    ["M7", 79.760, 95.350],
-    ["M7", 90.560, 15.350],
-    ["M7", 90.560, 35.350],
-    ["M7", 90.560, 55.350],
-    ["M7", 90.560, 75.350],
-    ["M7", 90.560, 95.350],
-    ["M7", 101.360, 15.350],
-    ["M7", 101.360, 35.350],
-    ["M7", 101.360, 55.350],
-    ["M7", 101.360, 75.350],
-    ["M7", 101.360, 95.350],
-    ["M7", 112.160, 15.350],
-    ["M7", 112.160, 35.350],
-    ["M7", 112.160, 55.350],
-    ["M7", 112.160, 75.350],
-    ["M7", 112.160, 95.350],
-    ["M7", 122.960, 15.350],
-    ["M7", 122.960, 35.350],
-    ["M7", 122.960, 55.350],
-    ["M7", 122.960, 75.350],
-    ["M7", 122.960, 95.350],
-    ["M7", 133.760, 15.350],
-    ["M7", 133.760, 35.350],
-    ["M7", 133.760, 55.350],
-    ["M7", 133.760, 75.350],
-    ["M7", 133.760, 95.350],
-    ["M7", 144.560, 15.350],
-    ["M7", 144.560, 35.350],
-    ["M7", 144.560, 55.350],
-    ["M7", 144.560, 75.350],
-    ["M7", 144.560, 95.350],
-    ["M7", 155.360, 15.350],
-    ["M7", 155.360, 35.350],
-    ["M7", 155.360, 55.350],
-    ["M7", 155.360, 75.350],
-    ["M7", 155.360, 95.350],
-    ["M7", 166.160, 15.350],
-    ["M7", 166.160, 35.350],
-    ["M7", 166.160, 55.350],
-    ["M7", 166.160, 75.350],
-    ["M7", 166.160, 95.350],
-    ["M7", 176.960, 15.350],
-    ["M7", 176.960, 35.350],
-    ["M7", 176.960, 55.350],
-    ["M7", 176.960, 75.350],
-    ["M7", 176.960, 95.350],
-    ["M7", 187.760, 15.350],
-    ["M7", 187.760, 35.350],
-    ["M7", 187.760, 55.350],
-    ["M7", 187.760, 75.350],
-    ["M7", 187.760, 95.350],
-    ["M7", 198.560, 15.350],
-    ["M7", 198.560, 35.350],
-    ["M7", 198.560, 55.350],
-    ["M7", 198.560, 75.350],
-    ["M7", 198.560, 95.350],
-    ["M7", 209.360, 15.350],
-    ["M7", 209.360, 35.350],
-    ["M7", 209.360, 55.350],
-    ["M7", 209.360, 75.350],
-    ["M7", 209.360, 95.350],
+    ["M7", 4.160, 15.620],
+    ["M7", 4.160, 35.620],
+    ["M7", 4.160, 55.620],
+    ["M7", 4.160, 75.620],
+    ["M7", 4.160, 95.620],
+    ["M7", 14.960, 15.620],
+    ["M7", 14.960, 35.620],
+    ["M7", 14.960, 55.620],
+    ["M7", 14.960, 75.620],
+    ["M7", 14.960, 95.620],
+    ["M7", 25.760, 15.620],
+    ["M7", 25.760, 35.620],
+    ["M7", 25.760, 55.620],
+    ["M7", 25.760, 75.620],
+    ["M7", 25.760, 95.620],
+    ["M7", 36.560, 15.620],
+    ["M7", 36.560, 35.620],
+    ["M7", 36.560, 55.620],
+    ["M7", 36.560, 75.620],
+    ["M7", 36.560, 95.620],
+    ["M7", 47.360, 15.620],
+    ["M7", 47.360, 35.620],
+    ["M7", 47.360, 55.620],
+    ["M7", 47.360, 75.620],
+    ["M7", 47.360, 95.620],
+    ["M7", 58.160, 15.620],
+    ["M7", 58.160, 35.620],
+    ["M7", 58.160, 55.620],
+    ["M7", 58.160, 75.620],
+    ["M7", 58.160, 95.620],
+    ["M7", 68.960, 15.620],
+    ["M7", 68.960, 35.620],
+    ["M7", 68.960, 55.620],
+    ["M7", 68.960, 75.620],
+    ["M7", 68.960, 95.620],
+    ["M7", 79.760, 15.620],
+    ["M7", 79.760, 35.620],
+    ["M7", 79.760, 55.620],
+    ["M7", 79.760, 75.620],
+    ["M7", 79.760, 95.620],
+    ["M7", 90.560, 15.620],
+    ["M7", 90.560, 35.620],
+    ["M7", 90.560, 55.620],
+    ["M7", 90.560, 75.620],
+    ["M7", 90.560, 95.620],
+    ["M7", 101.360, 15.620],
+    ["M7", 101.360, 35.620],
+    ["M7", 101.360, 55.620],
+    ["M7", 101.360, 75.620],
+    ["M7", 101.360, 95.620],
+    ["M7", 112.160, 15.620],
+    ["M7", 112.160, 35.620],
+    ["M7", 112.160, 55.620],
+    ["M7", 112.160, 75.620],
+    ["M7", 112.160, 95.620],
+    ["M7", 122.960, 15.620],
+    ["M7", 122.960, 35.620],
+    ["M7", 122.960, 55.620],
+    ["M7", 122.960, 75.620],
+    ["M7", 122.960, 95.620],
+    ["M7", 133.760, 15.620],
+    ["M7", 133.760, 35.620],
+    ["M7", 133.760, 55.620],
+    ["M7", 133.760, 75.620],
+    ["M7", 133.760, 95.620],
+    ["M7", 144.560, 15.620],
+    ["M7", 144.560, 35.620],
+    ["M7", 144.560, 55.620],
+    ["M7", 144.560, 75.620],
+    ["M7", 144.560, 95.620],
+    ["M7", 155.360, 15.620],
+    ["M7", 155.360, 35.620],
+    ["M7", 155.360, 55.620],
+    ["M7", 155.360, 75.620],
+    ["M7", 155.360, 95.620],
+    ["M7", 166.160, 15.620],
+    ["M7", 166.160, 35.620],
+    ["M7", 166.160, 55.620],
+    ["M7", 166.160, 75.620],
+    ["M7", 166.160, 95.620],
+    ["M7", 176.960, 15.620],
+    ["M7", 176.960, 35.620],
+    ["M7", 176.960, 55.620],
+    ["M7", 176.960, 75.620],
+    ["M7", 176.960, 95.620],
+    ["M7", 187.760, 15.620],
+    ["M7", 187.760, 35.620],
+    ["M7", 187.760, 55.620],
+    ["M7", 187.760, 75.620],
+    ["M7", 187.760, 95.620],
+    ["M7", 198.560, 15.620],
+    ["M7", 198.560, 35.620],
+    ["M7", 198.560, 55.620],
+    ["M7", 198.560, 75.620],
+    ["M7", 198.560, 95.620],
+    ["M7", 209.360, 15.620],
+    ["M7", 209.360, 35.620],
+    ["M7", 209.360, 55.620],
+    ["M7", 209.360, 75.620],
+    ["M7", 209.360, 95.620],
+    ["M7", 220.160, 15.620],
+    ["M7", 220.160, 35.620],
+    ["M7", 220.160, 55.620],
+    ["M7", 220.160, 75.620],
+    ["M7", 220.160, 95.620],
 ]

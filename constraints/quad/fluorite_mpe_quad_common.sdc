@@ -26,8 +26,8 @@ source /opt/signoff/sdc.tcl
 # Four-instance tile). With one corner loaded the offset is that corner's. With several, maximum
 # delays take the slow offset and minimum delays the fast one, which is the pessimistic pair.
 set block_arrival {
-    core_clk {SS 222.1 TT 166.4 FF 134.6}
-    fab_clk {SS 82.6 TT 62.1 FF 50.2}
+    core_clk {SS 221.5 TT 167.9 FF 137.5}
+    fab_clk {SS 107.7 TT 80.9 FF 65.3}
 }
 set arrival_corners {max SS min FF}
 if {[info exists ::env(SIGNOFF_CORNER)]} {

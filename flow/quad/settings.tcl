@@ -34,7 +34,7 @@ set trace_pin_layer M6
 set rail_pitch 0.54
 set strap_m6 {width 0.544 spacing 0.096}
 set strap_m7 {width 0.544 spacing 0.096 per_copy 48}
-set strap_m8 {width 2.0 pitch 20.0 first_vdd 5.35 rail_offset 10.0}
+set strap_m8 {width 2.0 pitch 20.0 first_vdd 5.62 rail_offset 10.0}
 set feed_pitch 15.0
 
 # routing
