@@ -3,8 +3,9 @@ Fluorite-MPE design review
 
 The plan was reviewed twice, each time by reviewers who had no part in it and who worked
 concrete cases through it, its four-instance tile once more when the tile was added
-(findings T1 to T4), its spare cells once more when they were added (findings S1 to S5), and
-the metal-only change of release 1.4 once more before any work on it (findings E1 to E4).
+(findings T1 to T4), its spare cells once more when they were added (findings S1 to S5),
+the metal-only change of release 1.4 once more before any work on it (findings E1 to E4), and
+the 1.2 GHz grade once more before any work on it (findings G1 to G5).
 Every finding below was shown with a failing case, and its fix, or the reason for none, now
 stands in "Fluorite-MPE plan", "Fluorite-MPE interface" or "Fluorite-MPE units". The last
 column names the testbench run (``test=NAME``) or the flow run that must show the fix.
@@ -276,8 +277,8 @@ column names the testbench run (``test=NAME``) or the flow run that must show th
        new bit's steps, written by the patched reference model, so twelve runs still cover every
        released case and the new bit on the RTL and on every netlist. A script holds every
        extended case's prefix equal to the locked files.
-     - The change's sign-off (bench, gate simulation, coverage and mutants), ``make eco-prefix``
-       and ``make eco-prefix-expect-fail``
+     - The change's sign-off (bench, gate simulation, coverage and mutants), and in release 1.4
+       ``make eco-prefix`` and ``make eco-prefix-expect-fail``
    * - E2
      - The tile's GDS merges the block's final GDS, and its netlists and models are written
        from the block's final netlist, so a tile built from the base block's views hands the
@@ -312,3 +313,73 @@ column names the testbench run (``test=NAME``) or the flow run that must show th
      - The change's plan report (transition and load on every patch net), the ECO record's
        measured transition on every patch net and sign-off's electrical check. Run R22 found an
        estimate 90 ps under the layout on one net of the trial, which kept 16 ps under the limit
+   * - G1
+     - Sign-off counts every port budget from the mean clock arrival at the registers, so a
+       shorter clock tree gains the ports nothing, and the check that binds is the tile's flat
+       run, which holds each tile port to the specification's budget through the tile's
+       buffers and channel wires. At 909 ps that run kept +16.8 ps on ``ifm_ready``, +27.0 ps
+       on ``scan_out`` and +28.4 ps on the interferometer inputs (run R23). At 833 ps a budget
+       with a fixed external delay loses 76 ps and a scan budget 45.6 ps, so these would read
+       -59, -19 and -48 ps. An earlier clock tap for the port registers, some 150 ps ahead of
+       the mean, fails sign-off's clock bound for registers on port paths and cuts the
+       resolution time of the reset synchronizer whose stages form ``ifm_ready``.
+     - high
+     - The block's constraints (``tile_penalty`` in ``constraints/fluorite_mpe_func.sdc``) hold
+       each core-clock port to its budget plus the tile's penalty for that port at SS, the
+       block's slack less the tile's worst flat slack for the port. The first penalties came
+       from run R23 (131 ps on the ADC inputs, 105 on the interferometer inputs, 68 on
+       ``ifm_ready``, 58 on ``trace_in``, 64 on ``trace_out``, 95 on the scan inputs and 131 on
+       the scan outputs). Run R26 takes them from the grade's own flat run of run R25 as 150,
+       164, 79, 160, 127, 154 and 154 ps ("Fluorite-MPE plan", section Port budgets of the
+       grade). No port register takes an earlier clock tap, and the Vt swap keeps the
+       ``ifm_ready`` synchronizer, the trace stages and the port buffers as built.
+     - ``make quad-flat`` at 833 ps in run R26 passed at +5.2 ps at SS, and the block's
+       sign-off of run R26 passed with these budgets
+   * - G2
+     - Release 1.0 kept +35.4 ps at 909 ps before any Vt swap, and the 47 endpoints within
+       20 ps of it (45 lane products, 2 fitter registers) already carried the SLVT that timing
+       repair chose. At 833 ps these would read -41 to -21 ps, and the interpolator loop
+       (+66.3 ps) -9.7 ps, so the lane products and the loop were expected to need new logic.
+     - high
+     - None needed, and no RTL change was made for timing. The grade's trial netlist, placed
+       and routed before any RTL change and timed by the flow at SS with the 27 ps
+       uncertainty and 5% derates (run R24), kept +36.8 ps placed and +28.9 ps routed on the
+       lane products and +67.1 and +30.2 ps on the loop. The final layout of run R26 keeps
+       +31.5 ps on the lane products and +34.7 ps on the loop by class, and the loop's own
+       report reads +30.5 ps at SS. The loop stays one add and one select in one cycle.
+     - The timing by path class of runs R24 to R26, the loop's own report (``make
+       interp-slack``) and ``fit_cycles`` in the bench, 7,224 at 833 ps against the bound of
+       7,252 (run R26)
+   * - G3
+     - A rule that let an interferometer word apply within three cycles allows a change that
+       registers the word and applies it one edge later. Every locked case with a reload
+       inside a pulse, the latency cases among them, then fails against its locked expected
+       packets, because positions follow exactly from the word's edge.
+     - medium
+     - RTL 2.0 keeps every port latency of release 1.4 exactly: a word applies to the sample
+       one edge after it, ``trace_out`` follows ``trace_in`` by two cycles, and a sample is
+       taken every cycle.
+     - The locked bench on RTL 2.0, and gate simulation of all twelve runs on the grade's
+       synthesized and final netlists from three random starts and from all ones (runs R25 and
+       R26)
+   * - G4
+     - The constraints of both levels bounded the queue pointers and reset pins at 909 ps. At
+       833 ps the core side steps the result queue's write pointer every 833 ps, so a bit of
+       one step can arrive after a bit of the next and the fabric side can capture a code that
+       is neither pointer. No limit bounded ``set_max_delay``.
+     - medium
+     - ``constraints/fluorite_mpe_periods.sdc`` holds the periods, and every crossing and
+       reset-pin ``set_max_delay`` of both levels is ``$core_period``. The limits of both levels
+       of the grade bound the longest ``set_max_delay`` at 0.833 ns.
+     - Sign-off's ``sdc`` and ``exceptions`` checks of both levels with ``max_delays_ns``
+       0.833 (runs R25 and R26)
+   * - G5
+     - The lock check wants every locked file unchanged at its path, and the lock now holds the
+       grade's limits, the four extended cases and their generator, which 3189ebd lacks or holds
+       otherwise. A later metal-only fix of the 1.4 block would end in a failed lock check.
+     - medium
+     - Stated in the plan. The 1.x sign-off records stand and their layouts are held by their
+       digests. Release 1.4 builds from 3189ebd, 1.3 from e7db21d and 1.2 from 40ab1d8, and a
+       later change of the 1.1 GHz grade first takes the current lock in on its release commit.
+     - The clean-clone rebuilds of 3189ebd, e7db21d and 40ab1d8. Not run yet, since they belong
+       to the release run of 2.0

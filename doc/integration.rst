@@ -1100,3 +1100,43 @@ information on the pins.
 
 ASAP7 has one set of RC rules, so both SPEF files hold the same extraction (49.01 pF of wire
 capacitance at SS and FF).
+
+1.2 GHz grade
+-------------
+
+Release 2.0 is the 1.2 GHz grade of the block and the tile. Its function at the ports is that
+of release 1.4, and only the clock, the layout and the figures that follow from them change for
+the chip. The block and the tile were laid out again at 833 ps, so their outlines, supply
+windows and scan chains differ from those of release 1.4. The spike rejection is part of RTL
+2.0, so its flops are stitched into the chains by place like every other flop, and no chain
+carries five added flops as chain 3 of release 1.4 did. The grade's figures below are those of
+run R26. The hand-off views of the grade have not been written for release yet, and release 2.0
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - For the chip
+     - Release 1.4
+     - Release 2.0 (run R26)
+   * - Core clock
+     - 909 ps
+     - 833 ps
+   * - Block outline
+     - 221.40 x 110.70 um
+     - 222.48 x 111.24 um
+   * - Tile outline
+     - 932.010 x 119.484 um
+     - 936.258 x 120.024 um
+   * - Block supply windows, y
+     - ``VDD`` 5.35 + 20 k um, ``VSS`` 15.35 + 20 k um
+     - ``VDD`` 5.62 + 20 k um, ``VSS`` 15.62 + 20 k um
+   * - Scan chains of every copy
+     - 16 chains of 533 to 658 flops
+     - 16 chains of 533 to 653 flops
+   * - Block power on the workload at TT
+     - 59.28 mW
+     - 62.95 mW
+   * - Standard-cell leakage of the block at SS
+     - 329.5 uW
+     - 292.1 uW

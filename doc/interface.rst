@@ -7,6 +7,11 @@ profile over repeated scans, and fits a finished profile against a stored templa
 controlled by in-band packets on the fabric clock. This document gives what is seen at the
 ports and in the registers, and is the reference for the model and the testbench.
 
+This is release 2.0, the 1.2 GHz grade, whose core clock is 833 ps. Its behaviour at the ports
+is that of release 1.4, cycle for cycle, at every latency given below. Releases 1.0 to 1.4 form
+the 1.1 GHz grade, with the core clock at 909 ps, and timing figures given for them belong to
+that grade.
+
 Numbers are two's complement where they are called signed. A position has 16 fraction bits.
 ``x >>> s`` is an arithmetic right shift, and ``floor`` rounds toward minus infinity.
 
@@ -25,7 +30,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 909 ps. Samples, positions and the trace bus.
+     - Core clock, 833 ps. Samples, positions and the trace bus.
    * - ``core_rst_n``
      - in
      - 1
@@ -250,7 +255,9 @@ Fit latency
 
 With no earlier fit pending and ``res_ready`` high, ``fit_cycles``, counted in core cycles
 from the transfer of the swap's header word to the transfer of the first word of its fit
-result, is at most (ceil(64 / ``LANES``) + 1) x 1,024 + 84.
+result, is at most (ceil(64 / ``LANES``) + 1) x 1,024 + 84, which is 7,252 at 12 lanes. The
+bound holds at 833 ps, at which the four fabric edges of the result crossing take 12.0 core
+cycles against 11.0 at 909 ps ("Fluorite-MPE plan", section 1.2 GHz grade).
 
 Packets
 -------
@@ -728,13 +735,14 @@ Resets
 
 Each reset pin resets all four copies at once, with the effects and the minimum length of
 section Resets: at least 64 core cycles and 24 fabric cycles. At the specified clocks the 24
-fabric cycles (60 ns) are the longer. Each copy opens its ports on its own clock edges, so the
-copies leave a reset in the same cycle, but nothing outside a copy relies on that.
+fabric cycles (60 ns) are the longer, since 64 core cycles take 53.3 ns. Each copy opens its
+ports on its own clock edges, so the copies leave a reset in the same cycle, but nothing
+outside a copy relies on that.
 
 Scan
 ~~~~
 
 The tile has no scan logic of its own. Chain j of ``u_mpeK`` runs from ``scan_in[16K + j]`` to
-``scan_out[16K + j]``, so the tile has 64 chains of at most 653 flops. Chains 15, 31, 47 and 63
-hold fabric-clock flops and the others core-clock flops. ``scan_en`` is shared by the four
-copies.
+``scan_out[16K + j]``, so each of the tile's 64 chains is as long as its chain in the copy
+("Fluorite-MPE integration", section Scan chains). Chains 15, 31, 47 and 63 hold fabric-clock
+flops and the others core-clock flops. ``scan_en`` is shared by the four copies.

@@ -2,11 +2,13 @@ Fluorite-MPE plan
 =================
 
 Fluorite-MPE is hardened as one flat ASAP7 macro, ``fluorite_mpe``, with nine
-``fakeram_256x64`` SRAMs and ``LANES`` correlator lanes. The core clock runs at 1.1 GHz
-(909 ps), the ADC sample rate, and the fabric clock at 400 MHz (2.5 ns), asynchronous to the
-core. Setup is met at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C). The chip places
-four copies side by side, chained by the trace bus. The behaviour at the ports is given in
-"Fluorite-MPE interface" and the unit boundaries in "Fluorite-MPE units".
+``fakeram_256x64`` SRAMs and ``LANES`` correlator lanes. The core clock runs at the ADC sample
+rate, 1.1 GHz (909 ps) in releases 1.0 to 1.4, whose figures the sections below derive, and
+1.2 GHz (833 ps) in release 2.0 (section 1.2 GHz grade). The fabric clock runs at 400 MHz
+(2.5 ns), asynchronous to the core. Setup is met at SS (0.63 V, 100 C) and hold at SS and FF
+(0.77 V, 0 C). The chip places four copies side by side, chained by the trace bus. The
+behaviour at the ports is given in "Fluorite-MPE interface" and the unit boundaries in
+"Fluorite-MPE units".
 
 Figures that rest on the SRAM model are estimates, because the kit's Liberty for
 ``fakeram_256x64`` is one typical view (0.70 V, 25 C) used at every corner, with an access
@@ -109,9 +111,10 @@ clock trees and the hold buffers at the SRAM inputs. No logic is added to reach 
    * - Fit bound at 12 lanes
      - (6 + 1) x 1,024 + 84 = 7,252 cycles
 
-The placed utilization is held to at most 59.2%, the 58.0% of the first placement with the
-cell area grown to the corrected 42,000 cells, so that the clock trees and hold buffers find
-room.
+In the 1.1 GHz grade the placed utilization is held to at most 59.2%, the 58.0% of the first
+placement with the cell area grown to the corrected 42,000 cells, so that the clock trees and
+hold buffers find room. The 1.2 GHz grade derives its own bound of 59.6% (section 1.2 GHz
+grade).
 
 
 Floorplan
@@ -128,9 +131,11 @@ even number of rows. Signals are routed on M1 to M7, and M8 and M9 are left to t
 The core is sized from the synthesized netlist of the frozen RTL at 53% utilization. Its
 cells take 5,889.4 um2 and the SRAMs 6,320.2 um2, so the core must hold
 (5,889.4 + 6,320.2) / 0.53 = 23,037 um2. The floorplan script solves for the die height,
-rounds the rows to an even count and fills the 2:1 width with whole sites. This outline was
-first built in run R3 and is unchanged in every later run. It is frozen with the RTL, and the
-locked limits hold the die to 24,510 um2.
+rounds the rows to the nearest even count and fills the 2:1 width with whole sites (the grade
+rounds them up instead). This outline was
+first built in run R3 and is unchanged in every later run of the 1.1 GHz grade. It is frozen
+with that grade's RTL, and its locked limits hold the die to 24,510 um2. The 1.2 GHz grade is
+sized from its own netlist (section 1.2 GHz grade).
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -223,7 +228,7 @@ Regions
      - along the top of the SRAM row, above the pin channels
    * - Trace stages
      - two exclusive regions of 6.48 um by the trace band, centred at one third and two
-       thirds of the core width
+       thirds of the core width (at 0.111 and 0.889 in the 1.2 GHz grade)
    * - Correlator lanes
      - a row above the SRAM row, lane 0 at the east end above the template SRAM
    * - Fitter, packet port, queues, fabric domain
@@ -948,7 +953,7 @@ the 6 um rows of a pin channel, and some in busy rows) takes two rows, and its s
 a ``TIELO`` of its own (``tielo2``, net ``spare_gG_lo2``). The scan flop has pins and
 blockages on M2, so it only takes a site where no existing M2 lies within 54 nm. The 48 groups, 22 of them in two rows, hold 838
 cells and 90.5 um2, 1.9% of the placed cells and 0.39% of the core, and leak 1.34 uW at SS. The
-utilization bound of 59.2% holds for the design's own cells (58.2%), with the spares shown
+utilization bound of 59.2% held for the design's own cells (58.2%), with the spares shown
 beside it (58.6% with them).
 
 The tie nets are routed on M1 and M2 alone. The router moves neighbouring wires and clock
@@ -985,17 +990,18 @@ whose sequence number its response gives. A flag (``pulse_held``) is set by a he
 pulse and cleared at its start, and the event's valid is gated where it is formed, so the event
 number, the queue, the drop count and the status flag all see one signal.
 
-``rtl/`` and the flow stay those of release 1.3, so ``make`` rebuilds the 1.3 layout byte for
-byte, and an own check compares its digests with those of release 1.3. The change lives in
-``eco/spike_reject/`` as patches of the RTL, the reference model, the case generators and the
-bench, which make applies to copies under ``build/eco``. The ECO procedure (``eco/README.rst``)
-then patches a copy of the 1.3 layout, and ``signoff/fluorite_mpe_spike_reject.toml`` signs it
+In release 1.4, ``rtl/`` and the flow stayed those of release 1.3, so ``make`` rebuilt the 1.3
+layout byte for byte, and an own check compared its digests with those of release 1.3. The
+change lived in ``eco/spike_reject/`` as patches of the RTL, the reference model, the case
+generators and the bench, which make applied to copies under ``build/eco``, until release 2.0
+took it into ``rtl/`` (section 1.2 GHz grade). The ECO procedure (``eco/README.rst``) then
+patched a copy of the 1.3 layout, and ``signoff/fluorite_mpe_spike_reject.toml`` signed it
 off in full with the locked limits of the block, base layers frozen against the 1.3 layout of
 the same run, equivalence with the changed RTL, and the release's goals.
 
 The bench may have twelve runs and has twelve, so the change's runs extend released cases. A
 run plays a locked case exactly and then the new bit's steps, written by the patched model, and
-``make eco-prefix`` holds every such prefix equal to the locked files. Four block runs
+in release 1.4 ``make eco-prefix`` held every such prefix equal to the locked files. Four block runs
 (``config``, ``latency``, ``turnaround``, ``fab_reset``) and one tile run carry the new steps,
 so the bit reaches the synthesized, final and patched netlists, coverage and mutants. The
 workload run is not extended, so the power figure comes from the same activity.
@@ -1011,28 +1017,28 @@ other wire held.
 The tile's layout is that of release 1.3, built in the same run from the base block's views. It
 is not placed or routed again. Its sign-off's frozen table holds its ports, netlist, clock tree
 and logic against the tile netlist that the 1.3 layout of the same run wrote. Its placement,
-layers, pins and outline are held by an own digest check against release 1.3 and by the tile's
-mask-change report, since sign-off refuses the unchanged tile DEF as its own start (README,
-open items). Its GDS, netlists and models are written again from the changed
-block, and ``signoff/fluorite_mpe_quad_spike_reject.toml`` signs it off with the changed copies.
-The block's pins, abstract and supply pins are unchanged and no port arc moves, so the tile's
-port budgets stand.
+layers, pins and outline were held in release 1.4 by an own digest check against release 1.3
+and by the tile's mask-change report, since sign-off refuses the unchanged tile DEF as its own
+start (README, open items). Its GDS, netlists and models are written again from the changed
+block, and ``signoff/fluorite_mpe_quad_spike_reject.toml`` of release 1.4 signed it off with
+the changed copies. The block's pins, abstract and supply pins are unchanged and no port arc
+moves, so the tile's port budgets stand.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9ad85de. The first whole sign-off run on the routed design found
-no fault in it, and coverage and mutants are in CI from that commit on. Any later change to
-``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, named in
-its commit and in the run table.
+The RTL of the 1.1 GHz grade is frozen at commit 9ad85de. The first whole sign-off run on the
+routed design found no fault in it, and coverage and mutants are in CI from that commit on.
+Any later change to ``rtl/`` needs a reason from a sign-off report, a review finding or a
+failing test, named in its commit and in the run table.
 
 Four-instance tile
 ------------------
 
 The chip carries four copies of the block in a row, one for each alignment wavelength, chained
 by the trace bus. From release 1.2 that row is hardened as a second sign-off level above the
-block, ``fluorite_mpe_quad``, and the chip takes the tile as one macro. The block is used as
-released in 1.1: its RTL and layout do not change. Its views gain timing models at TT, and its
+block, ``fluorite_mpe_quad``, and the chip takes the tile as one macro. In releases 1.2 to 1.4
+the block is used as released in 1.1, and its RTL and layout do not change. Its views gain timing models at TT, and its
 abstract gives the supply pins where the chip grid's M8 straps cross them (section Tile power
 grid). It is signed off again against its share of the drop, 1.4% per rail. The tile holds the four
 copies, ``u_mpe0`` to ``u_mpe3`` from west to east, and its own cells: port buffers, two clock
@@ -1069,11 +1075,12 @@ channel or a margin.
    * - Sum
      - 10.032 um
 
-The copies are 221.40 um wide, an odd multiple of half the M5 pitch, and their north pins
-stand on the block's M5 tracks. A copy's pins fall on the tile's tracks only if it starts on a
-multiple of 0.048 um, so a channel between copies must be an odd multiple of 0.024 um. The
-channels are therefore 10.056 um and the west margin 10.032 um, which puts ``u_mpe0`` at
-x = 10.032 um and the copies 231.456 um apart.
+In the 1.1 GHz grade the copies are 221.40 um wide, an odd multiple of half the M5 pitch, and
+their north pins stand on the block's M5 tracks. A copy's pins fall on the tile's tracks only
+if it starts on a multiple of 0.048 um, so a channel between copies must be an odd multiple of
+0.024 um. The channels are therefore 10.056 um and the west margin 10.032 um, which puts
+``u_mpe0`` at x = 10.032 um and the copies 231.456 um apart. The 1.2 GHz grade's copies are a
+whole number of pitches wide, and its channels are 10.032 um (section 1.2 GHz grade).
 
 The rows for the tile's cells fill each channel between placement halos of 1.08 um to the
 copies, under the M5 wires. Between copies they stop 1.08 um short of the trace band
@@ -1142,7 +1149,7 @@ that pin. ``flow/quad/block_arrival.tcl`` measures the second on the block's fin
 each corner, with the clock pin driven at 20 ps and no port driver, since the tile's tree
 drives it.
 
-.. list-table:: Mean register arrival behind a copy's clock pins, ps
+.. list-table:: Mean register arrival behind a copy's clock pins, 1.1 GHz grade, ps
    :header-rows: 1
 
    * - Clock
@@ -1208,9 +1215,10 @@ Tile power grid
 ~~~~~~~~~~~~~~~
 
 The tile draws the chip grid's M8 layer over its whole width: one horizontal strap for each
-rail every 20 um, VDD at y = 5.35 + 20 k um and VSS at 15.35 + 20 k um in the copies, the
-heights at which the block's drop check fed it, with V7 arrays onto every copy's M7 supply
-pins and onto the tile's own M7 straps. The M8 straps are the tile's supply pins. M9 is left
+rail every 20 um, VDD at y = 5.35 + 20 k um and VSS at 15.35 + 20 k um in the copies of the
+1.1 GHz grade (5.62 and 15.62 in the 1.2 GHz grade), the heights at which the block's drop
+check fed it, with V7 arrays onto every copy's M7 supply pins and onto the tile's own M7
+straps. The M8 straps are the tile's supply pins. M9 is left
 to the chip, and the tile's drop check is fed where the chip's M9 straps cross the M8 straps.
 The tile's cells get M1 and M2 rails, M7 pairs in every channel and margin and every 4.822 um
 across the north margin (a 48th of the copy pitch, so that one pair lands in the middle of every
@@ -1276,3 +1284,642 @@ and again at its end, with the copies idle. The bench's model of the SRAM fails 
 edge at which a chip enable of the 36 SRAMs is not low then. The gating of section Scan is so
 checked on the RTL and on the tile's netlists, and ``make quad-bench-negative`` shows the run
 failing on a copy of the SRAM wrapper without it.
+
+1.2 GHz grade
+-------------
+
+The next sensor head samples at 1.2 GS/s, and the core clock is the ADC's sample clock, so
+release 2.0 builds the block and the tile again with the core clock at 1.2 GHz (833 ps at SS).
+The function is that of release 1.4. The sections above derive the figures of the 1.1 GHz
+grade at 909 ps, and this section gives those that the grade changes. The grade signs off as
+``fluorite_mpe_1g2`` (``signoff/fluorite_mpe_1g2.toml``, which includes the locked
+``signoff/fluorite_mpe_1g2.limits.toml``) and, above it, as ``fluorite_mpe_quad_1g2``.
+
+.. list-table:: Targets of the grade
+   :header-rows: 1
+
+   * - Target
+     - Figure
+   * - Setup at SS
+     - met at 833 ps in ``func`` and 10 ns in ``shift``, with the uncertainties and 5% derates of
+       the 1.1 GHz grade
+   * - Hold
+     - met at SS and FF in both modes
+   * - Port budgets
+     - the specification's external delays, counted from the mean register arrival (section
+       Port budgets of the grade)
+   * - Crossings and reset pins
+     - at most one core period, 833 ps
+   * - Fit latency
+     - at most 7,252 cycles
+   * - Accumulation rate
+     - 1,000 samples per 1,000 cycles
+   * - Size
+     - about 45,000 placed cells, at most 90,000
+   * - Vt mix
+     - SLVT at most 28% of cells, leakage at SS given beside 686.0 uW (1.0) and 329.5 uW (1.4)
+   * - Power on the workload at TT
+     - at most 70.0 mW, 7.6% more energy per sample than release 1.0's 59.594 mW at 909 ps
+   * - Static IR drop
+     - block at most 1.4% per rail, tile 0.6%, 2% together
+   * - Spare cells
+     - the 48 groups of release 1.3, every placed cell within 25 um of one
+   * - Outline
+     - 2:1, long edges north and south, 53% at start from the grade's own synthesis
+
+RTL 2.0
+~~~~~~~
+
+RTL 2.0 (commit 3685afc) takes the spike rejection of release 1.4 into ``rtl/``, the reference
+model and both case generators, and ``eco/spike_reject`` is removed. The four extended block
+cases and the tile's spike case are committed as generated, and the bench runs
+``config_spike``, ``latency_spike``, ``turnaround_spike`` and ``fab_reset_spike`` in place of
+the released cases that they extend, so it keeps twelve runs. RTL 2.0 is bit-exact at the
+ports with release 1.4 and keeps every port latency exactly: an interferometer word applies to
+the sample one edge after it, ``trace_out`` follows ``trace_in`` by two cycles, and a sample is
+taken every cycle (review case G3). A later change to ``rtl/`` needs its reason in a timing
+report of the grade.
+
+The bench passes on RTL 2.0 (run R26). Its twelve runs cover 100% of lines and 99.7% of
+branches, the figure that a release is held to, and with the extra bench both reach 100%. The
+mutant check catches 30 of 30 and all 20 in control logic. All twelve runs also pass in gate
+simulation of the synthesized and final netlists of the grade, from three random starts and
+from all ones (runs R25 and R26).
+
+Clocks and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+``constraints/fluorite_mpe_periods.sdc`` holds the two functional periods, 833 ps and
+2,500 ps, and the constraints of both levels take them from there. In ``shift`` both clocks
+run at 10 ns. Uncertainties, derates, port drivers and loads are those of the 1.1 GHz grade.
+At 833 ps the budgets of section Inside the block become as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS
+     - Derivation
+   * - Interpolator loop, 48-bit add and reload select
+     - 716 ps
+     - 833 - 27 - 60 clock to output - 30 setup
+   * - SRAM read data to the accumulator register
+     - 618 ps
+     - 833 - 27 - 30 - 158
+   * - Register to SRAM input, hold buffers included
+     - 696 ps
+     - 833 - 27 - 60 early SRAM clock - 50 SRAM setup
+
+Every ``set_max_delay`` on the queue crossings and the reset pins, at both levels and in both
+modes, is one core period (``$core_period``), and the grade's limits hold the longest at
+0.833 ns (review case G4). The reasoning of section Crossings holds at the shorter period. A
+pointer whose bits are skewed by less than one period of either clock is read as its old or
+its new value, and a word written one writing edge before the pointer that shows it is stable
+through the two reading edges, 1.67 ns in the core, that the pointer needs.
+
+The reset figures of section Resets move with the core period as follows. The rules
+themselves, and the minimum reset length of 64 core cycles and 24 fabric cycles, do not
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 909 ps
+     - 833 ps
+   * - Core ``block`` after the pin, at most
+     - 2.7 ns
+     - 2.5 ns
+   * - Core ``rst`` after the pin
+     - 13.6 to 15.5 ns
+     - 12.5 to 14.2 ns
+   * - Ordering margin, ``core_rst_n``
+     - 1.4 ns
+     - 1.7 ns (5.0 - 3 x 0.833 - 0.833)
+   * - Ordering margin, ``fab_rst_n``
+     - 2.7 ns
+     - 1.7 ns (15 x 0.833 - 10.0 - 0.833)
+   * - 64 core cycles
+     - 58.2 ns
+     - 53.3 ns, so the 24 fabric cycles (60 ns) set the minimum
+   * - Overlap of the two resets at the minimum length, at least
+     - 48.6 ns
+     - 50.0 ns (60 + 5.0 - 14.2 - 0.8)
+
+The tile's reset nets cross the row through chains of small buffers, about 750 ps long in the
+1.1 GHz grade, and are timed against the same 833 ps bound (run R26, FIGURE-TBD(tile_reset_ns)).
+
+Fit latency
+~~~~~~~~~~~
+
+The four fabric edges of the result crossing (10 ns) take 12.0 core cycles at 833 ps against
+11.0 at 909 ps, so that step of section Fit latency needs 13 cycles with the one for the phase.
+The command crossing gives up its spare cycle to it and keeps 7, so the 84 cycles and the
+bound of 7,252 cycles at 12 lanes stand. The bench measured 7,224 cycles at 833 ps on RTL 2.0
+(run R26), against 7,222 at 909 ps (run R18), and 1,000 samples per 1,000 cycles.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+Synthesis of RTL 2.0 at 833 ps gave 38,798 cells, of which 10,402 flip-flops, and 12,139.3 um2
+with the SRAMs (run R24). No count by unit of the 1.1 GHz grade's frozen RTL
+is on record, so the table sets the grade beside run R1, the trial synthesis of release 1.0 at
+12 lanes and 909 ps (commit 51ecbe5, before the RTL freeze). The lanes take most of the growth.
+
+.. list-table:: Cells by unit after synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Grade, 833 ps
+     - Run R1, 909 ps
+   * - ``mpe_lane`` x 12
+     - 15,779 (1,315 each)
+     - 14,700 (1,225 each)
+   * - ``mpe_fitter``
+     - 5,948
+     - 5,845
+   * - ``mpe_binacc``
+     - 4,595
+     - 4,465
+   * - ``mpe_cdc_fifo`` x 2
+     - 2,828 (``u_res_fifo`` 1,922, ``u_cmd_fifo`` 906)
+     - 2,830
+   * - ``mpe_fitseq``
+     - 1,540
+     - 1,527
+   * - ``mpe_cmd``
+     - 1,471
+     - 1,481
+   * - ``mpe_res``
+     - 1,089
+     - 1,094
+   * - ``mpe_profile``
+     - 1,068
+     - 1,115
+   * - ``mpe_frontend``
+     - 977
+     - 964
+   * - ``mpe_trace``
+     - 795
+     - 795
+   * - ``mpe_interp``
+     - 525
+     - 522
+   * - ``mpe_binmap``
+     - 470
+     - 479
+   * - Rest of the top level
+     - 1,713
+     - 1,634
+   * - Total
+     - 38,798
+     - 37,530
+   * - Flip-flops
+     - 10,402
+     - 10,394
+   * - Area with the SRAMs
+     - 12,139.3 um2
+     - 12,042 um2
+
+Outline
+~~~~~~~
+
+The floorplan sizes the core from the synthesized netlist at 53% and rounds the rows up to an
+even count, so the netlist starts at 53% or below. The script stops if it would not. As the
+floorplan counts it, the grade's netlist takes 5,960.1 um2 of cells and 6,320.2 um2 of SRAMs.
+It would start at 53.2% in the 217.08 x 106.38 um core of release 1.4, above 53.0%, so the
+outline grows by one pair of rows.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Grade
+   * - Die
+     - 221.40 x 110.70 um, 24,509 um2
+     - 222.48 x 111.24 um, 24,748.7 um2
+   * - Core
+     - 217.08 x 106.38 um, 394 rows, 4,020 sites
+     - 218.16 x 106.92 um, 396 rows, 4,040 sites
+   * - Cells and SRAMs
+     - 5,889.4 + 6,320.2 um2
+     - 5,960.1 + 6,320.2 um2
+   * - Utilization as sized
+     - 52.9%
+     - 52.65%
+
+The locked limits of the 1.1 GHz grade hold the die to 24,510 um2, which the grade's die
+exceeds. The grade's limits set no bound on the die, and its outline becomes a goal at the
+grade's RTL freeze, after the first full pass at both levels.
+
+The pin scripts place every pin at a fraction of its edge, so the pins keep their edges, order
+and relative positions on the larger die. The supply pins stay the M7 straps under the chip's
+M8 crossings.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels count every port budget from the mean clock arrival at the registers, so a
+shorter clock tree gains the ports nothing. The check that binds is the tile's flat run, which
+holds each tile port to the specification's budget through the tile's buffers and channel
+wires and against the mean arrival of all four copies (review case G1). The external delays
+stay as specified in picoseconds, so every core-clock budget left in the block loses 76 ps at
+833 ps, and a scan budget, 40% of the period, loses 45.6 ps.
+
+.. list-table:: Left in the block at 833 ps, before the tile's penalty
+   :header-rows: 1
+
+   * - Port
+     - External
+     - Left in the block
+   * - ``adc_valid``, ``adc_data``
+     - 365 ps
+     - 833 - 365 - 27 = 441 ps
+   * - ``ifm_valid``, ``ifm_position``, ``ifm_increment``, ``ifm_ready``
+     - 455 ps
+     - 833 - 455 - 27 = 351 ps
+   * - ``trace_in``, ``trace_out``
+     - 410 ps
+     - 833 - 410 - 27 = 396 ps
+   * - Scan ports of core chains, in ``func``
+     - 40%, 333.2 ps
+     - 472.8 ps
+   * - Packet ports and the fabric chain's scan ports
+     - as in section Ports
+     - 1,425 ps
+
+The block's constraints add to the external delay of each core-clock port the tile's penalty
+for that port at SS, so that the block closes with the margin that the tile takes. The penalty
+is the block's slack less the tile's worst flat slack over the four copies, both from run R23
+at 909 ps. In ``shift`` the scan ports keep their budget alone.
+
+.. list-table:: Penalties from run R23, setup at SS, ps
+   :header-rows: 1
+
+   * - Port
+     - Block slack
+     - Tile flat slack
+     - Penalty
+     - Left in the block at 833 ps
+   * - ADC inputs
+     - +203.5
+     - +72.2
+     - 131
+     - 310
+   * - Interferometer inputs
+     - +132.9
+     - +28.4
+     - 105
+     - 246
+   * - ``ifm_ready``
+     - +84.4
+     - +16.8
+     - 68
+     - 283
+   * - ``trace_in``
+     - +111.1
+     - +53.0
+     - 58
+     - 338
+   * - ``trace_out``
+     - +150.6
+     - +86.7
+     - 64
+     - 332
+   * - Scan inputs
+     - +205.3
+     - +110.0
+     - 95
+     - 377.8
+   * - Scan outputs
+     - +157.7
+     - +27.0
+     - 131
+     - 341.8
+
+Run R25 took the penalties of the ADC inputs, the interferometer inputs and the scan outputs
+at the tile's worst ports of run R23 (158.7, 111.3 and 148.7 ps), above the figures of their
+class, and rounded every penalty up. Its flat run then set each tile port's flat slack beside
+the block's own slack at the same pin, and the grade's penalty is the penalty of run R25 plus
+the largest difference of each class (run record "First full pass of the 1.2 GHz grade",
+section Flat timing and the port penalties). Run R26 was built with these.
+
+.. list-table:: Penalties in the block's constraints, setup at SS, ps
+   :header-rows: 1
+
+   * - Port
+     - Run R23, by class
+     - Run R25
+     - Grade, run R26
+     - Left in the block at 833 ps, run R26
+   * - ADC inputs
+     - 131
+     - 159
+     - 150
+     - 291
+   * - Interferometer inputs
+     - 105
+     - 112
+     - 164
+     - 187
+   * - ``ifm_ready``
+     - 68
+     - 68
+     - 79
+     - 272
+   * - ``trace_in``
+     - 58
+     - 59
+     - 160
+     - 236
+   * - ``trace_out``
+     - 64
+     - 64
+     - 127
+     - 269
+   * - Scan inputs
+     - 95
+     - 96
+     - 154
+     - 318.8
+   * - Scan outputs
+     - 131
+     - 149
+     - 154
+     - 318.8
+
+The grade's inputs cost more than those of release 1.4 for two reasons. Both levels pad the
+same input for hold, the tile with buffers in its channel and the copy with delay cells at its
+input. The tile's flow times both corners in one session, so its minimum input delays at SS
+take the fast corner's offset, 85 ps earlier, and its hold repair pads for that.
+
+A port register may take an earlier clock tap than its neighbours only within sign-off's clock
+bound for registers on port paths, or else it is listed as a register clocked apart, with its
+reason and its output hold at FF checked. The core reset synchronizer, whose stages form
+``ifm_ready``, moves as a whole with such a tap, so that its resolution time is kept. The grade
+needs no such tap. In run R26 every port register lies within the bound, with a port skew of
+11.4 ps at SS against 41.65 ps. ``ifm_ready`` is made faster at its source without an RTL
+change, because the Vt swap keeps its synchronizer, the trace stages and the port buffers as
+built.
+
+Floorplan
+~~~~~~~~~
+
+The SRAM row, the regions, the pin plan and the data flow of the 1.1 GHz grade stay, and are
+changed only from the grade's own congestion and timing. The SRAM row is placed by the same
+rules in the wider core, so the added width falls mostly to the accumulator's gap.
+
+The grade changes the floorplan in four places. Each change answers a fault of run R25, whose
+record gives the reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The trace stages' regions are centred at 0.111 and 0.889 of the core width, 26 um from
+       their pins and halfway between two columns of spare groups, where they stood at one
+       third and two thirds.
+     - The copy's input buffer on ``trace_in[65]``, resized into a hold delay cell, drove 74 um
+       of wire to the first stage with a 264 ps slew, which also lengthened the flop's setup to
+       45 ps.
+   * - Two rows of 9.72 um are kept empty in the accumulator's gap from the floorplan on, at
+       0.19 and 0.64 of the SRAM row's height, and are given back to the spare stage.
+     - The gap's rows held no free 8.5 um near the groups' places, so group 41 landed 4.8 um
+       off and left a cell 25.7 um from a group.
+   * - The SRAMs' early clock buffers take trunk nets of the register tree only, three SRAMs
+       to a net at most.
+     - The first tree hung all nine SRAMs on one leaf, which put them 63 ps behind the flops
+       at SS where they must be about 60 ps ahead.
+   * - The Vt swap keeps the trace stages, the ``ifm_ready`` synchronizer and the port buffers
+       as built.
+     - These paths bind the tile's flat run (review case G1).
+
+In run R26 the SRAMs are clocked 64.1 ps ahead of the register leaves at SS and 37.1 ps at FF
+(the flow's clock report). The 48 spare groups hold 835 cells, and every placed cell lies
+within 24.6 um of one, against 25.7 um in run R25.
+
+The placed utilization bound of 59.2% belongs to the 1.1 GHz grade. The grade's first
+placement (run R25) put 6,953.7 um2 of cells in 41,215 cells beside the SRAMs' 6,320.2 um2.
+Grown to the planned 45,000 cells, the bound is
+(6,953.7 x 45,000 / 41,215 + 6,320.2) / 23,325.7 = 59.6% of the grade's core. Run R26 placed
+57.8% without the spares.
+
+Power grid
+~~~~~~~~~~
+
+The workload current was expected to rise by 10 to 20% at 833 ps, and the block's drop of
+1.28% would pass its 1.4% share at the lower end of that, so the straps were derived again from
+the grade's own current. The grid of the 1.1 GHz grade dropped 1.28% at 59.26 mW (run R10).
+Scaled to the grade's 62.95 mW, that is 1.36%, within the 1.4% share, so the straps of section
+Power grid stay (``flow/settings.tcl``). Sign-off measured 1.23% (run R26).
+
+The chip's M8 crossings are taken at y = 5.62 um and every 10 um, the straps' common span
+centred as ``signoff/power_sources.py`` spreads them, and the supply windows of the block's
+abstract follow them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run R23)
+     - Grade (run R26)
+   * - Power on the workload at TT
+     - 59.28 mW
+     - 62.95 mW
+   * - Static IR drop, worst rail
+     - 1.28% on ``VSS``
+     - 1.227% on ``VDD``, 1.112% on ``VSS``
+   * - Straps
+     - M5 0.12 um at 5.4 um, M6 0.288 um at 10.8 um, M7 0.544 um at 10.8 um
+     - as release 1.4
+
+Timing by path class
+~~~~~~~~~~~~~~~~~~~~
+
+The flow reports the worst setup at SS of each path class at every stage: the lane products,
+the interpolator loop, the SRAM read, the fitter and each port group. Release 1.0 kept
++35.4 ps at 909 ps, with 45 lane products among the 47 endpoints within 20 ps of it, and the
+loop +66.3 ps (run R7). At 833 ps these would have read -41 to -21 ps and -9.7 ps, so the lane
+products and the loop were expected to need new logic (review case G2).
+
+The grade's trial netlist was placed and routed before any RTL change, and the flow's timer
+read it at SS with the 27 ps uncertainty and the 5% derates (run R24). The lane products kept
++36.8 ps placed and +28.9 ps routed with the hold ECO, and the loop +67.1 and +30.2 ps (run
+record "Trial of the 1.2 GHz grade"). No class failed, there or in the later passes, so no RTL
+change was made for timing, and the loop stays one add and one select in one cycle with no
+exception.
+
+The table gives the grade's own layout by class (``flow/path_classes.tcl``, run R26) beside
+the final layout of release 1.4. These are the flow timer's figures, the final ones with
+sign-off's parasitics. The port classes are timed against their budget plus the tile's penalty
+(section Port budgets of the grade), so a port's slack against the specification is the figure
+plus its penalty. Release 1.4 had no penalty.
+
+.. list-table:: Worst setup at SS, ps
+   :header-rows: 1
+
+   * - Class
+     - Placed
+     - After the hold ECO
+     - Final
+     - Release 1.4, final, 909 ps
+   * - Lane products
+     - +38.1
+     - +26.7
+     - +31.5
+     - +34.1
+   * - Interpolator loop
+     - +115.7
+     - +29.4
+     - +34.7
+     - +39.2
+   * - SRAM read
+     - +76.4
+     - +78.5
+     - +34.6
+     - +48.9
+   * - Fitter
+     - +71.2
+     - +29.2
+     - +35.4
+     - +36.7
+   * - ADC inputs
+     - +219.8
+     - +105.5
+     - +68.7
+     - +202.5
+   * - Interferometer inputs
+     - +105.7
+     - +25.7
+     - +24.8
+     - +132.0
+   * - ``ifm_ready``
+     - +76.7
+     - +57.7
+     - +32.4
+     - +77.8
+   * - ``trace_in``
+     - +166.5
+     - +37.5
+     - +31.7
+     - +110.2
+   * - ``trace_out``
+     - +107.6
+     - +85.1
+     - +71.9
+     - +126.2
+   * - Scan inputs
+     - +97.4
+     - +59.6
+     - +41.1
+     - +204.5
+   * - Scan outputs
+     - +89.0
+     - +93.4
+     - +33.2
+     - +140.2
+
+The loop's own report (``make interp-slack``) reads +30.5 ps at SS, +245.5 ps at TT and
++363.1 ps at FF in run R26.
+
+Block sign-off
+~~~~~~~~~~~~~~
+
+Run R26 signed the block off as ``fluorite_mpe_1g2`` (SIGNOFF PASS, 29 checks passed).
+
+.. list-table:: Block of run R26
+   :header-rows: 1
+
+   * - Figure
+     - Run R26
+     - Target
+   * - Setup in ``func``, SS, TT and FF
+     - +25.3, +76.5 and +102.9 ps
+     - met at 833 ps
+   * - Setup in ``shift``, SS
+     - +387.7 ps
+     - met at 10 ns
+   * - Hold, SS and FF
+     - +26.1 and +6.7 ps
+     - met
+   * - Power on the workload at TT
+     - 62.95 mW
+     - at most 70.0 mW
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 1.227% and 1.112%
+     - at most 1.4% per rail
+   * - Fit latency and accumulation rate
+     - 7,224 cycles, 1,000 samples per 1,000 cycles
+     - at most 7,252 cycles, 1,000 samples
+   * - Cells
+     - 38,666 synthesized, 44,109 placed with 835 spares
+     - about 45,000, at most 90,000
+   * - Outline
+     - 222.48 x 111.24 um, 24,748.7 um2, core 218.16 x 106.92 um
+     - 2:1, sized at 53%
+   * - Utilization
+     - 52.65% at start, 57.8% placed without the spares
+     - at most 59.6% placed
+   * - Vt mix
+     - SLVT 4.9%, LVT 18.0%, RVT 77.1%
+     - SLVT at most 28%
+   * - Standard-cell leakage at SS
+     - 292.1 uW, 706.6 uW before the Vt swap
+     - at most 686.0 uW (release 1.0), beside 329.5 uW (release 1.4)
+
+The leakage check holds the grade to release 1.0's 686.0 uW at SS. The goal of release 1.1,
+half of the leakage before the swap, is not a goal of the grade.
+
+Tile
+~~~~
+
+The tile takes four copies of the grade. Its channels, grid and clock trees are built as in
+section Four-instance tile on the grade's abstract, its port buffers and hold cells are placed
+and timed again at 833 ps, and its port budgets count from the copies' mean register arrival at
+each corner. The copy is now 222.48 um wide, a whole number of M5 pitches (4,635 x 0.048 um),
+where 1.4's 221.40 um was an odd number of half pitches. Every copy then starts on the tile's
+M5 tracks if each channel is a whole number of pitches, so the channel's own sum of 10.032 um
+serves without the 0.024 um that release 1.2 added. The M8 straps of the tile run at the
+grade's crossings, VDD at y = 5.62 + 20 k um and VSS at 15.62 + 20 k um in the copies.
+
+.. list-table:: Tile of run R26
+   :header-rows: 1
+
+   * - Figure
+     - Run R26
+   * - Die
+     - 936.258 x 120.024 um (112,373 um2)
+   * - Channels and west margin
+     - 10.032 um, copies at x = 10.032 + 232.512 k um
+   * - Mean register arrival behind a copy's ``core_clk`` pin, SS, TT and FF
+     - 221.5, 167.9 and 137.5 ps (the block of run R26)
+   * - Mean register arrival behind a copy's ``fab_clk`` pin, SS, TT and FF
+     - 107.7, 80.9 and 65.3 ps (the block of run R26)
+   * - Flat setup at 833 ps, SS and FF
+     - +5.2 ps (``ifm2_*`` inputs), +173.5 ps
+   * - Flat setup by port at SS
+     - ``trace_in`` +19.4 ps, ``trace_out`` +68.9 ps, ``ifm_ready`` +53.1 ps, between copies
+       +438.4 ps or more
+   * - Flat hold, SS and FF
+     - +26.1 and +11.0 ps
+   * - Clock spread at the copies' pins, SS
+     - ``core_clk`` 3.3 ps, ``fab_clk`` 1.6 ps
+   * - Static IR drop, tile's share
+     - FIGURE-TBD(tile_drop_pct)
+   * - Power of the row on the workload at TT
+     - FIGURE-TBD(tile_power_mw)
+
+The tile's sign-off of run R26 is given in the README.
+
+Releases of the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock now holds the grade's limits, the four extended cases and their generator, so a
+commit of the 1.1 GHz grade no longer passes the lock check as it stands (review case G5). Its
+sign-off records stand, and its layouts are held by their digests. Release 1.4 builds from
+3189ebd, 1.3 from e7db21d and 1.2 from 40ab1d8. A later change of that grade is made on its
+release commit after taking the current lock in. Its ECO build already writes the four
+extended cases byte for byte, so its case patch then leaves the generator alone. The grade's
+release run rebuilds the three commits from clean clones. It has not been run yet.

@@ -57,9 +57,10 @@ fabric side is reset by ``fab_rst | corf_rst`` and closed by ``fab_block | corf_
 
 The delays order the queue pointers. A side resets its pointers only after the other side has
 stopped pushing and popping. The earliest fabric-side reset comes three fabric edges after the
-pin falls (at least 5 ns), and the core side has stopped within three core edges (2.7 ns). The
-earliest core-side reset comes sixteen core edges after the pin (at least 13.6 ns), and the
-fabric side has stopped within three fabric edges plus one edge of metastability (10 ns).
+pin falls (at least 5 ns), and the core side has stopped within three core edges (2.5 ns at
+833 ps). The earliest core-side reset comes sixteen core edges after the pin (at least 12.5 ns),
+and the fabric side has stopped within three fabric edges plus one edge of metastability
+(10 ns).
 
 Sample path
 -----------
@@ -76,8 +77,8 @@ so a swap ends the open run even when no sample follows.
    * - Signal
      - Width
      - Function
-   * - ``cfg_acc_en``, ``cfg_event_en``
-     - 1, 1
+   * - ``cfg_acc_en``, ``cfg_event_en``, ``cfg_spike_reject``
+     - 1, 1, 1
      - ``CTRL`` bits
    * - ``cfg_baseline``
      - 12

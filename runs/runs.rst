@@ -233,6 +233,24 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 at both levels
      - 28 spares wired; seven metal and via layers changed (M1 to M4, V1 to V3)
+   * - R24 trial of the 1.2 GHz grade, 833 ps, outline of 1.4
+     - 3685afc and working tree
+     - synthesis, placement, trees, routing, hold ECO
+     - +35.5 placed, +28.9 routed; loop +66.6 and +30.2
+     - 0
+     - +25.4 SS, +12.0 FF
+     - 0
+     - not run
+     - 38,798 cells synthesized; 53.1% at start in the 1.4 core
+   * - R25 first full pass of the grade, both levels
+     - 20c8b8d and working tree
+     - GDS and whole sign-off of both levels, FAIL (block: record; tile: ir, drc, levels, record)
+     - block +27.4; tile +17.2 (models), -1.0 (flat, ``ifm2_position[20]``)
+     - 0
+     - block +25.5 SS, +7.8 FF; tile +75.2 SS, +27.8 FF
+     - 0
+     - block 0; tile 1 (V0.M1.AUX.3 inside ``u_mpe0``)
+     - die 222.48 x 111.24 um, 52.65% at start, 57.8% placed; 44,259 cells
 
 Records
 -------
@@ -262,3 +280,5 @@ Records
    r21_seven_layers
    r22_eco_trial_regression
    r23_release
+   r24_grade_trial
+   r25_grade_first_pass
