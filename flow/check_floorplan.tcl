@@ -109,9 +109,13 @@ foreach region $regions fraction $trace_region_centers {
   if {abs($center / [um [$core dx]] - $fraction) > 0.05} {
     fail [format "region %s is centred at %.0f%% of the width" $name [expr {100 * $center / [um [$core dx]]}]]
   }
+  # Repair adds the buffers that it puts in front of a region's flops to the region, so only
+  # flops are counted.
   set count 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq $name} { incr count }
+    if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq $name && [[$inst getMaster] isSequential]} {
+      incr count
+    }
   }
   if {$count != $trace_width} { fail "region $name holds $count flops, not $trace_width" }
 }
