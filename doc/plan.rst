@@ -1407,7 +1407,8 @@ change.
      - 50.0 ns (60 + 5.0 - 14.2 - 0.8)
 
 The tile's reset nets cross the row through chains of small buffers, about 750 ps long in the
-1.1 GHz grade, and are timed against the same 833 ps bound (run R26, FIGURE-TBD(tile_reset_ns)).
+1.1 GHz grade, and are timed against the same 833 ps bound. In run R26 they kept +309.4 ps
+against it at SS (``u_mpe0/core_rst_n``).
 
 Fit latency
 ~~~~~~~~~~~
@@ -1907,11 +1908,12 @@ grade's crossings, VDD at y = 5.62 + 20 k um and VSS at 15.62 + 20 k um in the c
    * - Clock spread at the copies' pins, SS
      - ``core_clk`` 3.3 ps, ``fab_clk`` 1.6 ps
    * - Static IR drop, tile's share
-     - FIGURE-TBD(tile_drop_pct)
+     - 0.300% on VDD and 0.338% on VSS in sign-off, 0.381% from the copies' measured feed
+       currents, 1.61% with the block's 1.227%
    * - Power of the row on the workload at TT
-     - FIGURE-TBD(tile_power_mw)
+     - 253.3 mW, four copies at 62.95 mW and the tile's cells 1.55 mW
 
-The tile's sign-off of run R26 is given in the README.
+The tile signed off in run R26 (``SIGNOFF PASS``), on the block's passing run.
 
 Releases of the 1.1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -251,6 +251,16 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - block 0; tile 1 (V0.M1.AUX.3 inside ``u_mpe0``)
      - die 222.48 x 111.24 um, 52.65% at start, 57.8% placed; 44,259 cells
+   * - R26 second pass of the grade, both levels, RTL freeze
+     - 798c3dc
+     - GDS and whole sign-off of both levels, SIGNOFF PASS at both; own checks pass but the
+       block's guard band
+     - block +25.3; tile +20.6 (models), +5.2 (flat)
+     - 0
+     - block +26.1 SS, +6.7 FF; tile +74.8 SS, +26.7 FF
+     - 0
+     - 0 at both levels
+     - die 222.48 x 111.24 um, 57.8% placed; 44,109 cells, 835 of them spares; tile 3,501 cells
 
 Records
 -------
@@ -282,3 +292,4 @@ Records
    r23_release
    r24_grade_trial
    r25_grade_first_pass
+   r26_grade_second_pass
