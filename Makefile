@@ -563,12 +563,14 @@ quad-floorplan: quad-synth
 		flow/quad/floorplan.tcl flow/quad/power_grid.tcl @$(QUAD_DIR)/2_floorplan.odb \
 		-- env NETLIST=$(QUAD_DIR)/synth.v SDC=$(QUAD_SDC) $(RUN_QUAD_PNR) flow/quad/floorplan.tcl
 
-# placement in the func mode, then hold in the shift mode
+# placement in the func mode, hold in the shift mode, then hold at the fast corner alone in both
 quad-place: quad-floorplan
 	@$(STAGE) quad-place $(QUAD_DIR) $(QUAD_DIR)/quad-floorplan.stamp $(QUAD_SDC_FILES) $(QUAD_SETUP) $(QUAD_BLOCK_VIEWS) \
-		flow/quad/place.tcl flow/quad/place_shift.tcl @$(QUAD_DIR)/3_place.odb @$(QUAD_DIR)/3_place.def \
+		flow/quad/place.tcl flow/quad/place_shift.tcl flow/quad/hold_fast.tcl @$(QUAD_DIR)/3_place.odb @$(QUAD_DIR)/3_place.def \
 		-- sh -c 'env SDC=$(QUAD_SDC) $(RUN_QUAD_PNR) flow/quad/place.tcl && \
-		env SDC=$(QUAD_SHIFT_SDC) BLOCK_MODE=shift $(RUN_QUAD_PNR) flow/quad/place_shift.tcl'
+		env SDC=$(QUAD_SHIFT_SDC) BLOCK_MODE=shift $(RUN_QUAD_PNR) flow/quad/place_shift.tcl && \
+		env SDC=$(QUAD_SDC) TIMING_CORNERS=ff $(RUN_QUAD_PNR) flow/quad/hold_fast.tcl && \
+		env SDC=$(QUAD_SHIFT_SDC) BLOCK_MODE=shift TIMING_CORNERS=ff $(RUN_QUAD_PNR) flow/quad/hold_fast.tcl'
 	@cat $(QUAD_DIR)/reports/place_summary.txt
 
 quad-route: quad-place

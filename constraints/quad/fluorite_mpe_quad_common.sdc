@@ -24,14 +24,20 @@ source /opt/signoff/sdc.tcl
 # register arrival: the arrival at the copy's clock pin plus the copy's own mean arrival behind
 # that pin, which the block's final layout gives at each corner ("Fluorite-MPE plan", section
 # Four-instance tile). With one corner loaded the offset is that corner's. With several, maximum
-# delays take the slow offset and minimum delays the fast one, which is the pessimistic pair.
+# delays take the slow offset, minimum input delays the slow one too and minimum output delays
+# the fast one, which is exact where each hold binds at the tile's ports; the flow repairs hold
+# at the fast corner again in a session of that corner alone. The fast offset for every minimum
+# delay had given the slow corner inputs 84 ps too early, and hold repair padded them for it.
 set block_arrival {
     core_clk {SS 221.5 TT 167.9 FF 137.5}
     fab_clk {SS 107.7 TT 80.9 FF 65.3}
 }
-set arrival_corners {max SS min FF}
+set arrival_corners {max SS input SS output FF}
 if {[info exists ::env(SIGNOFF_CORNER)]} {
-    set arrival_corners [list max $::env(SIGNOFF_CORNER) min $::env(SIGNOFF_CORNER)]
+    set arrival_corners {}
+    foreach key {max input output} {
+        lappend arrival_corners $key $::env(SIGNOFF_CORNER)
+    }
 }
 
 # A flat session sees the copies' registers, and counts from their mean arrival as the block
@@ -57,7 +63,7 @@ proc port_budget {clock copy direction budget ports} {
             lappend outside -reference_pin [get_pins u_mpe$copy/$clock]
         }
         set late_arrival [dict get $block_arrival $clock [dict get $arrival_corners max]]
-        set early_arrival [dict get $block_arrival $clock [dict get $arrival_corners min]]
+        set early_arrival [dict get $block_arrival $clock [dict get $arrival_corners $direction]]
         if {$direction eq "input"} {
             set late [expr {$budget + $late_arrival}]
             set early $early_arrival

@@ -13,36 +13,7 @@ estimate_parasitics -placement
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 
-# The wider margin is for scan_en alone, so every other net is held while it is repaired.
-set block [ord::get_db_block]
-set scan_nets {}
-set front [list [[$block findBTerm scan_en] getNet]]
-while {[llength $front]} {
-  set net [lindex $front 0]
-  set front [lrange $front 1 end]
-  lappend scan_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend front [$output getNet]
-        }
-      }
-    }
-  }
-}
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getName] ni $scan_nets && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-repair_timing -hold -hold_margin $shift_hold_margin
-foreach net $held {
-  $net setDoNotTouch 0
-}
+repair_scan_enable_hold $shift_hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

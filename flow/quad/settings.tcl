@@ -50,7 +50,9 @@ set port_strong_buffer BUFx12f_ASAP7_75t_SL
 set hold_margin 10
 # The flat run reads scan_en without the clock-path credit that the models give it, about 22 ps
 # of shared tree, so the shift-mode hold repair keeps more margin.
-set shift_hold_margin 35
+set shift_hold_margin 50
+# Hold at FF is repaired on placement wires, so it keeps room for what routing takes.
+set fast_hold_margin 15
 set setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

@@ -35,6 +35,61 @@ foreach timing_corner $timing_corners {
   read_liberty -corner $timing_corner $views/${block_model}_$timing_corner.lib
 }
 
+# The wider margin of the shift mode is for scan_en alone, so every other net is held while its
+# tree is repaired, and the hold checks of every other endpoint are set aside meanwhile, since
+# repair stops at the first endpoint that it cannot mend.
+proc repair_scan_enable_hold {margin} {
+  set block [ord::get_db_block]
+  set scan_nets {}
+  set front [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    lappend scan_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend front [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getName] ni $scan_nets && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set others [all_outputs]
+  foreach pin [get_pins -of_objects [get_cells u_mpe*] -filter "direction==input"] {
+    if {![regexp {/(scan_en|core_clk|fab_clk)$} [get_full_name $pin]]} {
+      lappend others $pin
+    }
+  }
+  set_false_path -hold -to $others
+  repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -to $others
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+
+  # The func mode holds scan_en constant, so later repair would size its tree blind to its
+  # hold: the tree stays as repaired here.
+  foreach name $scan_nets {
+    set net [$block findNet $name]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 proc load_stage {name} {
   global build
   read_db $build/$name.odb
