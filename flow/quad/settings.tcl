@@ -49,7 +49,7 @@ set port_buffer BUFx4_ASAP7_75t_L
 set port_strong_buffer BUFx12f_ASAP7_75t_SL
 set hold_margin 10
 # The flat run reads scan_en without the clock-path credit that the models give it, about 22 ps
-# of shared tree, so the shift-mode hold repair keeps more margin.
+# of shared tree, so the shift-mode hold repair of scan_en keeps more margin.
 set shift_hold_margin 50
 # Hold at FF is repaired on placement wires, so it keeps room for what routing takes.
 set fast_hold_margin 15

@@ -70,23 +70,14 @@ proc repair_scan_enable_hold {margin} {
       lappend others $pin
     }
   }
+  # Its long nets are buffered first, as routing would buffer them, so that hold is not
+  # judged on the slow unbuffered wires of the placement's estimate.
+  repair_design
   set_false_path -hold -to $others
   repair_timing -hold -hold_margin $margin
   unset_path_exceptions -hold -to $others
   foreach net $held {
     $net setDoNotTouch 0
-  }
-
-  # The func mode holds scan_en constant, so later repair would size its tree blind to its
-  # hold: the tree stays as repaired here.
-  foreach name $scan_nets {
-    set net [$block findNet $name]
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        [$iterm getInst] setDoNotTouch 1
-      }
-    }
   }
 }
 
