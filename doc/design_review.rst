@@ -333,7 +333,8 @@ column names the testbench run (``test=NAME``) or the flow run that must show th
        164, 79, 160, 127, 154 and 154 ps ("Fluorite-MPE plan", section Port budgets of the
        grade). No port register takes an earlier clock tap, and the Vt swap keeps the
        ``ifm_ready`` synchronizer, the trace stages and the port buffers as built.
-     - ``make quad-flat`` at 833 ps in run R26 passed at +5.2 ps at SS, and the block's
+     - ``make quad-flat`` at 833 ps passed at +5.2 ps at SS in run R26 and at +23.7 ps in run
+       R27, after the tile's hold repair took each corner's own offset, and the block's
        sign-off of run R26 passed with these budgets
    * - G2
      - Release 1.0 kept +35.4 ps at 909 ps before any Vt swap, and the 47 endpoints within

@@ -1407,7 +1407,7 @@ change.
      - 50.0 ns (60 + 5.0 - 14.2 - 0.8)
 
 The tile's reset nets cross the row through chains of small buffers, about 750 ps long in the
-1.1 GHz grade, and are timed against the same 833 ps bound. In run R26 they kept +309.4 ps
+1.1 GHz grade, and are timed against the same 833 ps bound. In run R27 they kept +267.8 ps
 against it at SS (``u_mpe0/core_rst_n``).
 
 Fit latency
@@ -1885,11 +1885,11 @@ M5 tracks if each channel is a whole number of pitches, so the channel's own sum
 serves without the 0.024 um that release 1.2 added. The M8 straps of the tile run at the
 grade's crossings, VDD at y = 5.62 + 20 k um and VSS at 15.62 + 20 k um in the copies.
 
-.. list-table:: Tile of run R26
+.. list-table:: Tile of runs R26 and R27
    :header-rows: 1
 
    * - Figure
-     - Run R26
+     - Runs R26 and R27
    * - Die
      - 936.258 x 120.024 um (112,373 um2)
    * - Channels and west margin
@@ -1899,21 +1899,25 @@ grade's crossings, VDD at y = 5.62 + 20 k um and VSS at 15.62 + 20 k um in the c
    * - Mean register arrival behind a copy's ``fab_clk`` pin, SS, TT and FF
      - 107.7, 80.9 and 65.3 ps (the block of run R26)
    * - Flat setup at 833 ps, SS and FF
-     - +5.2 ps (``ifm2_*`` inputs), +173.5 ps
-   * - Flat setup by port at SS
-     - ``trace_in`` +19.4 ps, ``trace_out`` +68.9 ps, ``ifm_ready`` +53.1 ps, between copies
-       +438.4 ps or more
+     - +5.2 ps in run R26, +23.7 ps in run R27 (interferometer inputs); +179.9 ps at FF
+   * - Flat setup by port at SS, run R27
+     - ``trace_in`` +73.7 ps, ``trace_out`` +72.4 ps, ``ifm_ready`` +52.5 ps, between copies
+       +439.8 ps or more
    * - Flat hold, SS and FF
-     - +26.1 and +11.0 ps
-   * - Clock spread at the copies' pins, SS
-     - ``core_clk`` 3.3 ps, ``fab_clk`` 1.6 ps
-   * - Static IR drop, tile's share
-     - 0.300% on VDD and 0.338% on VSS in sign-off, 0.381% from the copies' measured feed
+     - +26.1 and +11.0 ps, inside a copy
+   * - Clock spread at the copies' pins, SS, run R27
+     - ``core_clk`` 5.4 ps, ``fab_clk`` 4.2 ps
+   * - Static IR drop, tile's share, run R27
+     - 0.288% on VDD and 0.354% on VSS in sign-off, 0.381% from the copies' measured feed
        currents, 1.61% with the block's 1.227%
-   * - Power of the row on the workload at TT
-     - 253.3 mW, four copies at 62.95 mW and the tile's cells 1.55 mW
+   * - Power of the row on the workload at TT, run R27
+     - 253.1 mW, four copies at 62.95 mW and the tile's cells 1.35 mW
 
-The tile signed off in run R26 (``SIGNOFF PASS``), on the block's passing run.
+The tile signed off in runs R26 and R27 (``SIGNOFF PASS``), on the block's passing run. Run R27
+laid it out again with hold repair that takes each corner's own offset behind the copies'
+clock pins where that hold binds (run record "Tile hold repair with exact corner offsets").
+Its own cells fell from 3,501 to 2,839 and the interferometer inputs' flat slack rose from
++5.2 to +23.7 ps.
 
 Releases of the 1.1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

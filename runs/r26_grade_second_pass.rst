@@ -8,16 +8,6 @@ kept for the spare groups of the accumulator's gap, and the supply windows and t
 offsets of the grade's block. RTL 2.0 (commit 3685afc) is unchanged, and its freeze is
 declared on this run.
 
-.. image:: ../doc/figures/grade_tile.png
-   :width: 700
-
-.. image:: ../doc/figures/grade_channel.png
-   :width: 500
-
-The tile of the grade (``make quad-picture-final``): the four copies (grey), the channel west of
-each and the margins, with the tile's own cells drawn larger than they are, and below it the
-channel between ``u_mpe1`` and ``u_mpe2`` with the margin above it.
-
 Vt swap
 -------
 
@@ -176,7 +166,6 @@ What is left
 
 - The tile's flat run keeps +5.2 ps on the interferometer inputs at SS. Each time the block
   sped up its input paths, the tile padded its inputs more, because its flow times both corners
-  in one session and gives the slow corner the fast corner's offset for minimum delays. Timing
-  the tile's hold repair one corner at a time, or with a mode for each corner, would return
-  about 85 ps to every tile input at SS.
+  in one session and gives the slow corner the fast corner's offset for minimum delays. Run
+  R27 mends that.
 - The guard-band miss above.

@@ -261,6 +261,15 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 at both levels
      - die 222.48 x 111.24 um, 57.8% placed; 44,109 cells, 835 of them spares; tile 3,501 cells
+   * - R27 tile of the grade with exact corner offsets for hold
+     - 73166e5
+     - tile placed, routed and signed off again on R26's block, SIGNOFF PASS; tile's own checks pass
+     - tile +42.1 (models), +23.7 (flat)
+     - 0
+     - tile +78.6 SS, +31.7 FF; flat +26.1 SS, +11.0 FF
+     - 0
+     - 0
+     - tile 2,839 cells of its own
 
 Records
 -------
@@ -293,3 +302,4 @@ Records
    r24_grade_trial
    r25_grade_first_pass
    r26_grade_second_pass
+   r27_tile_hold_offsets

@@ -17,16 +17,16 @@ fluorite_mpe_1g2,wire_length_um,321998
 fluorite_mpe_quad_1g2,bench_fit_cycles,7224
 fluorite_mpe_quad_1g2,bench_samples_per_kcycle,1000
 fluorite_mpe_quad_1g2,bench_trace_latency_cycles,8
-fluorite_mpe_quad_1g2,cell_area_um2,296.339
+fluorite_mpe_quad_1g2,cell_area_um2,226.136
 fluorite_mpe_quad_1g2,core_area_um2,109331
 fluorite_mpe_quad_1g2,die_area_um2,112373
 fluorite_mpe_quad_1g2,excepted_endpoints,32
 fluorite_mpe_quad_1g2,exceptions,3
-fluorite_mpe_quad_1g2,hold_slack_ns,0.026691
+fluorite_mpe_quad_1g2,hold_slack_ns,0.031737
 fluorite_mpe_quad_1g2,max_delays_ns,0.833
 fluorite_mpe_quad_1g2,period_ns,0.833
-fluorite_mpe_quad_1g2,power_mw,253.337
-fluorite_mpe_quad_1g2,setup_slack_ns,0.020593
+fluorite_mpe_quad_1g2,power_mw,253.139
+fluorite_mpe_quad_1g2,setup_slack_ns,0.042112
 fluorite_mpe_quad_1g2,synth_cells,0
 fluorite_mpe_quad_1g2,timed_endpoints,4390
-fluorite_mpe_quad_1g2,wire_length_um,47091.4
+fluorite_mpe_quad_1g2,wire_length_um,45594.4
