@@ -270,6 +270,16 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0
      - tile 2,839 cells of its own
+   * - R28 ``make signoff`` in a clean clone
+     - 5304c43
+     - both levels from synthesis to GDS, SIGNOFF PASS at both; own checks pass but the block's
+       guard band; both final DEFs byte for byte those of R26 and R27
+     - block +25.3; tile +42.1 (models), +23.7 (flat)
+     - 0
+     - block +26.1 SS, +6.7 FF; tile +78.6 SS, +31.7 FF
+     - 0
+     - 0 at both levels
+     - as R26 and R27
 
 Records
 -------
