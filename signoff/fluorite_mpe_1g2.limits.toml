@@ -117,3 +117,9 @@ min = 1000
 [[goal]]
 figure = "power_mw"
 max = 70.0
+
+# outline at the grade's RTL freeze: 222.48 x 111.24 um, 2:1, sized from the grade's synthesis
+# at the 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24749

@@ -45,11 +45,6 @@ layers = ["M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
 except = ["spare_g*"]
 reason = "spare groups take free sites and their tie nets run on M1 and M2 alone, so no cell moves or changes and no other wire moves; the spare flops count as new clock-tree sinks although their clock pins are tied low"
 
-# outline of the grade at its RTL freeze: 222.48 x 111.24 um, 2:1, the netlist at 52.65% to start
-[[goal]]
-figure = "die_area_um2"
-max = 24749
-
 # unread command bits
 [[allow]]
 what = "unread_input"

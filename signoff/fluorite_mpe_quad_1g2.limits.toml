@@ -9,9 +9,9 @@
 kind = "block"
 kit = "asap7"
 
-# the tile's own cells: about 1,410 port buffers with clock, reset and hold cells, about 1,500;
-# this ceiling is twice that
-cells = 3000
+# the tile's own cells: about 1,410 port buffers and, at 833 ps, about 1,400 clock, reset and
+# hold cells, about 2,900 from the grade's first full pass; this ceiling is twice that
+cells = 5800
 
 # the tile's share of the 2% static drop per rail; the block keeps 1.4%, and their drops add
 [limits]
@@ -76,3 +76,9 @@ min = 1000
 figure = "bench_trace_latency_cycles"
 min = 8
 max = 8
+
+# outline at the grade's RTL freeze: 936.258 x 120.024 um, four copies of the grade's block with
+# channels and margins derived from their tracks
+[[goal]]
+figure = "die_area_um2"
+max = 112374
