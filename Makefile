@@ -341,23 +341,31 @@ scan-shift-negative:
 scan-shift-expect-fail:
 	$(call own-negative,scan-shift-negative,flop readings out of place)
 
-# scan shift of the tile's 64 chains, the copies from the block's final netlist
+# scan shift of the tile's 64 chains at once, every copy from the block's final netlist
 .PHONY: quad-scan-shift quad-scan-shift-negative quad-scan-shift-expect-fail
 QUAD_NETLIST ?= build/quad/final.v
 QUAD_SCAN_DIR := build/quad_scan
-QUAD_SCAN_SHIFT = timeout 1800 python3 tests/own/quad_scan_shift.py $(1) $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt \
-	$(QUAD_SCAN_DIR)/$(2) $(OWN_DIR)/$(3).txt
+QUAD_SCAN_STEP = python3 tests/own/quad_scan_shift.py $(1) $(2) $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt \
+	$(QUAD_SCAN_WORK) $(OWN_DIR)/$(3).txt
+QUAD_SCAN_SHIFT = { $(call QUAD_SCAN_STEP,prepare,$(1),$(2)) && { $(sim-recipe); $(call QUAD_SCAN_STEP,judge,$(1),$(2)) $$?; }; }
+quad-scan-shift quad-scan-shift-negative: SIM_TOP = quad_scan_shift_tb
+quad-scan-shift quad-scan-shift-negative: RTL_FILES = $(QUAD_SCAN_WORK)/files.f
+quad-scan-shift quad-scan-shift-negative: SIM_FILES = +work=$(QUAD_SCAN_WORK)
+quad-scan-shift quad-scan-shift-negative: SIM_LOG = $(QUAD_SCAN_WORK)/sim.log
+quad-scan-shift quad-scan-shift-negative: SIM_TIMEOUT = 900
+quad-scan-shift: QUAD_SCAN_WORK = $(QUAD_SCAN_DIR)/tile
 quad-scan-shift:
-	$(call own-check,quad-scan-shift,$(call QUAD_SCAN_SHIFT,$(QUAD_NETLIST),tile,quad-scan-shift))
+	$(call own-check,quad-scan-shift,$(call QUAD_SCAN_SHIFT,$(QUAD_NETLIST),quad-scan-shift))
 
-# scan_in bits 3 and 4 of u_mpe2 swapped in a copy of the tile netlist
+# scan_in of u_mpe1 chain 5 and of u_mpe2 chain 9 swapped between the copies in the tile netlist
+quad-scan-shift-negative: QUAD_SCAN_WORK = $(QUAD_SCAN_DIR)/damaged
 quad-scan-shift-negative:
 	@mkdir -p $(OWN_DIR)/negative $(QUAD_SCAN_DIR)
 	@rm -f $(OWN_DIR)/negative/quad-scan-shift.txt
 	@python3 tests/own/quad_scan_shift_damage.py $(QUAD_NETLIST) $(QUAD_SCAN_DIR)/damaged.v
-	$(call own-check,negative/quad-scan-shift,$(call QUAD_SCAN_SHIFT,$(QUAD_SCAN_DIR)/damaged.v,damaged,negative/quad-scan-shift))
+	$(call own-check,negative/quad-scan-shift,$(call QUAD_SCAN_SHIFT,$(QUAD_SCAN_DIR)/damaged.v,negative/quad-scan-shift))
 
-QUAD_SCAN_DAMAGE := wrong u_mpe2 chain 3 (tile 35), u_mpe2 chain 4 (tile 36), lengths
+QUAD_SCAN_DAMAGE := 2 of 64 chains wrong at scan_out: scan_out\[21\] (u_mpe1 chain 5) shows scan_in\[41\] (u_mpe2 chain 9) .*; scan_out\[41\] (u_mpe2 chain 9) shows scan_in\[21\] (u_mpe1 chain 5)
 quad-scan-shift-expect-fail:
 	$(call own-negative,quad-scan-shift-negative,$(QUAD_SCAN_DAMAGE))
 

@@ -3,31 +3,20 @@
 module quad_scan_shift_tb;
     `include "scan_flops.svh"
 
-    localparam int COPIES = 4;
-    localparam int CHAINS = 16 * COPIES;
-    // Every flop is read after each of eight loads, so two swapped flops escape with odds of 1 in 256.
-    localparam int LOADS = 8;
-    // fab_clk skips one pulse in eight, so a chain or flop on the wrong clock falls out of step.
-    localparam int FAB_SKIP = 8;
+    localparam int CHAINS = 64;
 
     logic core_clk = 0;
     logic fab_clk = 0;
-    logic fab_pulse = 1;
+    logic reset_n = 0;
+    logic scan_en = 0;
     logic [CHAINS-1:0] scan_in = 0;
     wire  [CHAINS-1:0] scan_out;
     wire  [264:0] trace_out;
-    wire  [63:0] res_data [COPIES];
-    wire  [COPIES-1:0] ifm_ready, cmd_ready, res_valid;
-
-    always begin
-        #5 core_clk = 1;
-        fab_clk = fab_pulse;
-        #5 core_clk = 0;
-        fab_clk = 0;
-    end
+    wire  [63:0] res_data [4];
+    wire  [3:0] ifm_ready, cmd_ready, res_valid;
 
     fluorite_mpe_quad dut (
-        .core_clk(core_clk), .core_rst_n(1'b1), .fab_clk(fab_clk), .fab_rst_n(1'b1),
+        .core_clk(core_clk), .core_rst_n(reset_n), .fab_clk(fab_clk), .fab_rst_n(reset_n),
         .adc0_valid(1'b0), .adc0_data(12'd0),
         .ifm0_valid(1'b0), .ifm0_position(48'd0), .ifm0_increment(24'd0), .ifm0_ready(ifm_ready[0]),
         .cmd0_valid(1'b0), .cmd0_data(32'd0), .cmd0_ready(cmd_ready[0]),
@@ -45,103 +34,46 @@ module quad_scan_shift_tb;
         .cmd3_valid(1'b0), .cmd3_data(32'd0), .cmd3_ready(cmd_ready[3]),
         .res3_valid(res_valid[3]), .res3_data(res_data[3]), .res3_ready(1'b0),
         .trace_in(265'd0), .trace_out(trace_out),
-        .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out)
+        .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
     );
 
-    // length, clock and selection of every chain, and the place of every scan flop read
-    logic [31:0] chain_word [CHAINS];
-    logic [31:0] place [FLOPS];
-    int length [CHAINS];
-    bit on_fab [CHAINS];
-    bit checked [CHAINS];
-    int checked_chains = 0;
-    int shifts [CHAINS];
-    int longest = 0;
-
-    function automatic bit pattern(int chain, int shift);
-        logic [31:0] mix = shift * 32'h9e3779b1 ^ chain * 32'h85ebca77;
-        mix = (mix ^ (mix >> 15)) * 32'h2c1b3c6d;
-        return mix[13];
-    endfunction
-
-    int errors [CHAINS];
-    int misplaced [CHAINS];
-    int flop_errors = 0;
-    int flop_reads = 0;
-    int entered;
-
-    // flop k of a chain has seen k + 1 inversions since scan_in, and is read once it is filled
-    task automatic check_flops();
-        logic values [FLOPS];
-        read_flops(values);
-        for (int flop = 0; flop < FLOPS; flop++) begin
-            int chain = place[flop][31:16];
-            int position = place[flop][15:0];
-            logic expected;
-            if (position >= shifts[chain])
-                continue;
-            expected = pattern(chain, shifts[chain] - 1 - position) ^ !position[0];
-            flop_reads++;
-            if (values[flop] !== expected) begin
-                if (flop_errors < 10)
-                    $display("chain %0d flop %0d (%s) holds %b, expected %b", chain, position, NAMES[flop],
-                             values[flop], expected);
-                misplaced[chain]++;
-                flop_errors++;
-            end
-        end
-    endtask
-
+    // One program row a 10 ns cycle: levels while both clocks are low, scan_out and the flops
+    // sampled just before the rising edges, then the clocks that the row pulses.
     initial begin
-        string path;
-        if (!$value$plusargs("chains=%s", path)) $fatal(1, "no +chains");
-        $readmemh(path, chain_word);
-        if (!$value$plusargs("places=%s", path)) $fatal(1, "no +places");
-        $readmemh(path, place);
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            length[chain] = chain_word[chain][15:0];
-            on_fab[chain] = chain_word[chain][16];
-            checked[chain] = chain_word[chain][17];
-            checked_chains += checked[chain];
-            longest = length[chain] > longest ? length[chain] : longest;
-        end
+        string work;
+        int vectors;
+        int capture;
+        int cycle;
+        logic [71:0] row;
+        logic [FLOPS-1:0] values;
 
-        for (int cycle = 0; cycle <= LOADS * longest; cycle++) begin
-            @(negedge core_clk);
-            if (cycle > 0 && cycle % longest == 0)
-                check_flops();
-            fab_pulse = cycle % FAB_SKIP != FAB_SKIP - 1;
-            for (int chain = 0; chain < CHAINS; chain++) begin
-                entered = shifts[chain] - length[chain];
-                if (checked[chain] && entered >= 0 && scan_out[chain] !== (pattern(chain, entered) ^ length[chain][0]))
-                    errors[chain]++;
-                scan_in[chain] = pattern(chain, shifts[chain]);
-            end
-            @(posedge core_clk);
-            for (int chain = 0; chain < CHAINS; chain++)
-                if (!on_fab[chain] || fab_pulse)
-                    shifts[chain]++;
-        end
+        if (!$value$plusargs("work=%s", work)) $fatal(1, "no +work");
+        vectors = $fopen({work, "/program.mem"}, "r");
+        if (vectors == 0) $fatal(1, "no program in %s", work);
+        capture = $fopen({work, "/capture.txt"}, "w");
+        if (capture == 0) $fatal(1, "cannot write the capture in %s", work);
 
-        begin
-            int failed = 0;
-            string wrong = "";
-            for (int chain = 0; chain < CHAINS; chain++) begin
-                if (errors[chain] != 0 || misplaced[chain] != 0) begin
-                    $display("chain %0d: %0d bits wrong at scan_out, %0d flop readings out of place", chain,
-                             errors[chain], misplaced[chain]);
-                    wrong = {wrong, $sformatf(" %0d", chain)};
-                end
-                if (errors[chain] != 0)
-                    failed++;
+        cycle = 0;
+        while ($fscanf(vectors, "%h\n", row) == 1) begin
+            reset_n = row[66];
+            scan_en = row[67];
+            scan_in = row[63:0];
+            #4;
+            $fdisplay(capture, "out %0d %b", cycle, scan_out);
+            if (row[68]) begin
+                read_flops(values);
+                $fdisplay(capture, "flops %0d %b", cycle, values);
             end
-            if (checked_chains > 0 && failed == 0 && flop_errors == 0 && flop_reads == LOADS * FLOPS)
-                $display("SHIFT PASS %0d chains, %0d flops, %0d cycles, %0d flop readings", checked_chains, FLOPS,
-                         LOADS * longest, flop_reads);
-            else
-                $display("SHIFT FAIL %0d chains wrong at scan_out, %0d of %0d flop readings out of place, chains:%s",
-                         failed, flop_errors, flop_reads, wrong);
+            #1;
+            core_clk = row[64];
+            fab_clk = row[65];
+            #5;
+            core_clk = 0;
+            fab_clk = 0;
+            cycle++;
         end
+        $fdisplay(capture, "done %0d", cycle);
+        $fclose(capture);
         $finish;
     end
 endmodule
