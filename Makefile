@@ -328,11 +328,22 @@ $(OWN_DIR)/final.spef: $(FLOW_DIR)/final.odb flow/extract.tcl
 		> $(OWN_DIR)/extract.log 2>&1 || { tail -5 $(OWN_DIR)/extract.log; exit 1; }
 	@mv $@.new $@
 
-SCAN_SHIFT = timeout 900 python3 tests/own/scan_shift.py $(FLOW_DIR)/final.v $(1) $(OWN_DIR)/scan_shift $(OWN_DIR)/$(2).txt
+# scan shift of the block's 16 chains on its final netlist
+.PHONY: scan-shift scan-shift-negative scan-shift-expect-fail scan-shift-simulate
+SCAN_SHIFT_DIR := build/scan_shift
+SCAN_SHIFT_STEP = python3 tests/own/scan_shift.py $(1) $(FLOW_DIR)/final.v $(2) $(SCAN_SHIFT_WORK) $(OWN_DIR)/$(3).txt
+SCAN_SHIFT = { $(call SCAN_SHIFT_STEP,prepare,$(1),$(2)) && { $(sim-recipe); $(call SCAN_SHIFT_STEP,judge,$(1),$(2)) $$?; }; }
+scan-shift scan-shift-negative scan-shift-simulate: SIM_TOP = scan_shift_tb
+scan-shift scan-shift-negative scan-shift-simulate: RTL_FILES = $(SCAN_SHIFT_WORK)/files.f
+scan-shift scan-shift-negative scan-shift-simulate: SIM_FILES = +work=$(SCAN_SHIFT_WORK)
+scan-shift scan-shift-negative scan-shift-simulate: SIM_LOG = $(SCAN_SHIFT_WORK)/sim.log
+scan-shift scan-shift-negative scan-shift-simulate: SIM_TIMEOUT = 600
+scan-shift: SCAN_SHIFT_WORK = $(SCAN_SHIFT_DIR)/block
 scan-shift:
 	$(call own-check,scan-shift,$(call SCAN_SHIFT,$(FLOW_DIR)/scan_chains.txt,scan-shift))
 
 # the fifth and sixth flops of chain 0 swapped
+scan-shift-negative: SCAN_SHIFT_WORK = $(SCAN_SHIFT_DIR)/damaged
 scan-shift-negative:
 	@mkdir -p $(OWN_DIR)/negative
 	@sed '6{h;d};7G' $(FLOW_DIR)/scan_chains.txt > $(OWN_DIR)/negative/scan_chains.txt
@@ -340,6 +351,11 @@ scan-shift-negative:
 
 scan-shift-expect-fail:
 	$(call own-negative,scan-shift-negative,flop readings out of place)
+
+# simulation step alone, for a run of the whole check in one call
+scan-shift-simulate:
+	@test -f "$(SCAN_SHIFT_WORK)/files.f"
+	@$(sim-recipe)
 
 # scan shift of the tile's 64 chains at once, every copy from the block's final netlist
 .PHONY: quad-scan-shift quad-scan-shift-negative quad-scan-shift-expect-fail

@@ -1,5 +1,5 @@
 import glob
-import hashlib
+import json
 import os
 import re
 import subprocess
@@ -11,6 +11,7 @@ from netlist import Netlist
 here = os.path.dirname(os.path.abspath(__file__))
 FLAVORS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 SPARE = re.compile(r"spare_g\d+_")
+CHAINS = 16
 
 
 class Failed(Exception):
@@ -119,38 +120,114 @@ def without_unmodelled(text, instances, models, read):
     return text
 
 
-def flop_reader(path, flops):
-    reads = "".join(f"        values[{index}] = {reference}.QN;\n" for index, (_, reference) in enumerate(flops))
-    names = ",\n".join(f'        "{name}"' for name, _ in flops)
-    open(path, "w").write(
-        f"localparam int FLOPS = {len(flops)};\n"
-        f"localparam string NAMES [FLOPS] = '{{\n{names}}};\n"
-        f"task automatic read_flops(output logic values [FLOPS]);\n{reads}endtask\n")
+def prepare(netlist_path, chains_path, work, taken):
+    os.makedirs(work, exist_ok=True)
+    for stale in ("result.txt", "sim.log", "program.json"):
+        if os.path.exists(os.path.join(work, stale)):
+            os.remove(os.path.join(work, stale))
+    for path in (netlist_path, chains_path):
+        if not os.path.isfile(path):
+            raise Failed(f"no {path}")
+
+    chains = read_chains(chains_path, CHAINS)
+    netlist = Netlist(netlist_path)
+    scan_flops = listed_scan_flops(netlist, chains, taken)
+    spares = spare_flops(netlist, taken)
+    unclocked_spares(netlist, spares)
+
+    # lengths and places, read by the testbench at run time
+    place = {flop: (index << 16) | position for index, chain in enumerate(chains)
+             for position, flop in enumerate(chain["flops"])}
+    open(os.path.join(work, "lengths.mem"), "w").write("".join(f"{chain['length']:x}\n" for chain in chains))
+    open(os.path.join(work, "places.mem"), "w").write("".join(f"{place[flop]:x}\n" for flop in scan_flops))
+
+    instances = list(netlist.instances.values())
+    models, known, read = cell_models({cell for cell, _ in instances}, work)
+    logic = os.path.join(work, "final_logic.v")
+    open(logic, "w").write(without_unmodelled(open(netlist_path).read(), instances, known, read))
+
+    # every scan flop's output, in netlist order
+    reads = "".join(f"        values[{index}] = dut.\\{flop} .QN;\n" for index, flop in enumerate(scan_flops))
+    open(os.path.join(work, "scan_flops.svh"), "w").write(
+        f"localparam int FLOPS = {len(scan_flops)};\n"
+        f"task automatic read_flops(output logic [FLOPS-1:0] values);\n{reads}endtask\n")
+
+    bench = os.path.relpath(os.path.join(here, "scan_shift_tb.sv"))
+    sources = [f"+incdir+{work}", bench, logic, *models]
+    open(os.path.join(work, "files.f"), "w").write("".join(f"{source}\n" for source in sources))
+    json.dump({"chains": chains, "scan_flops": scan_flops, "spares": len(spares), "taken": len(taken)},
+              open(os.path.join(work, "program.json"), "w"))
+    print(f"{len(scan_flops)} scan flops on {CHAINS} chains, {len(spares)} spare flops, models from {read}")
 
 
-# The build depends on the netlist alone, so a second chain list reuses it.
-def build(sources, headers, work, top, binary_name, jobs=4):
-    digest = hashlib.sha256()
-    for path in sources + headers:
-        digest.update(open(path, "rb").read())
-    objects = os.path.join(work, "obj")
-    binary = os.path.join(objects, binary_name)
-    stamp = os.path.join(work, "build.sha256")
-    if not (os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest()):
-        if os.path.exists(stamp):
-            os.remove(stamp)
-        subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(jobs),
-                        "--top-module", top, "-I" + work, "-CFLAGS", "-O0", "--Mdir", objects,
-                        "-o", binary_name, *sources], check=True, stdout=subprocess.DEVNULL)
-        open(stamp, "w").write(digest.hexdigest())
-    return binary
+def read_result(path, flop_count):
+    wrong = {}
+    misplaced = []
+    done = None
+    for line in open(path):
+        chain = re.fullmatch(r"chain (\d+) wrong (\d+)", line.strip())
+        flop = re.fullmatch(r"flop (\d+) holds ([01xz]) expected ([01])", line.strip())
+        end = re.fullmatch(r"done (\d+) (\d+) (\d+)", line.strip())
+        if done is None and chain:
+            wrong[int(chain.group(1))] = int(chain.group(2))
+        elif done is None and flop:
+            misplaced.append((int(flop.group(1)), flop.group(2), flop.group(3)))
+        elif done is None and end:
+            done = [int(field) for field in end.groups()]
+        else:
+            raise Failed(f"unparsed line in the result: {line.strip()[:60]}")
+    if done is None:
+        raise Failed("the result has no end")
+    chains_wrong, flop_errors, flops = done
+    if flops != flop_count or chains_wrong != len(wrong) or len(misplaced) != min(flop_errors, 10):
+        raise Failed(f"the result disagrees with itself or the netlist: {flops} flops read of {flop_count}, "
+                     f"{chains_wrong} chains wrong with {len(wrong)} listed, "
+                     f"{flop_errors} flops wrong with {len(misplaced)} listed")
+    return wrong, misplaced, flop_errors
+
+
+def judge(work, status):
+    if not os.path.exists(os.path.join(work, "program.json")):
+        raise Failed(f"no program in {work}")
+    program = json.load(open(os.path.join(work, "program.json")))
+    chains, scan_flops = program["chains"], program["scan_flops"]
+    result = os.path.join(work, "result.txt")
+    if status != 0 or not os.path.exists(result):
+        raise Failed(f"simulation ended with exit {status}{'' if os.path.exists(result) else ' and no result'}, "
+                     f"log in {work}/sim.log")
+    wrong, misplaced, flop_errors = read_result(result, len(scan_flops))
+
+    position = {flop: (index, place) for index, chain in enumerate(chains) for place, flop in enumerate(chain["flops"])}
+    lengths = f"lengths {min(chain['length'] for chain in chains)} to {max(chain['length'] for chain in chains)}"
+    if not wrong and not flop_errors:
+        return (f"scan-shift: pass, {CHAINS} chains and {len(scan_flops)} flops shifted and read in place, {lengths}, "
+                f"parity by length, {program['spares']} spare flops off every chain and unclocked"
+                + (f", {program['taken']} taken by the ECO on their chains" if program["taken"] else ""), True)
+
+    shown = ", ".join(f"chain {index} ({count} bits)" for index, count in sorted(wrong.items()))
+    line = f"scan-shift: FAIL, {len(wrong)} of {CHAINS} chains wrong at scan_out" + (f": {shown}" if wrong else "")
+    if flop_errors:
+        index, holds, expected = misplaced[0]
+        chain, place = position[scan_flops[index]]
+        line += (f"; {flop_errors} flop readings out of place, such as {scan_flops[index]} "
+                 f"(chain {chain} flop {place}) holding {holds} for {expected}")
+    return line + f" ({lengths})", False
+
+
+# A run of the whole check in one call, as the ECO procedure makes, reaches the simulator through
+# make and its recipe.
+def simulate(work):
+    root = os.path.normpath(os.path.join(here, "..", ".."))
+    command = ["make", "-C", root, "--no-print-directory", "scan-shift-simulate",
+               f"SCAN_SHIFT_WORK={os.path.relpath(os.path.abspath(work), root)}"]
+    return subprocess.run(command).returncode
 
 
 def main():
-    netlist_path, chains_path, work, verdict_path = sys.argv[1:5]
-    taken = set(sys.argv[5].split(",")) if len(sys.argv) > 5 else set()
-    data = os.path.splitext(verdict_path)[0]
-    os.makedirs(work, exist_ok=True)
+    arguments = sys.argv[1:]
+    step = arguments.pop(0) if arguments[:1] in (["prepare"], ["judge"]) else "whole"
+    netlist_path, chains_path, work, verdict_path = arguments[:4]
+    extra = arguments[4] if len(arguments) > 4 else ""
 
     def finish(line, passed):
         print(line)
@@ -158,43 +235,14 @@ def main():
         sys.exit(0 if passed else 1)
 
     try:
-        chains = read_chains(chains_path, 16)
-        netlist = Netlist(netlist_path)
-        scan_flops = listed_scan_flops(netlist, chains, taken)
-        spares = spare_flops(netlist, taken)
-        unclocked_spares(netlist, spares)
-        listed = [flop for chain in chains for flop in chain["flops"]]
-
-        # lengths and places, read by the testbench at run time
-        place = {flop: (index << 16) | position for index, chain in enumerate(chains)
-                 for position, flop in enumerate(chain["flops"])}
-        open(data + "_lengths.mem", "w").write("".join(f"{chain['length']:x}\n" for chain in chains))
-        open(data + "_places.mem", "w").write("".join(f"{place[flop]:x}\n" for flop in scan_flops))
-
-        instances = list(netlist.instances.values())
-        models, known, read = cell_models({cell for cell, _ in instances}, work)
-        logic = os.path.join(work, "final_logic.v")
-        open(logic, "w").write(without_unmodelled(open(netlist_path).read(), instances, known, read))
-
-        # every scan flop's output, in netlist order
-        header = os.path.join(work, "scan_flops.svh")
-        flop_reader(header, [(flop, f"dut.\\{flop} ") for flop in scan_flops])
-
-        binary = build([logic, *models, os.path.join(here, "scan_shift_tb.sv")], [header], work,
-                       "scan_shift_tb", "scan_shift")
+        if step == "judge":
+            finish(*judge(work, int(extra)))
+        taken = set(extra.split(",")) - {""}
+        prepare(netlist_path, chains_path, work, taken)
+        if step == "whole":
+            finish(*judge(work, simulate(work)))
     except Failed as failure:
         finish(f"scan-shift: FAIL, {failure}", False)
-
-    result = subprocess.run([binary, f"+lengths={data}_lengths.mem", f"+places={data}_places.mem"],
-                            capture_output=True, text=True, timeout=300)
-    print(result.stdout)
-    lengths = f"lengths {min(c['length'] for c in chains)} to {max(c['length'] for c in chains)}"
-    if result.returncode == 0 and re.search(r"^SHIFT PASS", result.stdout, re.M):
-        finish(f"scan-shift: pass, 16 chains and {len(listed)} flops shifted and read in place, {lengths}, "
-               f"parity by length, {len(spares)} spare flops off every chain and unclocked"
-               + (f", {len(taken)} taken by the ECO on their chains" if taken else ""), True)
-    summary = re.search(r"^SHIFT FAIL.*", result.stdout, re.M)
-    finish(f"scan-shift: FAIL, {summary.group(0) if summary else 'simulation ended without a verdict'} ({lengths})", False)
 
 
 if __name__ == "__main__":

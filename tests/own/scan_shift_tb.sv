@@ -40,12 +40,14 @@ module scan_shift_tb;
     endfunction
 
     int errors [CHAINS];
+    int failed = 0;
     int flop_errors = 0;
     int entered;
+    int result;
 
     // flop k of a chain has seen k + 1 inversions since scan_in
     task automatic check_flops(int last);
-        logic values [FLOPS];
+        logic [FLOPS-1:0] values;
         read_flops(values);
         for (int flop = 0; flop < FLOPS; flop++) begin
             int chain = place[flop][31:16];
@@ -53,20 +55,24 @@ module scan_shift_tb;
             logic expected = pattern(chain, last - position) ^ !position[0];
             if (values[flop] !== expected) begin
                 if (flop_errors < 10)
-                    $display("chain %0d flop %0d (%s) holds %b, expected %b", chain, position, NAMES[flop],
-                             values[flop], expected);
+                    $fdisplay(result, "flop %0d holds %b expected %b", flop, values[flop], expected);
                 flop_errors++;
             end
         end
     endtask
 
     initial begin
-        string path;
-        if (!$value$plusargs("lengths=%s", path)) $fatal(1, "no +lengths");
-        $readmemh(path, length);
-        if (!$value$plusargs("places=%s", path)) $fatal(1, "no +places");
-        $readmemh(path, place);
-        foreach (length[chain]) longest = length[chain] > longest ? length[chain] : longest;
+        string work;
+        if (!$value$plusargs("work=%s", work)) $fatal(1, "no +work");
+        $readmemh({work, "/lengths.mem"}, length);
+        $readmemh({work, "/places.mem"}, place);
+        foreach (length[chain]) begin
+            if ($isunknown(length[chain]) || length[chain] == 0) $fatal(1, "no length for chain %0d", chain);
+            longest = length[chain] > longest ? length[chain] : longest;
+        end
+        if ($isunknown(place[FLOPS-1])) $fatal(1, "places end short of %0d flops", FLOPS);
+        result = $fopen({work, "/result.txt"}, "w");
+        if (result == 0) $fatal(1, "cannot write the result in %s", work);
 
         for (int cycle = 0; cycle <= LOADS * longest; cycle++) begin
             @(negedge core_clk);
@@ -80,19 +86,14 @@ module scan_shift_tb;
             end
         end
 
-        begin
-            int failed = 0;
-            for (int chain = 0; chain < CHAINS; chain++) begin
-                if (errors[chain] != 0) begin
-                    $display("chain %0d: %0d bits wrong at scan_out", chain, errors[chain]);
-                    failed++;
-                end
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            if (errors[chain] != 0) begin
+                $fdisplay(result, "chain %0d wrong %0d", chain, errors[chain]);
+                failed++;
             end
-            if (failed == 0 && flop_errors == 0)
-                $display("SHIFT PASS %0d chains, %0d flops, %0d cycles", CHAINS, FLOPS, LOADS * longest);
-            else
-                $display("SHIFT FAIL %0d chains wrong at scan_out, %0d flop readings out of place", failed, flop_errors);
         end
+        $fdisplay(result, "done %0d %0d %0d", failed, flop_errors, FLOPS);
+        $fclose(result);
         $finish;
     end
 endmodule
