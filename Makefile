@@ -151,22 +151,27 @@ picture-final: gds
 		> $(FLOW_DIR)/logs/picture_final.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/picture_final.log; exit 1; }
 	@test -s $(FLOW_DIR)/final.png && echo "picture in $(FLOW_DIR)/final.png"
 
-# hand-off views of the routed layout, checked against the netlist's ports
-.PHONY: views views-run views-negative
-VIEWS_DIR := build/views
+# Hand-off views of the routed layout, each level in a folder named for its sign-off level, every
+# view checked against the final layout and netlist of the same run.
+.PHONY: views views-run views-check views-negative views-expect-fail
+VIEW_LEVEL := fluorite_mpe_1g2
+VIEWS_DIR := build/views/$(VIEW_LEVEL)
 VIEW_FILES := fluorite_mpe.gds fluorite_mpe.v fluorite_mpe_pins.txt fluorite_mpe.lef fluorite_mpe.sdc \
 	fluorite_mpe_ss.lib fluorite_mpe_ss.spef fluorite_mpe_tt.lib fluorite_mpe_tt.spef fluorite_mpe_ff.lib fluorite_mpe_ff.spef \
-	fluorite_mpe_shift.sdc fluorite_mpe_shift_ss.lib fluorite_mpe_shift_tt.lib fluorite_mpe_shift_ff.lib fluorite_mpe_spares.txt
+	fluorite_mpe_shift.sdc fluorite_mpe_shift_ss.lib fluorite_mpe_shift_tt.lib fluorite_mpe_shift_ff.lib fluorite_mpe_spares.txt \
+	fluorite_mpe_run.csv
 RUN_VIEW = env $(LATE_FLAVORS) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) MODE=$(2) TIMING_CORNERS=$(3) $(RUN_PNR) flow/views.tcl
+VIEW_RECORD := runs/signoff.csv
+VIEW_SCRIPTS := flow/view_table.py flow/pin_order.py
 
 block-views: gds
 	@$(STAGE) views $(VIEWS_DIR) $(addprefix $(FLOW_DIR)/final.,odb def v gds) $(SDC_FILES) \
-		flow/settings.tcl flow/corners.tcl flow/views.tcl flow/pin_order.py flow/supply_pins.py flow/shift_min_period.py \
+		flow/settings.tcl flow/corners.tcl flow/views.tcl flow/supply_pins.py flow/shift_min_period.py $(VIEW_SCRIPTS) \
 		$(addprefix @$(VIEWS_DIR)/,$(VIEW_FILES)) \
-		$(FLOW_DIR)/spares.txt flow/spare_list.py flow/spare_reach.py \
+		$(FLOW_DIR)/spares.txt flow/spare_list.py flow/spare_reach.py $(VIEW_RECORD) \
 		-- $(MAKE) --no-print-directory views-run
-	@python3 flow/check_views.py $(VIEWS_DIR) $(FLOW_DIR)
-	@$(MAKE) --no-print-directory views-negative
+	@status=0; $(MAKE) --no-print-directory views-check || status=1; \
+		$(MAKE) --no-print-directory views-expect-fail || status=1; exit $$status
 
 # The func model of a corner writes its SPEF, which the shift model of that corner reads.
 views-run:
@@ -188,22 +193,37 @@ views-run:
 	$(call RUN_VIEW,model,shift,ff)
 	for corner in ss tt ff; do python3 flow/shift_min_period.py $(VIEWS_DIR)/fluorite_mpe_$$corner.lib \
 		$(VIEWS_DIR)/fluorite_mpe_shift_$$corner.lib; done
+	python3 flow/view_table.py $(VIEW_LEVEL) $(FLOW_DIR)/final.def $(VIEW_RECORD) $(VIEWS_DIR)/fluorite_mpe_run.csv
 
-# The views check must fail on a copy with the arcs of scan_en taken out of the shift SS
-# model and pin scan_out[7] taken out of the LEF.
-# Its spare list also lacks spare_g1_nand0.
+CHECK_VIEWS = python3 flow/check_views.py $(1) $(FLOW_DIR) signoff/$(VIEW_LEVEL).toml $(2) $(OWN_DIR)/$(3).txt
+views-check views-negative views-expect-fail: OWN_DIR = $(VIEWS_DIR)/checks
+views-check:
+	$(call own-check,views,$(call CHECK_VIEWS,$(VIEWS_DIR),$(VIEW_RECORD),views))
+
+# one damaged copy with a damage in each kind of view, and the sign-off record without the level
 views-negative:
-	@mkdir -p $(VIEWS_DIR)/logs
-	@python3 flow/damage_views.py $(VIEWS_DIR) $(VIEWS_DIR)/damaged > $(VIEWS_DIR)/logs/damage.log 2>&1 \
-		|| { tail -5 $(VIEWS_DIR)/logs/damage.log; exit 1; }
-	@if python3 flow/check_views.py $(VIEWS_DIR)/damaged $(FLOW_DIR) > $(VIEWS_DIR)/logs/check_damaged.log 2>&1; then \
-		echo "check_views passed damaged views"; exit 1; fi
-	@grep -q "shift SS Liberty: scan_en has no setup and hold arcs" $(VIEWS_DIR)/logs/check_damaged.log \
-		&& grep -q "LEF: 1 ports missing, such as scan_out\[7\]" $(VIEWS_DIR)/logs/check_damaged.log \
-		&& grep -q "spare list: 1 spares missing, such as spare_g1_nand0" $(VIEWS_DIR)/logs/check_damaged.log \
-		|| { echo "check_views failed the damaged views for the wrong reason"; \
-		     cat $(VIEWS_DIR)/logs/check_damaged.log; exit 1; }
-	@echo "check_views fails the damaged views as it should"
+	@mkdir -p $(OWN_DIR)/negative
+	@python3 flow/damage_views.py $(VIEWS_DIR) $(VIEWS_DIR)/damaged $(VIEW_RECORD) $(VIEW_LEVEL) \
+		> $(OWN_DIR)/negative/damage.log 2>&1 || { tail -5 $(OWN_DIR)/negative/damage.log; exit 1; }
+	$(call own-check,negative/views,$(call CHECK_VIEWS,$(VIEWS_DIR)/damaged,$(VIEWS_DIR)/damaged/signoff.csv,negative/views))
+
+# Every kind of view must fail for its own reason, so the expected verdict names each damage.
+VIEWS_DAMAGE = GDS: not the final GDS by digest; GDS: top cell $(1)_moved, not $(1); GDS: top cell spans .*; \
+	netlist: differs from the final netlist; netlist: 1 ports missing, such as ifm$(2)_valid;.*\
+	LEF: size [0-9.]* x [0-9.]* um, not the DEF's [0-9.]* x [0-9.]*; LEF: 1 ports missing, such as scan_out\[$(3)\]; \
+	LEF: 1 VDD shapes off the DEF's VDD pins.*pin list: 1 ports placed otherwise than in the DEF, such as trace_in\[0\]; \
+	SPEF SS: design $(1)_old, not $(1); SPEF SS: 1 connected nets of the netlist missing.*\
+	SPEF: no parasitics for the TT corner.*SDC func: clocks .*SDC func: periods .* not the limits' .*\
+	SDC func: 1 ports unconstrained, such as adc$(2)_valid;.*\
+	func SS Liberty: 1 constrained ports without an arc to or from their clock, such as cmd$(2)_valid; \
+	the func FF model is not faster than the func SS model;.*shift SS Liberty: scan_en has no setup and hold arcs.*\
+	run table: no commit; run table: the DEF digest is not the final DEF's; \
+	run table: the sign-off record has no row for $(4); run table: no sign-off figures
+VIEWS_BLOCK_DAMAGE := $(call VIEWS_DAMAGE,fluorite_mpe,,7,$(VIEW_LEVEL))
+VIEWS_SPARE_DAMAGE := spare list: 1 spares missing, such as spare_g1_nand0
+views-expect-fail:
+	$(call own-negative,views-negative,$(VIEWS_BLOCK_DAMAGE))
+	@grep -q "$(VIEWS_SPARE_DAMAGE)" $(OWN_DIR)/negative/views.txt || { echo "views-negative: the spare list passed"; exit 1; }
 
 # sign-off of the routed layout, without the testbench
 SIGNOFF_LAYOUT := slack,electrical,clocks,placement,routing,antenna
@@ -627,23 +647,26 @@ quad-picture-final: quad-gds
 
 # Hand-off views of the tile, written and checked as the block's are. The tile's models of a mode
 # time the copies with the block's models of that mode.
-QUAD_VIEWS_DIR := $(VIEWS_DIR)/quad
-QUAD_VIEW_FILES := $(addprefix fluorite_mpe_quad,.gds .v _flat.v _pins.txt .lef .sdc _shift.sdc \
+QUAD_VIEW_LEVEL := fluorite_mpe_quad_1g2
+QUAD_VIEWS_DIR := build/views/$(QUAD_VIEW_LEVEL)
+QUAD_VIEW_FILES := $(addprefix fluorite_mpe_quad,.gds .v _flat.v _pins.txt .lef .sdc _shift.sdc _run.csv \
 	$(foreach corner,ss tt ff,_$(corner).spef _$(corner).lib _shift_$(corner).lib))
 QUAD_VIEW_INPUTS := $(addprefix $(QUAD_DIR)/final.,odb def v gds) $(FLOW_DIR)/final.v $(VIEWS_DIR)/fluorite_mpe.lef \
 	$(foreach corner,ss tt ff,$(VIEWS_DIR)/fluorite_mpe_$(corner).lib $(VIEWS_DIR)/fluorite_mpe_shift_$(corner).lib)
 RUN_QUAD_VIEW = env VIEWS_DIR=$(QUAD_VIEWS_DIR) VIEW=$(1) MODE=$(2) BLOCK_MODE=$(2) TIMING_CORNERS=$(3) SDC=$(QUAD_SDC) \
 	BLOCK_NETLIST=$(FLOW_DIR)/final.v $(RUN_QUAD_PNR) flow/quad/views.tcl
-CHECK_QUAD_VIEWS = python3 flow/check_views.py --tile $(1) $(QUAD_DIR) $(FLOW_DIR) $(2) $(OWN_DIR)/$(3).txt
+CHECK_QUAD_VIEWS = python3 flow/check_views.py --tile $(1) $(QUAD_DIR) $(FLOW_DIR) $(2) signoff/$(QUAD_VIEW_LEVEL).toml $(3) \
+	$(OWN_DIR)/$(4).txt
 .PHONY: block-views quad-views quad-views-run quad-views-check quad-views-negative quad-views-expect-fail
 
 views: block-views quad-views
 
 quad-views: quad-gds
 	@$(STAGE) quad-views $(QUAD_VIEWS_DIR) $(QUAD_VIEW_INPUTS) $(QUAD_SDC_FILES) $(QUAD_SETUP) flow/quad/views.tcl \
-		flow/pin_order.py $(addprefix @$(QUAD_VIEWS_DIR)/,$(QUAD_VIEW_FILES)) -- $(MAKE) --no-print-directory quad-views-run
-	@$(MAKE) --no-print-directory quad-views-check
-	@$(MAKE) --no-print-directory quad-views-expect-fail
+		$(VIEW_SCRIPTS) $(VIEW_RECORD) $(addprefix @$(QUAD_VIEWS_DIR)/,$(QUAD_VIEW_FILES)) \
+		-- $(MAKE) --no-print-directory quad-views-run
+	@status=0; $(MAKE) --no-print-directory quad-views-check || status=1; \
+		$(MAKE) --no-print-directory quad-views-expect-fail || status=1; exit $$status
 
 # The func model of a corner writes the tile's SPEF, which the shift model of that corner reads.
 quad-views-run:
@@ -662,22 +685,29 @@ quad-views-run:
 	$(call RUN_QUAD_VIEW,model,shift,tt)
 	$(call RUN_QUAD_VIEW,model,func,ff)
 	$(call RUN_QUAD_VIEW,model,shift,ff)
+	python3 flow/view_table.py $(QUAD_VIEW_LEVEL) $(QUAD_DIR)/final.def $(VIEW_RECORD) $(QUAD_VIEWS_DIR)/fluorite_mpe_quad_run.csv
 
 quad-views-check quad-views-negative quad-views-expect-fail: OWN_DIR = $(QUAD_VIEWS_DIR)/checks
 quad-views-check:
-	$(call own-check,quad-views,$(call CHECK_QUAD_VIEWS,$(QUAD_VIEWS_DIR),$(VIEWS_DIR),quad-views))
+	$(call own-check,quad-views,$(call CHECK_QUAD_VIEWS,$(QUAD_VIEWS_DIR),$(VIEWS_DIR),$(VIEW_RECORD),quad-views))
 
-# a copy with pin scan_out[37] out of the LEF, the arcs of scan_en out of the shift SS model,
-# and one setup value of the block's shift SS model 1 ps later
+# one damaged copy with a damage in each kind of view, the sign-off record without the level,
+# and the block's shift SS model with one setup value and the least period of core_clk 1 ps later
+QUAD_DAMAGED := $(QUAD_VIEWS_DIR)/damaged
 quad-views-negative:
 	@mkdir -p $(OWN_DIR)/negative
-	@python3 flow/damage_views.py --tile $(QUAD_VIEWS_DIR) $(QUAD_VIEWS_DIR)/damaged $(VIEWS_DIR) \
+	@python3 flow/damage_views.py --tile $(QUAD_VIEWS_DIR) $(QUAD_DAMAGED) $(VIEW_RECORD) $(QUAD_VIEW_LEVEL) $(VIEWS_DIR) \
 		> $(OWN_DIR)/negative/damage.log 2>&1 || { tail -5 $(OWN_DIR)/negative/damage.log; exit 1; }
-	$(call own-check,negative/quad-views,$(call CHECK_QUAD_VIEWS,$(QUAD_VIEWS_DIR)/damaged,$(QUAD_VIEWS_DIR)/damaged/block,negative/quad-views))
+	$(call own-check,negative/quad-views,$(call CHECK_QUAD_VIEWS,$(QUAD_DAMAGED),$(QUAD_DAMAGED)/block,$(QUAD_DAMAGED)/signoff.csv,negative/quad-views))
 
-QUAD_VIEWS_DAMAGE := LEF: 1 ports missing, such as scan_out\[37\].*shift SS Liberty: scan_en has no setup and hold arcs.*block SS models differ on 2 shared arcs, such as core_clk/core_clk minimum_period (inf ps), adc_valid/core_clk setup_rising (1.00 ps)
+QUAD_VIEWS_DAMAGE := $(call VIEWS_DAMAGE,fluorite_mpe_quad,0,37,$(QUAD_VIEW_LEVEL))
+QUAD_FLAT_DAMAGE := flat netlist has [0-9]* cells against [0-9]* expected: 1 missing, 0 extra, 0 of another cell
+QUAD_MODEL_DAMAGE := block SS models differ on 2 shared arcs, such as core_clk/core_clk minimum_period (inf ps), \
+	adc_valid/core_clk setup_rising (1.00 ps)
 quad-views-expect-fail:
 	$(call own-negative,quad-views-negative,$(QUAD_VIEWS_DAMAGE))
+	@for message in "$(QUAD_FLAT_DAMAGE)" "$(QUAD_MODEL_DAMAGE)"; do grep -q "$$message" $(OWN_DIR)/negative/quad-views.txt \
+		|| { echo "quad-views-negative: no failure $$message"; exit 1; }; done
 
 # The flat timing run reads every copy of the tile from the block's final netlist and extraction,
 # and sets each figure beside a session that times the copies by their timing models. The clock

@@ -83,8 +83,8 @@ M9.
      - M5
      - x = 475.0 to 479.0 um, over the west end of ``u_mpe2``
 
-``make views`` writes ``build/views/quad/fluorite_mpe_quad_pins.txt`` with the position of
-every pin, in the format of the block's pin order file.
+``make views`` writes ``build/views/fluorite_mpe_quad_1g2/fluorite_mpe_quad_pins.txt`` with the
+position of every pin, in the format of the block's pin order file.
 
 Power
 ~~~~~
@@ -225,8 +225,8 @@ stopped.
 Hand-off views of the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` writes the tile's views into ``build/views/quad`` after the block's, and checks
-them as the block's are checked.
+``make views`` writes the tile's views into ``build/views/fluorite_mpe_quad_1g2`` after the
+block's, and checks them as the block's are checked (section Checks of the views).
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +248,8 @@ them as the block's are checked.
    * - ``fluorite_mpe_quad_ss.lib``, ``_tt.lib``, ``_ff.lib`` and the ``_shift_`` set
      - Timing models of the func and shift modes, each corner written in a session of its own,
        from the constraints without the port drivers
+   * - ``fluorite_mpe_quad_run.csv``
+     - The run table, as the block's
 
 The tile's timing models are built on the copies' models, so a path inside a copy is in them
 only as the copy's model gives it. The project's flat timing run (``make quad-flat``) times
@@ -339,8 +341,8 @@ The M4 pins are 0.084 x 0.024 um, the M5 pins 0.024 x 0.084 um and the M6 trace 
 Pin order file
 ~~~~~~~~~~~~~~
 
-``make views`` writes ``build/views/fluorite_mpe_pins.txt`` from the final DEF with
-``flow/pin_order.py``. It has one line for each of the 754 signal pins, with the columns
+``make views`` writes ``build/views/fluorite_mpe_1g2/fluorite_mpe_pins.txt`` from the final DEF
+with ``flow/pin_order.py``. It has one line for each of the 754 signal pins, with the columns
 ``port``, ``edge``, ``layer``, ``x_um`` and ``y_um`` (the centre of the pin shape). West and
 east pins are listed from south to north, and north pins from west to east. The supply pins are
 not listed. The file is regenerated with the views, so it always matches the GDS and LEF of
@@ -949,10 +951,10 @@ functional paths, which are timed in the ``func`` mode.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed layout into ``build/views``. It then checks that
-the LEF, the four timing models and the pin order file agree with the netlist's ports, that
-every port has an arc to or from its clock, except the ports named at the end of this section,
-and that ``scan_en`` and every scan port have arcs in the shift models.
+``make views`` writes the views of the routed layout into a folder named for the sign-off level,
+``build/views/fluorite_mpe_1g2`` for the block and ``build/views/fluorite_mpe_quad_1g2`` for the
+tile. Every view is then checked against the final layout and netlist of the same run
+(section Checks of the views).
 
 .. list-table:: Views
    :header-rows: 1
@@ -965,12 +967,12 @@ and that ``scan_en`` and every scan port have arcs in the shift models.
      - Abstract, 221.40 x 110.70 um, M1 to M7 blocked, supply pins on M7
    * - ``fluorite_mpe.v``
      - Final flat netlist, with scan and clock trees
-   * - ``fluorite_mpe_ss.spef``, ``fluorite_mpe_ff.spef``
-     - Parasitics of the routed layout
-   * - ``fluorite_mpe_ss.lib``, ``fluorite_mpe_ff.lib``
-     - Timing models of the ``func`` mode, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-   * - ``fluorite_mpe_shift_ss.lib``, ``fluorite_mpe_shift_ff.lib``
-     - Timing models of the ``shift`` mode at SS and FF, with ``scan_en`` free
+   * - ``fluorite_mpe_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Parasitics of the routed layout, one file a corner
+   * - ``fluorite_mpe_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models of the ``func`` mode, at SS (0.63 V, 100 C), TT for power, and FF (0.77 V, 0 C)
+   * - ``fluorite_mpe_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models of the ``shift`` mode at the same corners, with ``scan_en`` free
    * - ``fluorite_mpe.sdc``, ``fluorite_mpe_shift.sdc``
      - Functional and shift constraints as read by the timer
    * - ``sdc/func/``, ``sdc/shift/``
@@ -979,6 +981,10 @@ and that ``scan_en`` and every scan port have arcs in the shift models.
      - Pin order (section Outline and pins)
    * - ``fluorite_mpe_spares.txt``
      - Every spare cell's instance, cell, Vt, place (centre, um) and group (section Spare cells)
+   * - ``fluorite_mpe_run.csv``
+     - Run table: the level, the commit of the checkout that wrote the views (marked
+       ``+changes`` when its tree had changes), the SHA-256 of the final DEF, and the level's
+       rows of the sign-off record ``runs/signoff.csv``
 
 Each corner's model is written in a session with that corner alone. The models leave out the
 port driver, since a model would count it into every arc. The shift models also hold the
@@ -990,6 +996,52 @@ model's session timed the functional paths for either scan enable state and put 
 views check holds the two models' least periods equal. The
 unread ``cmd_data[27:24]`` have no arc. The model writer leaves out path exceptions with
 ``-through`` or ``-to`` points, so an arc can be tighter than the block's constraints make it.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``flow/check_views.py`` holds each view against the final DEF, GDS and netlist of the run
+that wrote it, and against the level's locked limits. It writes one verdict line into
+``checks/views.txt`` of the level's folder (``checks/quad-views.txt`` for the tile).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Checked against
+   * - GDS
+     - The final GDS by SHA-256. Its one top cell with instances carries the design's name and
+       spans the DEF's die.
+   * - Netlist
+     - The final netlist byte for byte, with the design's modules alone and the DEF's signal
+       ports. The tile's flat netlist holds every cell of the tile and of each copy.
+   * - LEF
+     - The DEF's signal ports and directions, its die as the size, and its supply pins. Every
+       supply shape lies on a DEF supply shape of its net, on M7 for the block and M8 for the
+       tile, and every metal up to that layer is obstructed.
+   * - Pin order
+     - The DEF's pins, row by row, in edge, layer and centre.
+   * - SPEF
+     - One file for each of SS, TT and FF, each named for the design and holding every net of
+       the netlist with two or more connections.
+   * - SDC
+     - The periods of the limits (``core_clk`` 833 ps and ``fab_clk`` 2,500 ps in ``func``,
+       10 ns for both in ``shift``), the clocks and constants of the source constraints, and an
+       input delay, output delay or bound on every port that no constant holds.
+   * - Liberty
+     - The netlist's ports, an arc to or from its clock for every constrained port, the arcs of
+       ``scan_en`` and every scan port in the shift models, and a slowest clock-to-output at FF
+       below TT and TT below SS. For the tile, its models keep the copies' least periods, and
+       the block's func and shift models agree within 0.5 ps on every shared arc.
+   * - Spare list
+     - The spares of the final netlist and DEF, each with its cell, Vt, group and place.
+   * - Run table
+     - The final DEF's SHA-256, a commit of the repository, and the level's rows of the
+       sign-off record, which must have at least one.
+
+``make views`` also checks a damaged copy of each level's views, with a damage in every kind of
+view and a sign-off record without the level's rows, and fails unless every check fails on it
+for its own reason (``views-expect-fail`` and ``quad-views-expect-fail``).
 
 Spare cells
 -----------

@@ -1,38 +1,45 @@
+import csv
 import hashlib
 import os
 import re
 import subprocess
 import sys
+import tomllib
+
+import klayout.db
 
 from netlist import Netlist
+from pin_order import pin_rows, read_pins
 from spare_reach import Failed, centre, flavor_of, outline, read_def, read_lef, spare_group
 from spare_use import is_free
 
 here = os.path.dirname(os.path.abspath(__file__))
 root = os.path.join(here, os.pardir)
 
-# The tile's views are checked with the block's views beside them, whose two models the
-# tile's sign-off leans on.
+# Every view is held against the final layout and netlist of the run. The tile's views are
+# checked with the block's views beside them, whose two models the tile's sign-off leans on.
 tile = sys.argv[1:2] == ["--tile"]
 if tile:
-    views, quad, flow, block_views, verdict_path = sys.argv[2:7]
+    views, layout_dir, flow, block_views, config, record, verdict_path = sys.argv[2:9]
     name = "quad-views"
     design = "fluorite_mpe_quad"
     constraints = os.path.join(root, "constraints", "quad")
     copies = ("0", "1", "2", "3")
     supply_layer = "M8"
-    final_copies = {"gds": [os.path.join(quad, "final.gds")],
-                    "v": [os.path.join(quad, "final.v"), os.path.join(flow, "final.v")]}
+    final_netlists = [os.path.join(layout_dir, "final.v"), os.path.join(flow, "final.v")]
 else:
-    views, flow = sys.argv[1:3]
-    verdict_path = None
+    views, flow, config, record, verdict_path = sys.argv[1:6]
+    layout_dir = flow
     name = "views"
     design = "fluorite_mpe"
     constraints = os.path.join(root, "constraints")
     copies = ("",)
     supply_layer = "M7"
-    final_copies = {"gds": [os.path.join(flow, "final.gds")], "v": [os.path.join(flow, "final.v")]}
+    final_netlists = [os.path.join(flow, "final.v")]
 block = "fluorite_mpe"
+level = os.path.splitext(os.path.basename(config))[0]
+final_def = os.path.join(layout_dir, "final.def")
+final_gds = os.path.join(layout_dir, "final.gds")
 modes = ("func", "shift")
 corners = ("ss", "tt", "ff")
 chains = 16
@@ -40,7 +47,6 @@ chains = 16
 # Ports that a mode leaves without a timing arc. cmd_data[27:24] are header bits that the
 # design never reads, and the func mode holds scan_en low by case analysis.
 header_bits = {f"cmd{copy}_data[{bit}]" for copy in copies for bit in range(24, 28)}
-untimed = {"func": header_bits | {"scan_en"}, "shift": header_bits}
 
 # The block's shift constraints hold scan_en high and its shift models are written without
 # that constant, while the tile's shift constraints leave it free.
@@ -60,12 +66,18 @@ model_tolerance = 0.5
 problems, figures = [], []
 
 
-class Stop(Exception):
+class Skip(Exception):
     pass
 
 
 def path(file_name):
     return os.path.join(views, file_name)
+
+
+def need(label, file_name):
+    if not os.path.isfile(path(file_name)) or os.path.getsize(path(file_name)) == 0:
+        raise Skip(f"{label}: {file_name} missing or empty")
+    return path(file_name)
 
 
 def digest(names):
@@ -104,7 +116,7 @@ def mode_settings(text):
 def module_text(verilog, module):
     found = re.search(rf"^module\s+{re.escape(module)}\s*\((.*?)^endmodule", verilog, re.M | re.S)
     if not found:
-        raise Stop(f"no module {module} in the netlist")
+        raise Skip(f"no module {module} in the netlist")
     return found.group(0)
 
 
@@ -130,134 +142,66 @@ def instances(text):
             if cell not in ("module", "input", "output", "inout", "wire", "assign")]
 
 
-def check():
-    files = [f"{design}.{kind}" for kind in ("gds", "lef", "v")]
-    files += [f"{stems[mode]}.sdc" for mode in modes]
-    files += [f"{design}_{corner}.spef" for corner in corners]
-    files += [f"{stems[mode]}_{corner}.lib" for mode in modes for corner in corners]
-    files.append(f"{design}_pins.txt")
-    if tile:
-        files.append(f"{design}_flat.v")
-    else:
-        files.append(f"{design}_spares.txt")
-    absent = [file_name for file_name in files if not os.path.isfile(path(file_name))
-              or os.path.getsize(path(file_name)) == 0]
-    if absent:
-        raise Stop(f"missing or empty: {', '.join(absent)}")
+# the run's final layout and netlist, which every view is held against
+class Final:
+    def __init__(self):
+        self.scale, self.die, self.pins = read_pins(final_def)
+        self.ports = {port: pin["direction"] for port, pin in self.pins.items()
+                      if pin["use"] not in ("POWER", "GROUND")}
+        self.supplies = {port: pin for port, pin in self.pins.items() if pin["use"] in ("POWER", "GROUND")}
+        self.verilog = "".join(open(file_name).read() for file_name in final_netlists)
+        self.top_text = module_text(self.verilog, design)
+        listed, declared, netlist_ports = module_ports(self.top_text)
+        if listed != declared or not netlist_ports:
+            raise Skip(f"the final netlist declares {len(declared)} ports and lists {len(listed)}")
+        compare("final netlist against the final DEF", netlist_ports, self.ports)
+        self.scans = sorted(port for port in self.ports if scan_ports.match(port))
+        self.die_um = [value / self.scale for value in self.die]
 
-    # copies of the final layout and netlist
-    for kind, sources in final_copies.items():
-        if digest([path(f"{design}.{kind}")]) != digest(sources):
-            problems.append(f"{design}.{kind} differs from the final {kind}")
 
-    # netlist ports, declared as listed in the module header
-    verilog = open(path(f"{design}.v")).read()
-    top_text = module_text(verilog, design)
-    listed, declared, netlist = module_ports(top_text)
-    if not netlist:
-        raise Stop("no ports in the netlist")
+# the final GDS by digest, its top cell and its extent against the DEF's die
+def check_gds(final):
+    gds = need("GDS", f"{design}.gds")
+    if digest([gds]) != digest([final_gds]):
+        problems.append("GDS: not the final GDS by digest")
+    layout = klayout.db.Layout()
+    layout.read(gds)
+    tops = [cell for cell in layout.top_cells() if cell.child_instances() > 0]
+    if [cell.name for cell in tops] != [design]:
+        problems.append(f"GDS: top cell {', '.join(cell.name for cell in tops) or 'none'}, not {design}")
+    if len(tops) == 1:
+        box = tops[0].dbbox()
+        found = [box.left, box.bottom, box.right, box.top]
+        if max(abs(value - expected) for value, expected in zip(found, final.die_um)) > 0.0005:
+            problems.append(f"GDS: top cell spans ({', '.join(f'{value:.3f}' for value in found)}) um, the DEF's die "
+                            f"({', '.join(f'{value:.3f}' for value in final.die_um)})")
+        figures.append(f"GDS top cell {tops[0].name} {box.width():.3f} x {box.height():.3f} um")
+
+
+# the view is the final netlist, with the DEF's ports
+def check_netlist(final):
+    view = need("netlist", f"{design}.v")
+    if digest([view]) != digest(final_netlists):
+        problems.append("netlist: differs from the final netlist")
+    verilog = open(view).read()
+    modules = re.findall(r"^module\s+(\S+)", verilog, re.M)
+    expected = [design, block] if tile else [design]
+    if modules != expected:
+        problems.append(f"netlist: modules {', '.join(modules)}, not {', '.join(expected)}")
+    listed, declared, ports = module_ports(module_text(verilog, design))
     if listed != declared:
-        problems.append(f"netlist header lists {len(listed)} ports and declares {len(declared)}, "
+        problems.append(f"netlist: header lists {len(listed)} ports and declares {len(declared)}, "
                         f"differing in {', '.join(sorted(listed ^ declared)[:3])}")
-    scans = sorted(port for port in netlist if scan_ports.match(port))
-    if "scan_en" not in netlist or len(scans) != 2 * chains * len(copies):
-        problems.append(f"netlist has {len(scans)} scan ports, not {2 * chains * len(copies)}, "
-                        f"or no scan_en")
-    figures.append(f"{len(netlist)} ports")
-    if tile:
-        check_flat(verilog, top_text, netlist)
-    else:
-        check_spares(top_text)
-
-    # LEF pins, with the supplies apart
-    lef = open(path(f"{design}.lef")).read()
-    macro = re.search(rf"^MACRO {re.escape(design)}\n(.*?)^END {re.escape(design)}", lef, re.M | re.S)
-    if not macro:
-        raise Stop(f"no macro {design} in the LEF")
-    lef_pins, lef_layers, supplies = {}, {}, {}
-    blocks = re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", macro.group(1), re.M | re.S)
-    if len(blocks) != len(re.findall(r"^  PIN ", macro.group(1), re.M)):
-        problems.append("LEF has PIN groups that do not parse")
-    for pin, body in blocks:
-        direction = re.search(r"DIRECTION (\w+) ;", body)
-        if not direction:
-            problems.append(f"LEF pin {pin} has no direction")
-            continue
-        use = re.search(r"USE (\w+) ;", body)
-        layers = set(re.findall(r"LAYER (\S+) ;", body))
-        if use and use.group(1) in ("POWER", "GROUND"):
-            supplies[pin] = (use.group(1), layers)
-        else:
-            lef_pins[pin] = direction.group(1).lower()
-            lef_layers[pin] = layers
-    compare("LEF", lef_pins, netlist)
-    if supplies != {"VDD": ("POWER", {supply_layer}), "VSS": ("GROUND", {supply_layer})}:
-        problems.append(f"LEF supplies are {supplies}, not VDD and VSS on {supply_layer}")
-
-    # every metal up to the supplies' obstructed, and nothing above
-    obstruction = re.search(r"^  OBS\n(.*?)^  END$", macro.group(1), re.M | re.S)
-    if not obstruction:
-        problems.append("LEF has no obstructions")
-    else:
-        routing = {layer for layer in re.findall(r"LAYER (\S+) ;", obstruction.group(1)) if re.fullmatch(r"[MV]\d+", layer)}
-        expected = {f"M{level}" for level in range(1, int(supply_layer[1:]) + 1)}
-        if routing != expected:
-            problems.append(f"LEF obstructs {' '.join(sorted(routing))}, not M1 to {supply_layer}")
-
-    # pin order against the netlist and the LEF
-    lines = open(path(f"{design}_pins.txt")).read().splitlines()
-    if not lines or lines[0].split() != ["port", "edge", "layer", "x_um", "y_um"]:
-        problems.append("pin list has no header line")
-    seen = {}
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split()
-        if len(fields) != 5 or fields[1] not in ("west", "east", "north", "south"):
-            problems.append(f"pin list line {number} does not parse: {line.strip()}")
-            continue
-        port, edge, layer = fields[:3]
-        seen[port] = seen.get(port, 0) + 1
-        if port in lef_layers and lef_layers[port] != {layer}:
-            problems.append(f"pin list puts {port} on {layer}, the LEF on {' '.join(sorted(lef_layers[port]))}")
-    twice = sorted(port for port, count in seen.items() if count > 1)
-    if twice:
-        problems.append(f"pin list names {len(twice)} ports more than once, such as {', '.join(twice[:3])}")
-    compare("pin list", {port: netlist.get(port) for port in seen}, netlist)
-
-    # written constraints against the mode's own clocks and constants
-    for mode in modes:
-        source = mode_settings(open(os.path.join(constraints, f"{design}_{mode}.sdc")).read())
-        written = mode_settings(open(path(f"{stems[mode]}.sdc")).read())
-        held = mode == "func" or held_in_shift
-        if not source[0] or ("scan_en" in source[1]) != held:
-            state = "no scan_en constant" if held else "a scan_en constant"
-            problems.append(f"the {mode} constraints set no clock or {state}")
-        elif written != source:
-            problems.append(f"{stems[mode]}.sdc has clocks {written[0]} and constants {written[1]}, "
-                            f"not {source[0]} and {source[1]}")
-
-    for mode in modes:
-        clock_to_output = {}
-        for corner in corners:
-            delay = check_liberty(mode, corner, netlist, scans)
-            if delay is not None:
-                clock_to_output[corner] = delay
-
-        # The slowest clock-to-output must differ between the corners, which it does not
-        # when the views come from one session with several corners loaded.
-        if len(clock_to_output) == len(corners):
-            if not clock_to_output["ff"] < clock_to_output["ss"]:
-                problems.append(f"the {mode} FF model is not faster than the {mode} SS model")
-            elif not clock_to_output["ff"] < clock_to_output["tt"] < clock_to_output["ss"]:
-                problems.append(f"the {mode} TT model is not between the {mode} FF and SS models")
-
-    if tile:
-        for corner in corners:
-            compare_block_models(corner)
+    compare("netlist", ports, final.ports)
+    scans = sorted(port for port in ports if scan_ports.match(port))
+    if "scan_en" not in ports or len(scans) != 2 * chains * len(copies):
+        problems.append(f"netlist: {len(scans)} scan ports, not {2 * chains * len(copies)}, or no scan_en")
+    figures.append(f"netlist {len(ports)} ports")
 
 
 # the tile's own cells and every cell of each copy, by instance path
-def check_flat(verilog, top_text, netlist):
-    flat = open(path(f"{design}_flat.v")).read()
+def check_flat(final):
+    flat = open(need("flat netlist", f"{design}_flat.v")).read()
     modules = re.findall(r"^module\s+(\S+)", flat, re.M)
     if modules != [design]:
         problems.append(f"flat netlist holds the modules {', '.join(modules[:3])}, not {design} alone")
@@ -265,18 +209,18 @@ def check_flat(verilog, top_text, netlist):
     listed, declared, flat_ports = module_ports(module_text(flat, design))
     if listed != declared:
         problems.append(f"flat netlist header lists {len(listed)} ports and declares {len(declared)}")
-    compare("flat netlist", flat_ports, netlist)
+    compare("flat netlist", flat_ports, final.ports)
 
-    block_cells = instances(module_text(verilog, block))
+    block_cells = instances(module_text(final.verilog, block))
     expected = {}
     copy_names = []
-    for cell, instance in instances(top_text):
+    for cell, instance in instances(final.top_text):
         if cell == block:
             copy_names.append(instance)
         else:
             expected[instance] = cell
     if len(copy_names) != len(copies):
-        problems.append(f"netlist holds {len(copy_names)} copies of {block}, not {len(copies)}")
+        problems.append(f"flat netlist: the final netlist holds {len(copy_names)} copies of {block}, not {len(copies)}")
     for copy in copy_names:
         for cell, instance in block_cells:
             expected[f"{copy}/{instance}"] = cell
@@ -291,10 +235,302 @@ def check_flat(verilog, top_text, netlist):
     figures.append(f"flat netlist {len(found)} cells")
 
 
+def inside(rect, box):
+    return rect[0] >= box[0] - 1e-6 and rect[1] >= box[1] - 1e-6 and rect[2] <= box[2] + 1e-6 \
+        and rect[3] <= box[3] + 1e-6
+
+
+# LEF pins, size and supplies against the DEF, with the netlist's ports
+def check_lef(final):
+    lef = open(need("LEF", f"{design}.lef")).read()
+    macro = re.search(rf"^MACRO {re.escape(design)}\n(.*?)^END {re.escape(design)}", lef, re.M | re.S)
+    if not macro:
+        raise Skip(f"LEF: no macro {design}")
+    size = re.search(r"^  SIZE (\S+) BY (\S+) ;", macro.group(1), re.M)
+    die = (final.die_um[2] - final.die_um[0], final.die_um[3] - final.die_um[1])
+    if not size or max(abs(float(value) - expected) for value, expected in zip(size.groups(), die)) > 0.0005:
+        problems.append(f"LEF: size {' x '.join(size.groups()) if size else 'missing'} um, "
+                        f"not the DEF's {die[0]:.3f} x {die[1]:.3f}")
+    lef_pins, lef_layers, supplies, supply_rects = {}, {}, {}, {}
+    blocks = re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", macro.group(1), re.M | re.S)
+    if len(blocks) != len(re.findall(r"^  PIN ", macro.group(1), re.M)):
+        problems.append("LEF: PIN groups that do not parse")
+    for pin, body in blocks:
+        direction = re.search(r"DIRECTION (\w+) ;", body)
+        if not direction:
+            problems.append(f"LEF: pin {pin} has no direction")
+            continue
+        use = re.search(r"USE (\w+) ;", body)
+        layers = set(re.findall(r"LAYER (\S+) ;", body))
+        if use and use.group(1) in ("POWER", "GROUND"):
+            supplies[pin] = (use.group(1), layers)
+            rects = []
+            for layer_block in re.split(r"LAYER ", body)[1:]:
+                layer = layer_block.split()[0]
+                rects += [(layer, tuple(float(value) for value in rect))
+                          for rect in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", layer_block)]
+            supply_rects[pin] = rects
+        else:
+            lef_pins[pin] = direction.group(1).lower()
+            lef_layers[pin] = layers
+    compare("LEF", lef_pins, final.ports)
+
+    # supplies as the DEF's, on the top supply layer, each shape on a DEF shape of its net
+    expected = {port: (pin["use"], {supply_layer}) for port, pin in final.supplies.items()}
+    if set(expected) != {"VDD", "VSS"}:
+        problems.append(f"LEF: the final DEF has the supply pins {', '.join(sorted(expected))}, not VDD and VSS")
+    if supplies != expected:
+        problems.append(f"LEF: supplies {supplies}, not the DEF's {expected}")
+    for port in sorted(set(supplies) & set(final.supplies)):
+        boxes = [(layer, tuple(value / final.scale for value in box)) for layer, box in final.supplies[port]["shapes"]]
+        off = [rect for layer, rect in supply_rects[port]
+               if not any(layer == box_layer and inside(rect, box) for box_layer, box in boxes)]
+        if off:
+            problems.append(f"LEF: {len(off)} {port} shapes off the DEF's {port} pins, such as "
+                            f"{' '.join(f'{value:.3f}' for value in off[0])}")
+    signal_supplies = sorted(set(supplies) & set(module_ports(final.top_text)[2]))
+    if signal_supplies:
+        problems.append(f"LEF: the supplies {', '.join(signal_supplies)} are signal ports of the netlist")
+
+    # every metal up to the supplies' obstructed, and nothing above
+    obstruction = re.search(r"^  OBS\n(.*?)^  END$", macro.group(1), re.M | re.S)
+    if not obstruction:
+        problems.append("LEF: no obstructions")
+    else:
+        routing = {layer for layer in re.findall(r"LAYER (\S+) ;", obstruction.group(1)) if re.fullmatch(r"[MV]\d+", layer)}
+        expected_layers = {f"M{level}" for level in range(1, int(supply_layer[1:]) + 1)}
+        if routing != expected_layers:
+            problems.append(f"LEF: obstructs {' '.join(sorted(routing))}, not M1 to {supply_layer}")
+    figures.append(f"LEF {len(lef_pins)} pins, {size.group(1) if size else '?'} x {size.group(2) if size else '?'} um, "
+                   f"{sum(len(rects) for rects in supply_rects.values())} supply shapes")
+    return lef_layers
+
+
+# pin order as the DEF gives it, row by row
+def check_pins(final, lef_layers):
+    lines = open(need("pin list", f"{design}_pins.txt")).read().splitlines()
+    if not lines or lines[0].split() != ["port", "edge", "layer", "x_um", "y_um"]:
+        problems.append("pin list: no header line")
+    rows, seen = [], {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        try:
+            if len(fields) != 5 or fields[1] not in ("west", "east", "north", "south"):
+                raise ValueError
+            rows.append((fields[0], fields[1], fields[2], float(fields[3]), float(fields[4])))
+        except ValueError:
+            problems.append(f"pin list: line {number} does not parse: {line.strip()}")
+            continue
+        seen[fields[0]] = seen.get(fields[0], 0) + 1
+        if fields[0] in lef_layers and lef_layers[fields[0]] != {fields[2]}:
+            problems.append(f"pin list: {fields[0]} on {fields[2]}, the LEF on {' '.join(sorted(lef_layers[fields[0]]))}")
+    twice = sorted(port for port, count in seen.items() if count > 1)
+    if twice:
+        problems.append(f"pin list: {len(twice)} ports named more than once, such as {', '.join(twice[:3])}")
+    compare("pin list", {port: final.ports.get(port) for port in seen}, final.ports)
+
+    expected = pin_rows(final_def)
+    places = {row[0]: row[1:] for row in expected}
+    moved = [port for port, *place in rows if port in places and
+             (place[:2] != list(places[port][:2]) or max(abs(place[2] - places[port][2]),
+                                                         abs(place[3] - places[port][3])) > 0.0006)]
+    if moved:
+        problems.append(f"pin list: {len(moved)} ports placed otherwise than in the DEF, such as {', '.join(moved[:3])}")
+    elif [row[0] for row in rows] != [row[0] for row in expected] and set(seen) == set(places):
+        first = next(index for index, (row, other) in enumerate(zip(rows, expected)) if row[0] != other[0])
+        problems.append(f"pin list: order differs from the DEF's from line {first + 2}")
+    figures.append(f"pin list {len(rows)} pins")
+
+
+# parasitics of every corner, named for the design and holding every connected net
+def spef_nets(spef):
+    text = open(spef).read()
+    found = re.search(r'^\*DESIGN "([^"]*)"', text, re.M)
+    header = text.split("*D_NET", 1)[0]
+    names = dict(re.findall(r"^\*(\d+) (\S+)$", header, re.M))
+    nets = set()
+    for net in re.findall(r"^\*D_NET (\S+) ", text, re.M):
+        net = names.get(net[1:], net) if net.startswith("*") else net
+        nets.add(net.replace("\\", ""))
+    return found.group(1) if found else None, nets
+
+
+def check_spef(final):
+    netlist = Netlist(final_netlists[0])
+    connections = {}
+    for _, (_, pins) in netlist.instances.items():
+        for net in pins.values():
+            connections[net] = connections.get(net, 0) + 1
+    for port in netlist.ports:
+        connections[port] = connections.get(port, 0) + 1
+    connected = {net for net, count in connections.items() if count > 1 and not re.match(r"\d+'", net)}
+    corner_nets = {}
+    for corner in corners:
+        label = f"SPEF {corner.upper()}"
+        if not os.path.isfile(path(f"{design}_{corner}.spef")):
+            problems.append(f"SPEF: no parasitics for the {corner.upper()} corner")
+            continue
+        found, nets = spef_nets(path(f"{design}_{corner}.spef"))
+        if found != design:
+            problems.append(f"{label}: design {found}, not {design}")
+        missing, extra = sorted(connected - nets), sorted(nets - set(connections))
+        if missing:
+            problems.append(f"{label}: {len(missing)} connected nets of the netlist missing, such as {', '.join(missing[:3])}")
+        if extra:
+            problems.append(f"{label}: {len(extra)} nets not in the netlist, such as {', '.join(extra[:3])}")
+        corner_nets[corner] = nets
+    if len({frozenset(nets) for nets in corner_nets.values()}) > 1:
+        problems.append(f"SPEF: the corners {', '.join(corner.upper() for corner in corner_nets)} hold different nets")
+    figures.append(f"SPEF {', '.join(corner.upper() for corner in corner_nets)} {len(connected)} connected nets")
+
+
+# SDC commands with their continuation lines joined
+def sdc_commands(text):
+    return [line for line in text.replace("\\\n", " ").splitlines() if line.strip() and not line.startswith("#")]
+
+
+def port_names(command):
+    return {name for group in re.findall(r"\[get_ports \{([^}]*)\}\]", command) for name in group.split()} \
+        | set(re.findall(r"\[get_ports ([^\s{}\[\]]+)\]", command))
+
+
+# periods from the locked limits, ps as the timer writes them
+def limit_periods(mode):
+    settings = tomllib.load(open(config, "rb"))
+    limits = tomllib.load(open(os.path.join(root, settings["include"]), "rb"))
+    return {clock: entry["period_ns"] * 1000 for entry in limits["timing"]["clock"] if mode in entry["modes"]
+            for clock in entry["name"]}
+
+
+# written constraints against the mode's own clocks, constants and limits, with every port constrained
+def check_sdc(final):
+    constrained = {}
+    for mode in modes:
+        label = f"SDC {mode}"
+        written_text = open(need(label, f"{stems[mode]}.sdc")).read()
+        source = mode_settings(open(os.path.join(constraints, f"{design}_{mode}.sdc")).read())
+        written = mode_settings(written_text)
+        held = mode == "func" or held_in_shift
+        if not source[0] or ("scan_en" in source[1]) != held:
+            state = "no scan_en constant" if held else "a scan_en constant"
+            problems.append(f"{label}: the source constraints set no clock or {state}")
+        elif written != source:
+            problems.append(f"{label}: clocks {written[0]} and constants {written[1]}, not {source[0]} and {source[1]}")
+        limits = limit_periods(mode)
+        if not limits or {clock: round(period, 3) for clock, period in written[0].items()} != \
+                {clock: round(period, 3) for clock, period in limits.items()}:
+            problems.append(f"{label}: periods {written[0]} ps, not the limits' {limits}")
+
+        inputs, outputs, held_ports = set(), set(), set(written[1])
+        for command in sdc_commands(written_text):
+            words = command.split()
+            if words[0] in ("set_input_delay", "create_clock"):
+                inputs |= port_names(command)
+            elif words[0] == "set_output_delay":
+                outputs |= port_names(command)
+            elif words[0] == "set_max_delay" and "-from" in words:
+                inputs |= port_names(command.split("-to")[0])
+        expected_in = {port for port, direction in final.ports.items() if direction == "input"}
+        expected_out = {port for port, direction in final.ports.items() if direction == "output"}
+        loose = sorted((expected_in - inputs - held_ports) | (expected_out - outputs))
+        if loose:
+            problems.append(f"{label}: {len(loose)} ports unconstrained, such as {', '.join(loose[:3])}")
+        constrained[mode] = ((inputs & expected_in) | (outputs & expected_out)) - held_ports
+        figures.append(f"SDC {mode} periods {', '.join(f'{clock} {period:g}' for clock, period in sorted(written[0].items()))} ps")
+    return constrained
+
+
+# the run table names this run: its commit, the final DEF and the level's recorded sign-off
+def check_table():
+    label = "run table"
+    with open(need(label, f"{design}_run.csv"), newline="") as stream:
+        rows = list(csv.reader(stream))
+    if not rows or rows[0] != ["name", "figure", "value"] or any(len(row) != 3 for row in rows):
+        raise Skip(f"{label}: not a table of name, figure and value")
+    table = {}
+    for row_name, figure, value in rows[1:]:
+        if row_name != level:
+            problems.append(f"{label}: a row for {row_name}, not {level}")
+        table[figure] = value
+    commit = table.pop("commit", "")
+    found = re.fullmatch(r"([0-9a-f]{40})(\+changes)?", commit)
+    if not found:
+        problems.append(f"{label}: no commit")
+    elif subprocess.run(["git", "-C", root, "cat-file", "-e", f"{found.group(1)}^{{commit}}"],
+                        capture_output=True).returncode != 0:
+        problems.append(f"{label}: commit {found.group(1)} is not in the repository")
+    if table.pop("final_def_sha256", "") != digest([final_def]):
+        problems.append(f"{label}: the DEF digest is not the final DEF's")
+    with open(record, newline="") as stream:
+        recorded = {row["figure"]: row["value"] for row in csv.DictReader(stream) if row.get("name") == level}
+    if not recorded:
+        problems.append(f"{label}: the sign-off record has no row for {level}")
+    if not table:
+        problems.append(f"{label}: no sign-off figures")
+    elif table != recorded:
+        differing = sorted(set(table) ^ set(recorded) | {key for key in set(table) & set(recorded)
+                                                         if table[key] != recorded[key]})
+        problems.append(f"{label}: {len(differing)} sign-off figures differ from the record, "
+                        f"such as {', '.join(differing[:3])}")
+    figures.append(f"run table {commit[:12] or 'no commit'}{'+changes' if commit.endswith('+changes') else ''}, "
+                   f"{len(table)} sign-off figures")
+
+
+def check():
+    final = Final()
+    steps = [("GDS", lambda: check_gds(final)), ("netlist", lambda: check_netlist(final))]
+    if tile:
+        steps.append(("flat netlist", lambda: check_flat(final)))
+    else:
+        steps.append(("spare list", lambda: check_spares(final)))
+    lef_layers = {}
+
+    def lef():
+        lef_layers.update(check_lef(final) or {})
+
+    steps += [("LEF", lef), ("pin list", lambda: check_pins(final, lef_layers)), ("SPEF", lambda: check_spef(final))]
+    constrained = {}
+    steps.append(("SDC", lambda: constrained.update(check_sdc(final))))
+
+    def models():
+        for mode in modes:
+            clock_to_output = {}
+            for corner in corners:
+                try:
+                    delay = check_liberty(mode, corner, final, constrained.get(mode))
+                except Skip as skip:
+                    problems.append(str(skip))
+                    delay = None
+                if delay is not None:
+                    clock_to_output[corner] = delay
+
+            # The slowest clock-to-output must differ between the corners, which it does not
+            # when the views come from one session with several corners loaded.
+            if len(clock_to_output) == len(corners):
+                if not clock_to_output["ff"] < clock_to_output["ss"]:
+                    problems.append(f"the {mode} FF model is not faster than the {mode} SS model")
+                elif not clock_to_output["ff"] < clock_to_output["tt"] < clock_to_output["ss"]:
+                    problems.append(f"the {mode} TT model is not between the {mode} FF and SS models")
+
+    steps.append(("Liberty", models))
+    if tile:
+        steps.append(("block models", lambda: [compare_block_models(corner) for corner in corners]))
+    steps.append(("run table", check_table))
+
+    for label, step in steps:
+        try:
+            step()
+        except Skip as skip:
+            problems.append(str(skip))
+        except (Failed, OSError, ValueError, AttributeError, IndexError, KeyError, TypeError, SystemExit) as error:
+            problems.append(f"{label}: {type(error).__name__}: {error}")
+
+
 # every spare of the final netlist once, with the layout's cell and place, and after an ECO
 # whether it is taken or free
-def check_spares(top_text):
-    lines = open(path(f"{design}_spares.txt")).read().splitlines()
+def check_spares(final):
+    top_text = final.top_text
+    lines = open(need("spare list", f"{design}_spares.txt")).read().splitlines()
     header = ["instance", "cell", "vt", "x_um", "y_um", "group"]
     if not lines or lines[0].split() not in (header, header + ["state"]):
         problems.append("spare list has no header line")
@@ -325,7 +561,7 @@ def check_spares(top_text):
         if names:
             problems.append(f"spare list: {len(names)} spares {label}, such as {', '.join(names[:3])}")
 
-    layout = read_def(os.path.join(flow, "final.def"))
+    layout = read_def(final_def)
     macros = read_lef()
     wrong = []
     cells = dict(spares)
@@ -347,7 +583,7 @@ def check_spares(top_text):
 
     # free exactly while wired as released: inputs on the group's low tie nets, outputs open
     if columns == 7:
-        pins = Netlist(path(f"{design}.v")).instances
+        pins = Netlist(final_netlists[0]).instances
         marked = []
         for name in sorted(set(spares) & set(listed)):
             cell, _, _, _, group, state = listed[name][0]
@@ -362,9 +598,13 @@ def check_spares(top_text):
         figures.append(f"spare list {len(listed)} spares in {len({spare_group(name) for name in listed})} groups")
 
 
-def check_liberty(mode, corner, netlist, scans):
+
+def check_liberty(mode, corner, final, constrained):
     label = f"{mode} {corner.upper()} Liberty"
-    liberty = path(f"{stems[mode]}_{corner}.lib")
+    liberty = need(label, f"{stems[mode]}_{corner}.lib")
+    if constrained is None:
+        raise Skip(f"{label}: not checked, since the {mode} constraints did not read")
+    scans = final.scans
     arcs_path = os.path.join(views, "logs", f"check_{mode}_{corner}.arcs")
     os.makedirs(os.path.dirname(arcs_path), exist_ok=True)
     if os.path.exists(arcs_path):
@@ -397,13 +637,13 @@ def check_liberty(mode, corner, netlist, scans):
             return None
     if library != f"{stems[mode]}_{corner}":
         problems.append(f"{label} holds the library {library}, not {stems[mode]}_{corner}")
-    compare(label, ports, netlist)
+    compare(label, ports, final.ports)
 
     clocks = {port for port, arcs in related.items() if {(port, "width"), (port, "period")} <= arcs}
     if clocks != {"core_clk", "fab_clk"}:
         problems.append(f"{label} has clocks {sorted(clocks)}, not core_clk and fab_clk")
     bare = []
-    for port in sorted(set(ports) - clocks - untimed[mode]):
+    for port in sorted(constrained - clocks - header_bits):
         reached = {other for other, role in related.get(port, ()) if other in clocks}
         if either_clock.match(port):
             expected = reached & clocks
@@ -412,7 +652,7 @@ def check_liberty(mode, corner, netlist, scans):
         if not expected:
             bare.append(port)
     if bare:
-        problems.append(f"{label}: {len(bare)} ports without an arc to or from their clock, "
+        problems.append(f"{label}: {len(bare)} constrained ports without an arc to or from their clock, "
                         f"such as {', '.join(bare[:3])}")
     if tile:
         check_periods(label, mode, corner, liberty)
@@ -655,17 +895,17 @@ def compare_block_models(corner):
                    f"({worst_common:.2f} ps at breakpoints of both), shift adds {scan_enable} of scan_en")
 
 
+
 try:
     check()
-except Stop as stop:
-    problems.append(str(stop))
-except (Failed, OSError, ValueError, AttributeError, IndexError, KeyError) as error:
+except Skip as skip:
+    problems.append(str(skip))
+except (Failed, OSError, ValueError, AttributeError, IndexError, KeyError, TypeError, SystemExit) as error:
     problems.append(f"{type(error).__name__}: {error}")
 
 verdict = f"FAIL, {'; '.join(problems)}; " if problems else "pass, "
 line = f"{name}: {verdict}{', '.join(figures)}"
 print(line)
-if verdict_path:
-    with open(verdict_path, "w") as out:
-        out.write(line + "\n")
+with open(verdict_path, "w") as out:
+    out.write(line + "\n")
 sys.exit(1 if problems else 0)

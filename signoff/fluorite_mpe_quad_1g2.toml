@@ -3,7 +3,7 @@ design = "designs/fluorite_mpe_quad.json"
 
 # the block's views; CI points them at views of the placed block for the early run
 [vars]
-views = "build/views"
+views = "build/views/fluorite_mpe_1g2"
 quad = "build/quad"
 
 [files]

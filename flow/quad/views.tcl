@@ -99,9 +99,12 @@ read_spef $spef
 
 # The model would count the port driver into every arc, the clock ports' included, so it
 # reads copies of the constraints without set_driving_cell. The shift constraints already
-# leave scan_en free, which keeps its arcs through the copies' shift models.
-set sdc_dir $views_dir/sdc/$mode
+# leave scan_en free, which keeps its arcs through the copies' shift models. The copies keep
+# the folder layout, because the tile's constraints source the periods file from the folder
+# above theirs.
+set sdc_dir $views_dir/sdc/$mode/[file tail [file dirname $mode_sdc]]
 file mkdir $sdc_dir
+file copy -force [file join [file dirname $mode_sdc] .. fluorite_mpe_periods.sdc] [file dirname $sdc_dir]
 set dropped 0
 foreach source_file [glob [file dirname $mode_sdc]/*.sdc] {
   set in [open $source_file]
