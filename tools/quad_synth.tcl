@@ -1,5 +1,5 @@
 set out build/quad
-set views build/views
+set views build/views/fluorite_mpe_1g2
 foreach {option value} $argv {
     switch -- $option {
         -out { set out $value }
