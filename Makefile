@@ -818,6 +818,61 @@ port-penalty-negative:
 port-penalty-expect-fail:
 	$(call own-negative,port-penalty-negative,class scan_out has no tile figure)
 
+# The tile's own cells by kind and by the port whose path holds them, a report that fails only on a
+# cell of no known kind (sign-off judges the cell count).
+# QUAD_OWN_CELLS_BESIDE names another tile DEF, such as a release's, to be given beside.
+QUAD_OWN_CELLS_DEF ?= $(QUAD_DIR)/final.def
+QUAD_OWN_CELLS_BESIDE ?=
+QUAD_OWN_CELLS = python3 flow/quad/own_cells.py $(1) $(addprefix --beside ,$(QUAD_OWN_CELLS_BESIDE)) \
+	--report $(OWN_DIR)/$(2).rpt --verdict $(OWN_DIR)/$(2).txt
+.PHONY: quad-own-cells quad-own-cells-negative quad-own-cells-expect-fail quad-hold-by-port
+quad-own-cells:
+	$(call own-check,quad-own-cells,$(call QUAD_OWN_CELLS,$(QUAD_OWN_CELLS_DEF),quad-own-cells))
+
+# a copy of the layout with one hold cell under a name that no command of the flow gives
+quad-own-cells-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	@sed '0,/^    - hold\([0-9]*\) /s//    - delay\1 /' $(QUAD_OWN_CELLS_DEF) > $(OWN_DIR)/negative/own_cells.def
+	@grep -q "^    - delay[0-9]* " $(OWN_DIR)/negative/own_cells.def
+	$(call own-check,negative/quad-own-cells,$(call QUAD_OWN_CELLS,$(OWN_DIR)/negative/own_cells.def,negative/quad-own-cells))
+
+quad-own-cells-expect-fail:
+	$(call own-negative,quad-own-cells-negative,instances of no known kind: 1,)
+
+# Hold slack at every tile port in sessions of one corner each: where the flow's first hold
+# repair starts, where the repair of scan_en starts, after the placement's repairs and final.
+# The report counts the hold cells of each port class by the stage that made them. It is a
+# report and judges nothing. The replays start from the tile build's floorplan and placement
+# and match that build only while flow/quad/place.tcl and place_shift.tcl are the ones that made
+# it; they write into QUAD_HOLD_DIR alone.
+QUAD_HOLD_DIR := build/quad_hold
+quad-hold-by-port:
+	@mkdir -p $(QUAD_HOLD_DIR)
+	env SDC=$(QUAD_SDC) REPLAY=place.tcl DATABASE=$(abspath $(QUAD_HOLD_DIR))/before.odb \
+		$(RUN_QUAD_PNR) flow/quad/hold_by_port_before.tcl > $(QUAD_HOLD_DIR)/before.log 2>&1
+	env SDC=$(QUAD_SHIFT_SDC) BLOCK_MODE=shift REPLAY=place_shift.tcl HOLD_REPAIR=2 \
+		DATABASE=$(abspath $(QUAD_HOLD_DIR))/scan_en.odb \
+		$(RUN_QUAD_PNR) flow/quad/hold_by_port_before.tcl > $(QUAD_HOLD_DIR)/scan_en.log 2>&1
+	for state in before scan_en placed final; do \
+		case $$state in \
+			placed) database=$(QUAD_DIR)/3_place.odb; spef= ;; \
+			final) database=$(QUAD_DIR)/final.odb; spef=$(QUAD_DIR)/5_route.spef ;; \
+			*) database=$(QUAD_HOLD_DIR)/$$state.odb; spef= ;; \
+		esac; \
+		for mode in func shift; do for corner in ss ff; do \
+			env BLOCK_MODE=$$mode TIMING_CORNERS=$$corner SDC=constraints/quad/fluorite_mpe_quad_$$mode.sdc \
+				DATABASE=$$database $${spef:+SPEF=$$spef} RESULTS=$(QUAD_HOLD_DIR)/$${state}_$${mode}_$$corner.tsv \
+				$(RUN_QUAD_PNR) flow/quad/hold_by_port.tcl > $(QUAD_HOLD_DIR)/$${state}_$${mode}_$$corner.log 2>&1 \
+				|| { tail -5 $(QUAD_HOLD_DIR)/$${state}_$${mode}_$$corner.log; exit 1; }; \
+		done; done; \
+	done
+	python3 flow/quad/own_cells.py $(QUAD_DIR)/final.def \
+		--report $(QUAD_HOLD_DIR)/own_cells.rpt --verdict $(QUAD_HOLD_DIR)/own_cells.txt --cells $(QUAD_HOLD_DIR)/cells.tsv
+	python3 flow/quad/hold_by_port.py $(QUAD_HOLD_DIR)/cells.tsv --stage placement=$(QUAD_DIR)/3_1_place.def \
+		--stage "shift and fast corner=$(QUAD_DIR)/3_place.def" --slack $(QUAD_HOLD_DIR) \
+		--ports $(QUAD_HOLD_DIR)/ports.tsv > $(QUAD_HOLD_DIR)/hold_by_port.rpt
+	@cat $(QUAD_HOLD_DIR)/hold_by_port.rpt
+
 # CI checks of the tile: its design file, one short testbench run on the RTL, and the early
 # sign-off run on a placement of the tile made from views of the placed block.
 EARLY_VIEWS_DIR := build/early_views
