@@ -25,6 +25,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 source /opt/signoff/sdc.tcl
 
+# Port budgets count from the register nearest the clock's mean arrival. A session that times
+# several corners at once names that register as a session of the slow corner alone finds it,
+# because the Vt swap must judge each port path against the same arrival as the guard-band
+# check and sign-off do.
+proc port_reference {clock} {
+    if {[info exists ::port_reference_pin($clock)]} {
+        return [list -clock $clock -reference_pin [get_pins $::port_reference_pin($clock)]]
+    }
+    return [at_mean_arrival $clock]
+}
+
 # packet FIFO crossings
 set core_registers [all_registers -clock core_clk]
 set fabric_registers [all_registers -clock fab_clk]
@@ -57,7 +68,7 @@ set fabric_names {}
 foreach cell $fabric_registers {
     dict set fabric_names [get_full_name $cell] 1
 }
-set scan_outside [dict create core_clk [at_mean_arrival core_clk] fab_clk [at_mean_arrival fab_clk]]
+set scan_outside [dict create core_clk [port_reference core_clk] fab_clk [port_reference fab_clk]]
 
 # A chain holds core or fabric flops only. Each scan port is timed against the
 # clock of the flop that it reaches, and against the core clock until stitched.

@@ -17,7 +17,7 @@ set scan_penalty [dict create input [dict get $tile_penalty scan_in] output [dic
 source [file join [file dirname [info script]] fluorite_mpe_common.sdc]
 
 # adc samples
-set core_outside [at_mean_arrival core_clk]
+set core_outside [port_reference core_clk]
 set_input_delay {*}$core_outside -max [expr {365 + [dict get $tile_penalty adc_in]}] [get_ports adc_*]
 set_input_delay {*}$core_outside -min 0 [get_ports adc_*]
 
@@ -38,7 +38,7 @@ set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports sca
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # packet ports
-set fabric_outside [at_mean_arrival fab_clk]
+set fabric_outside [port_reference fab_clk]
 set_input_delay {*}$fabric_outside -max 1000 [get_ports {cmd_valid cmd_data[*] res_ready}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {cmd_valid cmd_data[*] res_ready}]
 set_output_delay {*}$fabric_outside -max 1000 [get_ports {cmd_ready res_valid res_data[*]}]

@@ -14,7 +14,7 @@ source [file join [file dirname [info script]] fluorite_mpe_common.sdc]
 
 # core ports
 set core_ports [get_ports {adc_* ifm_valid ifm_position[*] ifm_increment[*] trace_in[*]}]
-set core_outside [at_mean_arrival core_clk]
+set core_outside [port_reference core_clk]
 set_input_delay {*}$core_outside -max 4000 $core_ports
 set_input_delay {*}$core_outside -min 0 $core_ports
 set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
@@ -23,7 +23,7 @@ set_output_delay {*}$core_outside -max 4000 [get_ports {ifm_ready trace_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {ifm_ready trace_out[*]}]
 
 # packet ports
-set fabric_outside [at_mean_arrival fab_clk]
+set fabric_outside [port_reference fab_clk]
 set_input_delay {*}$fabric_outside -max 4000 [get_ports {cmd_valid cmd_data[*] res_ready}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {cmd_valid cmd_data[*] res_ready}]
 set_output_delay {*}$fabric_outside -max 4000 [get_ports {cmd_ready res_valid res_data[*]}]

@@ -2,8 +2,11 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
 read_db $::env(DATABASE)
-read_sdc $::env(SDC)
+
+# The parasitics come first, as in sign-off, so that the port budgets count from the mean clock
+# arrival of the routed tree rather than of the bare netlist.
 read_spef $::env(SPEF)
+read_sdc $::env(SDC)
 
 set results [open $::env(RESULTS).new w]
 puts $results "layout\t$::env(DATABASE)"

@@ -39,23 +39,85 @@ foreach path [concat $libraries(SS) $libraries(FF)] {
 }
 
 # Both modes at both corners in one session, so that a swap is judged on the scan links'
-# hold in shift mode as well as on the functional paths. The extraction is the one that the
+# hold in shift mode as well as on the functional paths. Each scene has its own copy of its
+# mode's constraints, so that its port budgets can count from its own corner's mean clock
+# arrival, as a session of that corner alone counts them. The extraction is the one that the
 # own reports make of the final layout, and no wire changes here.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FUNC)
-read_sdc -mode shift $::env(SDC_SHIFT)
+set scene_sdc [dict create]
+foreach mode {func shift} {
+  foreach process {SS FF} {
+    dict set scene_sdc ${mode}_$process $::env(SDC_[string toupper $mode])
+    read_sdc -mode ${mode}_$process $::env(SDC_[string toupper $mode])
+  }
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_eco_own.spef
 read_spef -name routed $build/6_eco_own.spef
 set scenes {}
 foreach mode {func shift} {
   foreach process {SS FF} {
-    define_scene ${mode}_$process -mode $mode -liberty $libraries($process) -spef routed
+    define_scene ${mode}_$process -mode ${mode}_$process -liberty $libraries($process) -spef routed
     lappend scenes ${mode}_$process
   }
 }
 set setup_scenes {func_SS shift_SS}
 set block [ord::get_db_block]
+
+# The register nearest the mean clock arrival at one scene, ranked as the helper of the
+# constraints ranks them in a session of that corner alone (rising-edge registers, midway
+# between early and late, macros and clock-driving cells left out, ties by name).
+proc nearest_mean_register {clock scene} {
+  set head "($clock ^) r "
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  set latencies {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+      lappend latencies [list [get_full_name $pin] [expr {($early + $late) / 2 - $rise}]]
+    }
+  }
+  if {![llength $latencies]} {
+    error "no register of $clock has an arrival at $scene"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies { lindex $entry 1 }]] / [llength $latencies]}]
+  set ranked [lmap entry $latencies { list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0] }]
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+}
+
+# Swaps move the mean clock arrival, so the port budgets at SS are counted again from the
+# register nearest it after every change, as the guard-band check and sign-off count them on
+# the final layout, one corner at a time. Both modes of a corner share their clock arrivals.
+# The fast corner keeps the register found before the swaps: it judges hold alone, which the
+# guard-band check holds by the worst path of each corner, and a port path's hold there would
+# otherwise count a move of the mean as a loss that no swap can take back. Returns 1 when a
+# reference moved.
+proc follow_port_reference {{processes SS}} {
+  global scene_sdc
+  set moved 0
+  foreach process $processes {
+    set pins [dict create]
+    foreach clock {core_clk fab_clk} {
+      dict set pins $clock [nearest_mean_register $clock func_$process]
+    }
+    foreach mode {func shift} {
+      set scene ${mode}_$process
+      if {[info exists ::scene_reference($scene)] && $::scene_reference($scene) eq $pins} continue
+      set ::scene_reference($scene) $pins
+      array unset ::port_reference_pin
+      array set ::port_reference_pin $pins
+      read_sdc -mode $scene [dict get $scene_sdc $scene]
+      set moved 1
+    }
+  }
+  array unset ::port_reference_pin
+  return $moved
+}
+follow_port_reference {SS FF}
 
 # clock-tree cells and macros stay as they are
 set fixed [dict create]
@@ -74,6 +136,22 @@ foreach inst [$block getInsts] {
   foreach pattern $swap_keep {
     if {[string match $pattern [$inst getName]]} {
       dict set fixed [$inst getName] 1
+    }
+  }
+}
+
+# The fast corner's port budgets count from the registers found before the swaps. Every
+# register on their leaf clock nets keeps its master, so that their clock arrival stays put.
+foreach {clock pin} $::scene_reference(func_FF) {
+  set reference [$block findInst [file dirname $pin]]
+  if {$reference eq "NULL"} {
+    error "no instance for the port reference $pin"
+  }
+  foreach iterm [$reference getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$iterm isOutputSignal]} continue
+    foreach load [$net getITerms] {
+      dict set fixed [[$load getInst] getName] 1
     }
   }
 }
@@ -305,8 +383,9 @@ proc hold_misses {} {
       }
       if {[get_property $path slack] < $required} {
         set launch [db_name [get_property $path startpoint]]
-        lappend misses [list $name [db_name [get_property $path endpoint]] [path_side_loads $path] \
-          $scene [get_property $path slack] $required [clock_neighbours $launch]]
+        set capture [db_name [get_property $path endpoint]]
+        lappend misses [list $name $capture [path_side_loads $path] \
+          $scene [get_property $path slack] $required [concat [clock_neighbours $launch] [clock_neighbours $capture]]]
       }
     }
   }
@@ -362,10 +441,12 @@ proc mend_setup {misses} {
       }
     }
     # A miss that no swap of this step explains comes from the swaps of earlier steps on its
-    # path, which go back to their first master.
+    # path, which go back to their first master, or from a move of the mean clock arrival that
+    # the port budgets count from. A port path then has no swapped stage, so its capture
+    # register and the registers on that register's clock net go back too.
     if {!$found} {
-      foreach {name delay} $stages {
-        if {[dict exists $original $name] && ![dict exists $batch $name]} {
+      foreach name [concat [dict keys $stages] $register [lindex $miss 6]] {
+        if {$name ne "" && [dict exists $original $name] && ![dict exists $batch $name]} {
           lappend restores $name
         }
       }
@@ -389,7 +470,7 @@ proc mend_setup {misses} {
 
 # Slower cells only add hold slack. A path loses hold where swapped loads on its nets lighten
 # its drivers, where its capture register was swapped, or where swapped registers on the launch
-# clock net clock it earlier. Those swaps are taken back in that order, a kind a round, and the
+# or capture clock net move its clock edges apart (a port path has the capture net alone). Those swaps are taken back in that order, a kind a round, and the
 # registers on the launch clock net one a round, the least saving first, and all at once when
 # four rounds have not mended the path.
 proc mend_hold {misses} {
@@ -497,13 +578,17 @@ for {set pass 1} {$pass <= $swap_passes} {incr pass} {
       set count [expr {[llength $chosen] / 4}]
 
       set taken 0
-      for {set round 1} {$round <= $swap_rounds} {incr round} {
-        set mended [mend_setup [setup_misses]]
-        if {$mended == 0} {
-          set mended [mend_hold [hold_misses]]
+      set follows 0
+      while 1 {
+        for {set round 1} {$round <= $swap_rounds} {incr round} {
+          set mended [mend_setup [setup_misses]]
+          if {$mended == 0} {
+            set mended [mend_hold [hold_misses]]
+          }
+          incr taken $mended
+          if {$mended == 0} break
         }
-        incr taken $mended
-        if {$mended == 0} break
+        if {[incr follows] > 4 || ![follow_port_reference]} break
       }
       set misses [setup_misses]
       set hold [hold_misses]
@@ -523,7 +608,8 @@ for {set pass 1} {$pass <= $swap_passes} {incr pass} {
 }
 close $log
 
-# summary and the list of swaps
+# summary and the list of swaps, with the budgets counted from the final mean arrival
+follow_port_reference
 set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
 set final_leakage [total_leakage]
