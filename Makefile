@@ -770,10 +770,11 @@ quad-clock-spread-negative:
 quad-clock-spread-expect-fail:
 	$(call own-negative,quad-clock-spread-negative,u_mpe2/core_clk has no propagated arrival)
 
-# The tile's own checks: the flat timing run, the clock spread at the copies' pins, the scan
-# shift of its 64 chains and its static drop from the copies' measured currents, each on the
-# tile's signed-off layout.
-QUAD_OWN_CHECKS := quad-flat quad-clock-spread quad-scan-shift quad-drop
+# The tile's own checks: the flat timing run, the port penalties it gives against the block's
+# constraints, the clock spread at the copies' pins, the scan shift of its 64 chains, its static
+# drop from the copies' measured currents and its own cells by kind, each on the tile's
+# signed-off layout.
+QUAD_OWN_CHECKS := quad-flat port-penalty quad-clock-spread quad-scan-shift quad-drop quad-own-cells
 .PHONY: quad-own-checks quad-own-checks-negative quad-drop quad-drop-negative quad-drop-expect-fail
 quad-own-checks:
 	@failed=0; for check in $(QUAD_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
@@ -799,24 +800,24 @@ quad-drop-negative:
 quad-drop-expect-fail:
 	$(call own-negative,quad-drop-negative,over 0.6%)
 
-# The tile's penalty at each core-clock port class: the block's own setup slack at SS in func
-# minus the flat run's slack at the matching tile ports.
-PORT_PENALTY = python3 flow/quad/port_penalty.py $(SIGNOFF_OUT)/full/timing/func/SS/sta.tsv $(1).txt $(1).paths \
-	$(OWN_DIR)/$(2).rpt $(OWN_DIR)/$(2).txt
+# The tile's penalty at every core-clock port of every copy: the block's own setup slack at SS in
+# func less the flat run's slack at the matching tile port, plus the penalty that the block's
+# constraints already hold. It fails where a class takes more than its constraints hold.
+PORT_PENALTY = python3 flow/quad/port_penalty.py $(SIGNOFF_OUT)/full/timing/func/SS/sta.tsv $(1) $(2) \
+	$(OWN_DIR)/$(3).rpt $(OWN_DIR)/$(3).txt
 .PHONY: port-penalty port-penalty-negative port-penalty-expect-fail
 port-penalty:
-	$(call own-check,port-penalty,$(call PORT_PENALTY,$(QUAD_FLAT_DIR)/run/flat_func_ss,port-penalty))
+	$(call own-check,port-penalty,$(call PORT_PENALTY,$(QUAD_FLAT_DIR)/run/flat_func_ss.txt,constraints/fluorite_mpe_func.sdc,port-penalty))
 
-# a copy of the flat run's results without the scan_out figures
+# a copy of the block's constraints that holds no penalty for trace_out
 port-penalty-negative:
 	@mkdir -p $(OWN_DIR)/negative
-	@sed '/^figure\tscan[0-3]_out\t/d' $(QUAD_FLAT_DIR)/run/flat_func_ss.txt > $(OWN_DIR)/negative/flat_func_ss.txt
-	@cp $(QUAD_FLAT_DIR)/run/flat_func_ss.paths $(OWN_DIR)/negative/flat_func_ss.paths
-	@! grep -q "scan[0-3]_out" $(OWN_DIR)/negative/flat_func_ss.txt
-	$(call own-check,negative/port-penalty,$(call PORT_PENALTY,$(OWN_DIR)/negative/flat_func_ss,negative/port-penalty))
+	@sed 's/ trace_out [0-9][0-9]* / trace_out 0 /' constraints/fluorite_mpe_func.sdc > $(OWN_DIR)/negative/penalty_func.sdc
+	@grep -q "dict create .* trace_out 0 " $(OWN_DIR)/negative/penalty_func.sdc
+	$(call own-check,negative/port-penalty,$(call PORT_PENALTY,$(QUAD_FLAT_DIR)/run/flat_func_ss.txt,$(OWN_DIR)/negative/penalty_func.sdc,negative/port-penalty))
 
 port-penalty-expect-fail:
-	$(call own-negative,port-penalty-negative,class scan_out has no tile figure)
+	$(call own-negative,port-penalty-negative,trace_out .* over the constrained 0 ps)
 
 # The tile's own cells by kind and by the port whose path holds them, a report that fails only on a
 # cell of no known kind (sign-off judges the cell count).

@@ -11,7 +11,7 @@ set_case_analysis 0 [get_ports scan_en]
 # buffers and channel wires and against the mean arrival of all four copies. Each core-clock
 # port of the block is held to its budget plus that penalty at SS, so that the block leaves
 # the tile the margin it consumes ("Fluorite-MPE plan", section Port budgets of the grade).
-set tile_penalty [dict create adc_in 150 ifm_in 164 ifm_ready 79 trace_in 160 trace_out 127 scan_in 154 scan_out 154]
+set tile_penalty [dict create adc_in 161 ifm_in 172 ifm_ready 82 trace_in 160 trace_out 200 scan_in 154 scan_out 175]
 set scan_penalty [dict create input [dict get $tile_penalty scan_in] output [dict get $tile_penalty scan_out]]
 
 source [file join [file dirname [info script]] fluorite_mpe_common.sdc]

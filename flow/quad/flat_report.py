@@ -54,6 +54,8 @@ def read_session(path):
             session["nets"].append(fields[1])
         elif key == "reference" and len(fields) == 3:
             session.setdefault("references", []).append(f"{fields[1]} {fields[2]}")
+        elif key == "port" and len(fields) == 4:
+            session.setdefault("ports", {})[fields[1]] = fields[2:]
         elif key in ("session", "netlist", "tile_spef"):
             session[key] = fields[1:]
         else:

@@ -147,6 +147,17 @@ proc figure {name args} {
 # whole row
 figure row
 
+# every port's own worst slack, for the penalties port by port
+proc slack_text {value} {
+  if {$value eq "" || abs($value) > 1e20} {
+    return none
+  }
+  return [format %.1f $value]
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  puts $results "port\t[get_full_name $port]\t[slack_text [get_property $port slack_max]]\t[slack_text [get_property $port slack_min]]"
+}
+
 # port groups
 foreach copy $copies {
   set base [expr {16 * $copy}]

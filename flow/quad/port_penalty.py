@@ -2,27 +2,26 @@ import re
 import sys
 from pathlib import Path
 
-block_path, tile_path, paths_path, report_path, verdict_path = map(Path, sys.argv[1:6])
+block_path, tile_path, sdc_path, report_path, verdict_path = map(Path, sys.argv[1:6])
 
 COPIES = range(4)
 CHAINS_PER_COPY = 16
 PS_PER_NS = 1000.0
 
-# block ports of each class, and the tile figures that hold the same ports
+# block ports of each class, their direction, and the copies whose ports reach the tile's pins
 CLASSES = {
-    "adc_in": (r"adc_valid|adc_data\[\d+\]", "input", [(copy, f"adc{copy}_in") for copy in COPIES]),
-    "ifm_in": (r"ifm_valid|ifm_position\[\d+\]|ifm_increment\[\d+\]", "input",
-               [(copy, f"ifm{copy}_in") for copy in COPIES]),
-    "ifm_ready": (r"ifm_ready", "output", [(copy, f"ifm{copy}_ready") for copy in COPIES]),
-    "trace_in": (r"trace_in\[\d+\]", "input", [(0, "trace_in")]),
-    "trace_out": (r"trace_out\[\d+\]", "output", [(3, "trace_out")]),
-    "scan_in": (r"scan_in\[\d+\]", "input", [(copy, f"scan{copy}_in") for copy in COPIES]),
-    "scan_out": (r"scan_out\[\d+\]", "output", [(copy, f"scan{copy}_out") for copy in COPIES]),
-    "packet_in": (r"cmd_valid|cmd_data\[\d+\]|res_ready", "input", [(copy, f"packet{copy}_in") for copy in COPIES]),
-    "packet_out": (r"cmd_ready|res_valid|res_data\[\d+\]", "output",
-                   [(copy, f"packet{copy}_out") for copy in COPIES]),
+    "adc_in": (r"adc_valid|adc_data\[\d+\]", "input", COPIES),
+    "ifm_in": (r"ifm_valid|ifm_position\[\d+\]|ifm_increment\[\d+\]", "input", COPIES),
+    "ifm_ready": (r"ifm_ready", "output", COPIES),
+    "trace_in": (r"trace_in\[\d+\]", "input", [0]),
+    "trace_out": (r"trace_out\[\d+\]", "output", [3]),
+    "scan_in": (r"scan_in\[\d+\]", "input", COPIES),
+    "scan_out": (r"scan_out\[\d+\]", "output", COPIES),
+    "packet_in": (r"cmd_valid|cmd_data\[\d+\]|res_ready", "input", COPIES),
+    "packet_out": (r"cmd_ready|res_valid|res_data\[\d+\]", "output", COPIES),
 }
-TILE_KINDS = {"session", "netlist", "tile_spef", "annotation", "unannotated_net", "reference", "figure"}
+TILE_KINDS = {"session", "netlist", "tile_spef", "annotation", "unannotated_net", "reference", "figure", "port"}
+LISTED = 3
 
 
 def finish(line, passed):
@@ -49,28 +48,54 @@ def number(text, path, line):
         fail(f"{path}: slack not a number: {line}")
 
 
-def block_port(tile_port, copy):
-    found = re.fullmatch(r"(scan_in|scan_out)\[(\d+)\]", tile_port)
+def tile_port(block_port, copy):
+    found = re.fullmatch(r"(scan_in|scan_out)\[(\d+)\]", block_port)
     if found:
-        bit = int(found.group(2))
-        if bit // CHAINS_PER_COPY != copy:
-            return None
-        return f"{found.group(1)}[{bit % CHAINS_PER_COPY}]"
-    if tile_port.startswith(("trace_in", "trace_out")):
-        return tile_port
-    found = re.fullmatch(r"(adc|ifm|cmd|res)(\d)_(.+)", tile_port)
-    if not found or int(found.group(2)) != copy:
-        return None
-    return f"{found.group(1)}_{found.group(3)}"
+        return f"{found.group(1)}[{CHAINS_PER_COPY * copy + int(found.group(2))}]"
+    if block_port.startswith(("trace_in", "trace_out")):
+        return block_port
+    found = re.fullmatch(r"(adc|ifm|cmd|res)_(.+)", block_port)
+    if not found:
+        fail(f"block port {block_port} has no tile port")
+    return f"{found.group(1)}{copy}_{found.group(2)}"
 
 
-# block: the worst setup slack at each port, in ps
+# the penalties that the block's constraints hold, in ps
+constrained = None
+for line in read_lines(sdc_path):
+    found = re.match(r"\s*set tile_penalty \[dict create (.*)\]\s*$", line)
+    if found:
+        words = found.group(1).split()
+        if len(words) % 2:
+            fail(f"{sdc_path}: tile_penalty not understood: {line}")
+        constrained = {name: number(value, sdc_path, line) for name, value in zip(words[::2], words[1::2])}
+if constrained is None:
+    fail(f"{sdc_path}: no tile_penalty")
+for name in constrained:
+    if name not in CLASSES:
+        fail(f"{sdc_path}: tile_penalty names an unknown class {name}")
+
+# block: every port, and the worst setup slack of the paths that the sign-off report lists
+# from or to each, in ps
+block_ports, port_clocks = {}, {}
 block_inputs, block_outputs = {}, {}
 lines = read_lines(block_path)
 if not lines or lines[-1].split("\t")[0] != "end":
     fail(f"{block_path}: no end line, the table is incomplete")
 for line in lines:
     fields = line.split("\t")
+    if fields[0] == "port":
+        if len(fields) < 3 or fields[2] not in ("input", "output"):
+            fail(f"{block_path}: line not understood: {line}")
+        block_ports[fields[1]] = fields[2]
+        continue
+    if fields[0] == "sdc" and fields[1] in ("set_input_delay", "set_output_delay") and "-max" in fields:
+        clocks = [field[7:] for field in fields if field.startswith("clocks:")]
+        targets = [field[6:] for field in fields if field.startswith("ports:")]
+        if len(clocks) != 1 or len(targets) != 1:
+            fail(f"{block_path}: line not understood: {line}")
+        port_clocks[targets[0]] = clocks[0]
+        continue
     if fields[0] != "slack":
         continue
     if len(fields) != 7 or fields[1] not in ("max", "min") or fields[2] not in (
@@ -85,8 +110,8 @@ for line in lines:
         port, table = fields[6], block_inputs
     table[port] = min(slack, table.get(port, slack))
 
-# tile: one figure for each class and copy, in ps
-figures = {}
+# tile: the flat run's worst setup slack at every port, in ps
+tile_slacks = {}
 session = None
 lines = read_lines(tile_path)
 if not lines or lines[-1] != "end":
@@ -97,93 +122,92 @@ for line in lines[:-1]:
         fail(f"{tile_path}: line not understood: {line}")
     if fields[0] == "session":
         session = fields[1:]
-    elif fields[0] == "figure":
-        if len(fields) != 6:
+    elif fields[0] == "port":
+        if len(fields) != 4:
             fail(f"{tile_path}: line not understood: {line}")
-        setup = None if fields[2] == "none" else number(fields[2], tile_path, line)
-        figures[fields[1]] = (setup, fields[4])
+        tile_slacks[fields[1]] = None if fields[2] == "none" else number(fields[2], tile_path, line)
 if session != ["flat", "func", "ss"]:
     fail(f"{tile_path}: session {session}, not flat func ss")
+if not tile_slacks:
+    fail(f"{tile_path}: no port lines")
 
-# tile: start, end and slack of every setup path in the path report, which names the
-# input port that each input figure starts from
-tile_paths = []
-start = end = kind = None
-for line in read_lines(paths_path):
-    if line.startswith("Startpoint: "):
-        start, end, kind = line.split()[1], None, None
-    elif line.startswith("Endpoint: "):
-        end = line.split()[1]
-    elif line.startswith("Path Type: "):
-        kind = line.split()[2]
-    elif re.fullmatch(r"\s*-?[\d.]+\s+slack \((MET|VIOLATED)\)", line):
-        if start is None or end is None or kind is None:
-            fail(f"{paths_path}: a slack line without its path's start, end and type")
-        if kind == "max":
-            tile_paths.append((start, end, float(line.split()[0])))
-        start = end = kind = None
+# The block's slack is measured against budget plus the constrained penalty, so a port whose
+# tile slack is below the block's own takes more than the constraints allow, by the difference.
+summary, worst_lines, verdict, problems, gaps, untimed = [], [], [], [], [], []
+# Scan chains of fabric flops take no penalty in the block's constraints, so their ports form
+# classes of their own, reported beside the others.
+groups = []
+for name, (pattern, direction, copies) in CLASSES.items():
+    ports = sorted(port for port, kind in block_ports.items() if kind == direction and re.fullmatch(pattern, port))
+    if not ports:
+        fail(f"class {name} has no block port in {block_path}")
+    for port in ports:
+        if port not in port_clocks and port in (block_outputs if direction == "output" else block_inputs):
+            fail(f"class {name}: {block_path} gives no clock for port {port}")
+    if name.startswith("scan"):
+        fabric = [port for port in ports if port_clocks.get(port) == "fab_clk"]
+        ports = [port for port in ports if port not in fabric]
+        if fabric:
+            groups.append((f"{name}_fab", fabric, direction, copies))
+    groups.insert(len(groups) - (1 if name.startswith("scan") and fabric else 0), (name, ports, direction, copies))
 
-
-def tile_port(kind, setup, endpoint):
-    if kind == "output":
-        return endpoint
-    register = endpoint.rsplit("/", 1)[0]
-    starts = {start for start, end, slack in tile_paths if end == register and f"{slack:.1f}" == f"{setup:.1f}"}
-    return starts.pop() if len(starts) == 1 else None
-
-
-summary, detail, verdict, gaps = [], [], [], []
-for name, (pattern, kind, tile_figures) in CLASSES.items():
-    ports = block_outputs if kind == "output" else block_inputs
-    block_slacks = [slack for port, slack in ports.items() if re.fullmatch(pattern, port)]
-    if not block_slacks:
-        fail(f"class {name} has no block figure in {block_path}")
-    block_worst = min(block_slacks)
-
-    tile_worst = None
-    port_penalty = None
-    for copy, figure in tile_figures:
-        if figure not in figures or figures[figure][0] is None:
-            fail(f"class {name} has no tile figure {figure} of copy {copy} in {tile_path}")
-        setup, endpoint = figures[figure]
-        tile_worst = setup if tile_worst is None else min(tile_worst, setup)
-        port = tile_port(kind, setup, endpoint)
-        if port is None:
-            fail(f"class {name}: the path report {paths_path} holds no single path for figure {figure}")
-        mapped = block_port(port, copy)
-        if mapped is None or not re.fullmatch(pattern, mapped):
-            fail(f"class {name}: tile port {port} of copy {copy} matches no block port of the class")
-        block_there = ports.get(mapped)
-        if block_there is None:
-            gaps.append(f"{port} ({mapped})")
-            detail.append(f"{name:<11} u_mpe{copy}  {port:<20} {setup:+9.1f}  {'none':>9}  {'none':>9}")
-            continue
-        difference = block_there - setup
-        port_penalty = difference if port_penalty is None else max(port_penalty, difference)
-        detail.append(f"{name:<11} u_mpe{copy}  {port:<20} {setup:+9.1f}  {block_there:+9.1f}  {difference:9.1f}")
-
-    penalty = block_worst - tile_worst
-    at_ports = "none" if port_penalty is None else f"{port_penalty:.1f}"
-    summary.append(f"{name:<11} {block_worst:+11.1f}  {tile_worst:+10.1f}  {penalty:9.1f}  {at_ports:>14}")
-    verdict.append(f"{name} {penalty:.1f}")
+for name, ports, direction, copies in groups:
+    table = block_outputs if direction == "output" else block_inputs
+    measured = []
+    for copy in copies:
+        for port in ports:
+            outside = tile_port(port, copy)
+            if outside not in tile_slacks:
+                fail(f"class {name}: no tile port {outside} of u_mpe{copy} in {tile_path}")
+            tile_slack = tile_slacks[outside]
+            if tile_slack is None and port not in table:
+                untimed.append(outside)
+                continue
+            if tile_slack is None:
+                fail(f"class {name}: tile port {outside} is not timed in {tile_path}, its block port is")
+            if port not in table:
+                gaps.append(f"{outside} ({port})")
+                continue
+            measured.append((table[port] - tile_slack, outside, f"u_mpe{copy}", table[port], tile_slack))
+    if not measured:
+        fail(f"class {name}: no port with both a block and a tile figure")
+    measured.sort(reverse=True)
+    excess, worst_port, worst_copy, block_slack, tile_slack = measured[0]
+    held = constrained.get(name)
+    penalty = excess + (held or 0.0)
+    tile_worst = min(entry[4] for entry in measured)
+    held_text = "none" if held is None else f"{held:.0f}"
+    summary.append(f"{name:<11} {len(measured):>6}  {tile_worst:+10.1f}  {held_text:>11}  {penalty:9.1f}  "
+                   f"{worst_port} ({worst_copy})")
+    for excess, outside, copy, block_slack, tile_slack in measured[:LISTED]:
+        worst_lines.append(f"{name:<11} {copy:<7} {outside:<20} {tile_slack:+9.1f}  {block_slack:+9.1f}  "
+                           f"{excess + (held or 0.0):9.1f}")
+    verdict.append(f"{name} {penalty:.1f}" + ("" if held is None else f"/{held:.0f}"))
+    if held is not None and round(penalty, 1) > held:
+        problems.append(f"{name} {penalty:.1f} ps at {worst_port} ({worst_copy}) over the constrained {held:.0f} ps")
 
 report = [
     f"block {block_path}",
     f"tile {tile_path}",
+    f"constraints {sdc_path}",
     "",
-    "setup at SS in func, ps",
-    f"{'class':<11} {'block worst':>11}  {'tile worst':>10}  {'penalty':>9}  {'at tile ports':>14}",
+    "setup at SS in func, ps; penalty = block slack at the port + constrained penalty - flat slack at the tile port",
+    f"{'class':<11} {'ports':>6}  {'tile worst':>10}  {'constrained':>11}  {'measured':>9}  worst port",
     *summary,
     "",
-    "worst path of each copy in the tile, and the block's slack at the same port",
-    f"{'class':<11} {'copy':<6} {'tile port':<20} {'tile':>9}  {'block':>9}  {'penalty':>9}",
-    *detail,
+    f"the {LISTED} ports of each class with the largest penalty",
+    f"{'class':<11} {'copy':<7} {'tile port':<20} {'tile':>9}  {'block':>9}  {'penalty':>9}",
+    *worst_lines,
 ]
 if gaps:
-    report += ["", "no block figure at: " + ", ".join(gaps)]
+    report += ["", f"no block figure at {len(gaps)} tile ports: " + ", ".join(gaps)]
+if untimed:
+    report += ["", f"untimed at both levels, {len(untimed)} tile ports: " + ", ".join(untimed)]
 report_path.parent.mkdir(parents=True, exist_ok=True)
 report_path.write_text("\n".join(report) + "\n")
 print("\n".join(report))
 
 note = f", {len(gaps)} tile ports without a block figure" if gaps else ""
-finish(f"port-penalty: pass, penalty at SS by class (ps) {', '.join(verdict)}{note}", True)
+if problems:
+    finish(f"port-penalty: FAIL, {'; '.join(problems)}{note}", False)
+finish(f"port-penalty: pass, measured/constrained penalty at SS by class (ps) {', '.join(verdict)}{note}", True)
