@@ -231,11 +231,12 @@ signoff-layout: gds
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT)/layout
 
 # Sign-off of both levels, each on a fresh GDS and followed by its own checks: the block first,
-# whose passing run the tile's takes, then the tile. Each step's exit status is kept in a file,
+# whose passing run the tile's takes, then the tile, and last the hand-off views of both, whose
+# run tables take the records of this run. Each step's exit status is kept in a file,
 # so that the own checks still run after a FAIL and the target fails afterwards. A status file
 # that is missing counts as a failure. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and
 # --release makes it a release run.
-SIGNOFF_LEVELS := full own quad/full quad/own
+SIGNOFF_LEVELS := full own quad/full quad/own views
 signoff: quad-gds
 	@mkdir -p $(SIGNOFF_OUT)/quad
 	@rm -f $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).status)
@@ -243,9 +244,10 @@ signoff: quad-gds
 	@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own.status
 	@signoff run $(QUAD_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/quad/full; echo $$? > $(SIGNOFF_OUT)/quad/full.status
 	@$(MAKE) --no-print-directory quad-own-checks; echo $$? > $(SIGNOFF_OUT)/quad/own.status
+	@$(MAKE) --no-print-directory views; echo $$? > $(SIGNOFF_OUT)/views.status
 	@failed=0; for level in $(SIGNOFF_LEVELS); do status=$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null || echo missing); \
 		test "$$status" = 0 || { echo "signoff: $$level ended with status $$status"; failed=1; }; done; \
-		test $$failed = 0 && echo "signoff: both levels and their own checks pass"
+		test $$failed = 0 && echo "signoff: both levels, their own checks and their hand-off views pass"
 
 # testbench runs in sign-off, with mutants
 SIGNOFF_CONFIG := signoff/fluorite_mpe_1g2.toml
