@@ -957,6 +957,8 @@ ECO_SPARES ?= $(FLOW_DIR)/spares.txt
 ECO_NETLIST ?=
 ECO_FLAGS ?=
 ECO_BENCH_FILES := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
+# setup guard band at SS, ps, on the core period of constraints/fluorite_mpe_periods.sdc
+ECO_SETUP_GUARD := 30
 ECO_BENCH_TOP = $(basename $(notdir $(wildcard eco/$(ECO_CHANGE)/*_tb.sv)))
 ECO_SYNTH_COMMAND = $(SYNTH) tools/eco_synth.tcl -patch $(ECO_WORK)/$(1).v -top $(2) -out $(ECO_WORK)/$(1)
 # The timing is read from the final layout unless ECO_TIMING_ODB names another with the same logic.
@@ -1015,7 +1017,7 @@ $(ECO_OUTPUTS): $(ECO_SPEF) flow/eco/timing.tcl
 # ECO_FLAGS=--own-function-only lets no spare stand in for another function, and
 # ECO_FLAGS="--keep PLAN" estimates the spares of an earlier plan again instead of choosing them.
 CUT = python3 flow/eco/cut.py $(FLOW_DIR)/final.v $(ECO_WORK)/synth/fluorite_mpe.v eco/$(ECO_CHANGE)/change.json \
-	$(ECO_WORK) --spares $(ECO_SPARES) --def $(FLOW_DIR)/final.def --timing $(ECO_OUTPUTS) --stage $(1) \
+	$(ECO_WORK) --spares $(ECO_SPARES) --def $(FLOW_DIR)/final.def --timing $(ECO_OUTPUTS) --guard $(ECO_SETUP_GUARD) --stage $(1) \
 	> $(ECO_WORK)/logs/cut_$(1).log 2>&1 || { tail -3 $(ECO_WORK)/logs/cut_$(1).log; exit 1; }
 ECO_SYNTH_STEP = $(call ECO_SYNTH_COMMAND,$(1),$(2)) > $(ECO_WORK)/logs/$(1)_synth.log 2>&1 \
 	|| { tail -5 $(ECO_WORK)/logs/$(1)_synth.log; exit 1; }
@@ -1028,7 +1030,7 @@ ECO_PLAN = rm -rf $(ECO_WORK)/differences $(ECO_WORK)/patch $(ECO_WORK)/prove $(
 		> $(ECO_WORK)/logs/timing.log 2>&1 || { tail -5 $(ECO_WORK)/logs/timing.log; exit 1; }; \
 	{ python3 flow/eco/plan.py --work $(ECO_WORK) --base $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def \
 		--spares $(ECO_SPARES) --chains $(FLOW_DIR)/scan_chains.txt --timing-database $(ECO_TIMING_ODB) \
-		--outputs $(ECO_OUTPUTS) \
+		--outputs $(ECO_OUTPUTS) --guard $(ECO_SETUP_GUARD) \
 		--verdict $(OWN_DIR)/$(1).txt $(ECO_FLAGS) && { $(call ECO_PROVE,$(1)); }; }
 # The plan is kept only when its patched endpoints are proved equal to the changed synthesis, and an
 # undecided proof counts as a failure.
@@ -1069,7 +1071,9 @@ eco-preview:
 # before the target fails on a miss.
 ECO_LAYOUT := $(ECO_ROOT)/flow
 ECO_SIGNOFF_OUT := build/signoff_eco
-ECO_SIGNOFF_CHECKS := lock,design,bench,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
+# power and drop run as well, because the grade's limits hold power_mw as a goal and a goal
+# that has no figure fails
+ECO_SIGNOFF_CHECKS := lock,design,bench,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
 ECO_LINK_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef \
 	PINS=$(ECO_LAYOUT)/eco_pins.txt MODE=$(1) TIMING_CORNERS=$(2) SDC=constraints/fluorite_mpe_$(1).sdc \
 	RESULTS=$(ECO_LAYOUT)/links_$(1)_$(2).tsv NETS=$(ECO_LAYOUT)/eco_nets.txt NET_RESULTS=$(ECO_LAYOUT)/nets_$(1)_$(2).tsv \
@@ -1077,12 +1081,39 @@ ECO_LINK_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(ECO_LA
 	> $(ECO_LAYOUT)/logs/links_$(1)_$(2).log 2>&1
 .PHONY: eco-trial eco-layout eco-layout-checks eco-scan-shift eco-timing eco-layers eco-record
 
-eco-trial: eco-plan
+eco-trial: eco-hold-goals eco-plan
 	@$(MAKE) --no-print-directory eco-layout
 	@$(MAKE) --no-print-directory eco-hold
 	@$(MAKE) --no-print-directory eco-layout-checks
 	@$(MAKE) --no-print-directory eco-setup-check eco-layers eco-signoff-timing
-	@$(MAKE) --no-print-directory eco-record eco-record-expect-fail ECO_RECORD_TIMED=$(ECO_TIMED)
+	@$(MAKE) --no-print-directory eco-record eco-record-expect-fail eco-hold-goals-expect-fail ECO_RECORD_TIMED=$(ECO_TIMED)
+
+# The hold goals are the base layout's own signed-off hold in each mode at SS and FF, read from
+# its sign-off report, which must be a PASS on the final DEF as it is now. They follow the final
+# layout, and the trial's sign-off takes them as goals from the same table.
+ECO_BASE_REPORT ?= $(SIGNOFF_OUT)/full/report.json
+ECO_HOLD_GOALS := $(ECO_ROOT)/hold_goals
+ECO_HOLD_GOAL = $$(awk -F'\t' '$$1 == "$(1)" && $$2 == "$(2)" { print $$3 }' $(ECO_HOLD_GOALS).tsv)
+.PHONY: eco-hold-goals eco-hold-goals-negative eco-hold-goals-expect-fail
+
+eco-hold-goals: OWN_DIR = $(ECO_ROOT)
+eco-hold-goals:
+	$(call own-check,eco-hold-goals,env ECO_SETUP_GUARD_PS=$(ECO_SETUP_GUARD) python3 flow/eco/hold_goals.py $(ECO_BASE_REPORT) $(FLOW_DIR)/final.def \
+		$(ECO_HOLD_GOALS) $(ECO_ROOT)/eco-hold-goals.txt)
+
+# a copy of the base's report whose verdict is a FAIL
+eco-hold-goals-negative: OWN_DIR = $(ECO_ROOT)
+eco-hold-goals-negative:
+	@mkdir -p $(ECO_ROOT)/negative/hold_goals
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["verdict"] = "FAIL"; \
+		json.dump(report, open(sys.argv[2], "w"))' $(ECO_BASE_REPORT) $(ECO_ROOT)/negative/hold_goals/report.json
+	$(call own-check,negative/eco-hold-goals,env ECO_SETUP_GUARD_PS=$(ECO_SETUP_GUARD) python3 flow/eco/hold_goals.py $(ECO_ROOT)/negative/hold_goals/report.json \
+		$(FLOW_DIR)/final.def $(ECO_ROOT)/negative/hold_goals/hold_goals $(ECO_ROOT)/negative/eco-hold-goals.txt)
+
+eco-hold-goals-expect-fail: OWN_DIR = $(ECO_ROOT)
+eco-hold-goals-expect-fail:
+	@rm -f $(OWN_DIR)/negative/eco-hold-goals.txt
+	$(call own-negative,eco-hold-goals-negative,is not a PASS)
 
 # The trial's record judges its goals with the parasitics of sign-off runs, since the router's
 # extraction reads about 10% more capacitance: those of the patched layout's run above, and of a
@@ -1099,16 +1130,16 @@ ECO_TIMED_LINK_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(
 
 eco-signoff-timing:
 	@rm -rf $(ECO_TIMED) && mkdir -p $(ECO_TIMED)/logs
-	@signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(ECO_BASE_PARASITICS) > $(ECO_TIMED)/logs/base_parasitics.log 2>&1 \
+	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only parasitics --out $(ECO_BASE_PARASITICS) > $(ECO_TIMED)/logs/base_parasitics.log 2>&1 \
 		|| { tail -3 $(ECO_TIMED)/logs/base_parasitics.log; exit 1; }
 	@python3 flow/eco/same_layout.py $(ECO_BASE_PARASITICS)/report.json $(FLOW_DIR)/final.def \
 		$(ECO_SIGNOFF_OUT)/report.json $(ECO_LAYOUT)/final.def
 	@{ $(call ECO_TIMED_LINK_SESSION,func,ss,SS) & $(call ECO_TIMED_LINK_SESSION,func,ff,FF) & \
-		$(call ECO_TIMED_LINK_SESSION,shift,ss,SS) & $(call ECO_TIMED_LINK_SESSION,shift,ff,FF) & \
-		$(call ECO_SETUP_SESSION,func,ss,30,$(ECO_LAYOUT),$(ECO_LAYOUT)/final.odb,$(ECO_SIGNOFF_OUT)/parasitics/SS.spef,$(ECO_TIMED)/setup) & \
-		$(call ECO_SETUP_SESSION,shift,ss,30,$(ECO_LAYOUT),$(ECO_LAYOUT)/final.odb,$(ECO_SIGNOFF_OUT)/parasitics/SS.spef,$(ECO_TIMED)/setup) & \
-		$(call ECO_SETUP_SESSION,func,ss,30,$(ECO_ROOT),$(FLOW_DIR)/final.odb,$(ECO_BASE_PARASITICS)/parasitics/SS.spef,$(ECO_TIMED)/base_setup) & \
-		$(call ECO_SETUP_SESSION,shift,ss,30,$(ECO_ROOT),$(FLOW_DIR)/final.odb,$(ECO_BASE_PARASITICS)/parasitics/SS.spef,$(ECO_TIMED)/base_setup) & \
+		$(call ECO_TIMED_LINK_SESSION,shift,ss,SS) & $(call ECO_TIMED_LINK_SESSION,shift,ff,FF) & wait; }
+	@{ $(call ECO_SETUP_SESSION,func,ss,$(ECO_SETUP_GUARD),$(ECO_LAYOUT),$(ECO_LAYOUT)/final.odb,$(ECO_SIGNOFF_OUT)/parasitics/SS.spef,$(ECO_TIMED)/setup) & \
+		$(call ECO_SETUP_SESSION,shift,ss,$(ECO_SETUP_GUARD),$(ECO_LAYOUT),$(ECO_LAYOUT)/final.odb,$(ECO_SIGNOFF_OUT)/parasitics/SS.spef,$(ECO_TIMED)/setup) & \
+		$(call ECO_SETUP_SESSION,func,ss,$(ECO_SETUP_GUARD),$(ECO_ROOT),$(FLOW_DIR)/final.odb,$(ECO_BASE_PARASITICS)/parasitics/SS.spef,$(ECO_TIMED)/base_setup) & \
+		$(call ECO_SETUP_SESSION,shift,ss,$(ECO_SETUP_GUARD),$(ECO_ROOT),$(FLOW_DIR)/final.odb,$(ECO_BASE_PARASITICS)/parasitics/SS.spef,$(ECO_TIMED)/base_setup) & \
 		wait; }
 	@for file in links_func_ss links_func_ff links_shift_ss links_shift_ff nets_func_ss nets_func_ff nets_shift_ss \
 		nets_shift_ff setup_func_ss setup_shift_ss base_setup_func_ss base_setup_shift_ss; do \
@@ -1123,38 +1154,38 @@ eco-layout:
 		PNR_RUN="$(PNR) -threads $(THREADS) -exit" PICTURE_RUN="$(RUN_PICTURE)" sh flow/eco/wire.sh
 	@cat $(ECO_LAYOUT)/reports/eco_connect.txt $(ECO_LAYOUT)/reports/eco_held.txt
 
-# Hold at SS and FF against the release's goals after the patch. An endpoint that the patch took
+# Hold at SS and FF against the hold goals after the patch. An endpoint that the patch took
 # under its goal, as a capture flop on the new flop's clock leaf can be, gets the nearest free
 # hold delay cell of a group within reach, wired in a second round on the patched layout.
 ECO_HOLD_DIR := $(ECO_ROOT)/hold
 ECO_HOLD_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef \
-	MODE=$(1) TIMING_CORNERS=$(2) GOAL=$(3) SDC=constraints/fluorite_mpe_$(1).sdc RESULTS=$(ECO_LAYOUT)/hold_$(1)_$(2).tsv \
+	MODE=$(1) TIMING_CORNERS=$(2) GOAL=$(call ECO_HOLD_GOAL,$(1),$(2)) SDC=constraints/fluorite_mpe_$(1).sdc RESULTS=$(ECO_LAYOUT)/hold_$(1)_$(2).tsv \
 	timeout 600 $(PNR) -threads 1 -exit flow/eco/hold_check.tcl > $(ECO_LAYOUT)/logs/hold_$(1)_$(2).log 2>&1
 ECO_EXTRACT = env DATABASE=$(ECO_LAYOUT)/final.odb SPEF=$(ECO_LAYOUT)/final.spef timeout 300 $(PNR) -threads $(THREADS) -exit \
 	flow/extract.tcl > $(ECO_LAYOUT)/logs/extract.log 2>&1 || { tail -5 $(ECO_LAYOUT)/logs/extract.log; exit 1; }
 .PHONY: eco-hold eco-hold-check
 
 ECO_BASE_HOLD_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_ROOT) DATABASE=$(FLOW_DIR)/final.odb SPEF=$(ECO_ROOT)/base.spef \
-	MODE=$(1) TIMING_CORNERS=$(2) GOAL=$(3) SDC=constraints/fluorite_mpe_$(1).sdc RESULTS=$(ECO_ROOT)/base_hold_$(1)_$(2).tsv \
+	MODE=$(1) TIMING_CORNERS=$(2) GOAL=$(call ECO_HOLD_GOAL,$(1),$(2)) SDC=constraints/fluorite_mpe_$(1).sdc RESULTS=$(ECO_ROOT)/base_hold_$(1)_$(2).tsv \
 	timeout 600 $(PNR) -threads 1 -exit flow/eco/hold_check.tcl > $(ECO_ROOT)/logs/base_hold_$(1)_$(2).log 2>&1
 
 # the base layout's endpoints under the same goals, by the same timer
-$(ECO_ROOT)/base_hold.tsv: $(FLOW_DIR)/final.odb flow/eco/hold_check.tcl
+$(ECO_ROOT)/base_hold.tsv: $(FLOW_DIR)/final.odb flow/eco/hold_check.tcl $(ECO_HOLD_GOALS).tsv
 	@mkdir -p $(ECO_ROOT)/logs
 	@env DATABASE=$(FLOW_DIR)/final.odb SPEF=$(ECO_ROOT)/base.spef timeout 300 $(PNR) -threads $(THREADS) -exit \
 		flow/extract.tcl > $(ECO_ROOT)/logs/base_extract.log 2>&1 || { tail -5 $(ECO_ROOT)/logs/base_extract.log; exit 1; }
 	@rm -f $(ECO_ROOT)/base_hold_*.tsv
-	@{ $(call ECO_BASE_HOLD_SESSION,func,ss,24.6) & $(call ECO_BASE_HOLD_SESSION,func,ff,11.2) & \
-		$(call ECO_BASE_HOLD_SESSION,shift,ss,24.6) & $(call ECO_BASE_HOLD_SESSION,shift,ff,11.2) & wait; }
+	@{ $(call ECO_BASE_HOLD_SESSION,func,ss) & $(call ECO_BASE_HOLD_SESSION,func,ff) & \
+		$(call ECO_BASE_HOLD_SESSION,shift,ss) & $(call ECO_BASE_HOLD_SESSION,shift,ff) & wait; }
 	@for mode in func shift; do for corner in ss ff; do test -f $(ECO_ROOT)/base_hold_$${mode}_$$corner.tsv \
 		|| { echo "eco-hold: no base hold report for $$mode $$corner"; exit 1; }; done; done
 	@cat $(ECO_ROOT)/base_hold_*.tsv > $@
 
-eco-hold-check:
+eco-hold-check: eco-hold-goals
 	@$(ECO_EXTRACT)
 	@rm -f $(ECO_LAYOUT)/hold_*.tsv
-	@{ $(call ECO_HOLD_SESSION,func,ss,24.6) & $(call ECO_HOLD_SESSION,func,ff,11.2) & \
-		$(call ECO_HOLD_SESSION,shift,ss,24.6) & $(call ECO_HOLD_SESSION,shift,ff,11.2) & wait; }
+	@{ $(call ECO_HOLD_SESSION,func,ss) & $(call ECO_HOLD_SESSION,func,ff) & \
+		$(call ECO_HOLD_SESSION,shift,ss) & $(call ECO_HOLD_SESSION,shift,ff) & wait; }
 	@for mode in func shift; do for corner in ss ff; do test -f $(ECO_LAYOUT)/hold_$${mode}_$$corner.tsv \
 		|| { echo "eco-hold: no hold report for $$mode $$corner"; tail -3 $(ECO_LAYOUT)/logs/hold_$${mode}_$$corner.log; exit 1; }; \
 		done; done
@@ -1170,10 +1201,10 @@ ECO_SETUP_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(4) DATABASE=$(5) SPEF=$(6) D
 
 eco-setup-check: $(ECO_ROOT)/base_hold.tsv
 	@rm -f $(ECO_LAYOUT)/setup_*.tsv $(ECO_ROOT)/base_setup_*.tsv
-	@{ $(call ECO_SETUP_SESSION,func,ss,30,$(ECO_LAYOUT),$(ECO_LAYOUT)/final.odb,$(ECO_LAYOUT)/final.spef,$(ECO_LAYOUT)/setup) & \
-		$(call ECO_SETUP_SESSION,shift,ss,30,$(ECO_LAYOUT),$(ECO_LAYOUT)/final.odb,$(ECO_LAYOUT)/final.spef,$(ECO_LAYOUT)/setup) & \
-		$(call ECO_SETUP_SESSION,func,ss,30,$(ECO_ROOT),$(FLOW_DIR)/final.odb,$(ECO_ROOT)/base.spef,$(ECO_ROOT)/base_setup) & \
-		$(call ECO_SETUP_SESSION,shift,ss,30,$(ECO_ROOT),$(FLOW_DIR)/final.odb,$(ECO_ROOT)/base.spef,$(ECO_ROOT)/base_setup) & \
+	@{ $(call ECO_SETUP_SESSION,func,ss,$(ECO_SETUP_GUARD),$(ECO_LAYOUT),$(ECO_LAYOUT)/final.odb,$(ECO_LAYOUT)/final.spef,$(ECO_LAYOUT)/setup) & \
+		$(call ECO_SETUP_SESSION,shift,ss,$(ECO_SETUP_GUARD),$(ECO_LAYOUT),$(ECO_LAYOUT)/final.odb,$(ECO_LAYOUT)/final.spef,$(ECO_LAYOUT)/setup) & \
+		$(call ECO_SETUP_SESSION,func,ss,$(ECO_SETUP_GUARD),$(ECO_ROOT),$(FLOW_DIR)/final.odb,$(ECO_ROOT)/base.spef,$(ECO_ROOT)/base_setup) & \
+		$(call ECO_SETUP_SESSION,shift,ss,$(ECO_SETUP_GUARD),$(ECO_ROOT),$(FLOW_DIR)/final.odb,$(ECO_ROOT)/base.spef,$(ECO_ROOT)/base_setup) & \
 		wait; }
 	@for file in $(ECO_LAYOUT)/setup_func_ss $(ECO_LAYOUT)/setup_shift_ss $(ECO_ROOT)/base_setup_func_ss \
 		$(ECO_ROOT)/base_setup_shift_ss; do test -f $$file.tsv || { echo "eco-setup-check: no report $$file.tsv"; \
@@ -1201,14 +1232,14 @@ eco-hold: eco-hold-check $(ECO_ROOT)/base_hold.tsv
 		$(MAKE) --no-print-directory eco-hold-check; \
 	fi
 
-eco-layout-checks:
+eco-layout-checks: eco-hold-goals
 	@mkdir -p $(ECO_LAYOUT)/status
 	@$(MAKE) --no-print-directory eco-bench ECO_NETLIST=$(ECO_LAYOUT)/final.v; echo $$? > $(ECO_LAYOUT)/status/bench
 	@$(MAKE) --no-print-directory eco-scan-shift eco-timing
 	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
 		design["files"] = [sys.argv[1] + name[4:] if name.startswith("rtl/") else name for name in design["files"]]; \
 		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_WORK)/rtl/ $(ECO_ROOT)/design.json
-	@signoff run signoff/fluorite_mpe_eco.toml --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_SIGNOFF_OUT) \
+	@signoff run signoff/fluorite_mpe_eco.toml -j $(THREADS) --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_SIGNOFF_OUT) \
 		> $(ECO_LAYOUT)/logs/signoff.log 2>&1; echo $$? > $(ECO_LAYOUT)/status/signoff; tail -1 $(ECO_LAYOUT)/logs/signoff.log
 	@python3 flow/eco/record.py $(ECO_WORK)/plan.json $(ECO_LAYOUT) $(ECO_SIGNOFF_OUT)/report.json > $(ECO_ROOT)/record.txt; \
 		status=$$?; cat $(ECO_ROOT)/record.txt; exit $$status

@@ -1054,7 +1054,8 @@ From release 1.3 on the block carries 48 spare-cell groups in its base layers, 8
 spare input is tied low, the outputs are open, the flops are on no chain and not clocked, and
 every spare is named ``spare_gG_ROLE``. ``fluorite_mpe_spares.txt`` lists them. Every placed
 cell lies within 25 um (Manhattan) of a group, 24.7 um at worst. The spares draw 1.34 uW of
-leakage at SS and nothing else.
+leakage at SS and nothing else. The 1.2 GHz grade places the same 48 groups in its own layout,
+835 cells, with every placed cell within 24.6 um of one (run R26).
 
 A fix in metal alone follows the ECO procedure of the project (``eco/``):
 
@@ -1066,24 +1067,39 @@ A fix in metal alone follows the ECO procedure of the project (``eco/``):
 2. Before the layout is touched, the patch's cells are compared by function with the free
    spares within 25 um, and each patched path's setup at SS is estimated from the spares'
    distances. So is the slack left on every existing path through a tapped net, which the
-   added load slows. A fix whose estimate falls under the 30 ps guard band, or that needs more
-   spares than lie within reach, is not metal-only, and the procedure stops.
+   added load slows. A fix whose estimate falls under the 30 ps guard band at the grade's
+   833 ps, or that needs more spares than lie within reach, is not metal-only, and the
+   procedure stops.
 3. A new register takes the clock net of the registers that it joins in the new netlist and is
    spliced into their scan chain right after one of them, never across the core and fabric
    domains. The groups' delay cells mend a new link's hold, and any hold that the patch takes
-   under the release's goals, as a capture flop on the new register's clock leaf can be. The
-   spare takes the register's name, so that equivalence pairs them.
+   under the hold goals, as a capture flop on the new register's clock leaf can be. The hold
+   goals are the base layout's own signed-off hold in each mode, read from its sign-off report
+   (+26.1 ps at SS and +6.7 ps at FF for the layout of run R26). The spare takes the register's
+   name, so that equivalence pairs them.
 4. The spares are wired in metal, and only the changed nets are routed, with every other wire
    held. Dead logic is cut at its outputs, and an input that it leaves undriven is tied low.
-5. The patched layout is signed off with the base layers held against the released layout and
-   equivalence against the changed RTL.
+5. The patched layout is signed off on the grade's limits, with the base layers held against
+   the final layout, equivalence against the changed RTL, setup at SS of at least 30 ps and
+   hold at least the goals above.
 
 A metal change cannot reach every fault. The wide datapaths (the 48-bit accumulators of the
-lanes and the bin accumulator) would need tens to hundreds of cells. The interpolator loop has
-+32 ps of setup at SS, and 625 endpoints have less than 50 ps, while a spare at full reach
-costs some 70 to 85 ps, so a fix on a path with less than about 115 ps of slack, or a tap on a
-net of such a path, is not metal-only. A change that needs new registers beyond the two flops
-of each group within reach needs new base layers.
+lanes and the bin accumulator) would need tens to hundreds of cells. On the grade's layout of
+run R26 the interpolator loop has +30.5 ps of setup at SS, and 845 endpoints have less than
+50 ps in the functional mode by its sign-off, while a spare at full reach costs some 70 to 85 ps,
+so a fix on a path with less than about 115 ps of slack, or a tap on a net of such a path, is
+not metal-only. A change that needs new registers beyond the two flops of each group within
+reach needs new base layers.
+
+The procedure's own test change, a sticky command error flag in ``STATUS`` bit 7, is not
+metal-only on the grade's layout (run R29). It must read the decode of ``opcode`` and the block
+term of the core-domain reset synchronizers, which keep 32 to 56 ps of setup at SS by the
+flow's extraction, so its patch is built from the registers up with 59 spares and stops under
+the guard band. Release 1.3's layout took the same change with 22 spares. No metal-only change
+has been carried out and signed off on the grade's layout. The trial's sign-off also holds setup
+at SS to 30 ps for the whole block, which the grade's own layout misses at 52 endpoints of the
+interferometer inputs (+25.3 ps at worst in the sign-off of run R26), so no trial on it can pass
+that goal until they are closed.
 
 Release 1.4
 -----------

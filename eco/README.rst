@@ -8,7 +8,8 @@ their pins, the endpoints that move to new nets, the logic left dead, and an est
 SS. The back half connects the chosen spares in the layout, routes only the changed nets and signs
 the result off. It reads the plan and nothing else from this side.
 
-Release 1.3 places groups of 17 spare cells in the block's routed layout and lists them in
+Release 1.3 placed 48 groups of 17 spare cells in the block's routed layout, and the 1.2 GHz
+grade places the same groups in its own layout (835 cells in run R26). They are listed in
 ``build/flow/spares.txt``, one cell a line with its group, master, function, flavour and centre.
 Every spare input is tied to its row's low tie net (``spare_gG_lo``, or ``spare_gG_lo2`` in the
 second row of a group that takes two), the ``TIEHI`` output and every other spare output are
@@ -34,9 +35,9 @@ A change lives in a folder of its own under ``eco/``:
    * - ``*_tb.sv``
      - Optional directed testbench, self-checking, that ends in a line ``NAME: pass``.
 
-Three changes are kept here. ``spike_reject`` is the change of release 1.4 (see Release 1.4 below).
-``trial`` is the test change, ``command_error``, and ``error_count`` exists only to show the
-procedure stopping. No release carries either of these two.
+Two changes are kept here. ``trial`` is the test change, ``command_error``, and ``error_count``
+exists only to show the procedure stopping. No release carries either of them. ``spike_reject``,
+the change of release 1.4, is kept with that release's commit (see Release 1.4 below).
 
 Each new register joins the registers that do the same work in the base, never those of the
 other clock domain, because hold is not timed between the core and fabric clocks. In
@@ -69,9 +70,8 @@ Running
    make eco-bench ECO_NETLIST=FILE         # the bench on any gate netlist, such as the patched one
    make eco-plan-stop                      # error_count must end in the stop
    make eco-plan ECO_FLAGS="--keep FILE"   # the spares of an earlier plan estimated again
+   make eco-hold-goals                     # the hold goals from the base layout's sign-off
    make eco-trial                          # the trial carried out and signed off (Layout half)
-   make eco-spike                          # release 1.4's change, in build/eco
-   make eco-layers-expect-fail eco-record-expect-fail ECO_ROOT=build/eco ECO_CHANGE=spike_reject
 
 ``eco-plan`` prints one verdict line and keeps it in ``ECO_WORK/eco-plan.txt``. It exits non-zero,
 and leaves no plan, for a change that is not metal-only, for a plan whose endpoints are not proved
@@ -79,8 +79,19 @@ equal to the changed synthesis, or for a step that cannot run. The timing is
 read from ``build/flow/final.odb`` with an extraction of its own. ``ECO_TIMING_ODB`` names another
 database of the same logic when the final one cannot be extracted. ``ECO_ROOT`` is the build folder
 of the layout half and of the timing read from the base (``build/eco_trial`` unless given), and
-``ECO_WORK`` that of the plan (``ECO_ROOT`` unless given). ``make eco-spike`` sets both to
-``build/eco``.
+``ECO_WORK`` that of the plan (``ECO_ROOT`` unless given).
+
+Every timing session reads the block's constraints, whose periods come from
+``constraints/fluorite_mpe_periods.sdc`` (833 ps for the core clock of the grade). The setup guard
+band is 30 ps at SS (``ECO_SETUP_GUARD``), for the cut's taps, the plan and the layout half
+alike. The hold goals are the base layout's own signed-off hold in each mode at SS and FF.
+``make eco-hold-goals`` reads them from the figures ``hold_slack_MODE_CORNER_ns`` of
+``build/signoff/full/report.json`` (``ECO_BASE_REPORT``), each held equal to its item
+``hold/MODE/CORNER`` of the slack check, into ``build/eco_trial/hold_goals.tsv`` for the timing
+sessions and ``hold_goals.toml`` for the trial's sign-off. It fails when the report is missing,
+is not a ``PASS``, or did not read ``build/flow/final.def`` as it is now, so the goals follow the
+final layout. ``make eco-hold-goals-expect-fail`` shows it failing on a copy of the report whose
+verdict is ``FAIL``. Run R26 gives +26.1 ps at SS and +6.7 ps at FF in both modes.
 
 Steps
 -----
@@ -414,17 +425,18 @@ bit 7 set, and checks bit 7 and the error bit of every response (25 checks). It 
 changed RTL, on its synthesized netlist and on the final netlist with the plan applied. On the
 final netlist without the plan it fails the 5 checks that expect bit 7 set.
 
-The patch has 22 cells: 9 INV, 2 NAND2, 9 NOR2, 1 OAI22 and one SDFH. Eight NOR2 lie within
-reach, so ``spare_g12_aoi22`` stands in for the ninth with A2 and B2 high, and ``spare_g3_xnor2``
-stands in for an INV with B low. Group 12 has no high tie net in the layout, so the plan takes its
-tie cell ``spare_g12_tiehi`` to make ``spare_g12_hi``. ``resp_data[7]`` is mended at its old net
-(``old | (flag & read of STATUS)``), so no base cell dies. The clear term taps ``u_cmd._0855_``,
+On release 1.3's layout the patch has 22 cells: 9 INV, 2 NAND2, 9 NOR2, 1 OAI22 and one SDFH.
+Eight NOR2 lie within reach, so ``spare_g12_aoi22`` stands in for the ninth with A2 and B2
+high, and ``spare_g3_xnor2`` stands in for an INV with B low. Group 12 has no high tie net in the
+layout, so the plan takes its tie cell ``spare_g12_tiehi`` to make ``spare_g12_hi``.
+``resp_data[7]`` is mended at its old net (``old | (flag & read of STATUS)``), so no base cell
+dies. The clear term taps ``u_cmd._0855_``,
 the inverted write of ``STATUS``, which only the match by driver finds because the write strobe is
 almost never high on random vectors. The not-reset taps ``net2341`` (``rebuffer2357``, INVx4) of
 the reset tree, after the proofs refuted ``u_cmd._0529_``, ``u_cmd._1147_`` and ``u_cmd._1146_``
 (see Cut). The 13 taps and both patched endpoints are proved (48 sources at ``command_error``,
-25 at ``resp_data[7]``). On the layout with spares as it stood for this run, whose digests the
-plan records:
+25 at ``resp_data[7]``). On release 1.3's layout with spares as it stood for this run, whose
+digests the plan records:
 
 .. list-table::
    :header-rows: 1
@@ -592,10 +604,20 @@ SS, hold +24.7 ps at SS and +11.6 ps at FF). The flow's own timer reads ``comman
 +15.9 ps and ``net2510`` at 329.7 ps, where sign-off reads at least +35.0 ps and 303.9 ps, so the
 trial's ``eco-record`` ends in FAIL (see Limits).
 
+On the grade's layout (run R29) the cut finds the same two changed endpoints, but the base nets
+that the new logic reads keep too little setup at 833 ps. The decode of ``opcode`` in the
+register file and the block term of the core-domain reset synchronizers (``_3742_``, a product
+of the stage registers of ``u_core_rst_core`` and ``u_fab_rst_core``) keep 32 to 56 ps at SS by
+the flow's timer, and a tap at full reach costs about 50 to 75 ps there. The walk therefore goes
+down to the registers, and the patch grows to 58 gates and the flop (28 NAND2, 22 NOR2, 8 INV
+and one SDFH) from 14 groups, against 22 spares from 5 groups on release 1.3's layout. The plan
+stops as not metal-only (see Stops), so the grade has no trial layout.
+
 Release 1.4
 -----------
 
-``CTRL`` bit 2 becomes ``SPIKE_REJECT`` (``eco/spike_reject``): a pulse that ends while the bit is
+Release 1.4 builds from its own commit (3189ebd), which holds ``eco/spike_reject`` and ``make
+eco-spike``. ``CTRL`` bit 2 becomes ``SPIKE_REJECT`` there: a pulse that ends while the bit is
 set and held only its starting valid sample is no event. The cut finds 7 changed endpoints: the
 five new registers, ``event_valid``, which is built again, and ``resp_data[2]``, mended at its old
 net with the product of the layout's ``CTRL`` decode, read strobe and capture. The patch takes 28
@@ -710,17 +732,30 @@ or spares are tried. No goal is eased to let a change through.
        their wires a track wider hid an end-of-line violation on M2 (``_2444_`` and
        ``u_frontend._0199_``) that sign-off's routing check found, so the tracks beside them are
        held as boxes of their own.
-   * - ``error_count``
+   * - ``error_count``, release 1.3's layout
      - 20 of 135 cells without a spare within 25 um.
      - 50 NAND2 where 27 are free, 45 NOR2 where 25 are free, 28 INV where 26 are free.
      - None, as the procedure's case of a change that is not metal-only.
+   * - ``error_count``, the grade's layout (run R29)
+     - 51 of 150 cells without a spare within 25 um.
+     - 60 NAND2 where 20 are free, 48 NOR2 where 21 are free, 29 INV where 20 are free.
+     - None, as above.
+   * - ``trial``, the grade's layout (run R29)
+     - The tap of ``u_cmd._0422_`` at ``u_cmd._1493_`` (the inverted ``opcode[2]``) leaves its
+       own paths -34.8 ps at SS (+33.0 ps before, +67.7 ps for 7.66 fF). The new flop's path
+       is estimated at -493.2 ps and ``resp_data[7]`` at -106.8 ps.
+     - At 833 ps the register file's decode and the block term of both core-domain reset
+       synchronizers keep 32 to 56 ps of setup at SS, so no tap of them keeps the guard band.
+       The walk goes down to ``opcode`` and the synchronizers' stage registers, and the patch
+       builds their product again from 59 spares of 14 groups.
+     - None. The trial is not metal-only on the grade's layout, and its layout half and
+       sign-off have not been run on the grade.
 
 Layout half
 -----------
 
-``make eco-trial`` runs the plan and then the layout half in ``build/eco_trial/flow``, on a copy of
-the final layout, and ``make eco-spike`` does the same for release 1.4's change in
-``build/eco/flow``:
+``make eco-trial`` takes the hold goals, runs the plan and then the layout half in
+``build/eco_trial/flow``, on a copy of the final layout:
 
 1. ``flow/eco/connect.tcl`` moves the plan's spare pins and changed endpoints to their nets. Each
    new flop takes the clock net and the scan enable of its own neighbour, is spliced into the
@@ -751,11 +786,11 @@ the final layout, and ``make eco-spike`` does the same for release 1.4's change 
    away from the final layout's own metal there, and the layout fails after three checks that
    leave a new marker. Windows on M2 and above are left to the router, because the deck takes
    about a minute on 50 um2 of window.
-3. Hold at SS and FF is read on the patched layout against the release's goals (+24.6 and
-   +11.2 ps) and on the base layout by the same timer. An endpoint that the patch took lower
-   and under its goal gets the nearest free ``HB1xp67`` of a group within reach in front of it,
-   in a second round of the same wiring. An added clock pin slows its leaf, which can take a
-   scan link on that leaf under the goal, and a new scan link can be short.
+3. Hold at SS and FF is read on the patched layout against the hold goals taken from the base
+   layout's sign-off, and on the base layout by the same timer. An endpoint that the patch took
+   lower and under its goal gets the nearest free ``HB1xp67`` of a group within reach in front
+   of it, in a second round of the same wiring. An added clock pin slows its leaf, which can take
+   a scan link on that leaf under the goal, and a new scan link can be short.
 4. The scan shift of all 16 chains runs on the patched netlist, and setup and hold at the
    patched pins (every data input of a spare taken, each new flop's D and SI, the SI after it and
    each changed endpoint) and the slew and load of every patch net are read in both modes at SS
@@ -772,10 +807,13 @@ the final layout, and ``make eco-spike`` does the same for release 1.4's change 
    ``eco-record.txt``, a FAIL on any miss. The two checks are shown failing on route attempts
    with no clean round and on timing in which the new scan links lost 100 ps of hold at FF.
 
-The trial is then signed off with ``signoff/fluorite_mpe_eco.toml`` (base layers frozen against
-the final layout, equivalence against the changed RTL and its synthesis, the release's goals), and
-``build/eco_trial/record.txt`` collects its results. Release 1.4 is signed off with
-``signoff/fluorite_mpe_spike_reject.toml``.
+The trial is then signed off with ``signoff/fluorite_mpe_eco.toml``: the grade's limits, base
+layers frozen against the final layout, equivalence against the changed RTL and its synthesis,
+setup at SS in both modes at least 30 ps, and hold at least the goals of ``hold_goals.toml``.
+Every check runs but coverage, mutants, the rebuilt views, the levels, the faults and the
+record. Power and drop are run because the grade's limits hold the workload's power as a goal.
+``build/eco_trial/record.txt`` collects its results. Release 1.4 was signed off with
+``signoff/fluorite_mpe_spike_reject.toml`` of its own commit.
 
 The router's extraction reads about 10% more capacitance than sign-off's. On the trial's layout
 it put ``command_error``'s D input at +16.5 ps at SS (run R22), under the 30 ps guard band, and the patch net
@@ -819,8 +857,8 @@ Limits
 - On the trial's patched layout the flow's timer and sign-off disagree by about 20 ps at
   ``u_cmd.command_error`` D, on a path through ``net2510`` and a ``NOR2xp33`` on 22 um of wire.
   The flow's extraction gives that net 17.97 fF and sign-off's 16.05 fF, and over all 46,755
-  nets the flow's capacitance is 10% higher at the median. The record keeps the flow's figures,
-  so it is the stricter of the two.
+  nets the flow's capacitance is 10% higher at the median. The record shows the flow's figures
+  beside sign-off's and judges on sign-off's.
 - The limits of the cells are checked on the estimate, at SS, with the driver's transition on a
   tapped net taken at its output and not at the base loads far along its old wire. Sign-off's
   electrical check judges the layout.

@@ -1,8 +1,10 @@
 # The metal-only ECO trial: the test change eco/trial carried out on the spares of the grade's
 # final layout. Equivalence is against the changed RTL and its synthesis, and the frozen check
-# keeps the base layers of that layout.
-# the trial has not been run on the 1.2 GHz grade yet
-include = "signoff/fluorite_mpe_1g2.limits.toml"
+# keeps the base layers of that layout. The hold goals are the base layout's signed-off hold,
+# and the setup goals the 30 ps guard band or the base's signed-off setup where that is less,
+# which make eco-hold-goals writes from its sign-off report. On the grade's layout the trial
+# stops at its plan, so no trial of the grade has been signed off with this file.
+include = ["signoff/fluorite_mpe_1g2.limits.toml", "build/eco_trial/hold_goals.toml"]
 name = "fluorite_mpe_eco_trial"
 design = "build/eco_trial/design.json"
 

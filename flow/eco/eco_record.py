@@ -14,8 +14,9 @@ import sys
 # parasitics of the patched layout's sign-off run, and the base's setup from the base's run.
 # The goals are then judged on those, and the router's readings are shown beside them: the
 # router's extraction reads about 10% more capacitance than sign-off's.
-SETUP_GUARD_PS = 30.0
-HOLD_GOAL_PS = {"ss": 24.6, "ff": 11.2}
+#
+# The setup guard band is the plan's, and the hold goals are those that the base layout's
+# sign-off gave, from ROOT/hold_goals.tsv.
 plan_path, layout, root, output, verdict = sys.argv[1:6]
 timed = sys.argv[6] if len(sys.argv) > 6 else None
 if timed is not None and not os.path.isdir(timed):
@@ -23,6 +24,17 @@ if timed is not None and not os.path.isdir(timed):
     sys.exit(1)
 judged = timed or layout
 plan = json.load(open(plan_path))
+SETUP_GUARD_PS = float(plan["limits"]["guard_ps"])
+goals_path = os.path.join(root, "hold_goals.tsv")
+HOLD_GOAL_PS = {}
+if os.path.exists(goals_path):
+    for row in csv.reader(open(goals_path), delimiter="\t"):
+        HOLD_GOAL_PS[(row[0], row[1])] = float(row[2])
+if sorted(HOLD_GOAL_PS) != [(mode, corner) for mode in ("func", "shift") for corner in ("ff", "ss")]:
+    line = f"eco-record: FAIL, {goals_path} does not give a hold goal for each mode at SS and FF"
+    print(line)
+    open(verdict, "w").write(line + "\n")
+    sys.exit(1)
 hold_plan_path = os.path.join(root, "hold", "plan.json")
 lines, misses = [], []
 
@@ -173,10 +185,10 @@ for pin, figures in sorted(timing.items()):
             continue
         setup, hold_slack = figures[key]["setup_ps"], figures[key]["hold_ps"]
         cells.append(f"{setup:+8.1f} {hold_slack:+6.1f}")
-        corner = key.split("_")[1]
+        mode, corner = key.split("_")
         if corner == "ss" and setup < SETUP_GUARD_PS:
             misses.append(f"setup at {pin} in {key} {setup:+.1f} ps")
-        if hold_slack < HOLD_GOAL_PS[corner]:
+        if hold_slack < HOLD_GOAL_PS[(mode, corner)]:
             misses.append(f"hold at {pin} in {key} {hold_slack:+.1f} ps")
     estimate = estimates.get(pin)
     router = router_timing.get(pin, {}).get("func_ss")
