@@ -804,22 +804,30 @@ quad-drop-expect-fail:
 
 # The tile's penalty at every core-clock port of every copy: the block's own setup slack at SS in
 # func less the flat run's slack at the matching tile port, plus the penalty that the block's
-# constraints already hold. It fails where a class takes more than its constraints hold.
-PORT_PENALTY = python3 flow/quad/port_penalty.py $(SIGNOFF_OUT)/full/timing/func/SS/sta.tsv $(1) $(2) \
-	$(OWN_DIR)/$(3).rpt $(OWN_DIR)/$(3).txt
+# constraints already hold. The block's slacks come from a session of the flat run's timer on
+# sign-off's netlist and extraction, with sign-off's reference registers, and are set beside
+# sign-off's own. It fails where a class takes more than its constraints hold.
+BLOCK_PORT_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(QUAD_FLAT_DIR) TIMING_CORNERS=ss \
+	BLOCK_NETLIST=$(BLOCK_FINAL_NETLIST) BLOCK_SPEF=$(BLOCK_SPEF_DIR)/SS.spef STA_HOOK=$(STA_TABLES_HOOK) \
+	SDC=constraints/fluorite_mpe_func.sdc SIGNOFF_SDC=$(SIGNOFF_OUT)/full/timing/func/SS/effective.sdc \
+	RESULTS=$(QUAD_FLAT_DIR)/block_ports.txt timeout 600 $(STA_TOOL) -threads $(THREADS) -exit \
+	flow/quad/block_port_slack.tcl > $(QUAD_FLAT_DIR)/block_ports.log 2>&1
+PORT_PENALTY = { $(BLOCK_PORT_SESSION) && python3 flow/quad/port_penalty.py $(SIGNOFF_OUT)/full/timing/func/SS/sta.tsv \
+	$(QUAD_FLAT_DIR)/block_ports.txt $(1) constraints/fluorite_mpe_func.sdc $(OWN_DIR)/$(2).rpt $(OWN_DIR)/$(2).txt; }
 .PHONY: port-penalty port-penalty-negative port-penalty-expect-fail
 port-penalty:
-	$(call own-check,port-penalty,$(call PORT_PENALTY,$(QUAD_FLAT_DIR)/run/flat_func_ss.txt,constraints/fluorite_mpe_func.sdc,port-penalty))
+	$(call own-check,port-penalty,$(call PORT_PENALTY,$(QUAD_FLAT_DIR)/run/flat_func_ss.txt,port-penalty))
 
-# a copy of the block's constraints that holds no penalty for trace_out
+# a copy of the flat run's results with every trace_out port 100 ps later
 port-penalty-negative:
 	@mkdir -p $(OWN_DIR)/negative
-	@sed 's/ trace_out [0-9][0-9]* / trace_out 0 /' constraints/fluorite_mpe_func.sdc > $(OWN_DIR)/negative/penalty_func.sdc
-	@grep -q "dict create .* trace_out 0 " $(OWN_DIR)/negative/penalty_func.sdc
-	$(call own-check,negative/port-penalty,$(call PORT_PENALTY,$(QUAD_FLAT_DIR)/run/flat_func_ss.txt,$(OWN_DIR)/negative/penalty_func.sdc,negative/port-penalty))
+	@awk -F'\t' -v OFS='\t' '$$1 == "port" && $$2 ~ /^trace_out\[/ && $$3 != "none" { $$3 = sprintf("%.1f", $$3 - 100) } 1' \
+		$(QUAD_FLAT_DIR)/run/flat_func_ss.txt > $(OWN_DIR)/negative/flat_func_ss.txt
+	@! cmp -s $(QUAD_FLAT_DIR)/run/flat_func_ss.txt $(OWN_DIR)/negative/flat_func_ss.txt
+	$(call own-check,negative/port-penalty,$(call PORT_PENALTY,$(OWN_DIR)/negative/flat_func_ss.txt,negative/port-penalty))
 
 port-penalty-expect-fail:
-	$(call own-negative,port-penalty-negative,trace_out .* over the constrained 0 ps)
+	$(call own-negative,port-penalty-negative,trace_out .* over the constrained 200 ps)
 
 # The tile's own cells by kind and by the port whose path holds them, a report that fails only on a
 # cell of no known kind (sign-off judges the cell count).

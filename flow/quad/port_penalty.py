@@ -2,7 +2,7 @@ import re
 import sys
 from pathlib import Path
 
-block_path, tile_path, sdc_path, report_path, verdict_path = map(Path, sys.argv[1:6])
+block_path, session_path, tile_path, sdc_path, report_path, verdict_path = map(Path, sys.argv[1:7])
 
 COPIES = range(4)
 CHAINS_PER_COPY = 16
@@ -110,6 +110,36 @@ for line in lines:
         port, table = fields[6], block_inputs
     table[port] = min(slack, table.get(port, slack))
 
+# block: the same timer as the tile's flat run, on sign-off's netlist and extraction with sign-off's
+# reference registers, gives every port's worst setup slack, in ps. The flat run's timer counts an
+# output's reference register at its early arrival and sign-off's at its late one, so outputs are
+# set beside the flat run by this session, and sign-off's figures are kept to show the difference.
+session_slacks = {}
+lines = read_lines(session_path)
+if not lines or lines[-1] != "end":
+    fail(f"{session_path}: no end line, the run is incomplete")
+for line in lines[:-1]:
+    fields = line.split("\t")
+    if fields[0] == "port" and len(fields) == 3:
+        session_slacks[fields[1]] = None if fields[2] == "none" else number(fields[2], session_path, line)
+    elif fields[0] not in ("session", "reference"):
+        fail(f"{session_path}: line not understood: {line}")
+for port, kind in block_ports.items():
+    if port not in session_slacks:
+        fail(f"{session_path}: no line for block port {port}")
+agreement = {}
+for direction, table in (("input", block_inputs), ("output", block_outputs)):
+    differences = [session_slacks[port] - slack for port, slack in table.items()
+                   if session_slacks.get(port) is not None]
+    if not differences:
+        fail(f"{session_path}: no {direction} figure beside sign-off's")
+    agreement[direction] = (len(differences), min(differences), max(differences))
+signoff_inputs, signoff_outputs = block_inputs, block_outputs
+block_inputs = {port: slack for port, slack in session_slacks.items()
+                if slack is not None and block_ports.get(port) == "input"}
+block_outputs = {port: slack for port, slack in session_slacks.items()
+                 if slack is not None and block_ports.get(port) == "output"}
+
 # tile: the flat run's worst setup slack at every port, in ps
 tile_slacks = {}
 session = None
@@ -187,9 +217,12 @@ for name, ports, direction, copies in groups:
         problems.append(f"{name} {penalty:.1f} ps at {worst_port} ({worst_copy}) over the constrained {held:.0f} ps")
 
 report = [
-    f"block {block_path}",
+    f"block {session_path}, beside sign-off's {block_path}",
     f"tile {tile_path}",
     f"constraints {sdc_path}",
+    "",
+    "block session less sign-off, ps: " + ", ".join(
+        f"{count} {direction}s {low:+.1f} to {high:+.1f}" for direction, (count, low, high) in agreement.items()),
     "",
     "setup at SS in func, ps; penalty = block slack at the port + constrained penalty - flat slack at the tile port",
     f"{'class':<11} {'ports':>6}  {'tile worst':>10}  {'constrained':>11}  {'measured':>9}  worst port",
