@@ -876,6 +876,20 @@ set by the hold figures: the place-and-route timer reads the worst hold at FF 0.
 than sign-off does, and every endpoint that sign-off puts within 4 ps of its worst lies within
 5 ps of the timer's worst, so the 6 ps window protects them.
 
+A port's budget counts from the clock arrival of the register nearest the mean arrival of all
+registers (section Port budgets of the grade), and a swapped flop loads its leaf clock net
+differently, so the swaps move that mean. Sign-off finds the register on the routed tree, one
+corner a session. From the grade on, the stage and the guard-band report find it the same way:
+the report reads the extraction before the constraints, and the stage gives each of its four
+scenes its own copy of its mode's constraints. After every step the stage finds the register
+nearest the mean at SS again, and a port path that the move costs is mended like any other
+miss, by taking back the swaps of its capture register and of the registers on that
+register's clock net. At FF the stage keeps the register found before the swaps, with every
+register on its leaf net as built, since FF judges hold alone and the report holds hold by
+the worst path of each corner. Run R26 had found the register on the bare netlist before the
+extraction was read, 2.4 ps off the routed mean at SS, and 61 interferometer inputs ended
+2.2 ps under their slack before the swap.
+
 RVT is used from release 1.1 on, for every cell whose timing allows it. The leakage report
 (``make leakage``) gives the standard-cell leakage of the start and final layouts at SS, TT and
 FF, split by flavour and by flip-flops, clock-tree cells and other logic. The guard-band report
