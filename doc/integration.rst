@@ -4,57 +4,75 @@ Fluorite-MPE integration
 The chip takes the alignment sensor's four mark position extractors as one hard macro, the
 four-instance tile ``fluorite_mpe_quad``: four copies of the block ``fluorite_mpe`` in a row,
 one for each alignment wavelength, chained by the trace bus. Each copy is one flat ASAP7 macro
-with nine ``fakeram_256x64`` SRAMs and 12 correlator lanes, and runs its core clock at 909 ps
-and its fabric clock at 2.5 ns, asynchronous to each other. Ports, packets, resets and
-registers are specified in "Fluorite-MPE interface", and the derivations behind the floorplans,
-budgets and grids are in "Fluorite-MPE plan".
+with nine ``fakeram_256x64`` SRAMs and 12 correlator lanes. The core clock runs at 833 ps
+(1.2 GHz) and the fabric clock at 2.5 ns, asynchronous to each other. Ports, packets, resets
+and registers are specified in "Fluorite-MPE interface", and the derivations behind the
+floorplans, budgets and grids are in "Fluorite-MPE plan".
 
-The first section below describes the tile, release 1.2, with the figures of run R12. The
-sections after it describe the block itself, which the tile holds four times and which a chip
-could also take alone. The block is that of release 1.1: its layout is the routed layout of
-release 1.0 with the cells' threshold-voltage flavours swapped where timing allows (section
-Leakage), no cell moved and no wire changed. Tables of the block's outline, pins, supplies,
-feed points and scan chains therefore give the figures of run R6, measured on the release 1.0
-layout (commit 417fa5d), which hold unchanged, and tables of its timing, power, leakage and
-timing models give the figures of run R8. Every table names its run. The other figures come
-from the constraints and the flow settings.
+This is release 2.0, the 1.2 GHz grade, whose sign-off levels are ``fluorite_mpe_1g2`` for the
+block and ``fluorite_mpe_quad_1g2`` for the tile. Its figures come from run R30, which laid out
+the block and the tile again at 833 ps with the tile's port penalties measured port by port, and
+the rest from the constraints and the flow settings. Every table names its source. A chip can
+also take the block alone, and the block's own figures follow those of the tile.
+
+Releases 1.0 to 1.4 are the 1.1 GHz grade, with the core clock at 909 ps. They build from their
+own commits, which the README names, and section Changes from release 1.4 lists what differs
+for the chip.
 
 Four-instance tile
 ------------------
 
 The tile ``fluorite_mpe_quad`` holds four copies of the block, ``u_mpe0`` to ``u_mpe3`` from
 west to east, all in orientation R0 at the same height, with a channel west of each copy and
-margins on the other sides. Its own cells, 1,803 in run R12, are 1,408 port buffers, two clock
-trees of ten buffers each, buffers on the resets and the scan enable, and hold delay. Every register is inside a copy.
-The tile is signed off as a level of its own above the block, and its hand-off views describe
-it as one macro.
+margins on the other sides. Every register is inside a copy. The tile is signed off as a level
+of its own above the block, and its hand-off views describe it as one macro.
+
+.. list-table:: Own cells of the tile without fill and taps (run R30, ``make quad-own-cells``)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - Port buffers
+     - 1,408
+   * - Clock tree buffers
+     - 20
+   * - Hold cells
+     - 48
+   * - Reset tree buffers
+     - 38
+   * - Scan enable tree buffers
+     - 19
+   * - Other repair buffers
+     - 119
+   * - Total
+     - 1,652 (130.5 um2)
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-.. list-table:: Outline of the tile (run R12)
+.. list-table:: Outline of the tile (run R30)
    :header-rows: 1
 
    * - Item
      - Value
    * - Die
-     - 932.010 x 119.484 um (111,360 um2), origin at the south-west corner
+     - 936.258 x 120.024 um (112,373 um2), origin at the south-west corner
    * - Copies
-     - at x = 10.032 + 231.456 k um (k = 0 to 3) and y = 2.304 um, R0
+     - at x = 10.032 + 232.512 k um (k = 0 to 3) and y = 2.304 um, R0
    * - Channels
-     - 10.056 um between copies, a west margin of 10.032 um, an east margin of 6.21 um, a
+     - 10.032 um between copies, a west margin of 10.032 um, an east margin of 6.21 um, a
        north margin of 6.48 um and a south margin of 2.304 um
    * - Highest layer used
-     - M8, for the supplies; signals on M2 to M7
+     - M8 for the supplies, M2 to M7 for signals
    * - Signal pins
-     - 1,411: 265 west, 881 north, 265 east
+     - 1,411, of which 265 west, 881 north and 265 east
    * - Supply pins
      - ``VDD`` and ``VSS``, the M8 straps across the whole width
 
 The abstract blocks M1 to M8 over the whole die, so the chip cannot route over the tile below
 M9.
 
-.. list-table:: Pin sides of the tile (run R12)
+.. list-table:: Pin sides of the tile (run R30)
    :header-rows: 1
 
    * - Edge
@@ -70,18 +88,19 @@ M9.
      - M6
      - at the same heights as ``trace_in``
    * - North
-     - ``cmdK_*``, ``resK_*``, ``scan_in``/``scan_out`` bits of copy K
+     - ``cmdK_*``, ``resK_*``, and the ``scan_in`` and ``scan_out`` bits of copy K
      - M5
      - straight above the copy's own pins
    * - North
      - ``adcK_*``, ``ifmK_*``
      - M5
-     - over the 20 um above the channel west of copy K and the east end of the copy before
-       it, in the order of the copy's west pins from south to north
+     - over the channel west of copy K and the east end of the copy before it (about 19 um),
+       or over the west margin for copy 0, in the order of the copy's west pins from south to
+       north
    * - North
      - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``, ``scan_en``
      - M5
-     - x = 475.0 to 479.0 um, over the west end of ``u_mpe2``
+     - x = 477.036 to 481.068 um in this order, 1.008 um apart, over the west end of ``u_mpe2``
 
 ``make views`` writes ``build/views/fluorite_mpe_quad_1g2/fluorite_mpe_quad_pins.txt`` with the
 position of every pin, in the format of the block's pin order file.
@@ -90,43 +109,43 @@ Power
 ~~~~~
 
 The tile's supplies are the chip grid's M8 straps, 2.0 um wide, drawn over the whole width:
-``VDD`` at y = 7.654 + 20 k um and ``VSS`` at y = 17.654 + 20 k um (k = 0 to 5), which are the
-heights at which the block's drop check fed each copy. V7 arrays join them to every copy's M7
-supply pins and to the tile's own M7 straps. A narrower ``VDD`` strap (0.5 um) at y = 114.916 um
-joins the north margin's M7 straps to M8. M9 is free for the chip.
+``VDD`` at y = 7.924 + 20 k um and ``VSS`` at y = 17.924 + 20 k um (k = 0 to 5). These are the
+heights at which the block's drop check feeds each copy (5.62 and 15.62 um in the copy). V7
+arrays join them to every copy's M7 supply pins and to the tile's own M7 straps. A narrower
+``VDD`` strap (0.5 um) at y = 115.316 um joins the north margin's M7 straps to M8. M9 is free
+for the chip.
 
 The tile's drop check is fed where the chip's M9 straps cross the M8 straps: one M9 strap for
-each rail every 15 um, ``VDD`` at x = 3.75 + 15 k um and ``VSS`` at x = 11.25 + 15 k um. A chip
-grid whose M9 straps cross at least these points, or lie closer together, feeds the tile at
-least as well. The pitch is derived from the block's measured currents, which are far from
-even: the straps over the SRAM row carry up to 2.93 mA at one crossing ("Fluorite-MPE plan",
-section Tile power grid).
+each rail every 15 um, ``VDD`` at x = 3.75 + 15 k um and ``VSS`` at x = 11.25 + 15 k um (440
+points on ``VDD`` and 372 on ``VSS``). A chip grid whose M9 straps cross at least these points,
+or lie closer together, feeds the tile at least as well. The pitch is derived from the copies'
+measured feed currents, which are far from even ("Fluorite-MPE plan", section Tile power grid).
 
-.. list-table:: Static drop (runs R10 and R12)
+.. list-table:: Static drop of the tile (run R30)
    :header-rows: 1
 
    * - Figure
      - ``VDD``
      - ``VSS``
-   * - Power on the workload at TT, the four copies and the tile's cells
-     - 238.0 mW
-     - 238.0 mW
    * - Tile, sign-off, each copy's current shared over its supply windows
-     - 0.30% (2.12 mV)
-     - 0.30% (2.07 mV)
+     - 0.31% (2.20 mV)
+     - 0.30% (2.09 mV)
    * - Tile, the copies' measured feed currents (``make quad-drop``)
-     - 0.32% (2.26 mV)
-     - 0.30% (2.11 mV)
+     - not run in run R30
+     - not run in run R30
    * - Block, its own sign-off
-     - 1.17%
-     - 1.28%
-   * - Sum of the tile's worse figure and the block's
-     - 1.49%
-     - 1.58%
+     - 1.23%
+     - 1.11%
+   * - Sum of the tile's sign-off figure and the block's
+     - 1.54%
+     - 1.41%
 
-The drops of the tile and of the block add. With the chip's grid above M9 taking whatever the
-two levels leave of a chip-level budget, the tile and a copy together use at most the figure
-in the last row.
+The drops of the tile and of the block add, and the two levels may use 2% per rail together.
+The sign-off shares each copy's current evenly over its supply windows, whereas
+``make quad-drop`` draws the currents that the block's own drop run measured at each feed
+point, which are far from even and can give a larger drop. That check did not run in run R30,
+so the sum in the last row rests on the sign-off figure alone. The chip's grid above M9 takes
+whatever the two levels leave of a chip-level budget.
 
 Clocks
 ~~~~~~
@@ -135,7 +154,7 @@ Each clock has one tree of ``BUFx12f`` buffers from its pin to the four copies, 
 the middle of the row, and its wires keep twice the normal spacing. The copies are identical, so
 equal arrival at their clock pins gives equal arrival at their registers.
 
-.. list-table:: Clock arrival at the copies' pins, from the tile's pin (run R12), ps
+.. list-table:: Clock arrival at the copies' pins, from the tile's pin (run R30), ps
    :header-rows: 1
 
    * - Figure
@@ -144,26 +163,26 @@ equal arrival at their clock pins gives equal arrival at their registers.
      - ``fab_clk`` SS
      - ``fab_clk`` FF
    * - Latest arrival at a copy's pin
-     - 210.0
-     - 152.1
-     - 191.6
-     - 136.8
+     - 204.1
+     - 147.6
+     - 187.1
+     - 131.4
    * - Spread over the four pins
-     - 4.3
-     - 3.4
+     - 2.4
+     - 2.1
      - 6.7
-     - 5.7
+     - 6.2
 
 The figures are late arrivals with the constraints' derates and the port's ``BUFx4`` driver,
 measured by ``make quad-clock-spread`` on the extracted layout. The spread counts straight into
-the trace paths between copies, which keep over 200 ps of margin.
+the trace paths between copies, which keep over 450 ps of setup margin at SS.
 
 The chip balances its registers at the tile's ports against the tile's insertion delay, which
 the timing models give as the clock pin's maximum clock tree path: the tile's tree to the
 copies' pins plus each copy's own insertion. The minimum clock tree path ends at the copies'
 SRAM clock pins, which are early on purpose, and must not be used for balancing.
 
-.. list-table:: Clock latency in the tile's timing models (run R12), ps, at a sharp edge on the pin
+.. list-table:: Clock latency in the tile's timing models (run R30), ps, at 20 ps on the pin
    :header-rows: 1
 
    * - Figure
@@ -172,20 +191,20 @@ SRAM clock pins, which are early on purpose, and must not be used for balancing.
      - ``fab_clk`` SS
      - ``fab_clk`` FF
    * - Maximum clock tree path
-     - 408.7
-     - 278.4
-     - 245.9
-     - 171.3
+     - 411.6
+     - 272.7
+     - 243.5
+     - 166.1
    * - Minimum clock tree path
-     - 314.0
-     - 216.7
-     - 220.7
-     - 154.6
+     - 306.0
+     - 210.3
+     - 218.9
+     - 150.0
    * - Minimum period
-     - 878.4
-     - 583.7
-     - 928.3
-     - 495.3
+     - 809.1
+     - 548.2
+     - 826.4
+     - 460.0
 
 The tile's models, like the block's, leave out the port driver, and their minimum periods are
 the copies' own.
@@ -194,33 +213,188 @@ Port timing
 ~~~~~~~~~~~
 
 The tile's ports keep the block's budgets (section Port timing), counted from the mean clock
-arrival at the registers of the copies: the arrival at a copy's clock pin plus 222.1 ps at SS
-and 134.6 ps at FF for ``core_clk``, and 82.6 ps and 50.2 ps for ``fab_clk``. The chip's
-registers at the tile's ports must therefore see their clock at about the tile's insertion
-delay above. The tile's own cells take their share of each budget out of the copies' internal
-margin, so the chip keeps the whole budget.
+arrival at the registers of the copies. The constraints take that arrival as the arrival at a
+copy's clock pin plus the copy's own mean arrival behind the pin, which
+``constraints/quad/fluorite_mpe_quad_common.sdc`` holds at each corner.
 
-``ifmK_ready`` is the tightest port. The block's own sign-off leaves it 62 ps of its budget at
-SS, the least of its outputs, and the tile drives each one from a single strong buffer at the
-copy's pin. Timed flat, the outputs of three copies count from a register in the fourth and
-carry the derates of the clock paths that they do not share with it, so ``ifm2_ready`` keeps
-+12.8 ps at SS. The trace bus
-between two copies runs from the second trace stage of one to the first of the next on
-``core_clk`` and has over 200 ps of setup and hold margin at SS.
+.. list-table:: Mean register arrival behind a copy's clock pin in the tile's constraints, ps
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 221.5
+     - 167.9
+     - 137.5
+   * - ``fab_clk``
+     - 107.7
+     - 80.9
+     - 65.3
+
+These offsets were measured on the block of run R26. The block of run R30 was laid out again,
+and its sign-off puts the mean arrival at its port registers 1.3 ps earlier on ``core_clk`` and
+5.2 ps earlier on ``fab_clk`` at SS than the block of run R26 did (4.8 and 5.5 ps at FF). The
+flat run counts from the copies' registers themselves and takes no offset. The chip's registers
+at the tile's ports must see their clock at about the tile's insertion delay above. The tile's
+own cells take their share of each budget out of the copies' internal margin, so the chip keeps
+the whole budget.
+
+The block's constraints hold each core-clock port to its budget plus the tile's penalty for
+that port (section Port timing). ``make port-penalty`` measures the penalty at every port of
+every copy in the flat run, as the block's own slack at the copy's pin plus the constrained
+penalty less the tile's flat slack at the tile's port, and fails where a class takes more than
+the block's constraints hold.
+
+.. list-table:: Penalties by port class, setup at SS (run R30, ``make port-penalty``), ps
+   :header-rows: 1
+
+   * - Class
+     - Tile ports
+     - In the block's constraints
+     - Measured, largest
+     - Worst flat slack at the tile's pins
+   * - ADC inputs
+     - 52
+     - 161
+     - 151.7
+     - +53.7
+   * - Interferometer inputs
+     - 292
+     - 172
+     - 166.2
+     - +27.0
+   * - ``ifmK_ready``
+     - 4
+     - 82
+     - 54.4
+     - +63.6
+   * - ``trace_in``
+     - 265
+     - 160
+     - 101.0
+     - +106.1
+   * - ``trace_out``
+     - 265
+     - 200
+     - 103.8
+     - +147.2
+   * - Scan inputs of the core chains
+     - 60
+     - 154
+     - 90.7
+     - +148.4
+   * - Scan outputs of the core chains
+     - 60
+     - 175
+     - 128.0
+     - +134.7
+   * - Scan inputs of the fabric chains
+     - 4
+     - none
+     - 59.1
+     - +1,225.2
+   * - Scan outputs of the fabric chains
+     - 4
+     - none
+     - 71.4
+     - +1,137.0
+   * - Packet inputs
+     - 120
+     - none
+     - 56.6
+     - +956.5
+   * - Packet outputs
+     - 264
+     - none
+     - 69.2
+     - +932.9
+
+The flat run (``make quad-flat``) times the row with every copy's netlist and wires, and every
+port at the specification's budget, against the register nearest the mean arrival of all four
+copies.
+
+.. list-table:: Flat timing of the row (run R30, ``make quad-flat``), worst slack, ps
+   :header-rows: 1
+
+   * - Figure
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - Whole row
+     - +27.0
+     - +24.6
+     - +178.2
+     - +10.3
+   * - ADC inputs
+     - +53.7
+     - +97.7
+     - +243.1
+     - +34.4
+   * - Interferometer inputs
+     - +27.0
+     - +49.7
+     - +178.2
+     - +16.4
+   * - ``ifmK_ready``
+     - +63.6
+     - +46.4
+     - +179.5
+     - +21.5
+   * - ``trace_in``
+     - +106.1
+     - +61.0
+     - +246.6
+     - +18.9
+   * - ``trace_out``
+     - +147.2
+     - +55.7
+     - +262.2
+     - +18.2
+   * - Trace bus between copies
+     - +459.3
+     - +110.9
+     - +620.6
+     - +45.5
+   * - Packet ports
+     - +932.9
+     - +53.1
+     - +1,184.0
+     - +13.8
+   * - Scan ports, in ``func``
+     - +134.7
+     - +50.0
+     - +288.7
+     - +12.7
+   * - ``scan_en``, in ``shift``
+     - +4,127.2
+     - +162.0
+     - +4,972.1
+     - +61.0
+
+The worst setup of the row is that of an interferometer input (``ifm1_position[34]``) into the
+interpolator of ``u_mpe1``, and the worst hold at both corners lies inside a copy. The tile
+drives each ``ifmK_ready`` from a single strong buffer at the copy's pin. The trace bus between
+two copies runs from the second trace stage of one to the first of the next on ``core_clk``,
+so ``trace_out`` follows ``trace_in`` by eight core cycles, as the tile's testbench measured in
+the sign-off of run R30.
 
 Resets and test
 ~~~~~~~~~~~~~~~
 
 ``core_rst_n`` and ``fab_rst_n`` reset all four copies at once, with the minimum length of the
-block: 64 core cycles and 24 fabric cycles. Each pin is asynchronous and reaches the copies'
-synchronizers within one core period.
+block: 64 core cycles and 24 fabric cycles, 60.0 ns at the functional clocks. Each pin is
+asynchronous and reaches the copies' synchronizers within one core period, 833 ps. In run R30
+the reset nets, which cross the row through chains of small buffers, kept +220.5 ps against that
+bound at SS (``u_mpe0/core_rst_n``).
 
 The tile has 64 scan chains: ``scan_in[16K + j]`` to ``scan_out[16K + j]`` is chain j of
 ``u_mpeK``, at most 653 flops. Chains 15, 31, 47 and 63 hold fabric-clock flops and shift on
 ``fab_clk``. ``scan_en`` reaches all four copies through a buffer tree with hold delay. In the
-shift models ``scan_en`` has a hold of 214.9 ps to ``core_clk`` at SS, from the
-copies' clock insertion; a chip that cannot meet it changes ``scan_en`` with the clocks
-stopped.
+shift models ``scan_en`` has a hold of 189.3 ps to ``core_clk`` at SS, from the copies'
+clock insertion. A chip that cannot meet it changes ``scan_en`` with the clocks stopped.
 
 Hand-off views of the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +418,7 @@ block's, and checks them as the block's are checked (section Checks of the views
    * - ``fluorite_mpe_quad_pins.txt``
      - The pin order
    * - ``fluorite_mpe_quad_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - The tile's own wires; the copies' wires are the block's SPEF
+     - The tile's own wires. The copies' wires are the block's SPEF.
    * - ``fluorite_mpe_quad_ss.lib``, ``_tt.lib``, ``_ff.lib`` and the ``_shift_`` set
      - Timing models of the func and shift modes, each corner written in a session of its own,
        from the constraints without the port drivers
@@ -266,21 +440,21 @@ to M7. M8 and M9 are free over the whole macro for the chip's grid and routes. T
 blocks M1 to M7 over the whole die, pins included, so the chip cannot route over the macro
 below M8.
 
-.. list-table:: Outline (run R6)
+.. list-table:: Outline (run R30)
    :header-rows: 1
 
    * - Item
      - Value
    * - Die
-     - 221.40 x 110.70 um (24,509 um2), origin at the south-west corner
+     - 222.48 x 111.24 um (24,748.7 um2), origin at the south-west corner
    * - Core
-     - 217.08 x 106.38 um, 2.16 um inside the die on every side
+     - 218.16 x 106.92 um, 2.16 um inside the die on every side
    * - Highest layer used
      - M7, for signals and supplies
    * - Signal pins
      - 754, on the west, north and east edges
    * - Supply pins
-     - ``VDD`` and ``VSS``, 20 M7 straps each (section Power)
+     - ``VDD`` on 20 M7 straps and ``VSS`` on 21 (section Supply pins)
 
 Pin sides
 ~~~~~~~~~
@@ -288,7 +462,7 @@ Pin sides
 Positions are pin centres in um from the macro's origin. The pin placer spreads the pins of
 each group within its span, and the pin order file gives the position of every pin.
 
-.. list-table:: Pin sides (run R6)
+.. list-table:: Pin sides (run R30)
    :header-rows: 1
 
    * - Edge
@@ -307,19 +481,19 @@ each group within its span, and the pin order file gives the position of every p
      - ``adc_*``, ``ifm_*``, ``core_clk``, ``core_rst_n``
      - 89
      - M4
-     - y = 59.724 to 93.036
+     - y = 57.996 to 94.188
      - at least 0.096 um
    * - North
      - ``fab_clk``, ``fab_rst_n``, ``cmd_*``, ``res_*``
      - 102
      - M5
-     - x = 44.364 to 146.124
+     - x = 44.556 to 146.796
      - at least 0.096 um
    * - North
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 33
      - M5
-     - x = 159.468 to 210.252
+     - x = 160.236 to 211.308
      - at least 0.096 um
    * - East
      - ``trace_out[264:0]``
@@ -336,7 +510,7 @@ each group within its span, and the pin order file gives the position of every p
 
 The M4 pins are 0.084 x 0.024 um, the M5 pins 0.024 x 0.084 um and the M6 trace pins
 0.200 x 0.032 um, each touching its edge. The clock pins stand at ``core_clk`` (west, y =
-61.548 um) and ``fab_clk`` (north, x = 52.716 um).
+61.452 um) and ``fab_clk`` (north, x = 49.836 um).
 
 Pin order file
 ~~~~~~~~~~~~~~
@@ -363,7 +537,7 @@ following:
   in the gap.
 
 The west edge carries a second band, the 89 M4 pins of ``adc_*``, ``ifm_*``, ``core_clk`` and
-``core_rst_n`` from y = 59.724 to 93.036 um, which overlaps the trace band in height. Abutment
+``core_rst_n`` from y = 57.996 to 94.188 um, which overlaps the trace band in height. Abutment
 would put these pins against the obstruction of the neighbour's east edge, where they cannot
 be reached. The instances must therefore stand apart, with a channel that carries the trace
 bus on M6 and brings the chip's signals to the next instance's M4 pins. The four-instance tile
@@ -381,13 +555,13 @@ Power
 Supply pins
 ~~~~~~~~~~~
 
-The supply pins are the macro's vertical M7 straps. VDD and VSS run as pairs 0.096 um apart.
-From release 1.2 the abstract gives each pin as the windows of its straps where the chip grid's
-M8 straps cross them, 2.0 um tall and centred on the heights of the feed points below, and the
-rest of every strap lies under the obstruction, so that a chip connects to the block only where
-its drop check fed it.
+The supply pins are the macro's vertical M7 straps. ``VDD`` and ``VSS`` run as pairs 0.096 um
+apart, and one more ``VSS`` strap stands near the east edge. The abstract gives each pin as the
+windows of its straps where the chip grid's M8 straps cross them, 2.0 um tall and centred on
+the heights of the feed points below. The rest of every strap lies under the obstruction, so
+a chip connects to the block only where its drop check fed it.
 
-.. list-table:: Supply pins (run R6)
+.. list-table:: Supply pins (run R30)
    :header-rows: 1
 
    * - Net
@@ -397,20 +571,23 @@ its drop check fed it.
      - Pitch
      - Strap centres, x
      - Extent, y
+     - Windows
    * - ``VDD``
      - M7
      - 20
      - 0.544 um
      - 10.8 um
      - 4.80 to 210.00 um
-     - 2.151 to 108.549 um
+     - 2.151 to 109.089 um
+     - 6 on each strap, 120
    * - ``VSS``
      - M7
-     - 20
+     - 21
      - 0.544 um
      - 10.8 um
-     - 4.16 to 209.36 um
-     - 2.151 to 108.549 um
+     - 4.16 to 220.16 um
+     - 2.151 to 109.089 um
+     - 5 on each strap, 105
 
 Below M7 the block has its own grid of M1 and M2 rails, M5 straps (every 5.4 um, also across
 each SRAM) and M6 straps (every 10.8 um), derived in "Fluorite-MPE plan", section Power grid.
@@ -419,101 +596,103 @@ Chip straps assumed
 ~~~~~~~~~~~~~~~~~~~
 
 The drop check feeds each rail only where the chip's M8 straps cross the M7 straps. The chip is
-taken to run one horizontal M8 strap for each rail every 20 um, with VDD and VSS 10 um apart.
-``signoff/power_sources.py`` spreads the crossings evenly over the common length of the M7
-straps, which places them at the heights below. Every crossing is an ideal source.
+taken to run one horizontal M8 strap for each rail every 20 um, with ``VDD`` and ``VSS`` 10 um
+apart. ``signoff/power_sources.py`` spreads the crossings evenly over the common length of the
+M7 straps, which places them at the heights below. Every crossing is an ideal source.
 
-.. list-table:: Feed points of the drop check (run R6)
+.. list-table:: Feed points of the drop check (run R30)
    :header-rows: 1
 
    * - Rail
      - M8 strap heights, y
      - Points
    * - ``VDD``
-     - 5.35, 25.35, 45.35, 65.35, 85.35, 105.35 um
+     - 5.62, 25.62, 45.62, 65.62, 85.62, 105.62 um
      - 6 on each of 20 straps, 120
    * - ``VSS``
-     - 15.35, 35.35, 55.35, 75.35, 95.35 um
-     - 5 on each of 20 straps, 100
+     - 15.62, 35.62, 55.62, 75.62, 95.62 um
+     - 5 on each of 21 straps, 105
 
-No M7 strap then reaches more than 13.2 um beyond its last crossing (VSS, at both ends). A chip
-grid whose M8 straps cross at least these points, or lie closer together, feeds the block at
-least as well. A sparser grid, or one that leaves a longer end of M7 unfed, needs the drop
+No M7 strap then reaches more than 13.47 um beyond its last crossing (``VSS``, at both ends). A
+chip grid whose M8 straps cross at least these points, or lie closer together, feeds the block
+at least as well. A sparser grid, or one that leaves a longer end of M7 unfed, needs the drop
 check again with its own feed points.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 The specification takes each SRAM at 2 mW. The sign-off adds these 2 mW to the power that the
-SRAM's own Liberty gives on the workload, which was 3.09 to 3.17 mW for each instance, so the
-SRAMs enter the drop with more than the 2 mW alone. The drop is static, at the typical corner
-(0.70 V, 25 C), on the functional workload of the testbench, and the specification's limit is 2%
-of the supply (14 mV).
+SRAM's own Liberty gives on the workload, so the SRAMs enter the drop with more than the 2 mW
+alone. The drop is static, at the typical corner (0.70 V, 25 C), on the functional workload of
+the testbench at 833 ps. The block's share of the drop is 1.4% per rail, and the tile keeps
+0.6% of the 2% that the two levels may use together.
 
-.. list-table:: Power and drop of one instance (run R8)
+.. list-table:: Power and drop of one instance (run R30)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload, TT
-     - 59.3 mW (85 mA on each rail at 0.70 V)
+     - 63.55 mW (90.8 mA on each rail at 0.70 V)
    * - SRAMs, Liberty
-     - 28.0 mW for the nine
+     - 30.49 mW for the nine (3.36 to 3.45 mW each)
    * - SRAMs, 2 mW taken for each
      - 18.0 mW for the nine
    * - Logic and clock trees
-     - 13.2 mW
+     - 15.06 mW
    * - Leakage, included in the total
-     - 1.2 mW, of which the SRAMs 1.16 mW
+     - 1.24 mW, of which the SRAMs 1.16 mW
    * - Static drop, ``VDD``
-     - 1.17% (8.22 mV), under ``u_profile.u_tmpl``
+     - 1.23% (8.59 mV), under ``u_profile.u_tmpl``
    * - Static drop, ``VSS``
-     - 1.28% (8.95 mV), under ``u_profile.u_tmpl``
+     - 1.11% (7.79 mV), under ``u_profile.u_prof_a1``
 
-Four instances draw 4 x 59.3 = 237 mW on this workload. Power was measured at TT only.
+Four instances draw 4 x 63.55 = 254.2 mW on this workload. Power was measured at TT only.
 
-The drops of the chip and of the block add. The block's share of a chip-level static budget is
-the specification's 2% of the supply, and run R8 uses 1.28% of it on the worse rail. With a
-chip-level budget of B% of the supply, the chip's grid from the bumps to the M8 straps may
-therefore drop B - 2% when the block keeps its full share, and B - 1.28% against the figure of
-run R8. Dynamic drop was not analysed.
+The drops of the chip and of the block add. With a chip-level budget of B% of the supply, the
+chip's grid from the bumps to the M8 straps may drop B - 1.4% when the block keeps its full
+share, and B - 1.23% against the figure of run R30. Dynamic drop was not analysed.
 
 Leakage
 ~~~~~~~
 
-Leakage is the part of the block's power that the sensor head's budget counts. From release
-1.1 on, cells whose timing allows it are swapped after the hold ECO to a flavour that leaks
-less: 29,756 from LVT to RVT, 1,206 from SLVT to RVT and 621 from SLVT to LVT. The 735
-clock-tree cells, the clock gates among them, and the SRAMs keep their masters. The figures
-below come from the project's leakage report (``make leakage``), which times each corner in a
-session of its own with the default state probabilities of the inputs. The SRAM's leakage
-comes from its typical view and is the same at every corner.
+Leakage is the part of the block's power that the sensor head's budget counts. After the hold
+ECO, cells whose timing allows it are swapped to a flavour that leaks less: 25,832 from LVT to
+RVT, 1,176 from SLVT to RVT and 1,157 from SLVT to LVT in run R30. The clock-tree cells, the
+clock gates among them, the trace stages, the ``ifm_ready`` synchronizer, the port buffers and
+the SRAMs keep their masters. The figures below come from the project's leakage report
+(``make leakage``), which times each corner in a session of its own with the default state
+probabilities of the inputs. The SRAM's leakage comes from its typical view and is the same at
+every corner.
 
-.. list-table:: Standard-cell leakage in the func mode (run R8), uW
+.. list-table:: Standard-cell leakage in the func mode (run R30), uW
    :header-rows: 1
 
    * - Corner
-     - Release 1.0
-     - Release 1.1
+     - Before the swap
+     - Final
      - Share
    * - SS
-     - 686.0
-     - 328.1
-     - 47.8%
+     - 812.7
+     - 481.7
+     - 59.3%
    * - TT
-     - 83.3
-     - 39.2
-     - 47.1%
+     - 104.3
+     - 62.2
+     - 59.6%
    * - FF
-     - 48.5
-     - 23.7
-     - 48.9%
+     - 62.0
+     - 38.0
+     - 61.2%
    * - SRAMs, typical view, each corner
      - 1,160.1
      - 1,160.1
      -
 
-.. list-table:: Standard cells by flavour in release 1.1 (run R8)
+The leakage check holds the grade at SS to release 1.0's 686.0 uW. Release 1.4 leaked 329.5 uW
+at 909 ps.
+
+.. list-table:: Standard cells by flavour (run R30)
    :header-rows: 1
 
    * - Flavour
@@ -521,25 +700,28 @@ comes from its typical view and is the same at every corner.
      - Share
      - Leakage at SS
    * - LVT
-     - 10,231
-     - 23.8%
-     - 167.3 uW (121.3 in flip-flops, 16.5 in the clock trees)
+     - 13,766
+     - 30.8%
+     - 211.3 uW (155.1 in flip-flops, 15.7 in the clock trees)
    * - SLVT
-     - 1,777
-     - 4.1%
-     - 113.5 uW
+     - 3,120
+     - 7.0%
+     - 228.5 uW (97.4 in flip-flops)
    * - RVT
-     - 30,962
-     - 72.1%
-     - 47.3 uW
+     - 27,746
+     - 62.2%
+     - 41.7 uW
+
+The counts include the 834 spare cells. Fill, decap and tap cells have no leakage model and are
+left out.
 
 Clocks
 ------
 
 Both clocks are free-running and asynchronous to each other, and each has its own tree in the
 macro. The core tree is built from ``core_clk`` on the west edge and the fabric tree from
-``fab_clk`` on the north edge. The SRAM clock pins are taken from the core tree early on
-purpose, so that the read data arrives sooner and the hold at the SRAM inputs is eased
+``fab_clk`` on the north edge. The SRAM clock pins are taken from trunk nets of the core tree
+early on purpose, so that the read data arrives sooner and the hold at the SRAM inputs is eased
 ("Fluorite-MPE plan", section Clocks).
 
 Trees in the layout
@@ -550,7 +732,7 @@ spread of the arrival over the registers of one clock, and the SRAM advance is t
 register arrival less the mean SRAM clock arrival. The clock reports apply the constraints' 5%
 derates and count the ``BUFx4_ASAP7_75t_L`` driver that the constraints put on every port.
 
-.. list-table:: Clock trees (run R8), ps
+.. list-table:: Clock trees (run R30), ps
    :header-rows: 1
 
    * - Figure
@@ -560,68 +742,68 @@ derates and count the ``BUFx4_ASAP7_75t_L`` driver that the constraints put on e
      - ``fab_clk`` FF
      - Limit
    * - Registers
-     - 9,838
-     - 9,838
+     - 9,843
+     - 9,843
      - 559
      - 559
      -
    * - Earliest register
-     - 233.2
-     - 137.5
-     - 107.5
-     - 60.6
-     -
-   * - Mean register arrival
-     - 243.0
-     - 145.1
-     - 111.4
+     - 229.4
+     - 135.1
+     - 114.0
      - 63.1
      -
+   * - Mean register arrival
+     - 241.7
+     - 144.2
+     - 116.7
+     - 65.6
+     -
    * - Insertion delay (latest register)
-     - 252.5
-     - 155.2
-     - 115.2
-     - 66.0
+     - 258.6
+     - 153.1
+     - 119.9
+     - 68.0
      - 340
    * - Skew
-     - 19.3
-     - 17.7
-     - 7.7
-     - 5.4
+     - 29.3
+     - 17.9
+     - 5.9
+     - 4.9
      - 30
    * - Mean SRAM clock arrival
-     - 177.6
-     - 107.8
+     - 176.6
+     - 105.7
      -
      -
      -
    * - SRAM clock advance
-     - 65.3
-     - 37.3
+     - 65.1
+     - 38.5
      -
      -
      - 40 to 80 (SS), 24 to 48 (FF)
    * - Mean arrival at the port registers, midway between early and late
-     - 229.8
-     - 139.4
-     - 100.0
-     - 57.3
+     - 226.5
+     - 136.7
+     - 106.8
+     - 60.5
      -
    * - Spread over the port registers
-     - 6.9
-     - 9.7
-     - 3.5
+     - 14.0
+     - 6.7
      - 2.6
-     -
+     - 2.5
+     - 41.65 (``core_clk``), 125 (``fab_clk``)
    * - Largest slew at a register clock pin
-     - 43.1
-     - 21.7
-     - 32.6
-     - 20.8
+     - 43.0
+     - 27.5
+     - 32.7
+     - 21.0
      -
 
-The trees are those of release 1.0. Registers swapped to RVT load the clock nets a little less
-(0.448 fF against 0.462 fF at each clock pin), which moved the arrivals by 0.3 ps or less.
+The skew of ``core_clk`` at SS is 0.7 ps under its limit. The port-register figures come from
+the block's sign-off, the others from ``make clocks``.
 
 What the chip balances against
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,7 +818,7 @@ which are early on purpose, and must not be used for balancing. The models leave
 driver, so their figures are the ones to balance with. The table gives them at a transition of
 20 ps on the clock pin, for a rising edge.
 
-.. list-table:: Clock latency in the timing models (run R8), ps
+.. list-table:: Clock latency in the timing models (run R30), ps
    :header-rows: 1
 
    * - Figure
@@ -645,47 +827,48 @@ driver, so their figures are the ones to balance with. The table gives them at a
      - ``fab_clk`` SS
      - ``fab_clk`` FF
    * - Maximum clock tree path
-     - 237.2
-     - 147.3
-     - 90.4
-     - 54.8
+     - 243.3
+     - 145.4
+     - 92.6
+     - 56.0
    * - Minimum clock tree path
-     - 152.4
-     - 93.3
-     - 75.5
-     - 45.7
+     - 146.7
+     - 89.4
+     - 78.1
+     - 47.2
    * - Minimum period
-     - 878.4
-     - 583.7
-     - 928.3
-     - 495.3
+     - 809.1
+     - 548.2
+     - 826.4
+     - 460.0
 
 The four ``core_clk`` pins must be balanced to each other, because the trace bus is timed from
 one instance's ``core_clk`` to the next. The table below takes the worst bit on each side from
 the models, at 20 ps on the clock and data pins and a load of 10 fF.
 
-.. list-table:: Trace path between two instances, from the timing models (run R8), ps
+.. list-table:: Trace path between two instances, from the timing models (run R30), ps
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
-   * - ``trace_out``, clock pin to output, over the 265 bits
-     - 412.7 to 536.7
-     - 221.7 to 271.2
+   * - ``trace_out``, clock pin to output, latest arc, over the 265 bits
+     - 315.8 to 348.9
+     - 186.5 to 200.7
+   * - ``trace_out``, clock pin to output, earliest arc, over the 265 bits
+     - 300.3 to 329.3
+     - 178.2 to 192.6
    * - ``trace_in``, setup to the clock pin
-     - -55.1 to 124.1
-     - -45.6 to 20.4
+     - -64.5 to -30.8
+     - -53.8 to -33.4
    * - ``trace_in``, hold to the clock pin
-     - -33.9 to 132.4
-     - 23.3 to 86.9
+     - 108.0 to 141.6
+     - 78.0 to 96.8
 
-With the block's own uncertainties, setup at SS leaves 909 - 27 - 536.7 - 124.1 = 221.2 ps
+With the block's own uncertainties, setup at SS leaves 833 - 27 - 348.9 + 30.8 = 487.9 ps
 for the wire between the instances plus the time by which the sending instance's ``core_clk``
 arrives later than the receiving one's. Hold at FF allows the receiving ``core_clk`` to arrive
-up to 221.7 - 86.9 - 8 = 126.8 ps later than the sending one, plus the delay of the wire.
-Release 1.0 left 402.4 ps and 99.8 ps: the swap put the trace stages and their buffers into
-RVT, within the port budgets of 410 ps that sign-off holds them to.
+up to 178.2 - 96.8 - 8 = 73.4 ps later than the sending one, plus the delay of the wire.
 
 Resets
 ------
@@ -742,8 +925,8 @@ port opens.
      - 640 ns
 
 At the functional clocks the fabric count sets the length (24 x 2.5 = 60.0 ns, against
-64 x 0.909 = 58.2 ns). The margins that order the queue pointers during a reset are derived
-for the functional clocks ("Fluorite-MPE plan", section Resets), and the one for
+64 x 0.833 = 53.3 ns). The margins that order the queue pointers during a reset are derived
+for the functional clocks ("Fluorite-MPE plan", section 1.2 GHz grade), and the one for
 ``core_rst_n`` is not met with both clocks at 10 ns. No packet traffic may be offered while a
 reset is given at 10 ns.
 
@@ -760,89 +943,117 @@ Port timing
 Each port has a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load in both modes. The external
 delays below are maximum delays, measured from the clock at a register near the macro's mean
 arrival (section Clocks). Every minimum delay is 0. The setup uncertainty is 27 ps on
-``core_clk`` and 75 ps on ``fab_clk``, and the hold uncertainty 8 ps on both. What is left in
-the block is the period less the external delay and the setup uncertainty.
+``core_clk`` and 75 ps on ``fab_clk``, and the hold uncertainty 8 ps on both.
 
-.. list-table:: Port budgets by interface and mode
+The specification's external delay is what the chip may take. The block's constraints add to
+it, on every core-clock port, the tile's penalty for that port at SS, so that a copy leaves the
+tile the margin that the tile's buffers and channel wires take (section Port timing of the
+tile). What is left in the block is the period less the external delay, the penalty and the
+setup uncertainty. A chip that takes the block alone keeps the penalty as margin.
+
+.. list-table:: Port budgets by interface and mode (constraints)
    :header-rows: 1
 
    * - Ports
      - Dir
      - Clock
      - ``func`` external
+     - Tile penalty
      - ``func`` left in the block
      - ``shift`` external
    * - ``adc_valid``, ``adc_data``
      - in
      - ``core_clk``
      - 365 ps
-     - 517 ps
+     - 161 ps
+     - 280 ps
      - 4,000 ps
    * - ``ifm_valid``, ``ifm_position``, ``ifm_increment``
      - in
      - ``core_clk``
      - 455 ps
-     - 427 ps
+     - 172 ps
+     - 179 ps
      - 4,000 ps
    * - ``ifm_ready``
      - out
      - ``core_clk``
      - 455 ps
-     - 427 ps
+     - 82 ps
+     - 269 ps
      - 4,000 ps
    * - ``trace_in``
      - in
      - ``core_clk``
      - 410 ps
-     - 472 ps
+     - 160 ps
+     - 236 ps
      - 4,000 ps
    * - ``trace_out``
      - out
      - ``core_clk``
      - 410 ps
-     - 472 ps
+     - 200 ps
+     - 196 ps
      - 4,000 ps
    * - ``cmd_valid``, ``cmd_data``, ``res_ready``
      - in
      - ``fab_clk``
      - 1,000 ps
+     -
      - 1,425 ps
      - 4,000 ps
    * - ``cmd_ready``, ``res_valid``, ``res_data``
      - out
      - ``fab_clk``
      - 1,000 ps
+     -
      - 1,425 ps
      - 4,000 ps
    * - ``scan_en``
      - in
      - ``core_clk``
-     - 364 ps, held at 0
-     - 518 ps
+     - 40%, 333.2 ps, held at 0
+     -
+     - 472.8 ps
      - 4,000 ps, held at 1
-   * - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - in, out
+   * - ``scan_in[14:0]``
+     - in
      - ``core_clk``
-     - 40%, 363.6 ps
-     - 518 ps
+     - 40%, 333.2 ps
+     - 154 ps
+     - 318.8 ps
+     - 40%, 4,000 ps
+   * - ``scan_out[14:0]``
+     - out
+     - ``core_clk``
+     - 40%, 333.2 ps
+     - 175 ps
+     - 297.8 ps
      - 40%, 4,000 ps
    * - ``scan_in[15]``, ``scan_out[15]``
      - in, out
      - ``fab_clk``
      - 40%, 1,000 ps
+     -
      - 1,425 ps
      - 40%, 4,000 ps
    * - ``core_rst_n``, ``fab_rst_n``
      - in
      - none
-     - maximum delay of 909 ps to the first synchronizer stage, without clock latency or hold
+     - maximum delay of 833 ps to the first synchronizer stage, without clock latency or hold
+     -
      -
      - as ``func``
 
-In ``shift`` both clocks run at 10 ns, which leaves 5,973 ps in the block on ``core_clk`` and
-5,925 ps on ``fab_clk``. A scan port is timed against the clock of the flops of its chain.
-Inside the macro the only paths between the clocks are those of the two packet queues, which
-are bounded by a maximum delay of 909 ps in both modes and have no hold check.
+In ``shift`` both clocks run at 10 ns and the scan ports keep their budget alone, which leaves
+5,973 ps in the block on ``core_clk`` and 5,925 ps on ``fab_clk``. A scan port is timed against
+the clock of the flops of its chain. Inside the macro the only paths between the clocks are
+those of the two packet queues, which are bounded by a maximum delay of 833 ps in both modes
+and have no hold check.
+
+In run R30 the block's sign-off kept +8.0 ps of setup at SS against these budgets, on the
+interferometer inputs (``ifm_position[40]``), and +64.7 ps on its outputs (``ifm_ready``).
 
 Test
 ----
@@ -852,9 +1063,11 @@ Scan chains
 
 Every flop is a scan flop except those of the reset synchronizers and the queue pointer
 synchronizers, which stay plain so that shifting cannot reset a domain. A chain holds flops of
-one clock only. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` is its last flop.
+one clock only. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` is its last flop. The chains
+are stitched by place, so their order and lengths belong to one layout, and
+``build/flow/scan_chains.txt`` lists every chain's flops in shift order.
 
-.. list-table:: Scan chains (run R6)
+.. list-table:: Scan chains (run R30)
    :header-rows: 1
 
    * - Chains
@@ -867,15 +1080,16 @@ one clock only. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` is its last flo
      - ``scan_in[13:0]``, ``scan_out[13:0]``
    * - 14
      - ``core_clk``
-     - 644
+     - 649
      - ``scan_in[14]``, ``scan_out[14]``
    * - 15
      - ``fab_clk``
      - 533
      - ``scan_in[15]``, ``scan_out[15]``
 
-The chains hold 10,319 of the 10,397 registers. The 78 that are left out are the synchronizer
-flops. A full load takes 653 shift cycles, 6.53 us at 100 MHz.
+The chains hold 10,324 of the 10,402 registers. The 78 that are left out are the synchronizer
+flops. The 96 spare flops are on no chain. A full load takes 653 shift cycles, 6.53 us at
+100 MHz.
 
 Modes
 ~~~~~
@@ -890,7 +1104,7 @@ Modes
      - Reset pins
    * - Functional
      - held low
-     - 909 ps
+     - 833 ps
      - 2.5 ns
      - as in "Fluorite-MPE interface"
    * - Shift
@@ -909,18 +1123,18 @@ The functional constraints hold ``scan_en`` at 0 and the shift constraints at 1,
 mode times a transition of it. The shift timing models are written with ``scan_en`` left free,
 so they carry its setup and hold against both clocks, at the macro's clock pins:
 
-.. list-table:: ``scan_en`` in the shift timing models (run R8), ps
+.. list-table:: ``scan_en`` in the shift timing models (run R30), ps
    :header-rows: 1
 
    * - Arc
      - SS
      - FF
    * - Setup, hold to ``core_clk``
-     - 961.0, 249.3
-     - 519.3, 150.2
+     - 822.5, 248.2
+     - 416.4, 152.5
    * - Setup, hold to ``fab_clk``
-     - 832.1, -132.3
-     - 443.4, -75.8
+     - 942.7, -39.5
+     - 498.3, -27.1
 
 The hold to ``core_clk`` is large because the macro's clock tree delays the capture. A chip
 that cannot meet these arcs must change ``scan_en`` only while both clocks are stopped.
@@ -933,17 +1147,17 @@ Shifting leaves the registers with the shifted data, so functional operation sta
 reset pins low for their minimum length. The SRAMs are not written while ``scan_en`` is high,
 so the template survives a test.
 
-.. list-table:: Shift results (run R8)
+.. list-table:: Shift results (run R30)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Worst setup slack in ``shift``, SS
-     - +470.8 ps
+     - +412.0 ps
    * - Worst hold slack in ``shift``, SS and FF
-     - +24.7 ps, +11.6 ps
-   * - Shift simulation of the final netlist
-     - 16 chains and 10,319 flops shifted and read in place
+     - +24.6 ps, +10.3 ps
+   * - Shift simulation of the final netlist (``make scan-shift``)
+     - 16 chains and 10,324 flops shifted and read in place
 
 No test patterns have been generated for the macro. Capture with ``scan_en`` low uses the
 functional paths, which are timed in the ``func`` mode.
@@ -964,7 +1178,7 @@ tile. Every view is then checked against the final layout and netlist of the sam
    * - ``fluorite_mpe.gds``
      - Layout, with the standard cells merged in
    * - ``fluorite_mpe.lef``
-     - Abstract, 221.40 x 110.70 um, M1 to M7 blocked, supply pins on M7
+     - Abstract, 222.48 x 111.24 um, M1 to M7 blocked, supply pins on M7
    * - ``fluorite_mpe.v``
      - Final flat netlist, with scan and clock trees
    * - ``fluorite_mpe_ss.spef``, ``_tt.spef``, ``_ff.spef``
@@ -988,14 +1202,14 @@ tile. Every view is then checked against the final layout and netlist of the sam
 
 Each corner's model is written in a session with that corner alone. The models leave out the
 port driver, since a model would count it into every arc. The shift models also hold the
-functional input and output arcs, timed at the shift period, which is conservative for the
-chip. In the shift models every scan port has an arc to or from the clock of its chain. Their
-least periods are those of the func models of the same corner: with ``scan_en`` free, the
-model's session timed the functional paths for either scan enable state and put ``core_clk`` at
-909.30 ps at SS against 878.43 ps, which the tile would have read in its functional mode. The
-views check holds the two models' least periods equal. The
-unread ``cmd_data[27:24]`` have no arc. The model writer leaves out path exceptions with
-``-through`` or ``-to`` points, so an arc can be tighter than the block's constraints make it.
+functional input and output arcs, timed at the shift period, which is conservative for the chip.
+In the shift models every scan port has an arc to or from the clock of its chain. Their least
+periods are those of the func models of the same corner. With ``scan_en`` free, the model's
+session would time the functional paths for either scan enable state and give a longer least
+period, which the tile would then read in its functional mode, so the views check holds the two
+models' least periods equal. The unread ``cmd_data[27:24]`` have no arc. The model writer leaves
+out path exceptions with ``-through`` or ``-to`` points, so an arc can be tighter than the
+block's constraints make it.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -1046,8 +1260,8 @@ for its own reason (``views-expect-fail`` and ``quad-views-expect-fail``).
 Spare cells
 -----------
 
-From release 1.3 on the block carries 48 spare-cell groups in its base layers, 838 cells and
-90.5 um2 (0.39% of the core). Each group has two ``SDFHx1`` scan flops, ``NAND2xp5``,
+From release 1.3 on the block carries 48 spare-cell groups in its base layers, 834 cells and
+90.4 um2 (0.39% of the core, run R30). Each group has two ``SDFHx1`` scan flops, ``NAND2xp5``,
 ``NAND2x2`` (LVT), two ``NOR2xp33``, ``INVx1``, ``INVx2`` (LVT), ``AOI22xp5``, ``OAI22xp5``,
 ``XOR2xp5``, ``XNOR2xp5``, ``BUFx2``, two ``HB1xp67`` hold delay cells, a ``TIEHIx1`` and a
 ``TIELOx1``, all RVT but the two LVT cells. A group in two rows has a second ``TIELOx1``. Every
@@ -1101,45 +1315,18 @@ at SS to 30 ps for the whole block, which the grade's own layout misses at 52 en
 interferometer inputs (+25.3 ps at worst in the sign-off of run R26), so no trial on it can pass
 that goal until they are closed.
 
-Release 1.4
------------
-
-Release 1.4 is the layout of release 1.3 with one metal-only change, ``CTRL.SPIKE_REJECT``
-("Fluorite-MPE interface", section Pulse events). The transistor masks of the block are those
-of release 1.3, and so is the whole layout of the tile: its cells, clock trees and wires do not
-move. Only the copies inside the tile change, in their metal and via layers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - For the chip
-     - Change
-   * - Register
-     - ``CTRL`` bit 2, ``SPIKE_REJECT``, read and write, zero after the core reset. With the bit
-       clear the block behaves as release 1.3.
-   * - Masks of the block to make again
-     - Seven: M1, V1, M2, V2 and M3, on which the changed nets are routed (new wire stays
-       on M3 and below), and V3 and M4, where four nets lose old wire: three that lost a pin to
-       the change and are routed again on M3 and below, and one whose driver the change left
-       dead. No base layer changes (the mask-change report, ``make mask-change``).
-   * - Scan chains
-     - Chain 3 of every copy (tile chains 3, 19, 35 and 51) holds the five new flops and grows
-       from 653 to 658 flops. Its ``scan_out`` now shows the value loaded at ``scan_in`` true,
-       where it was inverted, since every ``SDFHx1`` link inverts. A full load takes 658 shift
-       cycles, 6.58 us at 100 MHz. Every other chain keeps its length and parity.
-   * - Views
-     - The LEF is release 1.3's byte for byte, and the pins, supply pins and port arcs do not
-       move, so the tile's floorplan and port budgets stand. The GDS, netlists, models and SPEF
-       are written again from the changed block, and the spare list marks each spare taken or
-       free.
-
-The change took 28 spares from groups 2, 3, 11, 12, 13 and 20 (five scan flops, 10 inverters,
-7 NAND2, 4 NOR2 and 2 OAI22). 810 spares are left free for a later fix, and every placed
-cell is still within 24.7 um of a group with free spares. ``fluorite_mpe_quad_chains.txt``
-among the tile's views gives all 64 chains with their lengths and end parity.
-
 Limits of the views
 -------------------
+
+Both sign-offs of run R30 ended ``SIGNOFF FAIL``, although every check of the design passed at
+both levels. The verdict comes from the comparison with the figures recorded for the grade in
+runs R26 and R27 and, for the tile, from its levels check, which fails with the block. The
+block's worst setup at SS fell from the recorded +25.3 ps to +8.0 ps, by more than the 16.7 ps
+that the record allows, and the tile's own cells and wires fell below their recorded figures
+(130.5 against 226.1 um2 of cells). The tile's drop check from the copies' feed currents
+(``make quad-drop``) does not run without a passing block. The block's own checks, the tile's
+other own checks and the checks of the hand-off views passed. No release run of the grade has
+been made.
 
 The kit's Liberty for ``fakeram_256x64`` is one typical view (0.70 V, 25 C), used at every
 corner. The SRAM's access, setup and hold times, its power and the drop under it are therefore
@@ -1147,7 +1334,8 @@ estimates. The figures that rest on it are the following:
 
 - Slack on paths to and from the SRAMs, and the hold at their inputs at FF.
 - The minimum clock tree path of ``core_clk`` in the models, which ends at the SRAM clock pins.
-- 46.0 mW of the 59.3 mW, and the drop figures, whose worst point lies under the template SRAM.
+- 48.5 mW of the block's 63.55 mW, and the drop figures, whose worst points lie under the
+  template SRAM (``VDD``) and a profile SRAM (``VSS``).
 
 The constraints derate the SRAM's own delays by 10% each way instead of the 5% of the standard
 cells to cover part of this.
@@ -1155,56 +1343,97 @@ cells to cover part of this.
 No layout of ``fakeram_256x64`` is merged. It stands in the GDS as an empty cell, and the DRC
 and LVS checks took it as its LEF pins. The chip must merge whatever layout stands in for it.
 
-The sign-off's DRC deck ran 258 rules on 56 of the die's 276 windows. It found no marker in
-the rules it judges, and 24,703 markers in the 13 rules that stock blocks also break, which are
-not judged. The other windows were not checked.
+The block's sign-off ran the DRC deck's 258 rules on 56 of the die's 276 windows in run R30. It
+found no marker in the rules it judges, and 24,748 markers in the 14 rules that stock blocks
+also break, which are not judged. The tile's sign-off ran it on 245 of the tile's 1,222 windows,
+with no judged marker and 132,450 markers in 17 rules that are not judged. The other windows
+were not checked.
 
-ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the pins of the cells and
-found no open on 46,770 nets, no short and every one of the 756 ports labelled, but no device
-was extracted.
+ASAP7 has no LVS deck. LVS traced the metal and vias of the block's GDS to the pins of the cells
+and found no open on 47,514 nets, no short and every one of the 756 ports labelled, but no
+device was extracted. On the tile it found no open on 3,860 nets, no short and every one of the
+1,413 ports labelled, with the copies traced to their pins and not checked inside.
 
-The kit has no antenna rules, so no antenna check was made and the LEF has no antenna
+The kit has no antenna rules, so no antenna check was made and the LEFs have no antenna
 information on the pins.
 
-ASAP7 has one set of RC rules, so both SPEF files hold the same extraction (49.01 pF of wire
-capacitance at SS and FF).
+ASAP7 has one set of RC rules, so the SPEF files of the three corners hold the same extraction
+(51.25 pF of the block's wire capacitance).
 
-1.2 GHz grade
--------------
+The unread ``cmd_data[27:24]`` (``cmdK_data[27:24]`` of the tile) have no arc in the timing
+models.
 
-Release 2.0 is the 1.2 GHz grade of the block and the tile. Its function at the ports is that
-of release 1.4, and only the clock, the layout and the figures that follow from them change for
-the chip. The block and the tile were laid out again at 833 ps, so their outlines, supply
-windows and scan chains differ from those of release 1.4. The spike rejection is part of RTL
-2.0, so its flops are stitched into the chains by place like every other flop, and no chain
-carries five added flops as chain 3 of release 1.4 did. The grade's figures below are those of
-run R26. The hand-off views of the grade have not been written for release yet, and release 2.0
-follows.
+Changes from release 1.4
+------------------------
 
-.. list-table::
+Release 2.0 has the function of release 1.4 at the ports, with every port latency kept. The
+spike rejection that release 1.4 added as a metal-only change (``CTRL`` bit 2,
+``SPIKE_REJECT``, "Fluorite-MPE interface", section Pulse events) is part of the RTL, so its
+flops are stitched into the chains by place like every other flop. The block and the tile were
+laid out again at 833 ps, and everything that follows from the layout changes for the chip. A
+chip that took release 1.4 must take the views of release 2.0 whole.
+
+.. list-table:: Changes for the chip, with the figures of release 2.0 from run R30
    :header-rows: 1
 
-   * - For the chip
+   * - Item
      - Release 1.4
-     - Release 2.0 (run R26)
-   * - Core clock
+     - Release 2.0
+   * - Core clock at SS
+     - 909 ps
+     - 833 ps, with the fabric clock at 2.5 ns as before
+   * - Bound on the crossings and the reset pins
      - 909 ps
      - 833 ps
    * - Block outline
      - 221.40 x 110.70 um
      - 222.48 x 111.24 um
+   * - Block's west M4 pins
+     - y = 59.724 to 93.036 um, ``core_clk`` at 61.548 um
+     - y = 57.996 to 94.188 um, ``core_clk`` at 61.452 um
+   * - Block's north M5 pins
+     - x = 44.364 to 146.124 um (packet group), 159.468 to 210.252 um (scan group),
+       ``fab_clk`` at 52.716 um
+     - x = 44.556 to 146.796 um, 160.236 to 211.308 um, ``fab_clk`` at 49.836 um
+   * - Block's trace pins
+     - M6, y = 47.504 to 81.296 um
+     - unchanged
+   * - Block's M7 supply straps
+     - 20 ``VDD`` and 20 ``VSS``
+     - 20 ``VDD`` and 21 ``VSS``
+   * - Block's supply windows and chip M8 straps, y
+     - ``VDD`` 5.35 + 20 k um, ``VSS`` 15.35 + 20 k um
+     - ``VDD`` 5.62 + 20 k um, ``VSS`` 15.62 + 20 k um
    * - Tile outline
      - 932.010 x 119.484 um
      - 936.258 x 120.024 um
-   * - Block supply windows, y
-     - ``VDD`` 5.35 + 20 k um, ``VSS`` 15.35 + 20 k um
-     - ``VDD`` 5.62 + 20 k um, ``VSS`` 15.62 + 20 k um
+   * - Copies and channels
+     - x = 10.032 + 231.456 k um, channels 10.056 um
+     - x = 10.032 + 232.512 k um, channels 10.032 um
+   * - Tile's clock, reset and scan-enable pins
+     - x = 474.924 to 478.956 um
+     - x = 477.036 to 481.068 um
+   * - Tile's M8 supply straps, y
+     - ``VDD`` 7.654 + 20 k um, ``VSS`` 17.654 + 20 k um
+     - ``VDD`` 7.924 + 20 k um, ``VSS`` 17.924 + 20 k um
    * - Scan chains of every copy
-     - 16 chains of 533 to 658 flops
-     - 16 chains of 533 to 653 flops
+     - 16 chains of 533 to 658 flops, chain 3 with the five flops of the change
+     - 16 chains of 533 to 653 flops, the order new
+   * - Maximum clock tree path of the block's ``core_clk``, SS
+     - 237.2 ps
+     - 243.3 ps
+   * - Core-clock budgets left in the block
+     - 427 to 518 ps, with no tile penalty
+     - 179 to 318.8 ps, with the tile's penalty
    * - Block power on the workload at TT
      - 59.28 mW
-     - 62.95 mW
+     - 63.55 mW
    * - Standard-cell leakage of the block at SS
      - 329.5 uW
-     - 292.1 uW
+     - 481.7 uW
+   * - Block's static drop, worse rail
+     - 1.28% (``VSS``)
+     - 1.23% (``VDD``)
+   * - Tile's own cells
+     - 1,803
+     - 1,652

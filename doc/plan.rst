@@ -1664,6 +1664,65 @@ section Flat timing and the port penalties). Run R26 was built with these.
      - 154
      - 318.8
 
+From run R30 on, the penalty is measured at every port of every copy (``make port-penalty``,
+one of the tile's own checks). The block's slack at each pin comes from a session of the flat
+run's timer on sign-off's netlist and extraction, with sign-off's reference registers, so that
+both sides of a penalty come from one timer: that timer counts an output delay's reference
+register at its early arrival and sign-off's timer at its late one, which reads the block's
+outputs 7 to 29 ps lower than sign-off. Each class of the block's constraints is held to at
+least the largest penalty of its ports, and the check fails otherwise. Scan ports of fabric
+chains carry no penalty in the constraints and are reported apart.
+
+.. list-table:: Penalties measured port by port, setup at SS, ps
+   :header-rows: 1
+
+   * - Port
+     - Run R27, measured
+     - In the constraints from run R30
+     - Run R30, measured
+     - Run R30, worst flat slack at the tile's ports
+   * - ADC inputs
+     - 158.3
+     - 161
+     - 151.7
+     - +53.7
+   * - Interferometer inputs
+     - 169.4
+     - 172
+     - 166.2
+     - +27.0
+   * - ``ifm_ready``
+     - 79.0
+     - 82
+     - 54.4
+     - +63.6
+   * - ``trace_in``
+     - 150.4
+     - 160
+     - 101.0
+     - +106.1
+   * - ``trace_out``
+     - 196.9
+     - 200
+     - 103.8
+     - +147.2
+   * - Scan inputs, core chains
+     - 133.1
+     - 154
+     - 90.7
+     - +148.4
+   * - Scan outputs, core chains
+     - 171.5
+     - 175
+     - 128.0
+     - +134.7
+
+Run R27's figures set the block's outputs by sign-off's timer beside the tile by the flow's,
+and its tile had padded every ``trace_out`` path with hold cells, which cost their setup. The
+penalties of the ADC and interferometer inputs, ``ifm_ready``, ``trace_out`` and the scan
+outputs were raised to R27's measured figure and about 3 ps; ``trace_in`` and the scan inputs
+kept theirs. Measured again on run R30, every class stays under its constraint.
+
 The grade's inputs cost more than those of release 1.4 for two reasons. Both levels pad the
 same input for hold, the tile with buffers in its channel and the copy with delay cells at its
 input. The tile's flow times both corners in one session, so its minimum input delays at SS
