@@ -1322,3 +1322,38 @@ eco-record-expect-fail: OWN_DIR = $(ECO_LAYOUT)
 eco-record-expect-fail:
 	@rm -f $(OWN_DIR)/negative/eco-record.txt
 	$(call own-negative,eco-record-negative,hold at)
+
+# V0 and M1 of the flow's DRC deck over the whole die
+# Sign-off runs the deck on a sample of 10 um windows. Run R25's tile found a V0.M1.AUX.3 marker
+# inside a copy that the block's sample had not drawn, so the rules between V0 and M1 are run
+# here in 20 um tiles over every window, at both levels.
+.PHONY: drc-v0m1 drc-v0m1-negative drc-v0m1-expect-fail quad-drc-v0m1 quad-drc-v0m1-negative quad-drc-v0m1-expect-fail
+DRC_V0M1_RULES := V0.M1.AUX.3 V0.M1.EN.1
+DRC_V0M1 = timeout 3600 python3 flow/drc_v0m1.py $(1) $(OWN_DIR)/$(3).txt --top $(2) --name $(notdir $(3)) \
+	--work $(OWN_DIR)/$(3) --judge $(DRC_V0M1_RULES) --threads $(THREADS) --tile 20
+DRC_V0M1_DAMAGE = V0.M1.AUX.3 at .* in $(1) (whole die), 1 in all
+OWN_CHECKS += drc-v0m1
+QUAD_OWN_CHECKS += quad-drc-v0m1
+
+drc-v0m1:
+	$(call own-check,drc-v0m1,$(call DRC_V0M1,$(FLOW_DIR)/final.gds,fluorite_mpe,drc-v0m1))
+
+# a copy of the GDS with an M1 wire across the A1 contact of an AOI22
+drc-v0m1-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	@python3 flow/damage_v0m1.py $(FLOW_DIR)/final.gds $(OWN_DIR)/negative/v0m1.gds fluorite_mpe
+	$(call own-check,negative/drc-v0m1,$(call DRC_V0M1,$(OWN_DIR)/negative/v0m1.gds,fluorite_mpe,negative/drc-v0m1))
+
+drc-v0m1-expect-fail:
+	$(call own-negative,drc-v0m1-negative,$(call DRC_V0M1_DAMAGE,v0m1.gds))
+
+quad-drc-v0m1:
+	$(call own-check,quad-drc-v0m1,$(call DRC_V0M1,$(QUAD_DIR)/final.gds,fluorite_mpe_quad,quad-drc-v0m1))
+
+quad-drc-v0m1-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	@python3 flow/damage_v0m1.py $(QUAD_DIR)/final.gds $(OWN_DIR)/negative/quad_v0m1.gds fluorite_mpe_quad
+	$(call own-check,negative/quad-drc-v0m1,$(call DRC_V0M1,$(OWN_DIR)/negative/quad_v0m1.gds,fluorite_mpe_quad,negative/quad-drc-v0m1))
+
+quad-drc-v0m1-expect-fail:
+	$(call own-negative,quad-drc-v0m1-negative,$(call DRC_V0M1_DAMAGE,quad_v0m1.gds))

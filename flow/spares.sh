@@ -10,8 +10,11 @@ while :; do
   echo "spares: round $round"
   $PNR_RUN flow/spares.tcl > "$build/logs/spares_place_$round.log" 2>&1 \
     || { tail -5 "$build/logs/spares_place_$round.log"; exit 1; }
+  # Tie nets run on M2 and M3 and reach their pins by vias, as every other net does. The router
+  # sees a pin's M1 but not the V0 under it, and its M1 jogs across the A1 contact of an AOI22
+  # broke V0.M1.AUX.3 in runs R25 and R26. M2 alone leaves global routing no vertical layer.
   if env DATABASE="$build/8_spares_placed.odb" NETS="$build/spare_nets.txt" WIRES="$build/spare_wires.txt" \
-      ROUTE_TAG=spares $PNR_RUN flow/route_held.tcl > "$build/logs/spares_route_$round.log" 2>&1; then
+      ROUTE_TAG=spares ROUTE_LAYERS=M2-M3 $PNR_RUN flow/route_held.tcl > "$build/logs/spares_route_$round.log" 2>&1; then
     break
   fi
   grep "route_held:" "$build/logs/spares_route_$round.log" | tail -1

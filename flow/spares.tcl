@@ -152,7 +152,7 @@ foreach span [concat $sram_spans [list [list [$core xMax] [$core xMax]]]] {
 # M2 in use along each row
 # Power rails run on M1 and M2 along every row edge, so a tie net cannot leave its row on the two
 # lowest layers. Each tie net therefore stays in one row, where the existing wire leaves M2
-# tracks free.
+# tracks free, and changes track on M3.
 set bin_width 540
 set m2_use [dict create]
 set shape [odb::dbShape]
