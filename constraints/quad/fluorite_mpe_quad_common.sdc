@@ -29,8 +29,8 @@ source /opt/signoff/sdc.tcl
 # at the fast corner again in a session of that corner alone. The fast offset for every minimum
 # delay had given the slow corner inputs 84 ps too early, and hold repair padded them for it.
 set block_arrival {
-    core_clk {SS 224.1 TT 168.3 FF 136.5}
-    fab_clk {SS 85.0 TT 64.0 FF 51.6}
+    core_clk {SS 221.5 TT 167.9 FF 137.5}
+    fab_clk {SS 107.7 TT 80.9 FF 65.3}
 }
 set arrival_corners {max SS input SS output FF}
 if {[info exists ::env(SIGNOFF_CORNER)]} {
