@@ -120,7 +120,7 @@ vt-swap: eco
 	@cat $(FLOW_DIR)/reports/vt_swap_summary.txt
 
 # Spare-cell groups on the signed-off layout: they take free sites, and only their tie nets are
-# routed, on M1 and M2, with every other wire held.
+# routed, on M2 and M3, with every other wire held.
 SPARE_SCRIPTS := flow/spares.sh flow/spares.tcl flow/route_held.tcl flow/apply_wires.tcl flow/spare_avoid.py \
 	flow/held_nets.py
 spares: vt-swap

@@ -330,12 +330,14 @@ column names the testbench run (``test=NAME``) or the flow run that must show th
        from run R23 (131 ps on the ADC inputs, 105 on the interferometer inputs, 68 on
        ``ifm_ready``, 58 on ``trace_in``, 64 on ``trace_out``, 95 on the scan inputs and 131 on
        the scan outputs). Run R26 takes them from the grade's own flat run of run R25 as 150,
-       164, 79, 160, 127, 154 and 154 ps ("Fluorite-MPE plan", section Port budgets of the
-       grade). No port register takes an earlier clock tap, and the Vt swap keeps the
-       ``ifm_ready`` synchronizer, the trace stages and the port buffers as built.
-     - ``make quad-flat`` at 833 ps passed at +5.2 ps at SS in run R26 and at +23.7 ps in run
-       R27, after the tile's hold repair took each corner's own offset, and the block's
-       sign-off of run R26 passed with these budgets
+       164, 79, 160, 127, 154 and 154 ps, and from run R30 on they are measured at every port
+       of every copy and hold at least the largest of each class: 161, 172, 82, 160, 200, 154
+       and 175 ps ("Fluorite-MPE plan", section Port budgets of the grade). No port register
+       takes an earlier clock tap, and the Vt swap keeps the ``ifm_ready`` synchronizer, the
+       trace stages and the port buffers as built.
+     - ``make quad-flat`` at 833 ps (+5.2 ps at SS in run R26, +23.7 ps in run R27, +27.0 ps in
+       run R30) and ``make port-penalty``, which fails where a class takes more than the
+       constraints hold and passed in run R30 (interferometer inputs 166.2 ps against 172)
    * - G2
      - Release 1.0 kept +35.4 ps at 909 ps before any Vt swap, and the 47 endpoints within
        20 ps of it (45 lane products, 2 fitter registers) already carried the SLVT that timing
@@ -382,5 +384,6 @@ column names the testbench run (``test=NAME``) or the flow run that must show th
      - Stated in the plan. The 1.x sign-off records stand and their layouts are held by their
        digests. Release 1.4 builds from 3189ebd, 1.3 from e7db21d and 1.2 from 40ab1d8, and a
        later change of the 1.1 GHz grade first takes the current lock in on its release commit.
-     - The clean-clone rebuilds of 3189ebd, e7db21d and 40ab1d8. Not run yet, since they belong
-       to the release run of 2.0
+     - The clean-clone rebuilds of 3189ebd, e7db21d and 40ab1d8 in the session of the release
+       run of 2.0, each giving its recorded block and tile DEFs byte for byte (release record of
+       2.0)

@@ -233,10 +233,11 @@ copy's clock pin plus the copy's own mean arrival behind the pin, which
      - 80.9
      - 65.3
 
-These offsets were measured on the block of run R26. The block of run R30 was laid out again,
-and its sign-off puts the mean arrival at its port registers 1.3 ps earlier on ``core_clk`` and
-5.2 ps earlier on ``fab_clk`` at SS than the block of run R26 did (4.8 and 5.5 ps at FF). The
-flat run counts from the copies' registers themselves and takes no offset. The chip's registers
+These offsets were measured on the block of run R26. Sign-off's ``sdc`` check of the tile
+measures the mean arrival behind the copies' pins of run R31's block itself (222 and 137 ps on
+``core_clk`` at SS and FF, 108 and 65 ps on ``fab_clk``) and holds the minimum delays to it,
+which these offsets meet. The flat run counts from the copies' registers themselves and takes
+no offset. The chip's registers
 at the tile's ports must see their clock at about the tile's insertion delay above. The tile's
 own cells take their share of each budget out of the copies' internal margin, so the chip keeps
 the whole budget.

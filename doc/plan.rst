@@ -970,7 +970,12 @@ cells and 90.5 um2, 1.9% of the placed cells and 0.39% of the core, and leak 1.3
 utilization bound of 59.2% held for the design's own cells (58.2%), with the spares shown
 beside it (58.6% with them).
 
-The tie nets are routed on M1 and M2 alone. The router moves neighbouring wires and clock
+The tie nets are routed on M2 and M3 alone, and reach their pins from M2 as every other net
+does. Routed on M1 and M2 until run R30, a tie net could jog on M1 across a cell's gate contact
+next to its group: the router sees the pin's M1 but not the V0 under it, and the merged M1
+broke V0.M1.AUX.3 (run R25's tile, and once in the blocks of runs R26 to R30, unseen by the
+sampled windows of sign-off's DRC). The deck's V0 and M1 rules run over the whole die of both
+levels as own checks (``make drc-v0m1`` and ``make quad-drc-v0m1``, run R31). The router moves neighbouring wires and clock
 trunks to make way even when they are fixed, and release 1.1 keeps only +0.1 ps of hold at SS
 over its goal, so the tie nets are routed in a scratch copy of the layout in which every other
 signal net is taken out and its wire near the groups stands as obstructions. Their wires alone
@@ -980,7 +985,7 @@ next round. Fill under a spare is taken out and the gaps around it are filled ag
 
 Sign-off's frozen check holds the final layout to the Vt swap's output, built in the same run:
 ports, placement, clock tree, pins, pin order and outline, and every wire and via on M3 and
-above and on V0, V2 and up. The spare flops are listed as an exception for the clock tree,
+above and on V0, V2 and up, but those of the tie nets. The spare flops are listed as an exception for the clock tree,
 which counts them as new sinks although their clocks are tied low. The own reports count the
 spares and name them apart: the scan check holds the spare flops off every chain and
 unclocked, the Vt mix and leakage count them in, and the utilization bound of the design's own

@@ -138,6 +138,26 @@ The stop
 
 It took 76 s and ended with status 0. Release 1.3's layout left 20 of 135 cells without a spare.
 
+On the final layout
+-------------------
+
+The setup goals of the trial's sign-off are now the guard band or the base's own signed-off
+setup where that is less, read with the hold goals from the base's report, since the guard-band
+check lets an endpoint that was under the guard before the Vt swap stay there. The trial's plan
+was made again on the block of run R31 (final DEF 5933245f...), laid out with the port penalties
+measured port by port and signed off::
+
+   eco-hold-goals: pass, hold func SS +24.6 ps, func FF +10.3 ps, shift SS +24.6 ps, shift FF
+   +10.3 ps; setup func SS +8.0 ps, shift SS +30.0 ps from build/signoff/full/report.json (PASS, ...)
+   eco-plan: FAIL, not metal-only: the tap of u_cmd._0115_ at u_cmd._1198_ leaves its own paths
+   an estimated +12.3 ps at SS (+49.0 ps before, +36.8 ps for 4.05 fF), under the 30 ps guard band
+
+This is the third plan of the test change on the grade, after those on run R26's layout with the
+flow's and with sign-off's parasitics, and it stops for the same cause: the Vt swap leaves the
+command decode 30 to 60 ps of setup at SS, and a spare pin at full reach costs more than that
+above the guard band. The trial of the grade is open. A layout that keeps the command unit's
+cells as built in the Vt swap, to leave room for a change there, was not tried.
+
 What was not run
 ----------------
 
@@ -146,8 +166,7 @@ What was not run
 - The trial's sign-off with ``signoff/fluorite_mpe_eco.toml`` was not run on a patched layout,
   so it gives no verdict for equivalence, the frozen base layers, DRC, LVS or setup and hold of
   a change against the goals. Its goals were read only on the unchanged base, as above.
-- That sign-off holds setup at SS to 30 ps for the whole block. The grade's own layout misses it
-  at 52 endpoints of the interferometer inputs (+25.3 ps at worst in run R26's sign-off), so a
-  trial on it will fail that goal whatever the patch does, until those inputs are closed.
+- That sign-off had held setup at SS to 30 ps for the whole block, which the grade's own layout
+  misses on the interferometer inputs, so its setup goals now come from the base's report.
 - The error count's stop and the trial's stop are estimates before the layout. Nothing here
   shows that another change can be made in metal on the grade's layout.
