@@ -280,6 +280,35 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 at both levels
      - as R26 and R27
+   * - R29 ECO trial and stop on the grade
+     - f1868f4 and working tree
+     - the trial's plan on R26's block, FAIL (not metal-only); the stop stops
+     - -493.2 (estimate of the patched paths)
+     - not run
+     - not run
+     - not run
+     - not run
+     - no layout of the change
+   * - R30 closure of the grade, both levels
+     - c2a172f to b96f3a8
+     - both levels from the floorplan on, GDS and whole sign-off, FAIL on the records alone
+       (tile: ``levels`` too); own checks pass, the tile's drop not run
+     - block +8.0; tile +39.1 (models), +27.0 (flat)
+     - 0
+     - block +24.6 SS, +10.3 FF; flat +24.6 SS, +10.3 FF
+     - 0
+     - 0 in the sample; one V0.M1.AUX.3 in the block by the whole-die run
+     - 58.2% placed; 44,632 cells, 834 spares; tile 1,652 cells of its own
+   * - R31 spare tie nets on M2 and M3, both levels recorded
+     - 29a4871 (block), f5be76e (tile)
+     - block from the spare stage, tile laid out again; whole sign-off of both levels with
+       ``--record``, SIGNOFF PASS at both; every own check passes
+     - block +8.0; tile +39.1 (models), +25.8 (flat)
+     - 0
+     - block +24.6 SS, +10.3 FF; tile +71.3 SS, +33.4 FF
+     - 0
+     - 0 in the sample and in the whole-die V0 and M1 run at both levels
+     - 58.2% placed; 44,638 cells, 840 spares; tile 1,652 cells of its own
 
 Records
 -------
@@ -313,3 +342,6 @@ Records
    r25_grade_first_pass
    r26_grade_second_pass
    r27_tile_hold_offsets
+   r29_eco_trial_grade
+   r30_closure
+   r31_record

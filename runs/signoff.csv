@@ -1,32 +1,32 @@
 name,figure,value
 fluorite_mpe_1g2,bench_fit_cycles,7224
 fluorite_mpe_1g2,bench_samples_per_kcycle,1000
-fluorite_mpe_1g2,cell_area_um2,7263.99
+fluorite_mpe_1g2,cell_area_um2,7342.52
 fluorite_mpe_1g2,core_area_um2,23325.7
 fluorite_mpe_1g2,die_area_um2,24748.7
 fluorite_mpe_1g2,excepted_endpoints,464
 fluorite_mpe_1g2,exceptions,8
-fluorite_mpe_1g2,hold_slack_ns,0.006697
+fluorite_mpe_1g2,hold_slack_ns,0.010309
 fluorite_mpe_1g2,max_delays_ns,0.833
 fluorite_mpe_1g2,period_ns,0.833
-fluorite_mpe_1g2,power_mw,62.9461
-fluorite_mpe_1g2,setup_slack_ns,0.025261
-fluorite_mpe_1g2,synth_cells,38666
+fluorite_mpe_1g2,power_mw,63.5543
+fluorite_mpe_1g2,setup_slack_ns,0.008043
+fluorite_mpe_1g2,synth_cells,39073
 fluorite_mpe_1g2,timed_endpoints,43571
-fluorite_mpe_1g2,wire_length_um,321998
+fluorite_mpe_1g2,wire_length_um,327633
 fluorite_mpe_quad_1g2,bench_fit_cycles,7224
 fluorite_mpe_quad_1g2,bench_samples_per_kcycle,1000
 fluorite_mpe_quad_1g2,bench_trace_latency_cycles,8
-fluorite_mpe_quad_1g2,cell_area_um2,226.136
+fluorite_mpe_quad_1g2,cell_area_um2,130.462
 fluorite_mpe_quad_1g2,core_area_um2,109331
 fluorite_mpe_quad_1g2,die_area_um2,112373
 fluorite_mpe_quad_1g2,excepted_endpoints,32
 fluorite_mpe_quad_1g2,exceptions,3
-fluorite_mpe_quad_1g2,hold_slack_ns,0.031737
+fluorite_mpe_quad_1g2,hold_slack_ns,0.033443
 fluorite_mpe_quad_1g2,max_delays_ns,0.833
 fluorite_mpe_quad_1g2,period_ns,0.833
-fluorite_mpe_quad_1g2,power_mw,253.139
-fluorite_mpe_quad_1g2,setup_slack_ns,0.042112
+fluorite_mpe_quad_1g2,power_mw,255.2
+fluorite_mpe_quad_1g2,setup_slack_ns,0.039105
 fluorite_mpe_quad_1g2,synth_cells,0
 fluorite_mpe_quad_1g2,timed_endpoints,4390
-fluorite_mpe_quad_1g2,wire_length_um,45594.4
+fluorite_mpe_quad_1g2,wire_length_um,42609.1
