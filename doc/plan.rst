@@ -1906,47 +1906,64 @@ The loop's own report (``make interp-slack``) reads +30.5 ps at SS, +245.5 ps at
 Block sign-off
 ~~~~~~~~~~~~~~
 
-Run R26 signed the block off as ``fluorite_mpe_1g2`` (SIGNOFF PASS, 29 checks passed).
+Run R31 signed the block off as ``fluorite_mpe_1g2`` (SIGNOFF PASS, 29 checks passed), on the
+layout of run R30 with the spare tie nets routed again. Run R26's figures stand beside it.
 
-.. list-table:: Block of run R26
+.. list-table:: Block of runs R26 and R31
    :header-rows: 1
 
    * - Figure
      - Run R26
+     - Run R31
      - Target
    * - Setup in ``func``, SS, TT and FF
      - +25.3, +76.5 and +102.9 ps
+     - +8.0, +61.5 and +88.5 ps
      - met at 833 ps
    * - Setup in ``shift``, SS
      - +387.7 ps
+     - +412.0 ps
      - met at 10 ns
    * - Hold, SS and FF
      - +26.1 and +6.7 ps
+     - +24.6 and +10.3 ps
      - met
    * - Power on the workload at TT
      - 62.95 mW
+     - 63.55 mW
      - at most 70.0 mW
    * - Static IR drop, ``VDD`` and ``VSS``
      - 1.227% and 1.112%
+     - 1.227% and 1.113%
      - at most 1.4% per rail
    * - Fit latency and accumulation rate
      - 7,224 cycles, 1,000 samples per 1,000 cycles
+     - the same
      - at most 7,252 cycles, 1,000 samples
    * - Cells
      - 38,666 synthesized, 44,109 placed with 835 spares
+     - 39,073 synthesized, 44,638 placed with 840 spares
      - about 45,000, at most 90,000
    * - Outline
      - 222.48 x 111.24 um, 24,748.7 um2, core 218.16 x 106.92 um
-     - 2:1, sized at 53%
+     - the same
+     - 2:1, sized at 53%, at most 24,749 um2
    * - Utilization
      - 52.65% at start, 57.8% placed without the spares
+     - 58.2% placed without the spares
      - at most 59.6% placed
    * - Vt mix
      - SLVT 4.9%, LVT 18.0%, RVT 77.1%
+     - SLVT 7.0%, LVT 30.8%, RVT 62.2%
      - SLVT at most 28%
    * - Standard-cell leakage at SS
      - 292.1 uW, 706.6 uW before the Vt swap
+     - 481.7 uW, 812.7 uW before the Vt swap
      - at most 686.0 uW (release 1.0), beside 329.5 uW (release 1.4)
+
+The block of run R31 holds the port penalties measured port by port, which cost the
+interferometer inputs 8 ps and left more LVT and SLVT cells before the Vt swap, and its swap
+counts port budgets from the mean clock arrival after each step (section Vt mix).
 
 The leakage check holds the grade to release 1.0's 686.0 uW at SS. The goal of release 1.1,
 half of the leakage before the swap, is not a goal of the grade.
@@ -1963,39 +1980,103 @@ M5 tracks if each channel is a whole number of pitches, so the channel's own sum
 serves without the 0.024 um that release 1.2 added. The M8 straps of the tile run at the
 grade's crossings, VDD at y = 5.62 + 20 k um and VSS at 15.62 + 20 k um in the copies.
 
-.. list-table:: Tile of runs R26 and R27
+.. list-table:: Tile of runs R27 and R31
    :header-rows: 1
 
    * - Figure
-     - Runs R26 and R27
+     - Run R27
+     - Run R31
    * - Die
      - 936.258 x 120.024 um (112,373 um2)
+     - the same, at most 112,374 um2
    * - Channels and west margin
      - 10.032 um, copies at x = 10.032 + 232.512 k um
+     - the same
    * - Mean register arrival behind a copy's ``core_clk`` pin, SS, TT and FF
      - 221.5, 167.9 and 137.5 ps (the block of run R26)
+     - the same in the constraints; sign-off measures 222 and 137 ps at SS and FF
    * - Mean register arrival behind a copy's ``fab_clk`` pin, SS, TT and FF
      - 107.7, 80.9 and 65.3 ps (the block of run R26)
+     - the same in the constraints; sign-off measures 108 and 65 ps at SS and FF
    * - Flat setup at 833 ps, SS and FF
-     - +5.2 ps in run R26, +23.7 ps in run R27 (interferometer inputs); +179.9 ps at FF
-   * - Flat setup by port at SS, run R27
-     - ``trace_in`` +73.7 ps, ``trace_out`` +72.4 ps, ``ifm_ready`` +52.5 ps, between copies
-       +439.8 ps or more
+     - +23.7 ps (interferometer inputs), +179.9 ps at FF
+     - +25.8 ps (interferometer inputs), +177.6 ps at FF
    * - Flat hold, SS and FF
      - +26.1 and +11.0 ps, inside a copy
-   * - Clock spread at the copies' pins, SS, run R27
+     - +24.6 and +10.3 ps, inside a copy
+   * - Clock spread at the copies' pins, SS
      - ``core_clk`` 5.4 ps, ``fab_clk`` 4.2 ps
-   * - Static IR drop, tile's share, run R27
-     - 0.288% on VDD and 0.354% on VSS in sign-off, 0.381% from the copies' measured feed
-       currents, 1.61% with the block's 1.227%
-   * - Power of the row on the workload at TT, run R27
+     - ``core_clk`` 2.4 ps, ``fab_clk`` 6.7 ps
+   * - Own cells
+     - 2,839, 1,172 of them hold cells
+     - 1,652, 48 of them hold cells
+   * - Static IR drop, tile's share
+     - 0.288% on VDD and 0.354% on VSS in sign-off, 0.381% from the copies' feed currents
+     - 0.314% and 0.298% in sign-off, 0.381% from the copies' feed currents, 1.61% with the
+       block's 1.227%
+   * - Power of the row on the workload at TT
      - 253.1 mW, four copies at 62.95 mW and the tile's cells 1.35 mW
+     - 255.2 mW, four copies at 63.55 mW and the tile's cells 1.0 mW
 
-The tile signed off in runs R26 and R27 (``SIGNOFF PASS``), on the block's passing run. Run R27
-laid it out again with hold repair that takes each corner's own offset behind the copies'
-clock pins where that hold binds (run record "Tile hold repair with exact corner offsets").
-Its own cells fell from 3,501 to 2,839 and the interferometer inputs' flat slack rose from
-+5.2 to +23.7 ps.
+The tile signed off in runs R26, R27 and R31 (``SIGNOFF PASS``), on the block's passing run.
+Run R27 laid it out again with hold repair that takes each corner's own offset behind the
+copies' clock pins where that hold binds (run record "Tile hold repair with exact corner
+offsets"). From run R30 on, the repair after global routing runs only where a check is under its
+margin, because it padded every endpoint that met the margin narrowly (672 hold cells on ports
+that no corner's check bound in run R27).
+
+Tile's own cells
+~~~~~~~~~~~~~~~~
+
+The tile's own cells are every cell of the tile that is not a copy, with taps, fillers and
+decaps counted apart. ``make quad-own-cells`` sorts them by the command that placed them and by
+the port whose path holds them.
+
+.. list-table:: Own cells of the tile by kind
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.4 (run R12's tile)
+     - Run R27
+     - Run R31
+   * - Port buffers
+     - 1,408
+     - 1,408
+     - 1,408
+   * - Clock tree buffers
+     - 20
+     - 20
+     - 20
+   * - Hold cells
+     - 281
+     - 1,172
+     - 48
+   * - Reset tree buffers
+     - 38
+     - 37
+     - 38
+   * - Scan enable tree buffers
+     - 16
+     - 16
+     - 19
+   * - Other repair buffers
+     - 40
+     - 186
+     - 119
+   * - Own cells
+     - 1,803
+     - 2,839
+     - 1,652
+
+``make quad-hold-by-port`` times hold at every tile port in sessions of one corner, before the
+flow's first hold repair, after placement and on the routed layout. At 833 ps the copies' fast
+models ask more hold at their core-clock inputs than release 1.4's, and in run R31 only two
+classes needed hold cells: ``trace_in`` had +6.8 ps at FF before repair against the fast
+corner's 15 ps margin (37 cells, from the repair in the fast corner's own session), and
+``scan_en`` was 12.3 ps short at FF on its buffered tree (3 cells). Five cells sit between the
+copies and three on ``trace_out``, where the repair after global routing ran for hold between
+the copies. No corner's check bound at SS on any port. The other repair buffers stand on the
+ADC and interferometer inputs and the scan ports, from design repair after global routing.
 
 Releases of the 1.1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2005,5 +2086,6 @@ commit of the 1.1 GHz grade no longer passes the lock check as it stands (review
 sign-off records stand, and its layouts are held by their digests. Release 1.4 builds from
 3189ebd, 1.3 from e7db21d and 1.2 from 40ab1d8. A later change of that grade is made on its
 release commit after taking the current lock in. Its ECO build already writes the four
-extended cases byte for byte, so its case patch then leaves the generator alone. The grade's
-release run rebuilds the three commits from clean clones. It has not been run yet.
+extended cases byte for byte, so its case patch then leaves the generator alone. In the session
+of the grade's release run the three commits were rebuilt from clean clones, each giving its
+recorded block and tile DEFs byte for byte (record of run R32).

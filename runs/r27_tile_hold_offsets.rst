@@ -10,7 +10,8 @@ signed it off whole with ``--record``. The block did not change.
 .. image:: ../doc/figures/grade_channel.png
    :width: 500
 
-The tile of the grade (``make quad-picture-final``): the four copies (grey), the channel west of
+The tile of the grade (``make quad-picture-final``, the pictures since drawn again from run R31's
+layout): the four copies (grey), the channel west of
 each and the margins, with the tile's own cells drawn larger than they are, and below it the
 channel between ``u_mpe1`` and ``u_mpe2`` with the margin above it.
 

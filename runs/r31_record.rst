@@ -7,6 +7,14 @@ tile with ``--record`` on commit f5be76e, which keeps the copies' arrival offset
 block in the tile's constraints. Every cell of the block but the spares is where run R30 put
 it.
 
+.. image:: ../doc/figures/grade_block.png
+   :width: 700
+
+.. image:: ../doc/figures/grade_tile.png
+   :width: 700
+
+The block and the tile of run R31 (``make picture-final`` and ``make quad-picture-final``).
+
 V0.M1.AUX.3
 -----------
 
