@@ -3,8 +3,9 @@ Runs
 
 Release 1.0 is commit fa52c67 (tag v1.0), release 1.1 commit 74bc10c (tag v1.1), release 1.2
 commit 40ab1d8 (tag v1.2), which records run R13, release 1.3 commit e7db21d (tag v1.3),
-which records run R18, and release 1.4 commit 3189ebd (tag v1.4), whose release run is R23.
-Each stays buildable from its commit.
+which records run R18, release 1.4 commit 3189ebd (tag v1.4), whose release run is R23, and
+release 2.0, the 1.2 GHz grade, commit 0888084 (tag v2.0), whose release run is R32. Each stays
+buildable from its commit.
 
 One row per run that reached a stage. Slack is at SS in the functional mode, with the
 constraints' 5% derates and 27 ps setup uncertainty; for the tile, by the copies' timing models
@@ -309,6 +310,17 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 in the sample and in the whole-die V0 and M1 run at both levels
      - 58.2% placed; 44,638 cells, 840 spares; tile 1,652 cells of its own
+   * - R32 release 2.0
+     - 0888084
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout, SIGNOFF PASS at both levels,
+       every own check and the views pass; layouts byte for byte those of R31; releases 1.4,
+       1.3 and 1.2 rebuilt byte for byte from clean clones
+     - block +8.0; tile +39.1 (models), +25.8 (flat)
+     - 0
+     - block +24.6 SS, +10.3 FF; tile +71.3 SS, +33.4 FF
+     - 0
+     - 0 in the sample and in the whole-die V0 and M1 run at both levels
+     - as R31
 
 Records
 -------
@@ -345,3 +357,4 @@ Records
    r29_eco_trial_grade
    r30_closure
    r31_record
+   r32_release
