@@ -1076,9 +1076,11 @@ eco-preview:
 # the changed nets alone routed with every other wire held, then the change's bench and the scan
 # shift on the patched netlist, timing at the patched pins, and the trial's own sign-off. It runs
 # after make signoff, in a build folder and a sign-off folder of its own, and every step runs
-# before the target fails on a miss.
+# before the target fails on a miss. Another change is carried out beside the trial with its own
+# ECO_ROOT and ECO_SIGNOFF_OUT, and ECO_WORK left at ECO_ROOT, since its sign-off reads the
+# changed synthesis there.
 ECO_LAYOUT := $(ECO_ROOT)/flow
-ECO_SIGNOFF_OUT := build/signoff_eco
+ECO_SIGNOFF_OUT ?= build/signoff_eco
 # power and drop run as well, because the grade's limits hold power_mw as a goal and a goal
 # that has no figure fails
 ECO_SIGNOFF_CHECKS := lock,design,bench,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
@@ -1247,7 +1249,7 @@ eco-layout-checks: eco-hold-goals
 	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
 		design["files"] = [sys.argv[1] + name[4:] if name.startswith("rtl/") else name for name in design["files"]]; \
 		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_WORK)/rtl/ $(ECO_ROOT)/design.json
-	@signoff run signoff/fluorite_mpe_eco.toml -j $(THREADS) --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_SIGNOFF_OUT) \
+	@signoff run signoff/fluorite_mpe_eco.toml -D eco=$(ECO_ROOT) -j $(THREADS) --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_SIGNOFF_OUT) \
 		> $(ECO_LAYOUT)/logs/signoff.log 2>&1; echo $$? > $(ECO_LAYOUT)/status/signoff; tail -1 $(ECO_LAYOUT)/logs/signoff.log
 	@python3 flow/eco/record.py $(ECO_WORK)/plan.json $(ECO_LAYOUT) $(ECO_SIGNOFF_OUT)/report.json > $(ECO_ROOT)/record.txt; \
 		status=$$?; cat $(ECO_ROOT)/record.txt; exit $$status

@@ -4,14 +4,18 @@
 # and the setup goals the 30 ps guard band or the base's signed-off setup where that is less,
 # which make eco-hold-goals writes from its sign-off report. On the grade's layout the trial
 # stops at its plan, so no trial of the grade has been signed off with this file.
-include = ["signoff/fluorite_mpe_1g2.limits.toml", "build/eco_trial/hold_goals.toml"]
+# Another change is judged in a build folder of its own, given as -D eco=FOLDER.
+include = ["signoff/fluorite_mpe_1g2.limits.toml", "$eco/hold_goals.toml"]
 name = "fluorite_mpe_eco_trial"
-design = "build/eco_trial/design.json"
+design = "$eco/design.json"
+
+[vars]
+eco = "build/eco_trial"
 
 [files]
-synth = "build/eco_trial/synth/fluorite_mpe.v"
-def = "build/eco_trial/flow/final.def"
-gds = "build/eco_trial/flow/final.gds"
+synth = "$eco/synth/fluorite_mpe.v"
+def = "$eco/flow/final.def"
+gds = "$eco/flow/final.gds"
 
 [[mode]]
 name = "func"
