@@ -112,11 +112,12 @@ eco: route
 # where timing allows, with no cell moved and no wire changed. Every session from here on
 # reads all three flavours.
 LATE_FLAVORS := VT_FLAVORS="LVT SLVT RVT"
-vt-swap: eco
+vt-swap: eco $(FLOW_DIR)/reserve_cost.tsv
 	@$(STAGE) vt-swap $(FLOW_DIR) $(FLOW_DIR)/eco.stamp $(SDC_FILES) flow/settings.tcl flow/vt_swap.tcl \
+		$(FLOW_DIR)/reserve_cost.tsv flow/reserve.py flow/eco/cut.py flow/eco/liberty.py flow/eco/layout.py \
 		@$(FLOW_DIR)/7_vt.odb @$(FLOW_DIR)/7_vt.def @$(FLOW_DIR)/7_vt.v \
 		-- env SDC_FUNC=constraints/fluorite_mpe_func.sdc SDC_SHIFT=constraints/fluorite_mpe_shift.sdc \
-		$(RUN_PNR) flow/vt_swap.tcl
+		RESERVE_TABLE=$(FLOW_DIR)/reserve_cost.tsv $(RUN_PNR) flow/vt_swap.tcl
 	@cat $(FLOW_DIR)/reports/vt_swap_summary.txt
 
 # Spare-cell groups on the signed-off layout: they take free sites, and only their tie nets are
@@ -314,7 +315,8 @@ ci: cases bench bench-negative lanes check-place equiv equiv-place early picture
 
 # own checks of the final layout, netlist and RTL, a verdict line each in build/own
 OWN_DIR := build/own
-OWN_CHECKS := scan-shift reset-x interp-slack vt-mix utilization clocks trace-latency leakage guard-band spare-reach spare-structure
+OWN_CHECKS := scan-shift reset-x interp-slack vt-mix utilization clocks trace-latency leakage guard-band reserve \
+	spare-reach spare-structure
 RUN_OWN_PNR = env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) SDC=$(SDC) timeout 600 $(PNR) -threads $(THREADS) -exit
 
 # A check passes only with exit 0 and a pass verdict. One that leaves no verdict fails.
@@ -552,6 +554,56 @@ guard-band-negative: $(call SPEF_OF,$(START_ODB)) $(call SPEF_OF,$(FINAL_ODB))
 
 guard-band-expect-fail:
 	$(call own-negative,guard-band-negative,under +30 ps at SS)
+
+# Setup reserve for a metal-only change: every net in scope keeps the guard band once the ECO
+# procedure's cut rates a tap of two spare inputs at full reach on it. The cost table of the
+# start layout gives that tap for each flavour of every driver in scope.
+.PHONY: reserve reserve-negative reserve-expect-fail reserve-table
+RESERVE_TIMING = env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) DATABASE=$(1) SPEF=$(2) RESULTS=$(3) \
+	SDC=constraints/fluorite_mpe_func.sdc TIMING_CORNERS=ss timeout 600 $(STA_TOOL) -threads $(THREADS) -exit \
+	flow/eco/timing.tcl > $(basename $(3)).log 2>&1
+RESERVE_CHECK = { $(call RESERVE_TIMING,$(1),$(2),$(OWN_DIR)/$(4)_outputs.tsv) && \
+	python3 flow/reserve.py check $(3) --timing $(OWN_DIR)/$(4)_outputs.tsv --guard $(ECO_SETUP_GUARD) \
+	--verdict $(OWN_DIR)/$(4).txt --report $(OWN_DIR)/$(4).rpt $(5); }
+RESERVE_COST := $(FLOW_DIR)/reserve_cost.tsv
+RESERVE_UNLIFTABLE := $(FLOW_DIR)/reports/reserve_unliftable.txt
+
+reserve-table: $(RESERVE_COST)
+$(RESERVE_COST): $(call SPEF_OF,$(START_ODB)) flow/reserve.py flow/eco/cut.py flow/eco/timing.tcl flow/spares.tcl
+	@mkdir -p $(OWN_DIR)
+	@$(call RESERVE_TIMING,$(START_ODB),$(call SPEF_OF,$(START_ODB)),$(OWN_DIR)/reserve_start_outputs.tsv) \
+		|| { tail -5 $(OWN_DIR)/reserve_start_outputs.log; exit 1; }
+	@python3 flow/reserve.py table $(basename $(START_ODB)).v --timing $(OWN_DIR)/reserve_start_outputs.tsv \
+		--table $@ --scope $(OWN_DIR)/reserve_start_scope.tsv --left-out $(OWN_DIR)/reserve_start_not_tappable.tsv \
+		> $(OWN_DIR)/reserve-table.log 2>&1 || { tail -3 $(OWN_DIR)/reserve-table.log; exit 1; }
+	@tail -1 $(OWN_DIR)/reserve-table.log
+
+reserve: $(OWN_DIR)/final.spef
+	$(call own-check,reserve,$(call RESERVE_CHECK,$(FLOW_DIR)/final.odb,$(OWN_DIR)/final.spef,$(FLOW_DIR)/final.v,reserve,\
+		--scope $(OWN_DIR)/reserve_scope.tsv --left-out $(OWN_DIR)/reserve_not_tappable.tsv \
+		--unliftable $(RESERVE_UNLIFTABLE)))
+
+# The drivers that would keep least at RVT are swapped to it in a copy of the final layout.
+RESERVE_DAMAGED := $(OWN_DIR)/negative/damaged_reserve.odb
+reserve-negative: $(OWN_DIR)/final.spef
+	@mkdir -p $(OWN_DIR)/negative
+	@rm -f $(RESERVE_DAMAGED) $(OWN_DIR)/negative/reserve.txt $(OWN_DIR)/negative/reserve_swaps.txt
+	@$(call RESERVE_TIMING,$(FLOW_DIR)/final.odb,$(OWN_DIR)/final.spef,$(OWN_DIR)/negative/reserve_final_outputs.tsv) \
+		|| { tail -5 $(OWN_DIR)/negative/reserve_final_outputs.log; exit 1; }
+	@python3 flow/reserve.py check $(FLOW_DIR)/final.v --timing $(OWN_DIR)/negative/reserve_final_outputs.tsv \
+		--guard $(ECO_SETUP_GUARD) --tightest $(OWN_DIR)/negative/reserve_swaps.txt > $(OWN_DIR)/negative/reserve_swaps.log 2>&1; \
+		test -s $(OWN_DIR)/negative/reserve_swaps.txt || { tail -3 $(OWN_DIR)/negative/reserve_swaps.log; exit 1; }
+	@env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) TIMING_CORNERS=ss DATABASE=$(FLOW_DIR)/final.odb \
+		SWAPS=$(OWN_DIR)/negative/reserve_swaps.txt DAMAGED=$(RESERVE_DAMAGED) DAMAGED_NETLIST=$(RESERVE_DAMAGED:.odb=.v) \
+		timeout 600 $(PNR) -threads $(THREADS) -exit flow/damage_reserve.tcl > $(OWN_DIR)/negative/damage_reserve.log 2>&1 \
+		|| { tail -5 $(OWN_DIR)/negative/damage_reserve.log; exit 1; }
+	@grep -c "^damage:" $(OWN_DIR)/negative/damage_reserve.log | sed 's/$$/ drivers swapped to RVT/'
+	@$(MAKE) --no-print-directory $(call SPEF_OF,$(RESERVE_DAMAGED))
+	$(call own-check,negative/reserve,$(call RESERVE_CHECK,$(RESERVE_DAMAGED),$(call SPEF_OF,$(RESERVE_DAMAGED)),\
+		$(RESERVE_DAMAGED:.odb=.v),negative/reserve,--unliftable $(RESERVE_UNLIFTABLE)))
+
+reserve-expect-fail:
+	$(call own-negative,reserve-negative,under +30 ps at SS)
 
 # Spare-cell groups of the final layout: every placed cell within reach of a group, and every
 # group's cells, ties and chains as the spare list gives them.
@@ -1359,3 +1411,19 @@ quad-drc-v0m1-negative:
 
 quad-drc-v0m1-expect-fail:
 	$(call own-negative,quad-drc-v0m1-negative,$(call DRC_V0M1_DAMAGE,quad_v0m1.gds))
+
+# Trial swaps that share the leakage of the grade out by cause: a copy of a routed layout is
+# swapped under the constraints with other tile penalties, with or without the port references
+# followed during the swap, and with or without the reserve.
+TRIAL_DIR ?= build/leakage_trial
+TRIAL_PENALTIES ?= adc_in 163 ifm_in 178 ifm_ready 68 trace_in 113 trace_out 106 scan_in 102 scan_out 141
+TRIAL_START ?= $(FLOW_DIR)/6_eco.odb
+TRIAL_FOLLOW ?= 1
+TRIAL_RESERVE ?=
+TRIAL_SETTINGS ?=
+.PHONY: leakage-trial
+leakage-trial:
+	@test -n "$(TRIAL_NAME)" || { echo "leakage-trial: no TRIAL_NAME"; exit 1; }
+	@env TRIAL_DIR=$(TRIAL_DIR) TRIAL_NAME=$(TRIAL_NAME) TRIAL_PENALTIES="$(TRIAL_PENALTIES)" TRIAL_START=$(TRIAL_START) \
+		TRIAL_FOLLOW=$(TRIAL_FOLLOW) TRIAL_RESERVE=$(TRIAL_RESERVE) TRIAL_SETTINGS=$(TRIAL_SETTINGS) PNR_RUN="$(PNR) -threads $(THREADS) -exit" \
+		sh flow/leakage_trial.sh

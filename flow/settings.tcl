@@ -117,3 +117,4 @@ set swap_hold_loss 3
 set swap_thresholds {400 300 250 200 170 150 130 115 100 90 80 70 60 50 45 40 35}
 set swap_rounds 80
 set swap_passes 2
+set swap_delay_cells_first 0

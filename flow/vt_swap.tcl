@@ -1,5 +1,11 @@
-source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir settings.tcl]
 set_thread_count $threads
+
+# a trial swap may set other rules
+if {[info exists ::env(SWAP_SETTINGS)] && $::env(SWAP_SETTINGS) ne ""} {
+  source $::env(SWAP_SETTINGS)
+}
 
 set build $::env(BUILD_DIR)
 set lib_dir $platform/lib/NLDM
@@ -228,12 +234,133 @@ foreach inst [$block getInsts] {
 proc total_leakage {} {
   global candidates fixed block
   set total 0.0
+  set ::leakage_by_kind [dict create flop 0.0 logic 0.0 kept 0.0]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock] || [[sta_inst $name] liberty_cell] eq "NULL"} continue
-    set total [expr {$total + [leakage $name]}]
+    set cell [leakage $name]
+    set total [expr {$total + $cell}]
+    if {[dict exists $fixed $name]} {
+      set kind kept
+    } elseif {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      set kind flop
+    } else {
+      set kind logic
+    }
+    dict set ::leakage_by_kind $kind [expr {[dict get $::leakage_by_kind $kind] + $cell * 1e6}]
   }
   return [expr {$total * 1e6}]
+}
+
+# The setup reserve: a net of the control units keeps the guard band at its driver after the
+# ECO procedure's rating of a tap of two spare inputs. The rating's cost depends on the driver's
+# flavour, so the table holds it for each master the driver may take.
+set reserve_cost [dict create]
+if {[info exists ::env(RESERVE_TABLE)] && $::env(RESERVE_TABLE) ne ""} {
+  set table [open $::env(RESERVE_TABLE)]
+  if {[gets $table] ne "pin\tnet\tmaster\tcost_ps"} {
+    error "$::env(RESERVE_TABLE) has no header line"
+  }
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] pin net master cost
+    if {![string is double -strict $cost]} {
+      error "$::env(RESERVE_TABLE): unparsed line $line"
+    }
+    dict set reserve_cost $pin $master $cost
+  }
+  close $table
+  if {![dict size $reserve_cost]} {
+    error "$::env(RESERVE_TABLE) holds no net"
+  }
+  foreach pin [dict keys $reserve_cost] {
+    if {[get_pins -quiet $pin] eq ""} {
+      error "reserve: no pin $pin in the layout"
+    }
+  }
+}
+
+proc reserve_required {pin costs} {
+  set master [get_property [$pin instance] ref_name]
+  if {![dict exists $costs $master]} {
+    error "reserve: no rating of [get_full_name $pin] for $master"
+  }
+  return [expr {$::swap_setup_guard + [dict get $costs $master]}]
+}
+
+proc reserve_slacks {} {
+  set slacks [dict create]
+  dict for {name costs} $::reserve_cost {
+    set pin [get_pins $name]
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack > 1e20} continue
+    dict set slacks $name [list $slack [reserve_required $pin $costs]]
+  }
+  return $slacks
+}
+
+# Setup repair for the reserve: a net short of its rating before the swap has the cells of its
+# worst path moved to a faster flavour, the slowest stage first, away from hold-critical pins.
+# A net that no such move lifts leaves the reserve and is listed as not tappable.
+proc faster_master {master} {
+  global swap_steps
+  foreach {from to} $swap_steps {
+    if {[regsub "_ASAP7_75t_${to}\$" $master "_ASAP7_75t_$from" next] && [llength [get_lib_cells -quiet */$next]]} {
+      return $next
+    }
+  }
+  return ""
+}
+
+set reserve_repaired {}
+set reserve_unliftable {}
+if {[dict size $reserve_cost]} {
+  dict for {name figures} [reserve_slacks] {
+    lassign $figures slack required
+    set tries 0
+    while {$slack < $required && [incr tries] <= 12} {
+      set choice ""
+      set longest 0
+      set previous ""
+      foreach path [find_timing_paths -path_delay max -through [get_pins $name] -group_path_count 1] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          set arrival [get_property $point arrival]
+          if {$previous ne "" && [get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+            set inst [db_name $pin]
+            set hold [get_property $pin slack_min]
+            if {![dict exists $fixed $inst] && [lsearch -exact $candidates $inst] >= 0 && ($hold eq "" || $hold > 15)
+                && [faster_master [get_property [sta_inst $inst] ref_name]] ne "" && $arrival - $previous > $longest} {
+              set longest [expr {$arrival - $previous}]
+              set choice $inst
+            }
+          }
+          set previous $arrival
+        }
+      }
+      if {$choice eq ""} break
+      set from [get_property [sta_inst $choice] ref_name]
+      replace_cell [sta_inst $choice] [faster_master $from]
+      lappend reserve_repaired $choice $from
+      set pin [get_pins $name]
+      set slack [get_property $pin slack_max]
+      set required [reserve_required $pin [dict get $reserve_cost $name]]
+    }
+    if {$slack < $required} {
+      lappend reserve_unliftable $name $slack $required
+    }
+  }
+  set unliftable_file [open $reports/reserve_unliftable.txt w]
+  puts $unliftable_file "pin\tslack_ps\trequired_ps"
+  foreach {name slack required} $reserve_unliftable {
+    puts $unliftable_file [format "%s\t%.1f\t%.1f" $name $slack $required]
+    dict unset reserve_cost $name
+  }
+  close $unliftable_file
+  set repaired_file [open $reports/reserve_repaired.txt w]
+  foreach {name from} $reserve_repaired {
+    puts $repaired_file "$name $from [get_property [sta_inst $name] ref_name]"
+  }
+  close $repaired_file
 }
 
 # Start figures. An endpoint under the setup guard before the swap keeps its slack. An endpoint
@@ -244,6 +371,8 @@ set start_setup [dict create]
 foreach scene $setup_scenes {
   dict set start_setup $scene [endpoint_slacks max $scene [expr {$swap_setup_guard + 20}]]
 }
+set start_reserve [reserve_slacks]
+set reserve_short [llength [lmap {name figures} $start_reserve { if {[lindex $figures 0] >= [lindex $figures 1]} continue; set name }]]
 set start_hold [dict create]
 set hold_worst [dict create]
 foreach scene $scenes {
@@ -254,6 +383,7 @@ foreach scene $scenes {
 set start_slew [sta::max_slew_violation_count]
 set start_capacitance [sta::max_capacitance_violation_count]
 set start_leakage [total_leakage]
+set start_by_kind $leakage_by_kind
 
 # A path object lasts only until the next search, so each miss is read out at once: its
 # endpoint, slack and the cells that could be taken back.
@@ -356,6 +486,20 @@ proc setup_misses {} {
       }
     }
   }
+
+  # a reserve net short of its rating is mended like an endpoint, on its worst path
+  dict for {name figures} [reserve_slacks] {
+    lassign $figures slack required
+    if {[dict exists $::start_reserve $name]} {
+      set required [expr {min($required, [lindex [dict get $::start_reserve $name] 0] - 0.01)}]
+    }
+    if {$slack >= $required} continue
+    foreach path [find_timing_paths -path_delay max -through [get_pins $name] -group_path_count 1] {
+      set register [db_name [get_property $path endpoint]]
+      lappend misses [list $name $register [path_stages $path] reserve $slack \
+        $required [concat [path_side_drivers $path] [clock_neighbours $register]]]
+    }
+  }
   return $misses
 }
 
@@ -371,17 +515,22 @@ proc hold_misses {} {
       set required [expr {$worst + 40}]
       # Incremental timing moves an untouched path by a few hundredths of a picosecond, so
       # each bound is held to within 0.05 ps.
+      set zone new
       if {[dict exists $start_hold $scene $name]} {
         set start [dict get $start_hold $scene $name]
         if {$start < $worst + 2} {
           set required [expr {$start - 0.05}]
+          set zone worst
         } elseif {$start < $window} {
           set required [expr {$start - 0.1}]
+          set zone window
         } else {
           set required [expr {max($window, min($start - $swap_hold_loss, $worst + 20)) - 0.05}]
+          set zone loss
         }
       }
       if {[get_property $path slack] < $required} {
+        dict incr ::hold_zones "$scene $zone"
         set launch [db_name [get_property $path startpoint]]
         set capture [db_name [get_property $path endpoint]]
         lappend misses [list $name $capture [path_side_loads $path] \
@@ -415,6 +564,7 @@ proc revert {name} {
 proc mend_setup {misses} {
   global batch saving original
   set choices {}
+  set sides {}
   set restores {}
   foreach miss $misses {
     lassign $miss endpoint register stages
@@ -436,7 +586,7 @@ proc mend_setup {misses} {
     set found 0
     foreach name [lindex $miss 6] {
       if {[dict exists $batch $name]} {
-        lappend choices $name
+        lappend sides $name
         set found 1
       }
     }
@@ -456,6 +606,14 @@ proc mend_setup {misses} {
   foreach name [lsort -unique $choices] {
     revert $name
     incr taken
+    dict incr ::taken_by setup
+  }
+  foreach name [lsort -unique $sides] {
+    if {[dict exists $batch $name]} {
+      revert $name
+      incr taken
+      dict incr ::taken_by setup_side
+    }
   }
   foreach name [lsort -unique $restores] {
     set first [dict get $original $name]
@@ -463,6 +621,7 @@ proc mend_setup {misses} {
       replace_cell [sta_inst $name] $first
       dict set ::frozen $name 1
       incr taken
+      dict incr ::taken_by setup_restore
     }
   }
   return $taken
@@ -532,6 +691,7 @@ proc mend_hold {misses} {
     if {[dict exists $batch $name]} {
       revert $name
       incr taken
+      dict incr ::taken_by hold
     }
   }
   foreach name [lsort -unique $restores] {
@@ -540,6 +700,7 @@ proc mend_hold {misses} {
       replace_cell [sta_inst $name] $first
       dict set ::frozen $name 1
       incr taken
+      dict incr ::taken_by hold_restore
     }
   }
   return $taken
@@ -549,11 +710,25 @@ proc mend_hold {misses} {
 # then takes back what the guard and the hold rules need. A swap taken back is not tried again
 # in that pass; the next pass tries it once more, since later swaps taken back may have made
 # room for it.
+# A trial may count the port budgets from the references found before the swap, as run R26 did.
+set follow_reference [expr {![info exists ::env(SWAP_FOLLOW)] || $::env(SWAP_FOLLOW)}]
+set taken_by [dict create setup 0 setup_side 0 setup_restore 0 hold 0 hold_restore 0]
+set hold_zones [dict create]
 set log [open $reports/vt_swap.log w]
 set started [clock seconds]
 for {set pass 1} {$pass <= $swap_passes} {incr pass} {
   set frozen [dict create]
-  foreach threshold $swap_thresholds {
+  set thresholds $swap_thresholds
+  if {$pass == 1 && $swap_delay_cells_first} {
+    set thresholds [concat delay $thresholds]
+  }
+  foreach threshold $thresholds {
+    # The delay cells of the hold repair only add hold when they leak less, so they go first:
+    # the hold they add is what the register swaps spend on the links that the repair padded.
+    set delay_only [expr {$threshold eq "delay"}]
+    if {$delay_only} {
+      set threshold [lindex $swap_thresholds end]
+    }
     foreach step {1 2} {
       # Slack and leakage are read for the whole step before any swap and after all of them,
       # since each read after a swap would update the timing.
@@ -561,6 +736,7 @@ for {set pass 1} {$pass <= $swap_passes} {incr pass} {
       foreach name $candidates {
         if {[dict exists $frozen $name]} continue
         set master [get_property [sta_inst $name] ref_name]
+        if {$delay_only && ![string match HB* $master]} continue
         set next [next_master $master]
         if {$next eq "" || [cell_slack $name] < $threshold} continue
         lappend chosen $name $master $next [leakage $name]
@@ -588,12 +764,13 @@ for {set pass 1} {$pass <= $swap_passes} {incr pass} {
           incr taken $mended
           if {$mended == 0} break
         }
-        if {[incr follows] > 4 || ![follow_port_reference]} break
+        if {!$follow_reference || [incr follows] > 4 || ![follow_port_reference]} break
       }
       set misses [setup_misses]
       set hold [hold_misses]
-      puts $log [format "pass %d threshold %4.0f ps step %d: %5d swapped, %4d taken back in %d rounds,\
-        %d setup and %d hold misses left, %d s" $pass $threshold $step $count $taken $round [llength $misses] \
+      puts $log [format "pass %d threshold %4.0f ps%s step %d: %5d swapped, %4d taken back in %d rounds,\
+        %d setup and %d hold misses left, %d s" $pass $threshold [expr {$delay_only ? " delay cells" : ""}] \
+        $step $count $taken $round [llength $misses] \
         [llength $hold] [expr {[clock seconds] - $started}]]
       foreach miss [concat $misses $hold] {
         lassign $miss endpoint register cells scene slack required
@@ -604,6 +781,83 @@ for {set pass 1} {$pass <= $swap_passes} {incr pass} {
       set saving [dict create]
       set hold_tries [dict create]
     }
+  }
+}
+
+# The table rates a driver at the slew that it had before the swap, so the reserve is rated
+# again on the swapped layout by the ECO procedure's own code. A net short of it gets its driver
+# back, or else the slowest swapped stage of its worst path.
+proc write_output_timing {path} {
+  set out [open $path w]
+  puts $out [join {pin arrival_ps required_ps slack_ps slew_ps load_ff arrival_rise_ps arrival_fall_ps slew_rise_ps
+    slew_fall_ps} \t]
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set figures [list [get_full_name $pin]]
+    foreach property {arrival_max required_max slack_max slew_max} {
+      lappend figures [get_property $pin $property]
+    }
+    set net [$pin net]
+    lappend figures [expr {$net eq "NULL" ? "NA" : [get_property $net capacitance]}]
+    foreach property {arrival_max_rise arrival_max_fall slew_max_rise slew_max_fall} {
+      lappend figures [get_property $pin $property]
+    }
+    puts $out [join $figures \t]
+  }
+  close $out
+}
+
+proc restore_on_path {pin_name} {
+  global original
+  set driver [file dirname $pin_name]
+  if {[dict exists $original $driver] && [get_property [sta_inst $driver] ref_name] ne [dict get $original $driver]} {
+    replace_cell [sta_inst $driver] [dict get $original $driver]
+    return 1
+  }
+  foreach path [find_timing_paths -path_delay max -through [get_pins $pin_name] -group_path_count 1] {
+    set choice ""
+    set longest 0
+    foreach {name delay} [path_stages $path] {
+      if {$name ne "" && [dict exists $original $name] && [get_property [sta_inst $name] ref_name] ne [dict get $original $name]
+          && $delay > $longest} {
+        set longest $delay
+        set choice $name
+      }
+    }
+    if {$choice ne ""} {
+      replace_cell [sta_inst $choice] [dict get $original $choice]
+      return 1
+    }
+  }
+  return 0
+}
+
+set reserve_verdict ""
+set reserve_restored 0
+if {[dict size $reserve_cost]} {
+  for {set round 1} {$round <= 6} {incr round} {
+    write_verilog $reports/reserve_rated.v
+    write_output_timing $reports/reserve_rated.tsv
+    set status [catch {exec python3 $flow_dir/reserve.py check $reports/reserve_rated.v --timing $reports/reserve_rated.tsv \
+      --guard $swap_setup_guard --unliftable $reports/reserve_unliftable.txt --report $reports/reserve_rated.rpt} output]
+    set reserve_verdict [lindex [split [string trim $output] \n] end]
+    puts $log "reserve rating $round: $reserve_verdict"
+    flush $log
+    if {!$status} break
+    set rows 0
+    set restored 0
+    foreach line [split [read [set report [open $reports/reserve_rated.rpt]]] \n] {
+      if {[string match "net\tunit\tdriver*" $line]} {
+        set rows 1
+        continue
+      }
+      if {!$rows || $line eq ""} continue
+      lassign [split $line \t] net unit driver cell slack cost left
+      if {$left >= $swap_setup_guard} break
+      incr restored [restore_on_path $driver]
+    }
+    close $report
+    incr reserve_restored $restored
+    if {!$restored} break
   }
 }
 close $log
@@ -631,11 +885,35 @@ foreach move [lsort [dict keys $moves]] {
 }
 puts $summary [format "leakage_ss_start_uw %.1f" $start_leakage]
 puts $summary [format "leakage_ss_final_uw %.1f" $final_leakage]
+dict for {kind value} $leakage_by_kind {
+  puts $summary [format "leakage_ss_%s_uw %.1f %.1f" $kind [dict get $start_by_kind $kind] $value]
+}
 foreach scene $setup_scenes {
   puts $summary [format "setup_slack_%s_ps %.1f" $scene [worst_slack max $scene]]
 }
 foreach scene $scenes {
   puts $summary [format "hold_slack_%s_ps %.1f" $scene [worst_slack min $scene]]
+}
+dict for {reason count} $taken_by {
+  puts $summary "taken_back_$reason $count"
+}
+dict for {zone count} $hold_zones {
+  puts $summary "hold_misses_[join $zone _] $count"
+}
+if {[dict size $reserve_cost]} {
+  set short 0
+  dict for {name figures} [reserve_slacks] {
+    if {[lindex $figures 0] < [lindex $figures 1]} {
+      incr short
+    }
+  }
+  puts $summary "reserve_nets [dict size $reserve_cost]"
+  puts $summary "reserve_repaired_cells [expr {[llength $reserve_repaired] / 2}]"
+  puts $summary "reserve_unliftable [expr {[llength $reserve_unliftable] / 3}]"
+  puts $summary "reserve_restored_cells $reserve_restored"
+  puts $summary "reserve_rating $reserve_verdict"
+  puts $summary "reserve_short_start $reserve_short"
+  puts $summary "reserve_short_final $short"
 }
 puts $summary "slew_violations $slew"
 puts $summary "capacitance_violations $capacitance"
@@ -644,6 +922,9 @@ close $summary
 # what is left must meet the guard and keep hold
 set misses [setup_misses]
 set hold [hold_misses]
+if {[dict size $reserve_cost] && ![string match "reserve: pass*" $reserve_verdict]} {
+  error "vt swap: the reserve is short after its rating, $reserve_verdict"
+}
 if {[llength $misses] || [llength $hold] || $slew > $start_slew || $capacitance > $start_capacitance} {
   foreach miss [concat $misses $hold] {
     puts "miss: [lindex $miss 0]"
