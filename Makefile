@@ -824,11 +824,52 @@ quad-clock-spread-negative:
 quad-clock-spread-expect-fail:
 	$(call own-negative,quad-clock-spread-negative,u_mpe2/core_clk has no propagated arrival)
 
+# The copies' mean register arrival behind their clock pins, which the tile's constraints read
+# from a committed file, so that the tile's flow and CI need no routed block. One session a
+# corner measures it on the block's final netlist and sign-off's extraction, in sign-off's own
+# timer. The flow's timer counts the SRAMs' clock pins into the mean, which sign-off leaves out.
+# The check writes the file again into the build folder and fails on any difference from the
+# committed one.
+QUAD_ARRIVAL_FILE := constraints/quad/fluorite_mpe_quad_arrival.sdc
+QUAD_ARRIVAL_DIR := build/quad_arrival
+ARRIVAL_PIN_SLEW := 20
+SIGNOFF_TIMER := openroad -no_splash -no_init
+.PHONY: quad-arrival quad-arrival-check quad-arrival-check-negative quad-arrival-check-expect-fail
+
+# sessions on netlist $(1) into folder $(2), then the file $(3) written from them with the arguments $(4)
+ARRIVAL_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(2) TIMING_CORNERS=$$1 BLOCK_NETLIST=$(1) \
+	BLOCK_SPEF=$(BLOCK_SPEF_DIR)/$$(echo $$1 | tr a-z A-Z).spef SDC=constraints/fluorite_mpe_func.sdc \
+	PIN_SLEW=$(ARRIVAL_PIN_SLEW) WORK=$(2)/$$1 RESULTS=$(2)/$$1.txt \
+	timeout 600 $(SIGNOFF_TIMER) -threads $(THREADS) -exit flow/quad/block_arrival.tcl > $(2)/$$1.log 2>&1
+QUAD_ARRIVAL = rm -rf $(2) && mkdir -p $(2) && \
+	{ for corner in ss tt ff; do echo $$corner; done | xargs -L 1 sh -c '$(call ARRIVAL_SESSION,$(1),$(2))' session; \
+	python3 flow/quad/arrival_file.py $(2) $(3) $(4); }
+
+quad-arrival:
+	@$(call QUAD_ARRIVAL,$(BLOCK_FINAL_NETLIST),$(QUAD_ARRIVAL_DIR)/write,$(QUAD_ARRIVAL_FILE))
+
+ARRIVAL_CHECK = $(call QUAD_ARRIVAL,$(1),$(2),$(2)/fluorite_mpe_quad_arrival.sdc,--against $(QUAD_ARRIVAL_FILE) \
+	--name quad-arrival-check --verdict $(OWN_DIR)/$(3).txt)
+quad-arrival-check:
+	$(call own-check,quad-arrival-check,$(call ARRIVAL_CHECK,$(BLOCK_FINAL_NETLIST),$(QUAD_ARRIVAL_DIR)/check,quad-arrival-check))
+
+# a copy of the block's final netlist with the core clock's root buffer BUFx12f resized to BUFx4
+quad-arrival-check-negative:
+	@mkdir -p $(OWN_DIR)/negative $(QUAD_ARRIVAL_DIR)
+	@sed 's/^\( *\)BUFx12f_ASAP7_75t_L clkbuf_0_core_clk /\1BUFx4_ASAP7_75t_L clkbuf_0_core_clk /' \
+		$(BLOCK_FINAL_NETLIST) > $(QUAD_ARRIVAL_DIR)/resized.v
+	@grep -q "^ *BUFx4_ASAP7_75t_L clkbuf_0_core_clk " $(QUAD_ARRIVAL_DIR)/resized.v
+	$(call own-check,negative/quad-arrival-check,$(call ARRIVAL_CHECK,$(QUAD_ARRIVAL_DIR)/resized.v,$(QUAD_ARRIVAL_DIR)/negative,negative/quad-arrival-check))
+
+quad-arrival-check-expect-fail:
+	$(call own-negative,quad-arrival-check-negative,differs from the final layout: core_clk SS)
+
 # The tile's own checks: the flat timing run, the port penalties it gives against the block's
-# constraints, the clock spread at the copies' pins, the scan shift of its 64 chains, its static
+# constraints, the clock spread at the copies' pins, the copies' arrival offsets in its
+# constraints against the block's final layout, the scan shift of its 64 chains, its static
 # drop from the copies' measured currents and its own cells by kind, each on the tile's
 # signed-off layout.
-QUAD_OWN_CHECKS := quad-flat port-penalty quad-clock-spread quad-scan-shift quad-drop quad-own-cells
+QUAD_OWN_CHECKS := quad-flat port-penalty quad-clock-spread quad-arrival-check quad-scan-shift quad-drop quad-own-cells
 .PHONY: quad-own-checks quad-own-checks-negative quad-drop quad-drop-negative quad-drop-expect-fail
 quad-own-checks:
 	@failed=0; for check in $(QUAD_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \

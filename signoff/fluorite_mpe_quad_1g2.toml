@@ -46,88 +46,91 @@ from = ["fab_rst_n"]
 to = ["u_mpe*.fab_rst_n"]
 reason = "every copy takes the fabric reset pin into a two-flop reset synchronizer in each domain, whose structure the block's own sign-off holds"
 
-# Port budgets. Every register of the tile is inside a copy, and sign-off counts a budget from
-# the tile's clock port, so the constraints move each of the specification's budgets by the
-# copies' mean register arrival behind their clock pins at the corner: 221.5, 167.9 and 137.5 ps
-# on core_clk and 107.7, 80.9 and 65.3 ps on fab_clk at SS, TT and FF ("Fluorite-MPE plan",
-# section Four-instance tile). These entries hold at every corner, so each bound takes the
-# corner that leaves it loosest, and figures are rounded inwards by under a picosecond. The
-# flat timing run holds every port to the specification's budget itself.
+# Port budgets. Every register of the tile is inside a copy, which sign-off leaves out of the
+# mean clock arrival, so it takes each delay as written against its reference pin. The
+# constraints move each of the specification's budgets by the copies' mean register arrival
+# behind their clock pins at the corner, which make quad-arrival measures on the block's final
+# layout: 224.1, 168.3 and 136.5 ps on core_clk and 85.0, 64.0 and 51.7 ps on fab_clk at SS, TT
+# and FF (run R31's block; "Fluorite-MPE plan", section Four-instance tile). These entries hold
+# at every corner, so each bound takes the corner that leaves it loosest, and figures are
+# rounded inwards by under a picosecond. They must follow the offsets whenever make
+# quad-arrival writes them again.
+# The flat timing run holds every port to the specification's budget itself.
 [[timing.port]]
 name = ["scan_in[15]", "scan_in[31]", "scan_in[47]", "scan_in[63]"]
 modes = ["func"]
-input_ns = [0.108, 1.065]
+input_ns = [0.085, 1.051]
 
 [[timing.port]]
 name = ["scan_out[15]", "scan_out[31]", "scan_out[47]", "scan_out[63]"]
 modes = ["func"]
-output_ns = [-0.065, 0.892]
+output_ns = [-0.051, 0.915]
 
 [[timing.port]]
 name = ["adc*"]
 modes = ["func"]
-input_ns = [0.222, 0.502]
+input_ns = [0.225, 0.501]
 
 [[timing.port]]
 name = ["ifm*_valid", "ifm*_position*", "ifm*_increment*"]
 modes = ["func"]
-input_ns = [0.222, 0.592]
+input_ns = [0.225, 0.591]
 
 [[timing.port]]
 name = ["ifm*_ready"]
 modes = ["func"]
-output_ns = [-0.137, 0.233]
+output_ns = [-0.136, 0.230]
 
 [[timing.port]]
 name = ["trace_in*"]
 modes = ["func"]
-input_ns = [0.222, 0.547]
+input_ns = [0.225, 0.546]
 
 [[timing.port]]
 name = ["trace_out*"]
 modes = ["func"]
-output_ns = [-0.137, 0.188]
+output_ns = [-0.136, 0.185]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["func"]
-input_ns = [0.222, 0.470]
+input_ns = [0.225, 0.469]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.137, 0.111]
+output_ns = [-0.136, 0.109]
 
 [[timing.port]]
 name = ["cmd*_valid", "cmd*_data*", "res*_ready"]
 modes = ["func"]
-input_ns = [0.108, 1.065]
+input_ns = [0.085, 1.051]
 
 [[timing.port]]
 name = ["cmd*_ready", "res*_valid", "res*_data*"]
 modes = ["func"]
-output_ns = [-0.065, 0.892]
+output_ns = [-0.051, 0.915]
 
 # shift mode: 40% of the 10 ns period at every port
 [[timing.port]]
 name = ["cmd*_valid", "cmd*_data*", "res*_ready", "scan_in[15]", "scan_in[31]", "scan_in[47]", "scan_in[63]"]
 modes = ["shift"]
-input_ns = [0.108, 4.065]
+input_ns = [0.085, 4.051]
 
 [[timing.port]]
 name = ["cmd*_ready", "res*_valid", "res*_data*", "scan_out[15]", "scan_out[31]", "scan_out[47]", "scan_out[63]"]
 modes = ["shift"]
-output_ns = [-0.065, 3.892]
+output_ns = [-0.051, 3.915]
 
 [[timing.port]]
 name = ["adc*", "ifm*_valid", "ifm*_position*", "ifm*_increment*", "trace_in*", "scan_en", "scan_in*"]
 modes = ["shift"]
-input_ns = [0.222, 4.137]
+input_ns = [0.225, 4.136]
 
 [[timing.port]]
 name = ["ifm*_ready", "trace_out*", "scan_out*"]
 modes = ["shift"]
-output_ns = [-0.137, 3.778]
+output_ns = [-0.136, 3.775]
 
 # The drop is fed where the chip's M9 straps cross the tile's M8 straps, every 15 um for each
 # rail with VDD and VSS 7.5 um apart. signoff/quad_power_sources.py writes the lists from the

@@ -23,15 +23,14 @@ source /opt/signoff/sdc.tcl
 # Every register of the tile is inside a copy, so a port budget counts from the copies' mean
 # register arrival: the arrival at the copy's clock pin plus the copy's own mean arrival behind
 # that pin, which the block's final layout gives at each corner ("Fluorite-MPE plan", section
-# Four-instance tile). With one corner loaded the offset is that corner's. With several, maximum
-# delays take the slow offset, minimum input delays the slow one too and minimum output delays
-# the fast one, which is exact where each hold binds at the tile's ports; the flow repairs hold
-# at the fast corner again in a session of that corner alone. The fast offset for every minimum
-# delay had given the slow corner inputs 84 ps too early, and hold repair padded them for it.
-set block_arrival {
-    core_clk {SS 221.5 TT 167.9 FF 137.5}
-    fab_clk {SS 107.7 TT 80.9 FF 65.3}
-}
+# Four-instance tile). make quad-arrival measures the second into block_arrival, and the tile's
+# own checks fail where the committed file no longer matches the block. With one corner loaded
+# the offset is that corner's. With several, maximum delays take the slow offset, minimum input
+# delays the slow one too and minimum output delays the fast one, which is exact where each hold
+# binds at the tile's ports; the flow repairs hold at the fast corner again in a session of that
+# corner alone. The fast offset for every minimum delay had given the slow corner inputs 84 ps
+# too early, and hold repair padded them for it.
+source [file join [file dirname [info script]] fluorite_mpe_quad_arrival.sdc]
 set arrival_corners {max SS input SS output FF}
 if {[info exists ::env(SIGNOFF_CORNER)]} {
     set arrival_corners {}
