@@ -85,8 +85,10 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+set_dont_use $setup_dont_use
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $setup_dont_use
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

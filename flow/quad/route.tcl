@@ -20,8 +20,10 @@ global_route -congestion_report_file $reports/route_congestion.rpt
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_dont_use $setup_dont_use
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $setup_dont_use
 # Hold repair also pads endpoints that meet the margin narrowly, by the router's own allowance
 # for coupling, so it runs only where a check is under the margin.
 if {[worst_slack -min] < $hold_margin} {

@@ -53,7 +53,8 @@ set hold_margin 10
 set shift_hold_margin 50
 # Hold at FF is repaired on placement wires, so it keeps room for what routing takes.
 set fast_hold_margin 15
-set setup_margin 10
+set setup_margin 150
+set setup_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 set fill_cells {}
