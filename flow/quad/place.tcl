@@ -89,6 +89,7 @@ set_dont_use $setup_dont_use
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $setup_dont_use
+set_dont_use $dont_use
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

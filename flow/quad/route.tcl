@@ -24,6 +24,7 @@ set_dont_use $setup_dont_use
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $setup_dont_use
+set_dont_use $dont_use
 # Hold repair also pads endpoints that meet the margin narrowly, by the router's own allowance
 # for coupling, so it runs only where a check is under the margin.
 if {[worst_slack -min] < $hold_margin} {

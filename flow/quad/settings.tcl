@@ -53,6 +53,10 @@ set hold_margin 10
 set shift_hold_margin 50
 # Hold at FF is repaired on placement wires, so it keeps room for what routing takes.
 set fast_hold_margin 15
+# Every picosecond that a port path of the tile takes is charged to all four copies, as the
+# tile penalty in the block's constraints, so setup repair aims far past the tile's budgets. It
+# sizes with LVT cells alone: with RVT it left small slow port buffers, and SLVT nearly tripled
+# the tile's leakage for a few picoseconds. Hold repair may still pad with RVT cells.
 set setup_margin 150
 set setup_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
