@@ -1112,6 +1112,9 @@ $(ECO_OUTPUTS): $(ECO_SPEF) flow/eco/timing.tcl
 	@env RESULTS=$@ $(RUN_ECO_STA) flow/eco/timing.tcl > $(ECO_ROOT)/logs/outputs.log 2>&1 \
 		|| { tail -5 $(ECO_ROOT)/logs/outputs.log; exit 1; }
 
+# nets that the final layout keeps no room on, as the reserve check lists them
+ECO_NOT_TAPPABLE ?= build/own/reserve_not_tappable.tsv
+
 # Cut, the differences and the patch synthesized alone, the layout's timing at the pins concerned,
 # and the plan, which is written only for a change that is metal-only. ECO_FLAGS=--unplaced-spares
 # lets a trial run on a spare list whose cells the layout does not hold yet,
@@ -1119,6 +1122,7 @@ $(ECO_OUTPUTS): $(ECO_SPEF) flow/eco/timing.tcl
 # ECO_FLAGS="--keep PLAN" estimates the spares of an earlier plan again instead of choosing them.
 CUT = python3 flow/eco/cut.py $(FLOW_DIR)/final.v $(ECO_WORK)/synth/fluorite_mpe.v eco/$(ECO_CHANGE)/change.json \
 	$(ECO_WORK) --spares $(ECO_SPARES) --def $(FLOW_DIR)/final.def --timing $(ECO_OUTPUTS) --guard $(ECO_SETUP_GUARD) --stage $(1) \
+	--not-tappable $(ECO_NOT_TAPPABLE) \
 	> $(ECO_WORK)/logs/cut_$(1).log 2>&1 || { tail -3 $(ECO_WORK)/logs/cut_$(1).log; exit 1; }
 ECO_SYNTH_STEP = $(call ECO_SYNTH_COMMAND,$(1),$(2)) > $(ECO_WORK)/logs/$(1)_synth.log 2>&1 \
 	|| { tail -5 $(ECO_WORK)/logs/$(1)_synth.log; exit 1; }
@@ -1223,7 +1227,7 @@ eco-hold-goals-expect-fail:
 # run of the base for its parasitics alone. Each run must have read the layout timed with them.
 # The router's readings stay in the record beside them.
 ECO_TIMED := $(ECO_LAYOUT)/signoff_timing
-ECO_BASE_PARASITICS := build/signoff/base_parasitics
+ECO_BASE_PARASITICS ?= $(ECO_ROOT)/base_parasitics
 ECO_TIMED_LINK_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(ECO_LAYOUT) DATABASE=$(ECO_LAYOUT)/final.odb \
 	SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$(3).spef PINS=$(ECO_LAYOUT)/eco_pins.txt MODE=$(1) TIMING_CORNERS=$(2) \
 	SDC=constraints/fluorite_mpe_$(1).sdc RESULTS=$(ECO_TIMED)/links_$(1)_$(2).tsv NETS=$(ECO_LAYOUT)/eco_nets.txt \
