@@ -102,37 +102,38 @@ route: cts
 	@cat $(FLOW_DIR)/reports/route_summary.txt
 	@grep -h "clock_pin_slew\|latency_m" $(FLOW_DIR)/reports/5_route_clocks_ss.txt $(FLOW_DIR)/reports/5_route_clocks_ff.txt
 
-# hold ECO on the routed layout
-eco: route
-	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/route.stamp $(SDC_FILES) $(LATER) flow/eco.tcl \
-		@$(FLOW_DIR)/6_eco.odb @$(FLOW_DIR)/6_eco.def @$(FLOW_DIR)/6_eco.v -- $(RUN_PNR) flow/eco.tcl
-	@cat $(FLOW_DIR)/reports/eco_summary.txt
-
-# Leakage recovery on the signed-off layout: cells are swapped to flavours that leak less
-# where timing allows, with no cell moved and no wire changed. Every session from here on
-# reads all three flavours.
+# Leakage recovery on the routed layout: cells are swapped to flavours that leak less where
+# timing allows, with no cell moved and no wire changed. It comes before the hold ECO, which
+# would otherwise take the hold room that the swaps of the registers need. Every session from
+# here on reads all three flavours.
 LATE_FLAVORS := VT_FLAVORS="LVT SLVT RVT"
-vt-swap: eco $(FLOW_DIR)/reserve_cost.tsv
-	@$(STAGE) vt-swap $(FLOW_DIR) $(FLOW_DIR)/eco.stamp $(SDC_FILES) flow/settings.tcl flow/vt_swap.tcl \
+vt-swap: route $(FLOW_DIR)/reserve_cost.tsv
+	@$(STAGE) vt-swap $(FLOW_DIR) $(FLOW_DIR)/route.stamp $(SDC_FILES) flow/settings.tcl flow/vt_swap.tcl \
 		$(FLOW_DIR)/reserve_cost.tsv flow/reserve.py flow/eco/cut.py flow/eco/liberty.py flow/eco/layout.py \
-		@$(FLOW_DIR)/7_vt.odb @$(FLOW_DIR)/7_vt.def @$(FLOW_DIR)/7_vt.v \
+		@$(FLOW_DIR)/6_vt.odb @$(FLOW_DIR)/6_vt.def @$(FLOW_DIR)/6_vt.v \
 		-- env SDC_FUNC=constraints/fluorite_mpe_func.sdc SDC_SHIFT=constraints/fluorite_mpe_shift.sdc \
 		RESERVE_TABLE=$(FLOW_DIR)/reserve_cost.tsv $(RUN_PNR) flow/vt_swap.tcl
 	@cat $(FLOW_DIR)/reports/vt_swap_summary.txt
+
+# hold ECO on the swapped layout
+eco: vt-swap
+	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/vt-swap.stamp $(SDC_FILES) $(LATER) flow/eco.tcl \
+		@$(FLOW_DIR)/7_eco.odb @$(FLOW_DIR)/7_eco.def @$(FLOW_DIR)/7_eco.v -- env $(LATE_FLAVORS) $(RUN_PNR) flow/eco.tcl
+	@cat $(FLOW_DIR)/reports/eco_summary.txt
 
 # Spare-cell groups on the signed-off layout: they take free sites, and only their tie nets are
 # routed, on M2 and M3, with every other wire held.
 SPARE_SCRIPTS := flow/spares.sh flow/spares.tcl flow/route_held.tcl flow/apply_wires.tcl flow/spare_avoid.py \
 	flow/held_nets.py
-spares: vt-swap
-	@$(STAGE) spares $(FLOW_DIR) $(FLOW_DIR)/vt-swap.stamp $(SETUP) $(SPARE_SCRIPTS) \
+spares: eco
+	@$(STAGE) spares $(FLOW_DIR) $(FLOW_DIR)/eco.stamp $(SETUP) $(SPARE_SCRIPTS) \
 		@$(FLOW_DIR)/8_spares.odb @$(FLOW_DIR)/8_spares.def @$(FLOW_DIR)/8_spares.v @$(FLOW_DIR)/spares.txt \
 		-- env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) PNR_RUN="$(PNR) -threads $(THREADS) -exit" sh flow/spares.sh
 	@cat $(FLOW_DIR)/reports/spares_summary.txt $(FLOW_DIR)/reports/spares_held.txt
 
 # The held-net check must fail on the hold ECO's layout, whose nets differ from the routed one's.
 held-nets-negative:
-	@if python3 flow/held_nets.py $(FLOW_DIR)/5_route.def $(FLOW_DIR)/6_eco.def $(FLOW_DIR)/spare_nets.txt \
+	@if python3 flow/held_nets.py $(FLOW_DIR)/6_vt.def $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/spare_nets.txt \
 		> $(FLOW_DIR)/reports/held_nets_negative.txt; then echo "held_nets passed a changed layout"; exit 1; fi
 	@grep -q "changed" $(FLOW_DIR)/reports/held_nets_negative.txt && head -1 $(FLOW_DIR)/reports/held_nets_negative.txt
 	@echo "held_nets fails the changed layout as it should"
@@ -501,7 +502,7 @@ trace-latency-expect-fail:
 
 # The Vt swap's checks compare the final layout with the start, each layout, corner and mode in a
 # session of its own. A layout's extraction is kept beside the others under $(OWN_DIR)/spef.
-START_ODB ?= $(FLOW_DIR)/6_eco.odb
+START_ODB ?= $(FLOW_DIR)/5_route.odb
 FINAL_ODB ?= $(FLOW_DIR)/final.odb
 SPEF_OF = $(OWN_DIR)/spef/$(basename $(1)).spef
 .PHONY: leakage leakage-negative leakage-expect-fail guard-band guard-band-negative guard-band-expect-fail
@@ -1462,7 +1463,7 @@ quad-drc-v0m1-expect-fail:
 # followed during the swap, and with or without the reserve.
 TRIAL_DIR ?= build/leakage_trial
 TRIAL_PENALTIES ?= adc_in 163 ifm_in 178 ifm_ready 68 trace_in 113 trace_out 106 scan_in 102 scan_out 141
-TRIAL_START ?= $(FLOW_DIR)/6_eco.odb
+TRIAL_START ?= $(FLOW_DIR)/5_route.odb
 TRIAL_FOLLOW ?= 1
 TRIAL_RESERVE ?=
 TRIAL_SETTINGS ?=

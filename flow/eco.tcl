@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 6_vt
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -37,9 +37,11 @@ proc hold_round {round} {
   }
 
   # Fill and decap come out by master name, since they are not all filler class. The routed
-  # cells are locked so that only the new buffers move in legalization.
+  # cells are locked so that only the new buffers move in legalization. The Vt swap left RVT
+  # cells, and the filler placer wants fill of a gap's own flavour.
+  set fill [concat $fill_cells [string map {_L _R} [lsearch -all -inline $fill_cells *_L]]]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $fill_cells} {
+    if {[[$inst getMaster] getName] in $fill} {
       odb::dbInst_destroy $inst
     }
   }
@@ -63,7 +65,7 @@ proc hold_round {round} {
   foreach inst $routed_insts {
     $inst setPlacementStatus PLACED
   }
-  filler_placement $fill_cells
+  filler_placement $fill
   global_connect
   check_placement
 
@@ -84,9 +86,9 @@ proc hold_round {round} {
 proc extract_corners {} {
   global build platform timing_corners
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/6_eco.spef
+  write_spef $build/7_eco.spef
   foreach timing_corner $timing_corners {
-    read_spef -corner $timing_corner $build/6_eco.spef
+    read_spef -corner $timing_corner $build/7_eco.spef
   }
 }
 
@@ -101,7 +103,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 set final_antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 
-save_stage 6_eco
+save_stage 7_eco
 
 # timing on extracted wires
 extract_corners

@@ -7,7 +7,7 @@ mkdir -p "$work/constraints"
 cp constraints/*.sdc "$work/constraints/"
 sed -i "s/^set tile_penalty .*/set tile_penalty [dict create $TRIAL_PENALTIES]/" "$work/constraints/fluorite_mpe_func.sdc"
 grep -q "^set tile_penalty \[dict create $TRIAL_PENALTIES\]" "$work/constraints/fluorite_mpe_func.sdc"
-cp "$TRIAL_START" "$work/6_eco.odb"
+cp "$TRIAL_START" "$work/5_route.odb"
 sha256sum "$TRIAL_START" > "$work/start.sha256"
 
 # no reserve table means a swap without the reserve

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/7_vt.odb
+read_db $build/7_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports

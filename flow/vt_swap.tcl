@@ -13,8 +13,9 @@ set lef_dir $platform/lef
 set reports $build/reports
 file mkdir $reports
 
-# The hold ECO's database carries the LVT and SLVT cell libraries only.
-read_db $build/6_eco.odb
+# The routed database carries the LVT and SLVT cell libraries only.
+set start [expr {[info exists ::env(SWAP_START)] ? $::env(SWAP_START) : "5_route"}]
+read_db $build/$start.odb
 foreach flavor $swap_flavors {
   set tag [string map {LVT L SLVT SL RVT R} $flavor]
   if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$tag] eq "NULL"} {
@@ -58,8 +59,8 @@ foreach mode {func shift} {
   }
 }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_eco_own.spef
-read_spef -name routed $build/6_eco_own.spef
+write_spef $build/${start}_own.spef
+read_spef -name routed $build/${start}_own.spef
 set scenes {}
 foreach mode {func shift} {
   foreach process {SS FF} {
@@ -503,8 +504,11 @@ proc setup_misses {} {
   return $misses
 }
 
+# The hold ECO after the swap pads every endpoint under its target that keeps the setup it
+# needs, so the swap holds hold only where that repair cannot reach, and elsewhere keeps it
+# above zero.
 proc hold_misses {} {
-  global scenes start_hold hold_worst swap_hold_window swap_hold_loss
+  global scenes start_hold hold_worst swap_hold_window swap_hold_loss eco_setup_floor swap_setup_guard
   set misses {}
   foreach scene $scenes {
     set worst [dict get $hold_worst $scene]
@@ -512,6 +516,9 @@ proc hold_misses {} {
     foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max [expr {$worst + 40}] \
                     -group_path_count 10000000 -endpoint_path_count 1] {
       set name [get_full_name [get_property $path endpoint]]
+      if {[get_property $path slack] >= 0 && [get_property [get_property $path endpoint] slack_max] >= $eco_setup_floor + $swap_setup_guard} {
+        continue
+      }
       set required [expr {$worst + 40}]
       # Incremental timing moves an untouched path by a few hundredths of a picosecond, so
       # each bound is held to within 0.05 ps.
@@ -919,9 +926,14 @@ puts $summary "slew_violations $slew"
 puts $summary "capacitance_violations $capacitance"
 close $summary
 
-# what is left must meet the guard and keep hold
+# What is left must meet the guard and keep hold. The hold ECO comes after the swap and pads
+# every endpoint under its target that has setup to spare, so a hold miss above that target
+# is left to it.
 set misses [setup_misses]
-set hold [hold_misses]
+set hold [lmap miss [hold_misses] {
+  if {[lindex $miss 4] >= $eco_hold_target} continue
+  set miss
+}]
 if {[dict size $reserve_cost] && ![string match "reserve: pass*" $reserve_verdict]} {
   error "vt swap: the reserve is short after its rating, $reserve_verdict"
 }
@@ -932,6 +944,6 @@ if {[llength $misses] || [llength $hold] || $slew > $start_slew || $capacitance 
   error "vt swap: [llength $misses] setup and [llength $hold] hold misses, slew $slew, capacitance $capacitance"
 }
 
-write_db $build/7_vt.odb
-write_def $build/7_vt.def
-write_verilog $build/7_vt.v
+write_db $build/6_vt.odb
+write_def $build/6_vt.def
+write_verilog $build/6_vt.v

@@ -38,7 +38,7 @@ plusargs = ["+test=long_run +watchdog_us=1500"]
 # builds. The spares take free sites and only their tie nets are routed, on M2 and M3, so every
 # other net keeps its wires.
 [frozen]
-start = "build/flow/7_vt.def"
+start = "build/flow/7_eco.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
           "V0", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
