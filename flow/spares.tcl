@@ -387,6 +387,7 @@ proc place_group {widths shapes tx ty max_span {skip_row ""}} {
       }
       if {$right - $left > $max_span || [avoided $y $left $right]} continue
       set centre [expr {($left + $right) / 2}]
+      if {$::within_move && abs($centre - $tx) + $dy > $::group_move} continue
       set cost [expr {abs($centre - $tx) + $dy + ($right - $left) + $m2_weight * [m2_in_window $y $left $right]}]
       if {$cost < $best_cost} {
         set best_cost $cost
@@ -394,8 +395,18 @@ proc place_group {widths shapes tx ty max_span {skip_row ""}} {
       }
     }
   }
+  # The grid leaves a group 5 um to move and still reach every cell at 25 um. A place within
+  # 4 um is taken where one exists, since a corner group that moved 5 um away from its corner
+  # reached 25.0 um.
+  if {$best eq "" && $::within_move} {
+    set ::within_move 0
+    set best [place_group $widths $shapes $tx $ty $max_span $skip_row]
+    set ::within_move 1
+  }
   return $best
 }
+set group_move 4000
+set within_move 1
 
 # A group takes one row where its cells fit within 8.5 um of it, and otherwise two rows (a pin
 # channel's rows are 6 um long). The rails part them, so the second row gets a TIELO of its own

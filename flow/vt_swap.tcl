@@ -138,11 +138,21 @@ foreach net [$block getNets] {
 }
 
 # The port paths that the tile's flat run binds keep their cells as built: the trace stages,
-# the reset synchronizer that drives ifm_ready, and the port buffers.
+# the reset synchronizer that drives ifm_ready, and the port buffers. Repair can leave another
+# buffer as a port's driver, which is kept too.
 foreach inst [$block getInsts] {
   foreach pattern $swap_keep {
     if {[string match $pattern [$inst getName]]} {
       dict set fixed [$inst getName] 1
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set fixed [[$iterm getInst] getName] 1
     }
   }
 }

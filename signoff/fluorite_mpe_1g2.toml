@@ -34,8 +34,8 @@ top = "fluorite_mpe_tb"
 files = ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_L.v", "tb/fluorite_mpe_tb.sv"]
 plusargs = ["+test=long_run +watchdog_us=1500"]
 
-# The spare-cell groups go onto the routed layout after the Vt swap, whose DEF the same run
-# builds. The spares take free sites and only their tie nets are routed, on M2 and M3, so every
+# The spare-cell groups go onto the routed layout after the Vt swap and the hold ECO, whose DEF
+# the same run builds. The spares take free sites and only their tie nets are routed, on M2 and M3, so every
 # other net keeps its wires.
 [frozen]
 start = "build/flow/7_eco.def"
