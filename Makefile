@@ -522,7 +522,8 @@ SWAP_SESSION = env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) DATABASE=$(2) SPEF=$(ca
 SWAP_SESSIONS = rm -rf $(3) && mkdir -p $(3) && { $(foreach run,$(1),$(call SWAP_SESSION,start_$(run),$(START_ODB),$(3)) \
 	$(call SWAP_SESSION,final_$(run),$(2),$(3))) wait; }
 
-LEAKAGE_LIMIT_UW ?= 686.0
+# release 2.1's target, release 1.4's figure
+LEAKAGE_LIMIT_UW ?= 329.5
 LEAKAGE = { $(call SWAP_SESSIONS,ss_func tt_func ff_func ss_shift,$(FINAL_ODB),$(OWN_DIR)/$(1)) && \
 	python3 flow/leakage.py $(OWN_DIR)/$(1) $(OWN_DIR)/$(1).rpt $(OWN_DIR)/$(1).txt $(2); }
 leakage: $(call SPEF_OF,$(START_ODB)) $(call SPEF_OF,$(FINAL_ODB))
