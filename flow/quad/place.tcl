@@ -87,7 +87,7 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 set_dont_use $setup_dont_use
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_size_down
 unset_dont_use $setup_dont_use
 set_dont_use $dont_use
 unset_dont_use $hold_cells

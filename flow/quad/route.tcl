@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set_dont_use $setup_dont_use
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_size_down
 unset_dont_use $setup_dont_use
 set_dont_use $dont_use
 # Hold repair also pads endpoints that meet the margin narrowly, by the router's own allowance
