@@ -11,7 +11,7 @@ set_case_analysis 0 [get_ports scan_en]
 # buffers and channel wires and against the mean arrival of all four copies. Each core-clock
 # port of the block is held to its budget plus that penalty at SS, so that the block leaves
 # the tile the margin it consumes ("Fluorite-MPE plan", section Port budgets of the grade).
-set tile_penalty [dict create adc_in 92 ifm_in 103 ifm_ready 64 trace_in 64 trace_out 77 scan_in 88 scan_out 104]
+set tile_penalty [dict create adc_in 110 ifm_in 81 ifm_ready 74 trace_in 64 trace_out 38 scan_in 98 scan_out 95]
 set scan_penalty [dict create input [dict get $tile_penalty scan_in] output [dict get $tile_penalty scan_out]]
 
 source [file join [file dirname [info script]] fluorite_mpe_common.sdc]
