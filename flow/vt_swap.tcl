@@ -870,7 +870,16 @@ if {[dict size $reserve_cost]} {
       if {!$rows || $line eq ""} continue
       lassign [split $line \t] net unit driver cell slack cost left
       if {$left >= $swap_setup_guard} break
-      incr restored [restore_on_path $driver]
+      if {[restore_on_path $driver]} {
+        incr restored
+        continue
+      }
+      # with nothing of the swap's to take back, the net leaves the reserve and is listed
+      lappend reserve_unliftable $driver $slack [expr {$slack - $left + $swap_setup_guard}]
+      set unliftable_file [open $reports/reserve_unliftable.txt a]
+      puts $unliftable_file [format "%s\t%.1f\t%.1f" $driver $slack [expr {$slack - $left + $swap_setup_guard}]]
+      close $unliftable_file
+      incr restored
     }
     close $report
     incr reserve_restored $restored
