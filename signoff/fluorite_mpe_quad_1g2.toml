@@ -59,78 +59,78 @@ reason = "every copy takes the fabric reset pin into a two-flop reset synchroniz
 [[timing.port]]
 name = ["scan_in[15]", "scan_in[31]", "scan_in[47]", "scan_in[63]"]
 modes = ["func"]
-input_ns = [0.085, 1.051]
+input_ns = [0.086, 1.052]
 
 [[timing.port]]
 name = ["scan_out[15]", "scan_out[31]", "scan_out[47]", "scan_out[63]"]
 modes = ["func"]
-output_ns = [-0.051, 0.915]
+output_ns = [-0.052, 0.914]
 
 [[timing.port]]
 name = ["adc*"]
 modes = ["func"]
-input_ns = [0.225, 0.501]
+input_ns = [0.220, 0.501]
 
 [[timing.port]]
 name = ["ifm*_valid", "ifm*_position*", "ifm*_increment*"]
 modes = ["func"]
-input_ns = [0.225, 0.591]
+input_ns = [0.220, 0.591]
 
 [[timing.port]]
 name = ["ifm*_ready"]
 modes = ["func"]
-output_ns = [-0.136, 0.230]
+output_ns = [-0.136, 0.235]
 
 [[timing.port]]
 name = ["trace_in*"]
 modes = ["func"]
-input_ns = [0.225, 0.546]
+input_ns = [0.220, 0.546]
 
 [[timing.port]]
 name = ["trace_out*"]
 modes = ["func"]
-output_ns = [-0.136, 0.185]
+output_ns = [-0.136, 0.190]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["func"]
-input_ns = [0.225, 0.469]
+input_ns = [0.220, 0.469]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.136, 0.109]
+output_ns = [-0.136, 0.113]
 
 [[timing.port]]
 name = ["cmd*_valid", "cmd*_data*", "res*_ready"]
 modes = ["func"]
-input_ns = [0.085, 1.051]
+input_ns = [0.086, 1.052]
 
 [[timing.port]]
 name = ["cmd*_ready", "res*_valid", "res*_data*"]
 modes = ["func"]
-output_ns = [-0.051, 0.915]
+output_ns = [-0.052, 0.914]
 
 # shift mode: 40% of the 10 ns period at every port
 [[timing.port]]
 name = ["cmd*_valid", "cmd*_data*", "res*_ready", "scan_in[15]", "scan_in[31]", "scan_in[47]", "scan_in[63]"]
 modes = ["shift"]
-input_ns = [0.085, 4.051]
+input_ns = [0.086, 4.052]
 
 [[timing.port]]
 name = ["cmd*_ready", "res*_valid", "res*_data*", "scan_out[15]", "scan_out[31]", "scan_out[47]", "scan_out[63]"]
 modes = ["shift"]
-output_ns = [-0.051, 3.915]
+output_ns = [-0.052, 3.914]
 
 [[timing.port]]
 name = ["adc*", "ifm*_valid", "ifm*_position*", "ifm*_increment*", "trace_in*", "scan_en", "scan_in*"]
 modes = ["shift"]
-input_ns = [0.225, 4.136]
+input_ns = [0.220, 4.136]
 
 [[timing.port]]
 name = ["ifm*_ready", "trace_out*", "scan_out*"]
 modes = ["shift"]
-output_ns = [-0.136, 3.775]
+output_ns = [-0.136, 3.780]
 
 # The drop is fed where the chip's M9 straps cross the tile's M8 straps, every 15 um for each
 # rail with VDD and VSS 7.5 um apart. signoff/quad_power_sources.py writes the lists from the
