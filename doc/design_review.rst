@@ -5,7 +5,8 @@ The plan was reviewed twice, each time by reviewers who had no part in it and wh
 concrete cases through it, its four-instance tile once more when the tile was added
 (findings T1 to T4), its spare cells once more when they were added (findings S1 to S5),
 the metal-only change of release 1.4 once more before any work on it (findings E1 to E4), and
-the 1.2 GHz grade once more before any work on it (findings G1 to G5).
+the 1.2 GHz grade once more before any work on it (findings G1 to G5), and the leakage
+recovery of release 2.1 once more before any work on it (findings L1 to L5).
 Every finding below was shown with a failing case, and its fix, or the reason for none, now
 stands in "Fluorite-MPE plan", "Fluorite-MPE interface" or "Fluorite-MPE units". The last
 column names the testbench run (``test=NAME``) or the flow run that must show the fix.
@@ -387,3 +388,57 @@ column names the testbench run (``test=NAME``) or the flow run that must show th
      - The clean-clone rebuilds of 3189ebd, e7db21d and 40ab1d8 in the session of the release
        run of 2.0, each giving its recorded block and tile DEFs byte for byte (release record of
        2.0)
+   * - L1
+     - Run R31 laid out only the tile again on R30's block, yet ``ifm_ready`` moved from 54.4 to
+       57.9 ps, ``scan_out`` from 128.0 to 131.0 and ``trace_out`` from 103.8 to 95.1. A class
+       set at a measured figure with a small window moves out of it on the next tile, starts
+       another round, and two tile outcomes can alternate. A fixed point reached before the
+       swap would not be the released block.
+     - high
+     - Each class is held at its worst measured penalty plus 10 ps, in whole picoseconds. A
+       round is accepted only on the tile built on the final block after the swap, with every
+       class's penalty at most its constraint and at most 10 ps below it. After three rounds
+       each class takes its highest reading plus 10 ps.
+     - The penalties table of every round in the plan (runs R33 and R34) and ``make
+       port-penalty`` on the released tile
+   * - L2
+     - One 6.71 fF pin cost 48.0 ps on ``_3742_`` (NOR2x1) and 59.9 ps on ``u_cmd._0422_``
+       (INVx1), and the trial's final taps took 7.66 fF for 67.7 ps and 13.39 fF for 87.8 ps. A
+       fixed reserve of 30 plus about 60 ps leaves such taps 2 to 8 ps, and the cost depends on
+       the driver.
+     - high
+     - The reserve is set per net as the ECO procedure's own rating of a tap of two spare
+       inputs at 25 um (13.4 fF) still keeping 30 ps, computed in the Vt swap and its setup
+       repair by the procedure's code.
+     - ``make reserve`` (no net in scope under the guard band on the final layout, failing on a
+       copy with the tightest drivers at RVT), and the trial's change and ``events_lost`` laid
+       out and signed off on the final block (run R35)
+   * - L3
+     - A reserve on every net that feeds a control endpoint takes in the 512 SRAM output nets,
+       with +60.3 to +78.5 ps before any swap and an access time no swap can shorten, and
+       ``core_block``, which drives ``ifm_ready`` and every core register's reset, whose block
+       term is already SLVT at +32.1 ps.
+     - high
+     - The reserve covers only nets driven inside the control units whose loads all lie inside
+       them. The SRAM outputs, the reset synchronizers' stages and block terms and the fit
+       sequencer's scaling stages are not tappable, and so is a net that the swap's setup repair
+       cannot lift; the integration notes list them, and the cut walks past them.
+     - The same check and the two changes
+   * - L4
+     - Run R26 (292.1 uW) already held ``trace_in`` at 160 and ``scan_in`` at 154 ps as R31
+       (481.7 uW) does, and with R30's rules even R26's 706.6 uW before the swap would end near
+       419 uW. The records do not support the plan's share of the rise by constraint.
+     - high
+     - The target stays 1.4's 329.5 uW, and a trial swap on R31's routed block shares the rise
+       out by cause before any fix; fixes go at the largest shares, and a miss after three
+       attempts stays open with its best figure and cause.
+     - Run R33 (leakage by cause) and the leakage report of every run
+   * - L5
+     - CI's ``quad-design`` and ``quad-early`` place the block only; constraints that read offsets
+       generated from its final layout would need routing, the swap and extraction in CI.
+     - low
+     - The offsets file is committed with its generator, and the own check
+       ``quad-arrival-check`` in ``make signoff`` writes it again from the final layout and fails
+       on any difference.
+     - ``quad-arrival-check`` in the release run (run R36), failing on a block with its root
+       clock buffer resized

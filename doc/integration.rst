@@ -9,10 +9,11 @@ with nine ``fakeram_256x64`` SRAMs and 12 correlator lanes. The core clock runs 
 and registers are specified in "Fluorite-MPE interface", and the derivations behind the
 floorplans, budgets and grids are in "Fluorite-MPE plan".
 
-This is release 2.0, the 1.2 GHz grade, whose sign-off levels are ``fluorite_mpe_1g2`` for the
-block and ``fluorite_mpe_quad_1g2`` for the tile. Its figures come from run R30, which laid out
-the block and the tile again at 833 ps with the tile's port penalties measured port by port, and
-the rest from the constraints and the flow settings. Every table names its source. A chip can
+These notes cover the 1.2 GHz grade, whose sign-off levels are ``fluorite_mpe_1g2`` for the
+block and ``fluorite_mpe_quad_1g2`` for the tile: release 2.0 and the work of release 2.1 on
+main, which is not released yet. Tables name their run: run R30 for release 2.0's layout, and
+run R34 for the layouts of 2.1's work, which moved the Vt swap before the hold ECO, added a
+setup reserve for metal-only change and made the tile's port paths fast. A chip can
 also take the block alone, and the block's own figures follow those of the tile.
 
 Releases 1.0 to 1.4 are the 1.1 GHz grade, with the core clock at 909 ps. They build from their
@@ -214,8 +215,11 @@ Port timing
 
 The tile's ports keep the block's budgets (section Port timing), counted from the mean clock
 arrival at the registers of the copies. The constraints take that arrival as the arrival at a
-copy's clock pin plus the copy's own mean arrival behind the pin, which
-``constraints/quad/fluorite_mpe_quad_common.sdc`` holds at each corner.
+copy's clock pin plus the copy's own mean arrival behind the pin. ``make quad-arrival`` measures
+that offset on the block's final netlist and sign-off's extraction, each clock pin driven by a
+20 ps edge, and writes ``constraints/quad/fluorite_mpe_quad_arrival.sdc``, which the tile's
+constraints read; the own check ``quad-arrival-check`` writes it again from the final layout in
+``make signoff`` and fails on any difference.
 
 .. list-table:: Mean register arrival behind a copy's clock pin in the tile's constraints, ps
    :header-rows: 1
@@ -225,22 +229,20 @@ copy's clock pin plus the copy's own mean arrival behind the pin, which
      - TT
      - FF
    * - ``core_clk``
-     - 221.5
-     - 167.9
-     - 137.5
+     - 219.7
+     - 166.7
+     - 136.3
    * - ``fab_clk``
-     - 107.7
-     - 80.9
-     - 65.3
+     - 85.3
+     - 64.8
+     - 52.8
 
-These offsets were measured on the block of run R26. Sign-off's ``sdc`` check of the tile
-measures the mean arrival behind the copies' pins of run R31's block itself (222 and 137 ps on
-``core_clk`` at SS and FF, 108 and 65 ps on ``fab_clk``) and holds the minimum delays to it,
-which these offsets meet. The flat run counts from the copies' registers themselves and takes
-no offset. The chip's registers
-at the tile's ports must see their clock at about the tile's insertion delay above. The tile's
-own cells take their share of each budget out of the copies' internal margin, so the chip keeps
-the whole budget.
+Sign-off cannot measure this offset at the tile, since every register lies inside a copy: it
+takes each port delay as written and holds it to the port bounds of the tile's configuration,
+which follow the file. The flat run counts from the copies' registers themselves and takes no
+offset. The chip's registers at the tile's ports must see their clock at about the tile's
+insertion delay above. The tile's own cells take their share of each budget out of the copies'
+internal margin, so the chip keeps the whole budget.
 
 The block's constraints hold each core-clock port to its budget plus the tile's penalty for
 that port (section Port timing). ``make port-penalty`` measures the penalty at every port of
@@ -248,7 +250,7 @@ every copy in the flat run, as the block's own slack at the copy's pin plus the 
 penalty less the tile's flat slack at the tile's port, and fails where a class takes more than
 the block's constraints hold.
 
-.. list-table:: Penalties by port class, setup at SS (run R30, ``make port-penalty``), ps
+.. list-table:: Penalties by port class, setup at SS (run R34, round 3, ``make port-penalty``), ps
    :header-rows: 1
 
    * - Class
@@ -258,63 +260,70 @@ the block's constraints hold.
      - Worst flat slack at the tile's pins
    * - ADC inputs
      - 52
-     - 161
-     - 151.7
-     - +53.7
+     - 110
+     - 105.4
+     - +127.3
    * - Interferometer inputs
      - 292
-     - 172
-     - 166.2
-     - +27.0
+     - 81
+     - 71.4
+     - +56.7
    * - ``ifmK_ready``
      - 4
-     - 82
-     - 54.4
-     - +63.6
+     - 74
+     - 50.4
+     - +75.1
    * - ``trace_in``
      - 265
-     - 160
-     - 101.0
-     - +106.1
+     - 64
+     - 72.3
+     - +111.7
    * - ``trace_out``
      - 265
-     - 200
-     - 103.8
-     - +147.2
+     - 38
+     - 66.8
+     - +125.1
    * - Scan inputs of the core chains
      - 60
-     - 154
-     - 90.7
-     - +148.4
-   * - Scan outputs of the core chains
-     - 60
-     - 175
-     - 128.0
-     - +134.7
+     - 98
+     - 92.7
+     - +107.7
    * - Scan inputs of the fabric chains
      - 4
      - none
-     - 59.1
-     - +1,225.2
+     - 79.9
+     - +1,188.8
+   * - Scan outputs of the core chains
+     - 60
+     - 95
+     - 75.7
+     - +74.1
    * - Scan outputs of the fabric chains
      - 4
      - none
-     - 71.4
-     - +1,137.0
+     - 46.0
+     - +1,152.8
    * - Packet inputs
      - 120
      - none
-     - 56.6
-     - +956.5
+     - 82.6
+     - +1,028.5
    * - Packet outputs
      - 264
      - none
-     - 69.2
-     - +932.9
+     - 49.7
+     - +928.7
+
+On run R34's round 3 the ``trace_in`` and ``trace_out`` ports took 72.3 and 66.8 ps against the
+64 and 38 ps that the block's constraints held, so ``make port-penalty`` fails there; the flat
+run, which binds, passes on that layout with +33.2 ps of setup at SS and +11.4 ps of hold at
+FF. The next layout holds each
+class at its highest reading of rounds 2 and 3 plus 10 ps ("Fluorite-MPE plan", section
+Release 2.1: leakage recovery with room for change).
 
 The flat run (``make quad-flat``) times the row with every copy's netlist and wires, and every
 port at the specification's budget, against the register nearest the mean arrival of all four
-copies.
+copies. The table below is run R30's.
 
 .. list-table:: Flat timing of the row (run R30, ``make quad-flat``), worst slack, ps
    :header-rows: 1
@@ -657,43 +666,43 @@ share, and B - 1.23% against the figure of run R30. Dynamic drop was not analyse
 Leakage
 ~~~~~~~
 
-Leakage is the part of the block's power that the sensor head's budget counts. After the hold
-ECO, cells whose timing allows it are swapped to a flavour that leaks less: 25,832 from LVT to
-RVT, 1,176 from SLVT to RVT and 1,157 from SLVT to LVT in run R30. The clock-tree cells, the
-clock gates among them, the trace stages, the ``ifm_ready`` synchronizer, the port buffers and
-the SRAMs keep their masters. The figures below come from the project's leakage report
-(``make leakage``), which times each corner in a session of its own with the default state
-probabilities of the inputs. The SRAM's leakage comes from its typical view and is the same at
-every corner.
+Leakage is the part of the block's power that the sensor head's budget counts. On the routed
+layout, before the hold ECO, cells whose timing allows it are swapped to a flavour that leaks
+less, and the setup reserve for metal-only change is kept (section Spare cells). The clock-tree
+cells, the clock gates among them, the trace stages, the ``ifm_ready`` synchronizer, the port
+buffers, every output port's driver and the SRAMs keep their masters. The figures below come
+from the project's leakage report (``make leakage``) on the block of run R34's round 3, which
+times each corner in a session of its own with the default state probabilities of the inputs.
+The SRAM's leakage comes from its typical view and is the same at every corner.
 
-.. list-table:: Standard-cell leakage in the func mode (run R30), uW
+.. list-table:: Standard-cell leakage in the func mode (run R34, round 3), uW
    :header-rows: 1
 
    * - Corner
-     - Before the swap
+     - Routed layout, before the swap
      - Final
      - Share
    * - SS
-     - 812.7
-     - 481.7
-     - 59.3%
+     - 874.7
+     - 317.5
+     - 36.3%
    * - TT
-     - 104.3
-     - 62.2
-     - 59.6%
+     - 115.3
+     - 41.0
+     - 35.5%
    * - FF
-     - 62.0
-     - 38.0
-     - 61.2%
+     - 69.2
+     - 25.6
+     - 37.0%
    * - SRAMs, typical view, each corner
      - 1,160.1
      - 1,160.1
      -
 
-The leakage check holds the grade at SS to release 1.0's 686.0 uW. Release 1.4 leaked 329.5 uW
-at 909 ps.
+The leakage check holds the grade at SS to release 1.4's 329.5 uW, the target of release 2.1.
+Release 2.0 leaked 481.7 uW and release 1.0 686.0 uW.
 
-.. list-table:: Standard cells by flavour (run R30)
+.. list-table:: Standard cells by flavour (run R34, round 3)
    :header-rows: 1
 
    * - Flavour
@@ -701,19 +710,19 @@ at 909 ps.
      - Share
      - Leakage at SS
    * - LVT
-     - 13,766
-     - 30.8%
-     - 211.3 uW (155.1 in flip-flops, 15.7 in the clock trees)
+     - 6,624
+     - 15.0%
+     - 88.2 uW (40.1 in flip-flops, 17.1 in the clock trees)
    * - SLVT
-     - 3,120
-     - 7.0%
-     - 228.5 uW (97.4 in flip-flops)
+     - 2,733
+     - 6.2%
+     - 168.8 uW (35.5 in flip-flops)
    * - RVT
-     - 27,746
-     - 62.2%
-     - 41.7 uW
+     - 34,927
+     - 78.9%
+     - 60.7 uW (34.1 in flip-flops)
 
-The counts include the 834 spare cells. Fill, decap and tap cells have no leakage model and are
+The counts include the 842 spare cells. Fill, decap and tap cells have no leakage model and are
 left out.
 
 Clocks
@@ -1315,6 +1324,42 @@ has been carried out and signed off on the grade's layout. The trial's sign-off 
 at SS to 30 ps for the whole block, which the grade's own layout misses at 52 endpoints of the
 interferometer inputs (+25.3 ps at worst in the sign-off of run R26), so no trial on it can pass
 that goal until they are closed.
+
+From release 2.1 the layout keeps a setup reserve for such changes. Every net driven inside a
+control unit whose loads all lie inside control units (``u_cmd``, the packet FIFOs' pointers and
+flags, ``u_res``, the front end's pulse state and the fit sequencer's control) keeps, at SS, the
+30 ps guard band after the procedure's own rating of a tap of two spare inputs at 25 um
+(13.4 fF). On run R34's round 3 that is 3,514 nets, and ``make reserve`` finds none short. The
+procedure's cut takes no tap on the nets that the reserve check lists as not tappable, and
+walks past them to registers:
+
+.. list-table:: Nets not tappable (run R34, round 3, ``build/own/reserve_not_tappable.tsv``)
+   :header-rows: 1
+
+   * - Kind
+     - Nets
+   * - SRAM outputs
+     - 576
+   * - Fit sequencer's scaling stages (``shift``, ``round_bit``, ``word2``, ``rounded3``,
+       ``lane_p``, ``total``, ``lane_tap``)
+     - 992
+   * - Reset synchronizer stages
+     - 38
+   * - Reset block terms (``core_block`` among them, which drives ``ifm_ready`` and every core
+       register's reset)
+     - 91
+   * - Nets that no move of the swap lifts: three command-decode terms (``u_cmd._1663_``,
+       ``_1671_``, ``_1712_``), a sum output of the fit sequencer's tap-index adder and a
+       ``u_res_fifo`` term
+     - 5
+
+On run R34's round 3 the procedure's trial change ``command_error`` is metal-only: 21 spares
+from groups 2, 3, 11, 12 and 20, +126.8 ps of setup estimated at SS. It was laid out and
+passed the procedure's 28 sign-off checks and its record (the patched layout changes M1 to M7
+and V1 to V6 by the router's rerouting, new wire up to M3). The second test change,
+``events_lost`` in the result packer, still stops at its plan (-2.0 ps estimated on the patched
+path into ``u_res.queue_data[61]``), since the nets its cut would tap are not held by the reserve
+(outside its scope or not tappable).
 
 Limits of the views
 -------------------

@@ -846,8 +846,9 @@ netlist, with tap, fill and decap cells left out, since they carry no logic and 
 
 Leakage is the power that the sensor head pays for, and at SS an LVT cell leaks about six
 times its RVT twin and an SLVT cell about six times its LVT twin. Most endpoints have far
-more setup slack than they need, so from release 1.1 on the routed layout gets a swap stage
-after the hold ECO. It moves cells to a flavour that leaks less (SLVT to LVT, LVT to RVT) where
+more setup slack than they need, so from release 1.1 on the routed layout gets a swap stage,
+after the hold ECO until release 2.0 and before it from release 2.1 (section Release 2.1: leakage
+recovery with room for change). It moves cells to a flavour that leaks less (SLVT to LVT, LVT to RVT) where
 the timing at SS allows. The flavours share footprints and pin shapes, so no cell moves and
 no wire changes, and only the GDS is written again. Clock-tree cells, clock gates and the
 SRAMs keep their masters, so the trees keep their cells, places and sinks.
@@ -2077,6 +2078,224 @@ corner's 15 ps margin (37 cells, from the repair in the fast corner's own sessio
 copies and three on ``trace_out``, where the repair after global routing ran for hold between
 the copies. No corner's check bound at SS on any port. The other repair buffers stand on the
 ADC and interferometer inputs and the scan ports, from design repair after global routing.
+
+Release 2.1: leakage recovery with room for change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 recovers the standard-cell leakage that the closure of release 2.0 cost, and keeps
+room in the layout for a change in metal. RTL 2.0, the floorplan, both outlines, the pins and
+the limits stay as released, and every target of 2.0 is kept at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of 2.1
+     - Figure
+   * - Standard-cell leakage at SS
+     - at most release 1.4's 329.5 uW, by the project's leakage report on the final layout,
+       spares in
+   * - Port penalties
+     - on the tile built on the final block, each class's constraint at least its measured
+       penalty and at most 10 ps above it
+   * - Room for change
+     - no net in the reserve's scope fails the ECO procedure's tap rating; the trial's change
+       and a second test change in another unit metal-only, laid out and signed off
+
+Causes
+^^^^^^
+
+Run R33 swapped copies of routed layouts under one set of constraints and rules and shared the
+rise from 292.1 uW (run R26) to 481.7 uW (run R31) out by cause. The constraints cost nothing
+on the swap itself and the take-back of mean-arrival moves 1.2 uW. The layout before the swap
+carried 190.8 uW of it. Of that, 49.1 uW stood in cells that the swap keeps as built: R31 held
+``trace_out`` at 200 ps against the 95.1 ps that the tile takes, and repair left 273 of the 348
+output buffers and 374 trace-stage cells in SLVT. Most of the rest, 117.4 uW, stood in
+flip-flops that the swap took back for hold. The hold ECO pads every endpoint under 12 ps at FF
+that has 100 ps of setup to spare. On R31's layout nothing stayed under that, so the worst hold
+at FF was 12.0 ps with thousands of links just above it, where the swap may take no loss, and
+it took back 15,941 swaps for hold, mostly registers whose hold time or clock load moves those
+links. The setup reserve cost 23.9 uW on R31's layout.
+
+The fixes go at the causes. The tile's port paths are made fast, so that the block's
+constraints can follow the tile closely, and the Vt swap comes before the hold ECO.
+
+Stage order
+^^^^^^^^^^^
+
+From release 2.1 the Vt swap runs on the routed layout (``5_route``) and the hold ECO on the
+swapped one, so that the swap spends the hold room of the routed layout and the ECO restores
+its 12 ps afterwards. The swap holds hold only where the ECO cannot restore it: an endpoint
+that keeps at least the ECO's 100 ps of setup and the swap's 31 ps guard on top may lose hold
+down to zero, and every other endpoint keeps the rules of section Vt mix. A hold miss above the
+ECO's target at the end of the swap is left to the ECO. The swap also keeps every output port's
+driver as built, since repair can leave a buffer other than the port buffer there (run R34:
+``ifm_ready`` lost 30 ps to such a swap). The swap changes no wire, so the ECO
+reads the routed extraction, and it fills the gaps around RVT cells with RVT fill. The spare
+stage follows the ECO, and the guard-band and leakage reports take the routed layout as the
+start.
+
+Setup reserve
+^^^^^^^^^^^^^
+
+The metal-only ECO procedure taps nets of the base layout with spare cells, and its plan stops
+where a tap leaves less than the 30 ps guard band. The reserve keeps that room on the nets where
+a change in the field is likely: every net that is driven inside a control unit and whose loads
+all lie inside control units (``u_cmd``, the packet FIFOs' pointers and flags, ``u_res``, the
+front end's pulse state and the fit sequencer's control). Such a net keeps, at SS, the guard
+band after the procedure's own rating of a tap of two spare inputs at the spares' full reach of
+25 um (13.4 fF): the driver's drive resistance from Liberty times the added load, plus the next
+stage's cost of the slower edge, against the setup slack at the driver pin
+(``Side.estimate`` of the procedure's cut, which ``flow/reserve.py`` imports).
+
+.. list-table:: Cells of the control units
+   :header-rows: 1
+
+   * - Unit
+     - Control
+     - Left out
+   * - ``u_cmd``, ``u_res``
+     - every cell
+     -
+   * - ``u_cmd_fifo``, ``u_res_fifo``
+     - pointers, synchronizers, flags
+     - the words (``g_word[*].value``, ``out_data``)
+   * - ``u_frontend``
+     - the pulse state (``sample_valid``, ``sample_event_en``, ``sample_spike_reject``,
+       ``sample_above_hi``, ``sample_below_lo``, ``in_pulse``, ``pulse_held``, ``event_valid``)
+     - the sample path
+   * - ``u_fitseq``
+     - the sequencer's registers
+     - the scaling stages (``shift``, ``round_bit``, ``word2``, ``rounded3``, ``lane_p``,
+       ``total``) and ``lane_tap``
+
+In the four partly-control units a logic cell is control only when none of its inputs traces
+back to the unit's data registers or to an SRAM output. A buffer that the flow inserted takes
+the unit of the cells that drive it. Clock nets, output ports and scan pins are not counted.
+The SRAM outputs, the reset synchronizers' stages and their block terms (``core_block`` among
+them) and the fit sequencer's scaling stages are not tappable: no swap can lift them, so the
+procedure's cut walks past them to registers.
+
+``make reserve-table`` rates every net in scope on the routed layout for each flavour of its
+driver, with the loads at their present flavour and at RVT, and keeps the larger cost. The Vt
+swap holds each driver pin to 31 ps plus the cost for the driver's present master, mends a net
+short of it like a setup miss on its worst path, and rates the reserve again with the
+procedure's code on the swapped layout before it ends, taking back the driver or the slowest
+swapped stage of a net still short. Before the first swap it repairs the nets short of their
+rating by moving the cells of their worst path to a faster flavour, slowest stage first, away
+from pins with under 15 ps of hold. A net that no such move lifts leaves the reserve and is
+listed as not tappable in the swap's report. ``make reserve`` rates every net in scope on the
+final layout with its own timing session and fails on any under the guard band.
+
+Port penalties of 2.1
+^^^^^^^^^^^^^^^^^^^^^
+
+A penalty is what the tile adds between its pin and the copy's pin: its buffers, its channel
+wire and the offset of the copy's clock arrival. Each is charged to all four copies, since the
+block's constraints hold the port at its budget plus the penalty. The tile's flow had repaired
+its port paths only to the tile's own budgets, and repair had shrunk the port buffers to small
+RVT cells and added weak RVT slew buffers (``ifm1_position[34]``: 32, 49 and 54 ps). From 2.1
+its setup repair aims 150 ps past the tile's budgets and sizes with LVT cells alone; hold repair
+may still pad with RVT. On run R31's block this took the interferometer inputs from 167.4 to
+92.3 ps and the ADC inputs from 152.9 to 81.9 ps, with 1,500 own cells and the tile's own
+leakage at 20.7 uW (6.5 uW before).
+
+Each class of the block's constraints is then held at its worst measured penalty over every
+port of every copy plus 10 ps, in whole picoseconds. A round is accepted only on the tile built
+on the final block after the swap, with every class's measured penalty at most its constraint
+and at most 10 ps below it. After three rounds each class takes its highest reading plus 10 ps.
+The tile's flat run at SS, with every port at the specification's budget, stays the check that
+binds.
+
+.. list-table:: Rounds of the port penalties, setup at SS, ps (constraint / measured on the tile
+   built on that round's final block)
+   :header-rows: 1
+
+   * - Round
+     - ADC
+     - Interferometer
+     - ``ifm_ready``
+     - ``trace_in``
+     - ``trace_out``
+     - Scan in
+     - Scan out
+     - Accepted
+   * - Release 2.0 (run R31)
+     - 161 / 152.9
+     - 172 / 167.4
+     - 82 / 57.9
+     - 160 / 102.2
+     - 200 / 95.1
+     - 154 / 91.9
+     - 175 / 131.0
+     - (no rule)
+   * - 1: R31's readings plus 10
+     - 163 / --
+     - 178 / --
+     - 68 / --
+     - 113 / --
+     - 106 / --
+     - 102 / --
+     - 141 / --
+     - no: not laid out to the tile
+   * - 2: the tile of 2.1's flow on R31's block plus 10
+     - 92 / (99.3)
+     - 103 / (70.5)
+     - 64 / (63.3)
+     - 64 / (54.0)
+     - 77 / (27.5)
+     - 88 / (87.8)
+     - 104 / (84.9)
+     - no
+   * - 3: round 2's readings plus 10
+     - 110 / 105.4
+     - 81 / 71.4
+     - 74 / 50.4
+     - 64 / 72.3
+     - 38 / 66.8
+     - 98 / 92.7
+     - 95 / 75.7
+     - no: ``trace_in`` and ``trace_out`` over, ``ifm_ready`` and scan out more than 10 ps under
+
+Round 1's block closed no window on its interferometer inputs between setup at SS and hold at
+FF at 178 ps, and its swap ended on 73 of them under their start slack (run R33), so the tile's
+port paths were made fast instead. On round 2's block the tile's repair first gave up on its
+150 ps margin and sized 1,410 cells down (ADC 152.5, interferometer 166.2 ps, flat setup 25.4 ps
+short); without downsizing it read the figures above in brackets. Those readings, and a first
+reading of round 3, were taken with the extraction of release 2.0's tile: the flat run reads
+the tile's sign-off parasitics, and the tile's sign-off had not yet run on the new tile, so
+they are estimates. Round 3's figures come after its tile's own sign-off. The penalties depend
+on the block, since the tile's repair and its hold padding follow the copies' timing models:
+``trace_out`` is held at 38 ps in round 3 and takes 66.8 ps. Three rounds have run, so the
+rule's last step holds each class at its highest reading plus 10 ps; with round 3's as the one
+reading on the layout's own extraction, that is ADC 116, interferometer 82, ``ifm_ready`` 61,
+``trace_in`` 83, ``trace_out`` 77, scan in 103 and scan out 86 ps. That layout has not been
+made yet.
+
+Arrival offsets of the copies
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tile's constraints count each port's budget from the copies' mean register arrival, which
+lies behind each copy's clock pin by the copy's own insertion. Sign-off cannot measure that at
+the tile, since every register lies inside a copy and it leaves macros out of the mean, so it
+takes each delay as written and holds it to the port bounds of the tile's configuration. ``make
+quad-arrival`` measures the offsets on the block's final netlist and sign-off's extraction, one
+corner a session, with sign-off's own helper for the mean (registers only, SRAMs and clock
+gates left out) and each clock pin driven by a 20 ps edge, about what the tile's leaf buffers
+deliver. It writes ``constraints/quad/fluorite_mpe_quad_arrival.sdc``, which the tile's
+constraints read and which is committed, so that CI needs no routed block. The own check
+``quad-arrival-check`` writes it again from the final layout in ``make signoff`` and fails on
+any difference; it fails on a copy of the block with the root clock buffer resized. The port
+bounds of the tile's configuration follow the file: each minimum is the SS offset rounded up,
+and each maximum the budget plus the FF offset (inputs) or less the SS offset (outputs), rounded
+down.
+
+Release 2.0 kept run R26's offsets, 107.7 ps on ``fab_clk`` at SS, and a script that drove the
+pins ideally gave 85.0 ps on run R31's block. The 108 ps was never measured on R31's block: it
+is R26's figure, which the configuration's bounds had been typed from. The only method that
+gives about 108 ps there is the block's own sign-off session, whose BUFx4 port driver takes
+about 22 ps to drive the ``fab_clk`` pin's 11.3 fF (three clock buffers on 7 fF of wire); at
+the tile a leaf buffer drives the pin, and the copy's model already carries that load. The
+flat run reads 84.5 ps behind the pins.
 
 Releases of the 1.1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

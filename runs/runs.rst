@@ -321,6 +321,25 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 in the sample and in the whole-die V0 and M1 run at both levels
      - as R31
+   * - R33 leakage of the grade by cause
+     - 156d5ed
+     - trial Vt swaps on copies of R26's, R31's and round 1's routed layouts
+     - R31's layout +0.9 at round 1's penalties
+     - 0
+     - not judged
+     - --
+     - --
+     - --
+   * - R34 leakage recovery, rounds 2 and 3 of the penalties, both levels
+     - 2e7d65a, eed3407
+     - round 2's block SIGNOFF PASS; round 3's block SIGNOFF PASS and its tile signed off, every
+       block own check passing, ``port-penalty`` failing on ``trace_out`` in round 3
+     - block +31.8 (round 2), +33.9 (round 3); tile +69.4 (models), +33.2 (flat)
+     - 0
+     - block +11.2 and +11.4 FF; tile flat +3.9 FF
+     - 0
+     - 0 in the sample and in the whole-die V0 and M1 run of the block
+     - leakage 317.4 and 317.5 uW at SS
 
 Records
 -------
@@ -358,3 +377,5 @@ Records
    r30_closure
    r31_record
    r32_release
+   r33_leakage_causes
+   r34_leakage_recovery
