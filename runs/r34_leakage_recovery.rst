@@ -236,6 +236,31 @@ the 85 against 108 ps of release 2.0 lies in the fab_clk tree at the port of R31
 in the driver that each method puts on the pin. The tile's configuration took its port bounds
 from the file in each round.
 
+ECO procedure on round 3's block
+--------------------------------
+
+The trial's change is metal-only on the block that keeps the reserve, where release 2.0's
+layouts had stopped it three times at taps on the command decode::
+
+   eco-plan: pass, command_error is metal-only: 4 INV, 10 NAND2, 6 NOR2, 1 SDFH from 21 spares
+   within 25 um (1 standing in), worst estimated setup slack +126.8 ps at SS, worst side slack
+   +126.5 ps at net957 (guard 30 ps), 2 patched endpoints proved equal to the changed synthesis
+   eco-trial: pass, the metal-only layout of the change passes its frozen check, equivalence,
+   DRC, LVS and timing
+   eco-record: pass, command_error patched with 21 spares and 1 hold cells, layers M1, V1, M2,
+   V2, M3, V3, M4, V4, M5, V5, M6, V6, M7, every patched pin and patch net within the goals
+
+Its sign-off with the ECO configuration ran the procedure's 28 checks, all passing, and ended
+in ``SIGNOFF PARTIAL`` because the procedure leaves coverage, mutants and the record out. The
+second test change stops at its plan; its cut took 30 taps under the guard band on nets that
+the reserve does not hold and walked back through products of base nets::
+
+   eco-plan: FAIL, not metal-only: the patched path into u_res.queue_data[61]$_DFFE_PP_/D keeps
+   an estimated -2.0 ps at SS (+234.2 ps before, +243.7 ps added), under the 30 ps guard band
+
+The stopping change still stops (``make eco-plan-stop``: ``error_count`` needs more spares than
+lie within 25 um of its pins, 44 of 112 cells without one).
+
 Release 2.0 rebuilt
 -------------------
 
