@@ -131,12 +131,28 @@ spares: eco
 		-- env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) PNR_RUN="$(PNR) -threads $(THREADS) -exit" sh flow/spares.sh
 	@cat $(FLOW_DIR)/reports/spares_summary.txt $(FLOW_DIR)/reports/spares_held.txt
 
-# The held-net check must fail on the hold ECO's layout, whose nets differ from the routed one's.
-held-nets-negative:
-	@if python3 flow/held_nets.py $(FLOW_DIR)/6_vt.def $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/spare_nets.txt \
-		> $(FLOW_DIR)/reports/held_nets_negative.txt; then echo "held_nets passed a changed layout"; exit 1; fi
-	@grep -q "changed" $(FLOW_DIR)/reports/held_nets_negative.txt && head -1 $(FLOW_DIR)/reports/held_nets_negative.txt
-	@echo "held_nets fails the changed layout as it should"
+# The spare stage's last step (flow/spares_held.sh) again on the final layout: every net of the
+# hold ECO's layout but the spare groups' tie nets keeps its connections and wires.
+.PHONY: spare-held spare-held-negative spare-held-expect-fail held-nets-negative
+SPARE_HELD = sh flow/spares_held.sh $(FLOW_DIR)/7_eco.def $(1) $(FLOW_DIR)/spare_nets.txt $(OWN_DIR)/$(2).rpt \
+	&& echo "$(notdir $(2)): pass, $$(head -1 $(OWN_DIR)/$(2).rpt)" > $(OWN_DIR)/$(2).txt \
+	|| { echo "$(notdir $(2)): FAIL, $$(head -1 $(OWN_DIR)/$(2).rpt); $$(tail -n +2 $(OWN_DIR)/$(2).rpt | tr -s ' \n' ' ')" \
+	> $(OWN_DIR)/$(2).txt; false; }
+spare-held:
+	$(call own-check,spare-held,$(call SPARE_HELD,$(FLOW_DIR)/final.def,spare-held))
+
+# a copy of the final layout in which one functional net's M2 wire ends 50 database units
+# further along, run through the stage's own step
+spare-held-negative:
+	@mkdir -p $(OWN_DIR)/negative
+	@python3 flow/damage_def_wire.py $(FLOW_DIR)/final.def $(FLOW_DIR)/spare_nets.txt $(OWN_DIR)/negative/spare_held.def \
+		> $(OWN_DIR)/negative/spare_held_net.txt
+	$(call own-check,negative/spare-held,$(call SPARE_HELD,$(OWN_DIR)/negative/spare_held.def,negative/spare-held))
+
+spare-held-expect-fail:
+	$(call own-negative,spare-held-negative,1 changed outside the list.* $$(cat $(OWN_DIR)/negative/spare_held_net.txt))
+
+held-nets-negative: spare-held-expect-fail
 
 # final database and the merged GDS
 gds final: spares
@@ -317,7 +333,7 @@ ci: cases bench bench-negative lanes check-place equiv equiv-place early picture
 # own checks of the final layout, netlist and RTL, a verdict line each in build/own
 OWN_DIR := build/own
 OWN_CHECKS := scan-shift reset-x interp-slack vt-mix utilization clocks trace-latency leakage guard-band reserve \
-	spare-reach spare-structure
+	spare-reach spare-structure spare-held
 RUN_OWN_PNR = env $(LATE_FLAVORS) BUILD_DIR=$(FLOW_DIR) SDC=$(SDC) timeout 600 $(PNR) -threads $(THREADS) -exit
 
 # A check passes only with exit 0 and a pass verdict. One that leaves no verdict fails.

@@ -9,7 +9,8 @@ allowed = {line.strip() for line in open(listed) if line.strip()}
 
 def nets(path, section):
     text = open(path).read()
-    body = text[text.index("\n%s " % section):text.index("\nEND %s" % section)]
+    # the section's last entry ends in " ;" just before "END", so the body gets its line end back
+    body = text[text.index("\n%s " % section):text.index("\nEND %s" % section)] + "\n"
     entries = {}
     for entry in body.split(";\n")[:-1]:
         entry = entry.strip()

@@ -31,6 +31,6 @@ grep "route_held:" "$build/logs/spares_route_$round.log" | tail -1
 env DATABASE="$build/8_spares_placed.odb" WIRES="$build/spare_wires.txt" STAGE=8_spares \
   $PNR_RUN flow/apply_wires.tcl > "$build/logs/spares_apply.log" 2>&1 \
   || { tail -5 "$build/logs/spares_apply.log"; exit 1; }
-python3 flow/held_nets.py "$build/7_eco.def" "$build/8_spares.def" "$build/spare_nets.txt" \
-  | tee "$build/reports/spares_held.txt"
+sh flow/spares_held.sh "$build/7_eco.def" "$build/8_spares.def" "$build/spare_nets.txt" \
+  "$build/reports/spares_held.txt"
 cat "$build/reports/spares_summary.txt"

@@ -40,8 +40,8 @@ plusargs = ["+test=long_run +watchdog_us=1500"]
 [frozen]
 start = "build/flow/7_eco.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
-          "V0", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
+          "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 except = ["spare_g*"]
 reason = "spare groups take free sites and their tie nets run on M2 and M3 alone, so no cell moves or changes and no other wire moves; the spare flops count as new clock-tree sinks although their clock pins are tied low"
 

@@ -16,8 +16,11 @@ verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style 
     rtl/*.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v "$out/fluorite_mpe_lanes_tb.sv" \
     > "$out/build.log" 2>&1
 
-"$out/obj/lanes_tb" +test=lanes +period_ns=0.833 | tee "$out/run.log"
-if grep -q 'BENCH FAIL' "$out/run.log"; then
+status=0
+"$out/obj/lanes_tb" +test=lanes +period_ns=0.833 > "$out/run.log" 2>&1 || status=$?
+cat "$out/run.log"
+if [ "$status" != 0 ] || grep -q 'BENCH FAIL' "$out/run.log"; then
+    echo "lanes: the bench failed (exit $status)"
     exit 1
 fi
 grep -v '^- ' "$out/run.log" | tail -n 1 | grep -qx 'BENCH PASS'
