@@ -130,7 +130,8 @@ Baseline, pulses and events
 Each valid sample gives a signed 13-bit value ``s = adc_data - BASELINE``.
 
 The pulse detector has two states. When idle, a sample with ``s >= PULSE_HI`` starts a
-pulse. While in a pulse, a sample with ``s < PULSE_LO`` ends it. A pulse event records the
+pulse. While in a pulse, a sample with ``s < PULSE_LO`` ends it. The sample that ends a pulse
+cannot start a new one. A pulse event records the
 position of its first sample, the position of its last sample (the one before the sample
 that ended it) and the largest ``s`` within it. The event is emitted when the pulse ends, if
 ``CTRL.EVENT_EN`` is set at that sample. Invalid samples leave the state unchanged. The
@@ -172,7 +173,8 @@ out-of-range samples do not end a run.
 
 Accumulation is lossless in the operating range, in which consecutive in-range samples are at
 most one bin apart (the magnitude of the increment at most ``2 ** BIN_SHIFT``). Every pair of
-consecutive valid in-range samples more than one bin apart sets ``STATUS.OVERSPEED``, unless a
+consecutive valid in-range samples more than one bin apart (invalid and out-of-range samples
+between them are skipped) sets ``STATUS.OVERSPEED``, unless a
 new interferometer word, or a write of ``ORIGIN`` or ``BIN_SHIFT``, took effect between them.
 The check runs whether or not ``CTRL.ACC_EN`` is set.
 Beyond the operating range, visits can be lost. A lost visit increments ``VISIT_DROPS`` and
@@ -253,7 +255,9 @@ before a full template load gives an unspecified result.
 Fit latency
 ~~~~~~~~~~~
 
-With no earlier fit pending and ``res_ready`` high, ``fit_cycles``, counted in core cycles
+With no earlier fit pending, no other command ahead of the swap, the packet path out of reset
+and the bank clear after a core reset finished, and ``res_ready`` high, ``fit_cycles``, counted
+in core cycles
 from the transfer of the swap's header word to the transfer of the first word of its fit
 result, is at most (ceil(64 / ``LANES``) + 1) x 1,024 + 84, which is 7,252 at 12 lanes. The
 bound holds at 833 ps, at which the four fabric edges of the result crossing take 12.0 core
@@ -283,7 +287,8 @@ Commands
    * - 15:8
      - ``TEMPLATE``: word count minus one. Other opcodes: zero.
    * - 7:0
-     - ``WRITE``, ``READ``: register address. ``TEMPLATE``: first template word.
+     - ``WRITE``, ``READ``: register address. ``TEMPLATE``: first template word. Other
+       opcodes: any value, echoed in the response.
 
 .. list-table:: Opcodes
    :header-rows: 1
@@ -313,17 +318,27 @@ Commands
      - 4 x count
      - Writes template words from the given first word on. Each payload word carries one
        tap in bits 15:0, in tap order, four taps to a template word.
+   * - 5 to 7
+     - none
+     - 0
+     - Error response only.
 
-Opcodes 5 to 7, a ``WRITE`` or ``READ`` of an address that is not listed, and a ``WRITE`` of a
-read-only register give a response with the error bit and change nothing. Header bits that are
-given as zero are not checked. A ``TEMPLATE`` whose words pass word 255 wraps to word 0.
+Bits 30:24 of a ``WRITE`` payload word and bits 30:16 of a ``TEMPLATE`` payload word are
+ignored. Opcodes 5 to 7, a ``WRITE`` or ``READ`` of an address that is not listed, and a
+``WRITE`` of a read-only register give a response with the error bit and change nothing. Header
+bits that are given as zero are not checked. A ``TEMPLATE`` whose words pass word 255 wraps to
+word 0.
 
 A word without the start bit outside a packet is discarded and counts in ``FRAMING_ERRORS``.
 A word with the start bit inside a packet abandons that packet, counts in
 ``FRAMING_ERRORS``, and starts a new one. An abandoned packet gets no response. A packet
 abandoned by a reset does not count, but words of it that arrive after the reset without a start
 bit count as any loose word. An abandoned
-``TEMPLATE`` has written every template word whose four taps arrived, and no other.
+``TEMPLATE`` has written every template word whose four taps reached the command parser, and no
+other. Words still waiting in the command queue when a reset closes the packet path, such as
+those behind a running fit, are not written. A ``TEMPLATE`` cut by a start bit while it waits
+behind a running fit therefore writes its whole words when the fit ends, unless a reset comes
+first.
 
 Commands are executed in order. A ``TEMPLATE`` waits for the end of a running fit before it
 writes, and commands behind it wait too. ``cmd_ready`` falls while the command queue is full.
@@ -490,10 +505,10 @@ full is dropped, increments
 Result order
 ~~~~~~~~~~~~
 
-Packets are never interleaved. Fit results and responses leave in the order in which they
-were produced, and so do events among themselves. When packets of more than one kind are
-waiting, a fit result goes first, then a response, then an event. Fit results and responses
-wait for room in the result queue and are never lost while the block is out of reset.
+Packets are never interleaved. Fit results leave in the order of their swaps, responses in the
+order of their commands, and events in the order of their pulses. When packets of more than one
+kind are waiting, a fit result goes first, then a response, then an event. Fit results and
+responses wait for room in the result queue and are never lost while the block is out of reset.
 
 Registers
 ---------
@@ -558,7 +573,9 @@ Registers are reset by the core reset only, and every register and counter is ze
      - 6:0
      - read, write one to clear bits 4:0
      - Bit 0 ``OVERSPEED``, 1 ``VISIT_DROP``, 2 ``BIN_SAT``, 3 ``EVENT_DROP``,
-       4 ``FRAMING``, 5 fit running (read only), 6 active bank (read only, 1 = B)
+       4 ``FRAMING``, 5 fit running (read only), 6 active bank (read only, 1 = B). Bit 5
+       is set from a swap's execution until the last word of its fit result has entered the
+       result queue or been dropped after a reset of the packet path.
    * - 0x11
      - ``VISIT_DROPS``
      - 15:0
@@ -585,9 +602,42 @@ Registers are reset by the core reset only, and every register and counter is ze
      - read, write clears
      - Discarded command words and abandoned packets, saturating
 
-``READ`` returns a register as it is in the cycle whose sample sequence number the response
-gives. A status flag that is set in the cycle of a write that clears it stays set, and a
-counter that counts in the cycle of a write that clears it reads one afterwards.
+Core edges are numbered, and cycle k is the core cycle that ends at edge k. A command executes
+in one core cycle X. A write takes effect at edge X, and the response gives the sequence number
+of the first sample transferred at edge X or later, which is the first sample that sees the
+write. ``READ`` returns a register as it is after edge X, and ``SAMPLE_SEQ`` reads the number
+that the response gives.
+
+The counters and flags of the sample path take each count at a fixed edge after its cause, so
+a ``READ`` does not yet hold the counts of the last samples numbered below the response's number:
+
+.. list-table:: When the sample path's counts reach the registers
+   :header-rows: 1
+
+   * - Register
+     - A count reaches it at edge
+     - A ``READ`` executed in cycle X holds
+   * - ``OUT_OF_RANGE``
+     - T + 4, for a sample transferred at edge T
+     - the samples transferred up to edge X - 4
+   * - ``STATUS.OVERSPEED``
+     - T + 5, T the transfer of the second sample of the pair
+     - the pairs whose second sample was transferred up to edge X - 5
+   * - ``VISIT_DROPS``, ``STATUS.VISIT_DROP``
+     - c + 1, c the cycle of section Accumulation timing in which the visit is lost
+       (c = T + 4 for a run ended by a sample transferred at edge T)
+     - the visits lost up to cycle X - 1
+   * - ``EVENT_DROPS``, ``STATUS.EVENT_DROP``
+     - T + 6, T the transfer of the sample that ends the pulse
+     - the pulses ended by samples transferred up to edge X - 6
+   * - ``STATUS.BIN_SAT``
+     - t + 3, t the cycle of section Accumulation timing in which the record is read (it is
+       written in cycle t + 2)
+     - the records read up to cycle X - 3
+
+A clear executed in cycle X removes the counts that reached the register before edge X and
+keeps the one that reaches it at edge X: a status flag set then stays set, and a counter that
+counts then reads one afterwards.
 
 Unused register bits read as zero. A write sets a register's listed bits from the low bits of
 the data. ``STATUS.FRAMING`` is set by every count in ``FRAMING_ERRORS``.
@@ -613,12 +663,17 @@ out of reset.
    * - ``fab_rst_n``
      - Resets the packet path only. Accumulation, configuration and a running fit go on. A
        command packet in progress is abandoned. A fit result that has not started leaving
-       the fitter waits until the packet path leaves reset. Events waiting in the event queue are lost with it, and pulse events
-       produced meanwhile are dropped and counted.
+       the fitter waits until the packet path leaves reset. An event enters the event queue
+       at core edge T + 5, T being the transfer of the sample that ends its pulse. An event that enters the queue at or before
+       the core edge at which the packet path's core side is reset, core edge 16 or 17 after
+       the pin falls, is lost with the queue and not counted; events that would enter it from
+       the next edge until the release are dropped and counted.
    * - both
      - As ``core_rst_n``.
 
-``ifm_ready`` is low while the core logic is in reset. ``cmd_ready`` and ``res_valid`` are low
+``ifm_ready`` is low while the core logic is in reset. While the core logic is in reset, ADC
+samples are ignored; the first sample counted after a core reset is the one transferred at the
+first core edge at which ``ifm_ready`` is high. ``cmd_ready`` and ``res_valid`` are low
 while the packet path is in reset. A command that is complete but not yet executed when the
 packet path closes is abandoned, so every executed command gets its response unless the result
 queue is reset after it. A reset of the packet path loses the packets in the result queue and
@@ -636,10 +691,13 @@ Accumulation timing
 -------------------
 
 This section fixes when visits are lost beyond the operating range. Time is counted in core
-cycles at the run merge, which every sample reaches a fixed number of cycles after its
-transfer.
+cycles at the run merge: a sample transferred at core edge T is there in cycle T + 4, the core
+cycle that ends at edge T + 4.
 
-A run that ends in cycle c gives a visit record {bank, bin, sum, count} in cycle c. The visit
+A run that ends in cycle c gives a visit record {bank, bin, sum, count} in cycle c. When no
+sample follows, a swap or a clear of ``CTRL.ACC_EN`` ends the open run in the cycle at which the
+first sample that would see it would reach the run merge: cycle X + 4 for a command executed in
+cycle X. The visit
 queue holds 8 records. In each cycle, first the read step below may take the oldest record,
 then the new record is added if fewer than 8 remain, else it is lost.
 
