@@ -12,20 +12,17 @@ text = open(final).read()
 start = text.index("\nNETS ")
 end = text.index("\nEND NETS", start)
 wire = re.compile(r"(M2 \( (-?\d+) (-?\d+) \) \( )(-?\d+)( \* \))")
-pos = start
-while True:
-    dash = text.find("\n- ", pos, end)
-    if dash < 0:
-        sys.exit("damage_def_wire: no net outside the list with a horizontal M2 wire")
-    stop = text.find(";\n", dash)
-    name = text[dash + 3:].split(None, 1)[0]
-    pos = stop
+entry = re.compile(r"\n\s*- (\S+)(.*?);(?=\n)", re.S)
+for found in entry.finditer(text, start, end + 1):
+    name = found.group(1)
     if name in allowed or name.startswith("spare_g") or not re.fullmatch(r"\w+", name):
         continue
-    found = wire.search(text, dash, stop)
-    if found:
-        moved = int(found.group(4)) + (50 if int(found.group(4)) >= int(found.group(2)) else -50)
-        text = text[:found.start(4)] + str(moved) + text[found.end(4):]
+    segment = wire.search(text, found.start(2), found.end(2))
+    if segment:
+        moved = int(segment.group(4)) + (50 if int(segment.group(4)) >= int(segment.group(2)) else -50)
+        text = text[:segment.start(4)] + str(moved) + text[segment.end(4):]
         open(damaged, "w").write(text)
         print(name)
         break
+else:
+    sys.exit("damage_def_wire: no net outside the list with a horizontal M2 wire")
