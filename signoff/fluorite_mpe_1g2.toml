@@ -35,15 +35,15 @@ files = ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_L.v", "tb/fluo
 plusargs = ["+test=long_run +watchdog_us=1500"]
 
 # The spare-cell groups go onto the routed layout after the Vt swap and the hold ECO, whose DEF
-# the same run builds. The spares take free sites and only their tie nets are routed, on M2 and M3, so every
-# other net keeps its wires.
+# the same run builds. The spares take free sites and only their tie nets are routed, on M2 and M3 with V1
+# vias down to the cell pins, so every other net keeps its wires on every layer.
 [frozen]
 start = "build/flow/7_eco.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
           "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 except = ["spare_g*"]
-reason = "spare groups take free sites and their tie nets run on M2 and M3 alone, so no cell moves or changes and no other wire moves; the spare flops count as new clock-tree sinks although their clock pins are tied low"
+reason = "spare groups take free sites and their tie nets run on M2 and M3 and reach their pins by V1 vias, so no cell moves or changes and no other wire moves; the spare flops count as new clock-tree sinks although their clock pins are tied low"
 
 # unread command bits
 [[allow]]
