@@ -328,7 +328,13 @@ equiv-placed-run:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
 
-ci: cases bench bench-negative lanes check-place equiv equiv-place early picture quad-design quad-bench-short quad-bench-negative quad-early
+ci: cases bench bench-negative lanes spare-held-case check-place equiv equiv-place early picture quad-design quad-bench-short quad-bench-negative quad-early
+
+# the spare stage's last step on small written layouts: a moved net, first or last in NETS, and
+# a moved power rail fail it; a rerouted spare tie net passes it
+.PHONY: spare-held-case
+spare-held-case:
+	@sh tests/own/spare_held_case.sh build/own/spare_held_case
 
 # own checks of the final layout, netlist and RTL, a verdict line each in build/own
 OWN_DIR := build/own
