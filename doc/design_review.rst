@@ -230,10 +230,12 @@ column names the testbench run (``test=NAME``) or the flow run that must show th
      - high
      - The tie nets are routed in a scratch session in which every other net is taken out and
        its wire near them stands as obstructions, and their wires alone are copied into the
-       layout. The stage checks every other net's wire unchanged, and sign-off's frozen check
-       keeps every wire on M3 and above against the 1.1 layout. The ECO routes its changed nets
-       the same way.
-     - ``make spares`` (held nets), the frozen check and the hold and guard-band goals of the
+       layout. The stage's last step checks every other net's wire unchanged and fails the
+       stage if one changed, and sign-off's frozen check keeps every other net's wires and vias
+       on every layer against the layout before the stage. The ECO routes its changed nets the
+       same way.
+     - ``make spares`` (held nets, failing the stage), ``make spare-held`` and ``make
+       spare-held-expect-fail``, the frozen check and the hold and guard-band goals of the
        block's sign-off
    * - S3
      - Synthesis maps to AO, OA, AND, OR and adder cells, so most cells of a copied cone have no

@@ -980,13 +980,19 @@ levels as own checks (``make drc-v0m1`` and ``make quad-drc-v0m1``, run R31). Th
 trunks to make way even when they are fixed, and release 1.1 keeps only +0.1 ps of hold at SS
 over its goal, so the tie nets are routed in a scratch copy of the layout in which every other
 signal net is taken out and its wire near the groups stands as obstructions. Their wires alone
-are then copied into the layout, and the stage checks every other net's connections and wire
-against the Vt swap's DEF. A group whose tie nets leave a violation is placed elsewhere in the
-next round. Fill under a spare is taken out and the gaps around it are filled again.
+are then copied into the layout. A group whose tie nets leave a violation is placed elsewhere
+in the next round. Fill under a spare is taken out and the gaps around it are filled again. The
+stage's last step checks every other net's connections and wires, and every special net's
+wiring, against the hold ECO's DEF, and a net changed outside the spare groups fails the stage
+(``make spare-held`` repeats the step on the final layout, and ``make spare-held-expect-fail``
+shows it failing on a copy of the final layout with one functional net's M2 wire moved).
 
-Sign-off's frozen check holds the final layout to the Vt swap's output, built in the same run:
-ports, placement, clock tree, pins, pin order and outline, and every wire and via on M3 and
-above and on V0, V2 and up, but those of the tie nets. The spare flops are listed as an exception for the clock tree,
+Sign-off's frozen check holds the final layout to the hold ECO's output, built in the same run:
+ports, placement, clock tree, pins, pin order and outline, and every wire and via on every
+layer, M1 to M9 and V0 to V9, but those of the tie nets. The tie nets reach their pins by V1
+vias from M2, whose bottoms the check counts on M1. Its table takes one list of exempt names
+for every frozen layer, so a tie net may change on M4 to M9 there unseen; the stage's router,
+held to M2 and M3, keeps them off those layers. The spare flops are listed as an exception for the clock tree,
 which counts them as new sinks although their clocks are tied low. The own reports count the
 spares and name them apart: the scan check holds the spare flops off every chain and
 unclocked, the Vt mix and leakage count them in, and the utilization bound of the design's own
