@@ -340,6 +340,18 @@ ideal and hold is not timed. Each run has a record below the table.
      - 0
      - 0 in the sample and in the whole-die V0 and M1 run of the block
      - leakage 317.4 and 317.5 uW at SS
+   * - R35 the spare stage's held-net check failing the stage, frozen check on every layer
+     - 7561fff
+     - both levels from synthesis in an empty build folder, whole sign-off with ``--record``,
+       SIGNOFF PASS at both levels, the views pass; every own check passes but the tile's
+       ``port-penalty`` (as in R34); release 2.0's block rebuilt byte for byte and checked with
+       the mended held-net script and the frozen check on M1, M2 and V1
+     - block +33.9; tile +69.4 (models), +33.2 (flat)
+     - 0
+     - block +11.4 FF; tile +26.9 FF (models), flat +11.4 FF
+     - 0
+     - 0 in the sample and in the whole-die V0 and M1 run at both levels
+     - as R34, round 3; the frozen check found no net but the 69 tie nets changed
 
 Records
 -------
@@ -379,3 +391,4 @@ Records
    r32_release
    r33_leakage_causes
    r34_leakage_recovery
+   r35_spare_held
