@@ -256,12 +256,13 @@ Fit latency
 ~~~~~~~~~~~
 
 With no earlier fit pending, no other command ahead of the swap, the packet path out of reset
-and the bank clear after a core reset finished, and ``res_ready`` high, ``fit_cycles``, counted
-in core cycles
-from the transfer of the swap's header word to the transfer of the first word of its fit
-result, is at most (ceil(64 / ``LANES``) + 1) x 1,024 + 84, which is 7,252 at 12 lanes. The
-bound holds at 833 ps, at which the four fabric edges of the result crossing take 12.0 core
-cycles against 11.0 at 909 ps ("Fluorite-MPE plan", section 1.2 GHz grade).
+and the bank clear after a core reset finished, ``res_ready`` high, and no word of a response or
+pulse event waiting in the result queue when the fit result is ready to enter it,
+``fit_cycles``, counted in core cycles from the transfer of the swap's header word to the
+transfer of the first word of its fit result, is at most (ceil(64 / ``LANES``) + 1) x 1,024 +
+84, which is 7,252 at 12 lanes. The bound holds at 833 ps, at which the four fabric edges of the
+result crossing take 12.0 core cycles against 11.0 at 909 ps ("Fluorite-MPE plan",
+section 1.2 GHz grade).
 
 Packets
 -------
@@ -507,8 +508,10 @@ Result order
 
 Packets are never interleaved. Fit results leave in the order of their swaps, responses in the
 order of their commands, and events in the order of their pulses. When packets of more than one
-kind are waiting, a fit result goes first, then a response, then an event. Fit results and
-responses wait for room in the result queue and are never lost while the block is out of reset.
+kind are waiting to enter the result queue, a fit result enters first, then a response, then an
+event. Words already in the queue leave first, so a fit result does not pass them. Fit results
+and responses wait for room in the result queue and are never lost while the block is out of
+reset.
 
 Registers
 ---------
